@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[limits]
+ir_drop_pct = 1.0
+
+[power]
+macro_mw.fakeram7_128x64 = 1.0
