@@ -1,0 +1,19 @@
+# ============================================================================
+# abstract.tcl  -  partition timing view and LEF abstract
+# ============================================================================
+
+# One corner is loaded per session, because with several loaded every view
+# gets the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set abstract_dir $::env(ABSTRACT_DIR)
+file mkdir $abstract_dir
+
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${level}_$corner $abstract_dir/${level}_$corner.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
+}

@@ -1,0 +1,47 @@
+# ============================================================================
+# dtu_top_pins.tcl  -  top pins by interface and edge
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/pins.tcl
+
+set height [expr {[[$block getDieArea] dy] / 1000.0}]
+set width  [expr {[[$block getDieArea] dx] / 1000.0}]
+set middle [expr {$height / 2.0}]
+
+proc lane_ports {lanes} {
+  set names {}
+  foreach lane $lanes {
+    lappend names "rast_valid\[$lane\]" "rast_ready\[$lane\]"
+    for {set bit [expr {48 * $lane}]} {$bit < 48 * ($lane + 1)} {incr bit} {
+      lappend names "rast_quad\[$bit\]"
+    }
+  }
+  return $names
+}
+
+# ============================================================================
+# West: rasterizer lanes, primitives, clk and rst_n
+# ============================================================================
+# Lanes 0 and 1 enter south of the setup and lanes 2 and 3 north of it, next
+# to their ingress registers. Primitives enter at the setup, with clk and
+# rst_n at mid-height.
+place_edge_pins left M4 [lane_ports {0 1}] 8.0 [expr {$middle - 60.0}]
+place_edge_pins left M4 [port_names any {prim_*}] [expr {$middle - 50.0}] [expr {$middle - 2.0}]
+place_edge_pins left M4 {clk rst_n} [expr {$middle - 1.0}] [expr {$middle + 1.0}]
+place_edge_pins left M6 [lane_ports {2 3}] [expr {$middle + 60.0}] [expr {$height - 8.0}]
+
+# ============================================================================
+# East: coverage and resolve
+# ============================================================================
+place_edge_pins right M4 [port_names any {cov_*}] [expr {$middle - 60.0}] [expr {$middle - 2.0}]
+place_edge_pins right M4 [port_names any {rsv_*}] [expr {$middle + 2.0}] [expr {$middle + 60.0}]
+
+# ============================================================================
+# North: bus, power manager flag, hclk and hresetn
+# ============================================================================
+place_edge_pins top M5 [concat hclk hresetn [port_names any {ahb_*}] pm_flag] 8.0 [expr {$width - 8.0}]
+
+# ============================================================================
+# South: scan and test
+# ============================================================================
+place_edge_pins bottom M5 [port_names any {scan_* test_mode}] 8.0 [expr {$width - 8.0}]

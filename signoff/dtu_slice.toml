@@ -1,0 +1,50 @@
+include = "signoff/dtu_slice.limits.toml"
+design = "designs/dtu_slice.json"
+
+[files]
+synth = "build/flow/dtu_slice/synth.v"
+odb   = "build/flow/dtu_slice/final.odb"
+gds   = "build/flow/dtu_slice/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/dtu_slice.sdc"]
+vars = { DTU_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dtu_slice.sdc"]
+vars = { DTU_MODE = "shift" }
+
+# ============================================================================
+# Partition port budgets
+# ============================================================================
+# Inputs arrive at 70% of the period and outputs leave by 30%, so each side
+# of a port carries 70% as its external delay.
+[[timing.port]]
+name       = "*"
+modes      = ["func", "shift"]
+input_pct  = [0, 70]
+output_pct = [0, 70]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 4
+against    = "mean"
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram_256x128"
+model = ["views/fakeram_256x128.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
