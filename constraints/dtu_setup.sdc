@@ -71,11 +71,13 @@ set_output_delay {*}$outside -max $port_budget $outputs
 set_output_delay {*}$outside -min 0.0          $outputs
 
 # The flow leaves scan_en and test_mode free, so that shift paths get hold
-# repair. Both are static in functional mode, and scan_en switches only
-# between shift and capture, so the flow times them from the clock edge and
-# gives the enable two cycles, which its fanout tree needs in shift mode too.
+# repair. test_mode is static and is timed from the clock edge. scan_en is
+# timed as in shift mode: six core cycles stand for the 5 ns shift period,
+# and its input delay is the shift budget plus the difference (454 ps).
 if {$mode eq "flow"} {
-  set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
-  set_multicycle_path -setup 2 -from [get_ports scan_en]
-  set_multicycle_path -hold  1 -from [get_ports scan_en]
+  set shift_lead [expr {6 * $period - 5000.0}]
+  set_input_delay {*}$outside -max 0.0 [get_ports test_mode]
+  set_input_delay {*}$outside -max [expr {0.70 * 5000.0 + $shift_lead}] [get_ports scan_en]
+  set_multicycle_path -setup 6 -from [get_ports scan_en]
+  set_multicycle_path -hold  5 -from [get_ports scan_en]
 }

@@ -114,11 +114,14 @@ if {$mode ne "shift"} {
   set_input_delay  {*}$core_outside -min 0.0           [get_ports {scan_en test_mode}]
 }
 
-# scan_en switches only between shift and capture, so the flow gives it two
-# cycles, which its fanout tree needs in shift mode too.
+# The flow times scan_en as in shift mode: six core cycles stand for the
+# 5 ns shift period, and its input delay is the shift budget plus the
+# difference (454 ps).
 if {$mode eq "flow"} {
-  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [all_registers -clock clk]
-  set_multicycle_path -hold  1 -from [get_ports scan_en] -to [all_registers -clock clk]
+  set shift_lead [expr {6 * $core_period - 5000.0}]
+  set_input_delay {*}$core_outside -max [expr {2000.0 + $shift_lead}] [get_ports scan_en]
+  set_multicycle_path -setup 6 -from [get_ports scan_en] -to [all_registers -clock clk]
+  set_multicycle_path -hold  5 -from [get_ports scan_en] -to [all_registers -clock clk]
   # The flow times scan_en against clk only. The hclk chain shifts in shift
   # mode, where both clocks share one period and sign-off times it.
   set_false_path -from [get_ports scan_en] -to [all_registers -clock hclk]

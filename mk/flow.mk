@@ -141,7 +141,7 @@ define abstract_rules
 $(FLOW_DIR)/$(1)/abstract.hash: $(FLOW_DIR)/$(1)/place.odb FORCE
 	$$(call write_hash,$$(call abstract_inputs,$(1)))
 
-$(ABSTRACT_$(1))/$(1).lef $(ABSTRACT_$(1))/$(1)_SS.lib: $(FLOW_DIR)/$(1)/abstract.hash
+$(ABSTRACT_$(1))/$(1).lef $(ABSTRACT_$(1))/$(1)_SS.lib &: $(FLOW_DIR)/$(1)/abstract.hash
 	@mkdir -p $(ABSTRACT_$(1)) $(FLOW_DIR)/$(1)/logs
 	@for corner in SS TT FF; do \
 	  echo "flow: $(1) abstract $$$$corner"; \
@@ -162,12 +162,40 @@ $(foreach level,dtu_slice dtu_setup,$(eval $(call abstract_rules,$(level))))
 $(FLOW_DIR)/dtu_top/floorplan.hash: $(ABSTRACT_dtu_slice)/dtu_slice.lef $(ABSTRACT_dtu_setup)/dtu_setup.lef
 
 # ============================================================================
+# Bump feed points
+# ============================================================================
+# The points follow the top floorplan, and are pasted into the top's [power]
+# table when the outline moves.
+.PHONY: dtu_top-sources
+dtu_top-sources: $(FLOW_DIR)/dtu_top/floorplan.odb
+	@SOURCES_OUT=$(FLOW_DIR)/dtu_top/reports/power_sources.toml DESIGN_IN=$< \
+	  openroad -exit -no_init -threads 1 scripts/bump_sources.tcl > $(FLOW_DIR)/dtu_top/logs/sources.log 2>&1
+	@echo "flow: bump points in $(FLOW_DIR)/dtu_top/reports/power_sources.toml"
+
+# ============================================================================
 # Level groups
 # ============================================================================
-.PHONY: flow-synth flow-place flow-check-floorplan
+.PHONY: flow-synth flow-abstract flow-place flow-check-floorplan
 flow-synth:           $(foreach level,$(FLOW_LEVELS),$(level)-synth)
+flow-abstract:        dtu_slice-abstract dtu_setup-abstract
 flow-place:           $(foreach level,$(FLOW_LEVELS),$(level)-place)
 flow-check-floorplan: $(foreach level,$(FLOW_LEVELS),$(level)-check-floorplan)
+
+# ============================================================================
+# Run record excerpts
+# ============================================================================
+.PHONY: flow-excerpts
+flow-excerpts:
+	@mkdir -p $(FLOW_DIR)/excerpts
+	@for level in $(FLOW_LEVELS); do \
+	  reports=$(FLOW_DIR)/$$level/reports; \
+	  [ -f $$reports/place_summary.txt ] || continue; \
+	  { grep -E "cells$$" $$reports/synth_stat.txt | tail -n 1; \
+	    cat $$reports/place_summary.txt; \
+	    grep -E "^(Startpoint|Endpoint)|slack \(" $$reports/place_setup_paths.txt | head -n 15; \
+	  } > $(FLOW_DIR)/excerpts/$$level.txt; \
+	done
+	@ls $(FLOW_DIR)/excerpts
 
 # ============================================================================
 # CI checks
@@ -181,7 +209,9 @@ STA_NO_MATCH := \[WARNING STA-[0-9]+\] .*(not found|matched no|matches no)
 ci-flow: $(FLOW_DIR)/dtu_slice/gpl.odb
 	$(call run_stage,dtu_slice,check_flow,$(FLOW_DIR)/dtu_slice/gpl.odb)
 	@! grep -E "$(STA_NO_MATCH)" $(FLOW_DIR)/dtu_slice/logs/*.log
-	@tail -n 4 $(FLOW_DIR)/dtu_slice/logs/check_flow.log
+	@tail -n 1 $(FLOW_DIR)/dtu_slice/logs/check_flow.log
+	$(call run_stage,dtu_slice,check_floorplan,$(FLOW_DIR)/dtu_slice/gpl.odb)
+	@tail -n 1 $(FLOW_DIR)/dtu_slice/logs/check_floorplan.log
 
 # Each bad input must make its check fail, so these targets pass only when
 # the failure is seen.

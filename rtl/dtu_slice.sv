@@ -54,11 +54,17 @@ module dtu_slice
   logic unused_inputs;
   assign unused_inputs = ^{scan_in, scan_en, test_mode, plane_data[PLANE_BITS-1]};
 
-  // ---------------------------------------------------------------- configuration registers
+  // ---------------------------------------------------------------- port registers
+  // The reset is registered too, because it reaches every control flop and
+  // the fast-clear bits. quad_ready stays low for the cycle this adds, and no
+  // plane comes that soon after a core reset, since setup first waits for a
+  // configuration.
+  logic                  reset_n;
   logic [DEPTH_BITS-1:0] clear_depth;
   logic [1:0]            slice_id;
 
   always_ff @(posedge clk) begin
+    reset_n     <= rst_n;
     clear_depth <= cfg_clear_depth;
     slice_id    <= cfg_slice_id;
   end
@@ -78,7 +84,7 @@ module dtu_slice
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .quad_valid (quad_valid),
     .quad_ready (quad_ready),
     .quad_data  (quad_data),
@@ -109,7 +115,7 @@ module dtu_slice
     .ENTRIES (PLANE_CACHE_ENTRIES)
   ) u_plane_cache (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .plane_valid     (plane_valid),
     .plane_tag       (plane_tag),
     .plane_data      (plane_data[PLANE_WRITE_BIT:0]),
@@ -152,7 +158,7 @@ module dtu_slice
 
   dtu_slice_lookup u_lookup (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .advance         (advance),
     .head_valid      (head_valid),
     .head_data       (head_data),
@@ -234,7 +240,7 @@ module dtu_slice
   logic                r3_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       r2_valid <= 1'b0;
       r3_valid <= 1'b0;
     end else if (advance) begin
@@ -302,7 +308,7 @@ module dtu_slice
     .BOUND_BITS (BOUND_BITS)
   ) u_tile_state (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .clear_bound       (clear_depth[DEPTH_BITS-1 -: BOUND_BITS]),
     .fast_clear        (fast_clear),
     .bound_tile        (bound_tile),
@@ -364,7 +370,7 @@ module dtu_slice
     .BOUND_BITS (BOUND_BITS)
   ) u_order (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .advance           (advance),
     .fast_clear        (fast_clear),
     .in_valid          (r3_valid),
@@ -455,7 +461,7 @@ module dtu_slice
     .BUFFER_DEPTH (WRITE_BUFFER_DEPTH)
   ) u_bank_scheduler (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .issue           (issue),
     .issue_read      (r4_read),
     .issue_bank      (r4_bank),
@@ -498,7 +504,7 @@ module dtu_slice
     .BOUND_BITS (BOUND_BITS)
   ) u_compare (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .issue              (issue),
     .fast_clear         (fast_clear),
     .clear_depth        (clear_depth),
@@ -561,7 +567,7 @@ module dtu_slice
     .DEPTH (RESULT_DEPTH)
   ) u_result (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .access_valid       (stage_valid),
     .access_first_half  (stage_first_half),
     .access_second_half (stage_second_half),
@@ -589,7 +595,7 @@ module dtu_slice
     .DEPTH (RESOLVE_DEPTH)
   ) u_resolve (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .bin_end_waiting  (r4_valid & r4_bin_end),
     .pipeline_drained (!stage_valid & !result_pending & buffers_empty),
     .result_space     (bin_end_space),
@@ -631,7 +637,7 @@ module dtu_slice
                   | resolve_occupied;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       busy        <= 1'b0;
       stat_access <= 1'b0;
       stat_read   <= 1'b0;

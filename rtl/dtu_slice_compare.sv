@@ -126,8 +126,8 @@ module dtu_slice_compare
   end
 
   // ---------------------------------------------------------------- old word
-  // Everything but the bank data is settled early, so the bank data passes one
-  // mux before the compare.
+  // Every source but the bank data settles early. The bank data passes a
+  // single mux before the compare.
   always_comb begin
     if (stage_cleared) begin
       alternative = {4{clear_depth}};
@@ -163,8 +163,8 @@ module dtu_slice_compare
   end
 
   // The first half of a boundary quad defers its write. The second half follows
-  // it directly and takes this word whenever the first half changed it, so the
-  // merged word is written once.
+  // it directly and takes this word whenever the first half changed it, and
+  // the merged word is written once.
   assign changed = stage_write & (|pass);
   assign dirty   = changed | stage_forced | (stage_bypass & result_dirty & result_first_half);
 

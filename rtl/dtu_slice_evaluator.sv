@@ -14,7 +14,7 @@ module dtu_slice_evaluator
   output logic [4*DEPTH_BITS-1:0]  depth
 );
 
-  // |C'| < 2^42 and |A'*sx|, |B'*sy| < 2^46.6, so 49 bits hold every sum exactly.
+  // Every sum fits in 49 bits, since |C'| < 2^42 and |A'*sx|, |B'*sy| < 2^46.6.
   localparam int SUM_BITS  = 49;
   localparam int ROWS      = 2 + QX_BITS + QY_BITS;
   localparam int ROUND_BIT = 7;

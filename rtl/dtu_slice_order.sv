@@ -86,8 +86,8 @@ module dtu_slice_order
   logic                  skip;
   logic                  word_known;
 
-  logic [3:0][3:0]       lower;
-  logic [3:0][3:0]       same;
+  logic [15:0]           lower;
+  logic [15:0]           same;
   logic [3:0]            is_minimum;
   logic [3:0]            is_maximum;
   logic [BOUND_BITS-1:0] minimum;
@@ -109,8 +109,8 @@ module dtu_slice_order
   end
 
   // ---------------------------------------------------------------- previous access to the word
-  // The previous access leaves its result word in the compare stage, so a
-  // repeat of the same word takes that word and skips the read.
+  // A repeat of the previous access's word takes that access's result word
+  // from the compare stage and skips the read.
   assign prior_same = last_known & (last_index == {bank, word});
 
   // ---------------------------------------------------------------- hierarchical-Z
@@ -161,15 +161,17 @@ module dtu_slice_order
   assign word_known = cleared | !skip | (accept & in_write);
 
   // ---------------------------------------------------------------- bounds of the new depths
-  // Only the upper bits reach the tile bounds, so only they are compared.
+  // Only the upper bits reach the tile bounds and only they are compared.
   always_comb begin
     lower = '0;
     same  = '0;
     for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        lower[i][j] = upper[i] < upper[j];
-        same[i][j]  = upper[i] == upper[j];
-        lower[j][i] = !lower[i][j] & !same[i][j];
+      for (int j = 0; j < 4; j++) begin
+        if (j > i) begin
+          lower[4*i + j] = upper[i] < upper[j];
+          same[4*i + j]  = upper[i] == upper[j];
+          lower[4*j + i] = !lower[4*i + j] & !same[4*i + j];
+        end
       end
     end
   end
@@ -181,11 +183,11 @@ module dtu_slice_order
       is_maximum[i] = in_mask[i];
       for (int j = 0; j < 4; j++) begin
         if (j > i) begin
-          is_minimum[i] = is_minimum[i] & (!in_mask[j] | lower[i][j] | same[i][j]);
-          is_maximum[i] = is_maximum[i] & (!in_mask[j] | !lower[i][j]);
+          is_minimum[i] = is_minimum[i] & (!in_mask[j] | lower[4*i + j] | same[4*i + j]);
+          is_maximum[i] = is_maximum[i] & (!in_mask[j] | !lower[4*i + j]);
         end else if (j < i) begin
-          is_minimum[i] = is_minimum[i] & (!in_mask[j] | lower[i][j]);
-          is_maximum[i] = is_maximum[i] & (!in_mask[j] | lower[j][i]);
+          is_minimum[i] = is_minimum[i] & (!in_mask[j] | lower[4*i + j]);
+          is_maximum[i] = is_maximum[i] & (!in_mask[j] | lower[4*j + i]);
         end
       end
     end

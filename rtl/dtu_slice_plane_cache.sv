@@ -103,7 +103,7 @@ module dtu_slice_plane_cache
   assign end_resident    = in_window(end_tag, retired, newest);
 
   // ---------------------------------------------------------------- lookup
-  // Entries hold the last arrivals, whose tags are consecutive, so at most one matches.
+  // Entries hold the last arrivals with consecutive tags, and at most one matches.
   always_comb begin
     read_word = '0;
     for (int k = 0; k < ENTRIES; k++) begin

@@ -55,8 +55,8 @@ module dtu_slice_queue
   end
 
   // ---------------------------------------------------------------- head
-  // With the queue empty, the port register is the head, so an idle slice
-  // loses no cycle here.
+  // With the queue empty, the port register serves as the head and an idle
+  // slice loses no cycle.
   assign stored     = count != '0;
   assign head_valid = stored | port_valid;
   assign head_data  = stored ? entries[read_pointer] : port_data;

@@ -107,7 +107,7 @@ module dtu_slice_resolve
   assign clear_index = {read_bank, read_word};
   assign final_index = &index;
 
-  // Every word is read, cleared or not, so the read does not wait for the clear bit.
+  // Every word is read, cleared or not, and the read never waits for the clear bit.
   assign reserved = stored + COUNT_BITS'(capture_valid);
   assign read     = active & (reserved < COUNT_BITS'(DEPTH));
 
@@ -146,9 +146,9 @@ module dtu_slice_resolve
   end
 
   // ---------------------------------------------------------------- output register
-  // The output register loads only while empty, so rsv_ready reaches one flop
-  // and the port gives a word every second cycle at most, twice the rate the
-  // raster order asks of one slice.
+  // The output register loads only while empty. rsv_ready then reaches one
+  // flop, and the port gives at most a word every second cycle, twice the rate
+  // that the raster order asks of one slice.
   assign load      = !rsv_valid & (stored != '0);
   assign store_pop = load;
 

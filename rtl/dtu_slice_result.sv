@@ -28,8 +28,11 @@ module dtu_slice_result
   output logic                      occupied
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam int COUNT_BITS   = $clog2(DEPTH + 2);
+  // Pointers carry one bit above the index. Their difference is the fill, and
+  // cov_ready only steps the read pointer. DEPTH must be a power of two.
+  localparam int INDEX_BITS   = $clog2(DEPTH);
+  localparam int POINTER_BITS = INDEX_BITS + 1;
+  localparam int COUNT_BITS   = INDEX_BITS + 2;
 
   logic [3:0]                first_pass;
   logic                      push;
@@ -39,16 +42,15 @@ module dtu_slice_result
   logic [SLICE_COV_BITS-1:0] store [DEPTH];
   logic [POINTER_BITS-1:0]   read_pointer;
   logic [POINTER_BITS-1:0]   write_pointer;
+  logic [POINTER_BITS-1:0]   fill;
   logic [COUNT_BITS-1:0]     stored;
   logic                      take;
   logic                      store_pop;
-  logic [COUNT_BITS-1:0]     stored_pushed;
-  logic [COUNT_BITS-1:0]     stored_popped;
   logic [COUNT_BITS-1:0]     reserved;
 
   // ---------------------------------------------------------------- boundary quad merge
-  // The pass mask arrives late from the compare, so it only passes an OR
-  // before the store.
+  // The pass mask arrives late from the compare and passes only an OR before
+  // the store.
   always_ff @(posedge clk) begin
     if (access_valid && access_first_half) begin
       first_pass <= access_pass;
@@ -77,41 +79,39 @@ module dtu_slice_result
   // ---------------------------------------------------------------- store
   always_ff @(posedge clk) begin
     if (push) begin
-      store[write_pointer] <= push_data;
+      store[write_pointer[INDEX_BITS-1:0]] <= push_data;
     end
   end
 
   // ---------------------------------------------------------------- output register
-  // The port register loads only from the store head, so cov_ready drives a
-  // single select.
-  assign take          = cov_ready | !cov_valid;
-  assign store_pop     = take & (stored != '0);
-  assign stored_pushed = stored + COUNT_BITS'(push);
-  assign stored_popped = stored_pushed - 1'b1;
+  // The port register loads only from the store head, which leaves cov_ready
+  // a single select.
+  assign fill      = write_pointer - read_pointer;
+  assign stored    = COUNT_BITS'(fill);
+  assign take      = cov_ready | !cov_valid;
+  assign store_pop = take & (stored != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cov_valid     <= 1'b0;
       read_pointer  <= '0;
       write_pointer <= '0;
-      stored        <= '0;
     end else begin
       if (take) begin
         cov_valid <= stored != '0;
       end
       if (store_pop) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_pointer <= read_pointer + 1'b1;
       end
       if (push) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_pointer <= write_pointer + 1'b1;
       end
-      stored <= store_pop ? stored_popped : stored_pushed;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      cov_data <= store[read_pointer];
+      cov_data <= store[read_pointer[INDEX_BITS-1:0]];
     end
   end
 

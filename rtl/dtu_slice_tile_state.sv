@@ -27,10 +27,10 @@ module dtu_slice_tile_state
   localparam int FILL_BITS = DEPTH_BITS - BOUND_BITS;
 
   // Bounds keep the upper bits only. The minimum reads with zeros below and
-  // the maximum with ones, so both stay on the safe side of every stored depth.
-  // A fresh tile has not been written since the last clear, so its bounds come
-  // from the clear depth as configured now, which stays right when a new clear
-  // depth is applied between bins.
+  // the maximum with ones, which keeps both on the safe side of every stored
+  // depth. A fresh tile has not been written since the last clear. Its bounds
+  // come from the clear depth as configured now, which stays right when a new
+  // clear depth is applied between bins.
   logic [BOUND_BITS-1:0]    tile_minimum [TILES];
   logic [BOUND_BITS-1:0]    tile_maximum [TILES];
   logic [TILES-1:0]         tile_fresh;

@@ -35,8 +35,9 @@ module dtu_slice_write_buffer
   logic                      allocate;
 
   // ---------------------------------------------------------------- coalescing
-  // A write to a word that is already waiting replaces that entry, so each word
-  // has at most one entry. The head is skipped when it drains in this cycle.
+  // A write to a word that is already waiting replaces that entry, and each
+  // word has at most one entry. The head is skipped when it drains in this
+  // cycle.
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       push_match[k] = entry_valid[k]

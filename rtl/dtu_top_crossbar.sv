@@ -26,7 +26,18 @@ module dtu_top_crossbar (
   logic [LANES-1:0]                is_last;
   logic [LANES-1:0][1:0]           owner;
   logic [LANES-1:0][TAG_BITS-1:0]  end_tag;
+  logic [LANES-1:0]                end_event;
+  logic [LANES-1:0]                newest_window;
+  logic [TAG_BITS-1:0]             newest_end;
+  logic [TAG_BITS-1:0]             newest_end_next;
   logic [SLICES-1:0]               queue_space;
+
+  function automatic logic within_window(input logic [TAG_BITS-1:0] tag,
+                                         input logic [TAG_BITS-1:0] base);
+    logic [TAG_BITS-1:0] distance;
+    distance = tag - base;
+    return distance <= TAG_BITS'(PLANE_CACHE_ENTRIES);
+  endfunction
 
   // ------------------------------------------------------------ lane decode
   always_comb begin
@@ -41,18 +52,48 @@ module dtu_top_crossbar (
     end
   end
 
+  // ------------------------------------------------------------ newest end event
+  // Every end event reaches every slice, so the end tag of the newest one is
+  // shared. It is the merge base of a slice with no open queue tail.
+  always_comb begin
+    newest_end_next = newest_end;
+    for (int k = 0; k < LANES; k++) begin
+      end_event[k]     = is_end[k] | (is_quad[k] & is_last[k]);
+      newest_window[k] = within_window(end_tag[k], newest_end);
+      if (end_event[k]) begin
+        newest_end_next = end_tag[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_end <= '1;
+    end else begin
+      newest_end <= newest_end_next;
+    end
+  end
+
   // ------------------------------------------------------------ per-slice routing
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice
     logic [LANES-1:0]                      entry_lane;
     logic [LANES-1:0]                      event_lane;
+    logic [LANES-1:0]                      base_window;
+    logic [LANES-1:0]                      window;
+    logic [LANES-1:0]                      target_open;
+    logic [LANES-1:0]                      merge_lane;
     logic [LANES-1:0]                      slot_valid;
     logic [LANES-1:0]                      slot_retire;
     logic [LANES-1:0][1:0]                 slot_kind;
     logic [LANES-1:0][TAG_BITS-1:0]        slot_end_tag;
     logic [LANES-1:0][SLICE_QUAD_BITS-1:0] slot_data;
     logic                                  tail_open;
+    logic                                  tail_bin_end;
+    logic                                  tail_bin_end_next;
     logic                                  tail_merge;
     logic [TAG_BITS-1:0]                   tail_end_tag;
+    logic [TAG_BITS-1:0]                   base;
+    logic [TAG_BITS-1:0]                   base_next;
     logic                                  head_valid;
     logic                                  head_ready;
     logic [SLICE_QUAD_BITS-1:0]            head_data;
@@ -69,16 +110,38 @@ module dtu_top_crossbar (
       end
     end
 
-    // Written as parallel terms per lane pair, to keep the path from the lane
-    // registers to the queue short.
+    // ---------------------------------------------------------- merge limit
+    // An entry waits at plane lookup for every plane up to its end tag, so an
+    // event rides only while its end tag stays within the cache of the base,
+    // the end tag of the newest event that can no longer take a merge. Without
+    // an open tail that is the newest event of all. Lanes in this beat compare
+    // with the base from before the beat, which can only stop merges.
     always_comb begin
       for (int k = 0; k < LANES; k++) begin
-        logic older;
-        older = 1'b0;
-        for (int j = 0; j < k; j++) begin
-          older = older | entry_lane[j] | event_lane[j];
+        base_window[k] = within_window(end_tag[k], base);
+        window[k]      = tail_open ? base_window[k] : newest_window[k];
+      end
+    end
+
+    // A bin end never takes a merge. Every event behind it belongs to the
+    // next bin, whose planes setup receives only after this bin has resolved.
+    always_comb begin
+      logic open;
+      open = tail_open & ~tail_bin_end;
+      for (int k = 0; k < LANES; k++) begin
+        target_open[k] = open;
+        if (entry_lane[k] || event_lane[k]) begin
+          open = ~is_bin[k];
         end
-        slot_valid[k] = entry_lane[k] | (event_lane[k] & ~older & ~tail_open);
+      end
+    end
+
+    // Each term looks at fixed lane pairs, so the slot decode stays shallow
+    // between the lane registers and the queue.
+    always_comb begin
+      for (int k = 0; k < LANES; k++) begin
+        merge_lane[k] = event_lane[k] & window[k] & target_open[k];
+        slot_valid[k] = entry_lane[k] | (event_lane[k] & ~merge_lane[k]);
       end
 
       for (int k = 0; k < LANES; k++) begin
@@ -88,11 +151,11 @@ module dtu_top_crossbar (
         slot_kind[k]    = entry_lane[k] ? lane_word[k][1:0] : KIND_PRIM_END;
         blocked         = 1'b0;
         for (int j = k + 1; j < LANES; j++) begin
-          if (event_lane[j] && !blocked) begin
+          if (merge_lane[j] && !blocked) begin
             slot_retire[k]  = 1'b1;
             slot_end_tag[k] = end_tag[j];
           end
-          blocked = blocked | entry_lane[j];
+          blocked = blocked | slot_valid[j];
         end
       end
 
@@ -102,17 +165,48 @@ module dtu_top_crossbar (
         logic blocked;
         blocked = 1'b0;
         for (int j = 0; j < LANES; j++) begin
-          if (tail_open && event_lane[j] && !blocked) begin
+          if (merge_lane[j] && !blocked) begin
             tail_merge   = 1'b1;
             tail_end_tag = end_tag[j];
           end
-          blocked = blocked | entry_lane[j];
+          blocked = blocked | slot_valid[j];
         end
       end
 
       for (int k = 0; k < LANES; k++) begin
         slot_data[k] = {2'(k), slot_retire[k], slot_end_tag[k],
                         lane_word[k][Q_END_TAG_LSB-1:Q_QX_LSB], slot_kind[k]};
+      end
+    end
+
+    // ---------------------------------------------------------- base and tail kind
+    // When this beat appends entries, only its last entry stays open, so the
+    // base becomes the newest event in a lower lane than that entry.
+    always_comb begin
+      base_next         = (tail_open & ~(|slot_valid)) ? base : newest_end;
+      tail_bin_end_next = tail_bin_end;
+      for (int k = 0; k < LANES; k++) begin
+        logic later;
+        later = 1'b0;
+        for (int j = k + 1; j < LANES; j++) begin
+          later = later | slot_valid[j];
+        end
+        if (end_event[k] && later) begin
+          base_next = end_tag[k];
+        end
+        if (slot_valid[k]) begin
+          tail_bin_end_next = is_bin[k];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        base         <= '1;
+        tail_bin_end <= 1'b0;
+      end else begin
+        base         <= base_next;
+        tail_bin_end <= tail_bin_end_next;
       end
     end
 

@@ -24,21 +24,21 @@ module dtu_top_prim (
   localparam int KEPT_BITS  = PRIM_KIND_BIT + 1;
   localparam int COUNT_BITS = 8;
 
-  logic                        ready_q;
-  logic                        port_ready;
-  logic                        accept;
-  logic                        accept_bin_end;
-  logic                        held_valid;
-  logic                        held_valid_next;
-  logic [KEPT_BITS-1:0]        held_data;
-  logic                        held_bin_end;
-  logic                        take;
-  logic                        consume;
-  logic                        port_open;
-  logic                        port_open_next;
+  logic                         ready_q;
+  logic                         port_ready;
+  logic                         accept;
+  logic                         accept_bin_end;
+  logic                         held_valid;
+  logic                         held_valid_next;
+  logic [KEPT_BITS-1:0]         held_data;
+  logic                         held_bin_end;
+  logic                         take;
+  logic                         consume;
+  logic                         port_open;
+  logic                         port_open_next;
   logic signed [COUNT_BITS-1:0] bins_open;
-  logic                        count_full;
-  logic                        count_empty;
+  logic                         count_full;
+  logic                         count_empty;
 
   // ------------------------------------------------------------ port
   // The synchronized reset clears the port ready at once, without a clock edge.

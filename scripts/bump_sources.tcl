@@ -2,11 +2,13 @@
 # bump_sources.tcl  -  bump feed points on the M9 mesh for sign-off
 # ============================================================================
 
-# Prints the [power] sources of the top: one point for each bump, on every
-# second M9 strap of each rail, every 50 um along it.
+# Writes the [power] sources of the top to SOURCES_OUT. Each bump of a rail sits on every
+# second M9 strap, every 50 um along it, and feeds the strap at three points
+# over the 12 um under its pad, since one point alone overstates the drop.
 read_db $::env(DESIGN_IN)
 set block [ord::get_db_block]
 set bump_pitch 50.0
+set output [open $::env(SOURCES_OUT) w]
 
 foreach net_name {VDD VSS} {
   set straps {}
@@ -25,8 +27,13 @@ foreach net_name {VDD VSS} {
     }
     lassign $strap x low high
     for {set y [expr {$low + $bump_pitch / 2}]} {$y < $high} {set y [expr {$y + $bump_pitch}]} {
-      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      foreach offset {-6.0 0.0 6.0} {
+        lappend points [format {  ["M9", %.3f, %.3f],} $x [expr {$y + $offset}]]
+      }
     }
   }
-  puts "sources.$net_name = \[[join $points {, }]\]"
+  puts $output "sources.$net_name = \["
+  puts $output [join $points \n]
+  puts $output "\]"
 }
+close $output

@@ -1,3 +1,7 @@
+# ============================================================================
+# dtu_slice.toml  -  depth slice sign-off configuration
+# ============================================================================
+
 include = "signoff/dtu_slice.limits.toml"
 design = "designs/dtu_slice.json"
 
@@ -31,7 +35,6 @@ input_pct  = [0, 70]
 output_pct = [0, 70]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 4
-against    = "mean"
 
 # ============================================================================
 # Macros

@@ -1,3 +1,7 @@
+# ============================================================================
+# dtu_top.toml  -  top level sign-off configuration
+# ============================================================================
+
 include = "signoff/dtu_top.limits.toml"
 design = "design.json"
 
@@ -30,7 +34,6 @@ input_ns  = [0.0, 0.18]
 output_ns = [0.0, 0.18]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
-against   = "mean"
 
 [[timing.port]]
 name     = "test_mode"
@@ -38,7 +41,6 @@ modes    = ["func"]
 input_ns = [0.0, 0.18]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4
-against  = "mean"
 
 # Clocks and resets carry no budget in functional mode, only the driver.
 [[timing.port]]
@@ -148,3 +150,346 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the top chains are stitched by location after global placement"
+
+
+# ============================================================================
+# Supply
+# ============================================================================
+# Bumps on a 50 um pitch for each rail feed the M9 mesh, three points under
+# each pad. The points follow the floorplan and are written by the flow's
+# bump_sources.tcl from the top floorplan.
+[power]
+sources.VDD = [
+  ["M9", 8.280, 26.480],
+  ["M9", 8.280, 32.480],
+  ["M9", 8.280, 38.480],
+  ["M9", 8.280, 76.480],
+  ["M9", 8.280, 82.480],
+  ["M9", 8.280, 88.480],
+  ["M9", 8.280, 126.480],
+  ["M9", 8.280, 132.480],
+  ["M9", 8.280, 138.480],
+  ["M9", 8.280, 176.480],
+  ["M9", 8.280, 182.480],
+  ["M9", 8.280, 188.480],
+  ["M9", 8.280, 226.480],
+  ["M9", 8.280, 232.480],
+  ["M9", 8.280, 238.480],
+  ["M9", 8.280, 276.480],
+  ["M9", 8.280, 282.480],
+  ["M9", 8.280, 288.480],
+  ["M9", 8.280, 326.480],
+  ["M9", 8.280, 332.480],
+  ["M9", 8.280, 338.480],
+  ["M9", 8.280, 376.480],
+  ["M9", 8.280, 382.480],
+  ["M9", 8.280, 388.480],
+  ["M9", 8.280, 426.480],
+  ["M9", 8.280, 432.480],
+  ["M9", 8.280, 438.480],
+  ["M9", 8.280, 476.480],
+  ["M9", 8.280, 482.480],
+  ["M9", 8.280, 488.480],
+  ["M9", 8.280, 526.480],
+  ["M9", 8.280, 532.480],
+  ["M9", 8.280, 538.480],
+  ["M9", 58.280, 26.480],
+  ["M9", 58.280, 32.480],
+  ["M9", 58.280, 38.480],
+  ["M9", 58.280, 76.480],
+  ["M9", 58.280, 82.480],
+  ["M9", 58.280, 88.480],
+  ["M9", 58.280, 126.480],
+  ["M9", 58.280, 132.480],
+  ["M9", 58.280, 138.480],
+  ["M9", 58.280, 176.480],
+  ["M9", 58.280, 182.480],
+  ["M9", 58.280, 188.480],
+  ["M9", 58.280, 226.480],
+  ["M9", 58.280, 232.480],
+  ["M9", 58.280, 238.480],
+  ["M9", 58.280, 276.480],
+  ["M9", 58.280, 282.480],
+  ["M9", 58.280, 288.480],
+  ["M9", 58.280, 326.480],
+  ["M9", 58.280, 332.480],
+  ["M9", 58.280, 338.480],
+  ["M9", 58.280, 376.480],
+  ["M9", 58.280, 382.480],
+  ["M9", 58.280, 388.480],
+  ["M9", 58.280, 426.480],
+  ["M9", 58.280, 432.480],
+  ["M9", 58.280, 438.480],
+  ["M9", 58.280, 476.480],
+  ["M9", 58.280, 482.480],
+  ["M9", 58.280, 488.480],
+  ["M9", 58.280, 526.480],
+  ["M9", 58.280, 532.480],
+  ["M9", 58.280, 538.480],
+  ["M9", 108.280, 26.480],
+  ["M9", 108.280, 32.480],
+  ["M9", 108.280, 38.480],
+  ["M9", 108.280, 76.480],
+  ["M9", 108.280, 82.480],
+  ["M9", 108.280, 88.480],
+  ["M9", 108.280, 126.480],
+  ["M9", 108.280, 132.480],
+  ["M9", 108.280, 138.480],
+  ["M9", 108.280, 176.480],
+  ["M9", 108.280, 182.480],
+  ["M9", 108.280, 188.480],
+  ["M9", 108.280, 226.480],
+  ["M9", 108.280, 232.480],
+  ["M9", 108.280, 238.480],
+  ["M9", 108.280, 276.480],
+  ["M9", 108.280, 282.480],
+  ["M9", 108.280, 288.480],
+  ["M9", 108.280, 326.480],
+  ["M9", 108.280, 332.480],
+  ["M9", 108.280, 338.480],
+  ["M9", 108.280, 376.480],
+  ["M9", 108.280, 382.480],
+  ["M9", 108.280, 388.480],
+  ["M9", 108.280, 426.480],
+  ["M9", 108.280, 432.480],
+  ["M9", 108.280, 438.480],
+  ["M9", 108.280, 476.480],
+  ["M9", 108.280, 482.480],
+  ["M9", 108.280, 488.480],
+  ["M9", 108.280, 526.480],
+  ["M9", 108.280, 532.480],
+  ["M9", 108.280, 538.480],
+  ["M9", 158.280, 26.480],
+  ["M9", 158.280, 32.480],
+  ["M9", 158.280, 38.480],
+  ["M9", 158.280, 76.480],
+  ["M9", 158.280, 82.480],
+  ["M9", 158.280, 88.480],
+  ["M9", 158.280, 126.480],
+  ["M9", 158.280, 132.480],
+  ["M9", 158.280, 138.480],
+  ["M9", 158.280, 176.480],
+  ["M9", 158.280, 182.480],
+  ["M9", 158.280, 188.480],
+  ["M9", 158.280, 226.480],
+  ["M9", 158.280, 232.480],
+  ["M9", 158.280, 238.480],
+  ["M9", 158.280, 276.480],
+  ["M9", 158.280, 282.480],
+  ["M9", 158.280, 288.480],
+  ["M9", 158.280, 326.480],
+  ["M9", 158.280, 332.480],
+  ["M9", 158.280, 338.480],
+  ["M9", 158.280, 376.480],
+  ["M9", 158.280, 382.480],
+  ["M9", 158.280, 388.480],
+  ["M9", 158.280, 426.480],
+  ["M9", 158.280, 432.480],
+  ["M9", 158.280, 438.480],
+  ["M9", 158.280, 476.480],
+  ["M9", 158.280, 482.480],
+  ["M9", 158.280, 488.480],
+  ["M9", 158.280, 526.480],
+  ["M9", 158.280, 532.480],
+  ["M9", 158.280, 538.480],
+  ["M9", 208.280, 26.480],
+  ["M9", 208.280, 32.480],
+  ["M9", 208.280, 38.480],
+  ["M9", 208.280, 76.480],
+  ["M9", 208.280, 82.480],
+  ["M9", 208.280, 88.480],
+  ["M9", 208.280, 126.480],
+  ["M9", 208.280, 132.480],
+  ["M9", 208.280, 138.480],
+  ["M9", 208.280, 176.480],
+  ["M9", 208.280, 182.480],
+  ["M9", 208.280, 188.480],
+  ["M9", 208.280, 226.480],
+  ["M9", 208.280, 232.480],
+  ["M9", 208.280, 238.480],
+  ["M9", 208.280, 276.480],
+  ["M9", 208.280, 282.480],
+  ["M9", 208.280, 288.480],
+  ["M9", 208.280, 326.480],
+  ["M9", 208.280, 332.480],
+  ["M9", 208.280, 338.480],
+  ["M9", 208.280, 376.480],
+  ["M9", 208.280, 382.480],
+  ["M9", 208.280, 388.480],
+  ["M9", 208.280, 426.480],
+  ["M9", 208.280, 432.480],
+  ["M9", 208.280, 438.480],
+  ["M9", 208.280, 476.480],
+  ["M9", 208.280, 482.480],
+  ["M9", 208.280, 488.480],
+  ["M9", 208.280, 526.480],
+  ["M9", 208.280, 532.480],
+  ["M9", 208.280, 538.480],
+]
+sources.VSS = [
+  ["M9", 5.080, 23.280],
+  ["M9", 5.080, 29.280],
+  ["M9", 5.080, 35.280],
+  ["M9", 5.080, 73.280],
+  ["M9", 5.080, 79.280],
+  ["M9", 5.080, 85.280],
+  ["M9", 5.080, 123.280],
+  ["M9", 5.080, 129.280],
+  ["M9", 5.080, 135.280],
+  ["M9", 5.080, 173.280],
+  ["M9", 5.080, 179.280],
+  ["M9", 5.080, 185.280],
+  ["M9", 5.080, 223.280],
+  ["M9", 5.080, 229.280],
+  ["M9", 5.080, 235.280],
+  ["M9", 5.080, 273.280],
+  ["M9", 5.080, 279.280],
+  ["M9", 5.080, 285.280],
+  ["M9", 5.080, 323.280],
+  ["M9", 5.080, 329.280],
+  ["M9", 5.080, 335.280],
+  ["M9", 5.080, 373.280],
+  ["M9", 5.080, 379.280],
+  ["M9", 5.080, 385.280],
+  ["M9", 5.080, 423.280],
+  ["M9", 5.080, 429.280],
+  ["M9", 5.080, 435.280],
+  ["M9", 5.080, 473.280],
+  ["M9", 5.080, 479.280],
+  ["M9", 5.080, 485.280],
+  ["M9", 5.080, 523.280],
+  ["M9", 5.080, 529.280],
+  ["M9", 5.080, 535.280],
+  ["M9", 55.080, 23.280],
+  ["M9", 55.080, 29.280],
+  ["M9", 55.080, 35.280],
+  ["M9", 55.080, 73.280],
+  ["M9", 55.080, 79.280],
+  ["M9", 55.080, 85.280],
+  ["M9", 55.080, 123.280],
+  ["M9", 55.080, 129.280],
+  ["M9", 55.080, 135.280],
+  ["M9", 55.080, 173.280],
+  ["M9", 55.080, 179.280],
+  ["M9", 55.080, 185.280],
+  ["M9", 55.080, 223.280],
+  ["M9", 55.080, 229.280],
+  ["M9", 55.080, 235.280],
+  ["M9", 55.080, 273.280],
+  ["M9", 55.080, 279.280],
+  ["M9", 55.080, 285.280],
+  ["M9", 55.080, 323.280],
+  ["M9", 55.080, 329.280],
+  ["M9", 55.080, 335.280],
+  ["M9", 55.080, 373.280],
+  ["M9", 55.080, 379.280],
+  ["M9", 55.080, 385.280],
+  ["M9", 55.080, 423.280],
+  ["M9", 55.080, 429.280],
+  ["M9", 55.080, 435.280],
+  ["M9", 55.080, 473.280],
+  ["M9", 55.080, 479.280],
+  ["M9", 55.080, 485.280],
+  ["M9", 55.080, 523.280],
+  ["M9", 55.080, 529.280],
+  ["M9", 55.080, 535.280],
+  ["M9", 105.080, 23.280],
+  ["M9", 105.080, 29.280],
+  ["M9", 105.080, 35.280],
+  ["M9", 105.080, 73.280],
+  ["M9", 105.080, 79.280],
+  ["M9", 105.080, 85.280],
+  ["M9", 105.080, 123.280],
+  ["M9", 105.080, 129.280],
+  ["M9", 105.080, 135.280],
+  ["M9", 105.080, 173.280],
+  ["M9", 105.080, 179.280],
+  ["M9", 105.080, 185.280],
+  ["M9", 105.080, 223.280],
+  ["M9", 105.080, 229.280],
+  ["M9", 105.080, 235.280],
+  ["M9", 105.080, 273.280],
+  ["M9", 105.080, 279.280],
+  ["M9", 105.080, 285.280],
+  ["M9", 105.080, 323.280],
+  ["M9", 105.080, 329.280],
+  ["M9", 105.080, 335.280],
+  ["M9", 105.080, 373.280],
+  ["M9", 105.080, 379.280],
+  ["M9", 105.080, 385.280],
+  ["M9", 105.080, 423.280],
+  ["M9", 105.080, 429.280],
+  ["M9", 105.080, 435.280],
+  ["M9", 105.080, 473.280],
+  ["M9", 105.080, 479.280],
+  ["M9", 105.080, 485.280],
+  ["M9", 105.080, 523.280],
+  ["M9", 105.080, 529.280],
+  ["M9", 105.080, 535.280],
+  ["M9", 155.080, 23.280],
+  ["M9", 155.080, 29.280],
+  ["M9", 155.080, 35.280],
+  ["M9", 155.080, 73.280],
+  ["M9", 155.080, 79.280],
+  ["M9", 155.080, 85.280],
+  ["M9", 155.080, 123.280],
+  ["M9", 155.080, 129.280],
+  ["M9", 155.080, 135.280],
+  ["M9", 155.080, 173.280],
+  ["M9", 155.080, 179.280],
+  ["M9", 155.080, 185.280],
+  ["M9", 155.080, 223.280],
+  ["M9", 155.080, 229.280],
+  ["M9", 155.080, 235.280],
+  ["M9", 155.080, 273.280],
+  ["M9", 155.080, 279.280],
+  ["M9", 155.080, 285.280],
+  ["M9", 155.080, 323.280],
+  ["M9", 155.080, 329.280],
+  ["M9", 155.080, 335.280],
+  ["M9", 155.080, 373.280],
+  ["M9", 155.080, 379.280],
+  ["M9", 155.080, 385.280],
+  ["M9", 155.080, 423.280],
+  ["M9", 155.080, 429.280],
+  ["M9", 155.080, 435.280],
+  ["M9", 155.080, 473.280],
+  ["M9", 155.080, 479.280],
+  ["M9", 155.080, 485.280],
+  ["M9", 155.080, 523.280],
+  ["M9", 155.080, 529.280],
+  ["M9", 155.080, 535.280],
+  ["M9", 205.080, 23.280],
+  ["M9", 205.080, 29.280],
+  ["M9", 205.080, 35.280],
+  ["M9", 205.080, 73.280],
+  ["M9", 205.080, 79.280],
+  ["M9", 205.080, 85.280],
+  ["M9", 205.080, 123.280],
+  ["M9", 205.080, 129.280],
+  ["M9", 205.080, 135.280],
+  ["M9", 205.080, 173.280],
+  ["M9", 205.080, 179.280],
+  ["M9", 205.080, 185.280],
+  ["M9", 205.080, 223.280],
+  ["M9", 205.080, 229.280],
+  ["M9", 205.080, 235.280],
+  ["M9", 205.080, 273.280],
+  ["M9", 205.080, 279.280],
+  ["M9", 205.080, 285.280],
+  ["M9", 205.080, 323.280],
+  ["M9", 205.080, 329.280],
+  ["M9", 205.080, 335.280],
+  ["M9", 205.080, 373.280],
+  ["M9", 205.080, 379.280],
+  ["M9", 205.080, 385.280],
+  ["M9", 205.080, 423.280],
+  ["M9", 205.080, 429.280],
+  ["M9", 205.080, 435.280],
+  ["M9", 205.080, 473.280],
+  ["M9", 205.080, 479.280],
+  ["M9", 205.080, 485.280],
+  ["M9", 205.080, 523.280],
+  ["M9", 205.080, 529.280],
+  ["M9", 205.080, 535.280],
+]

@@ -23,7 +23,7 @@ const
   MAX_PLANES   : 2;
   PRIM_DEPTH   : 1;
   SETUP_DEPTH  : 2;
-  TOP_DEPTH    : 2;
+  TOP_DEPTH    : 1;
   LANE_DEPTH   : 2;
 
   -- false gives the original plan rule: an end event retires without waiting
@@ -223,8 +223,10 @@ begin
   return true;
 end;
 
--- End event for one slice: ride on the tail, or take a slot
-function post_event(var f : front_t; s : slice_t; endtag : ghost_t; k : lane_t) : boolean;
+-- End event for one slice: ride on the tail, or take a slot.  With the merge
+-- limit an end tag may only be replaced within CACHE planes of the last end tag
+-- that can no longer merge, or the slice waits for a plane setup never sends.
+function post_event(var f : front_t; s : slice_t; endtag : ghost_t) : boolean;
 var
   e : entry_t;
 begin
@@ -488,7 +490,7 @@ end;
 -- ============================================================================
 
 -- A beat of several lanes is taken as single-lane beats in lane order, with
--- nothing in between.  This covers every order the crossbar can produce.
+-- nothing in between, which gives the same slice order.
 ruleset k : lane_t do
 
   rule "primitive end beat"
@@ -501,7 +503,7 @@ ruleset k : lane_t do
     open_prim();
     endtag := ghost_add(front.open_base, front.open_size - 1);
     for s : slice_t do
-      ok := post_event(front, s, endtag, k);
+      ok := post_event(front, s, endtag);
     end;
     close_prim();
   end;
@@ -561,7 +563,7 @@ ruleset k : lane_t do
           if last then
             for s : slice_t do
               if s != owner then
-                ok := post_event(front, s, endtag, k);
+                ok := post_event(front, s, endtag);
               end;
             end;
             close_prim();

@@ -207,8 +207,7 @@ begin
        | (cstage.valid & tile_of(cstage.op.word) = t);
 end;
 
--- An older access in evaluate-to-data order whose merged word the compare
--- stage will forward in the next cycle
+-- Same word one stage ahead, forwarded from compare and select next cycle
 function forward_coming(w : word_t) : boolean;
 begin
   return C_FORWARD & dstage.valid & dstage.op.word = w
