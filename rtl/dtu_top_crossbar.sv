@@ -27,6 +27,7 @@ module dtu_top_crossbar (
   logic [LANES-1:0][1:0]           owner;
   logic [LANES-1:0][TAG_BITS-1:0]  end_tag;
   logic [LANES-1:0]                end_event;
+  logic [LANES-1:0]                bin_below;
   logic [LANES-1:0]                newest_window;
   logic [TAG_BITS-1:0]             newest_end;
   logic [TAG_BITS-1:0]             newest_end_next;
@@ -49,6 +50,16 @@ module dtu_top_crossbar (
       is_last[k] = lane_word[k][Q_LAST_BIT];
       owner[k]   = slice_of(lane_word[k][Q_QX_LSB +: QX_BITS], lane_word[k][Q_QY_LSB +: QY_BITS]);
       end_tag[k] = lane_word[k][Q_END_TAG_LSB +: TAG_BITS];
+    end
+  end
+
+  // bin ends in lower lanes
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      bin_below[k] = seen;
+      seen         = seen | is_bin[k];
     end
   end
 
@@ -102,7 +113,7 @@ module dtu_top_crossbar (
 
     // A quad or bin end makes an entry. An end event rides on the newest entry
     // for this slice, in this beat or waiting in the queue, and takes a slot of
-    // its own only when there is none. A later end tag replaces an earlier one.
+    // its own when it may not ride. A later end tag replaces an earlier one.
     always_comb begin
       for (int k = 0; k < LANES; k++) begin
         entry_lane[k] = (is_quad[k] & (owner[k] == 2'(s))) | is_bin[k];
@@ -125,14 +136,16 @@ module dtu_top_crossbar (
 
     // A bin end never takes a merge. Every event behind it belongs to the
     // next bin, whose planes setup receives only after this bin has resolved.
+    // An event above a bin end in its beat takes a slot even where a quad of
+    // the next bin could carry it, which keeps the decode flat.
     always_comb begin
-      logic open;
-      open = tail_open & ~tail_bin_end;
       for (int k = 0; k < LANES; k++) begin
-        target_open[k] = open;
-        if (entry_lane[k] || event_lane[k]) begin
-          open = ~is_bin[k];
+        logic older;
+        older = 1'b0;
+        for (int j = 0; j < k; j++) begin
+          older = older | entry_lane[j] | event_lane[j];
         end
+        target_open[k] = ~bin_below[k] & (older | (tail_open & ~tail_bin_end));
       end
     end
 

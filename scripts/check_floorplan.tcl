@@ -23,8 +23,9 @@ set tech [ord::get_db_tech]
 # ============================================================================
 # Targets by level
 # ============================================================================
-# Pin sides by port pattern, the first match binding; top supply and signal
-# layers; starting utilization of the core less macros and halos.
+# Each level has its starting utilization of the core less macros and halos,
+# its highest signal and supply layers, its chains by clock, and its pin
+# sides by port pattern, where the first match binds.
 set targets [dict create \
   dtu_slice [dict create utilization 52 signal_layer M6 supply_layer M6 chains {clk 4} \
     sides {{* INPUT left} {* OUTPUT right}}] \
@@ -35,7 +36,7 @@ set targets [dict create \
            {rsv_* * right} {ahb_* * top} {pm_flag * top} {hclk * top} {hresetn * top} \
            {scan_* * bottom} {test_mode * bottom}}]]
 set target [dict get $targets $level]
-set macro_halo 2.0
+set macro_halo [expr {round(2.0 * 1000)}]
 
 # ============================================================================
 # Utilization
@@ -48,10 +49,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set box [$inst getBBox]
-    set low_x  [expr {max([$box xMin] - 2000, [$core xMin])}]
-    set low_y  [expr {max([$box yMin] - 2000, [$core yMin])}]
-    set high_x [expr {min([$box xMax] + 2000, [$core xMax])}]
-    set high_y [expr {min([$box yMax] + 2000, [$core yMax])}]
+    set low_x  [expr {max([$box xMin] - $macro_halo, [$core xMin])}]
+    set low_y  [expr {max([$box yMin] - $macro_halo, [$core yMin])}]
+    set high_x [expr {min([$box xMax] + $macro_halo, [$core xMax])}]
+    set high_y [expr {min([$box yMax] + $macro_halo, [$core yMax])}]
     set blocked [expr {$blocked + [um [expr {$high_x - $low_x}]] * [um [expr {$high_y - $low_y}]]}]
     continue
   }
@@ -63,6 +64,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
 note [format "utilization %.1f%% of %.0f um2 free (target %d%% at the floorplan)" \
   $utilization [expr {$core_area - $blocked}] [dict get $target utilization]]
+# Repair adds cells after the outline is sized, so placement may reach 18
+# points over the start. More than 2 points under it means an oversized core.
 if {[dict get $target utilization] && ($utilization < [dict get $target utilization] - 2 \
     || $utilization > [dict get $target utilization] + 18)} {
   fail [format "utilization %.1f%% is outside %d%% -2/+18" $utilization [dict get $target utilization]]

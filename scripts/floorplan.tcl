@@ -4,11 +4,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set db       [ord::get_db]
-set site     asap7sc7p5t
-set row_step 0.270
-set site_step 0.054
-set row_margin 0.54
+set db         [ord::get_db]
+set site       asap7sc7p5t
+set row_step   0.270
+set site_step  0.054
+set row_margin 0.540
 
 proc snap {value step} {
   return [expr {round(ceil($value / $step - 1e-6)) * $step}]
