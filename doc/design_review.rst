@@ -14,9 +14,10 @@ Lakebed-DTU Design Review
 The architecture plan was reviewed before design work against the requirements
 alone, by working concrete cases through it. Every finding came with a case
 that fails, and the plan was changed for each one. A second reading of the
-changed plan gave findings R2-1 to R2-6, and writing the specification gave
-R2-7 and R2-8. The findings are listed below with the test or run that covers
-each. Section numbers refer to the Lakebed-DTU Specification.
+changed plan gave findings R2-1 to R2-6, writing the specification gave R2-7
+and R2-8, and the first testbench runs of the integrated design gave R2-9. The
+findings are listed below with the test or run that covers each. Section
+numbers refer to the Lakebed-DTU Specification.
 
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
 | ID     | Failing case                             | Severity | Fix                                | Covered by                 |
@@ -30,10 +31,11 @@ each. Section numbers refer to the Lakebed-DTU Specification.
 |        | until setup stopped and every slice      |          | primitive with no quad in the bin  |                            |
 |        | waited at plane lookup.                  |          | (section 4.2).                     |                            |
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
-| DR-2   | The coverage merge kept only a queue of  | serious  | Each quad carries its lane number  | Protocol model 1.          |
-|        | slice numbers per lane. Quad a went on   |          | through the slice, and lane k      | Testbench case protocol    |
-|        | lane 0 to slice 1, then quads b and c    |          | takes a slice's head result only   | (one slice stalled while   |
-|        | went on lanes 0 and 1 to slice 0. With   |          | when it carries k (section 5).     | the lanes interleave).     |
+| DR-2   | The coverage merge kept only a queue of  | serious  | Each quad carries its lane number  | Protocol model 1 (variant  |
+|        | slice numbers per lane. Quad a went on   |          | through the slice, and lane k      | no_lane_check shows it).   |
+|        | lane 0 to slice 1, then quads b and c    |          | takes a slice's head result only   | Testbench case protocol    |
+|        | went on lanes 0 and 1 to slice 0. With   |          | when it carries k (section 5).     | (one slice stalled while   |
+|        |                                          |          |                                    | the lanes interleave).     |
 |        | slice 1 stalled, slice 0 returned b      |          |                                    |                            |
 |        | first and lane 1 took it, so both lanes  |          |                                    |                            |
 |        | carried the wrong quad.                  |          |                                    |                            |
@@ -46,10 +48,10 @@ each. Section numbers refer to the Lakebed-DTU Specification.
 |        | input rate need 1.                       |          |                                    |                            |
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
 | DR-4   | With fewer than 8 cache entries an       | serious  | At least 8 entries. Values below 8 | Elaboration check with     |
-|        | eight-region primitive filled the cache, |          | and above 16 stop elaboration      | PLANE_CACHE_ENTRIES of 7   |
-|        | and its last plane waited for an entry   |          | (section 4.3). The cell count is   | and of 17. Testbench case  |
-|        | that only its own end event could free,  |          | reached by the planned sizes, not  | protocol (eight-region     |
-|        | behind quads that needed that plane.     |          | by a smaller cache.                | primitives back to back).  |
+|        | eight-region primitive filled the cache, |          | and above 16 stop elaboration      | PLANE_CACHE_ENTRIES of 4,  |
+|        | and its last plane waited for an entry   |          | (section 4.3). The cache stays at  | 7 and 17. Testbench case   |
+|        | that only its own end event could free,  |          | 8 entries (section 1).             | protocol (eight-region     |
+|        | behind quads that needed that plane.     |          |                                    | primitives back to back).  |
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
 | DR-5   | The first beat after idle was lost. The  | serious  | Port ingress registers on the      | Testbench case idle (a     |
 |        | gate opened one edge after the beat had  |          | ungated clock. A partition's gate  | single primitive after     |
@@ -101,17 +103,18 @@ each. Section numbers refer to the Lakebed-DTU Specification.
 |        | per cycle, and the bin ran near 2.86     |          | (sections 2 and 7.3).              |                            |
 |        | quads per cycle.                         |          |                                    |                            |
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
-| DR-12  | The latency table left out the register  | minor    | Table corrected to 14 cycles for a | Testbench case latency     |
-|        | on the result path of the far slices. A  |          | quad and 15 for a boundary quad    | (single quads into each    |
-|        | boundary quad to a far slice takes 15 of |          | (section 7.5).                     | slice, plain and boundary) |
+| DR-12  | The latency table left out the register  | minor    | The latency shares count one top   | Testbench case latency     |
+|        | on the result path of the far slices. A  |          | register stage on each side of a   | (single quads into each    |
+|        | boundary quad to a far slice takes 15 of |          | far slice (section 7.5).           | slice, plain and boundary) |
 |        | the 16 cycles.                           |          |                                    | and its latency assertion. |
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
-| R2-1   | Sixteen primitive-end beats of           | serious  | An end event waits at plane lookup | Protocol model 1, wrap     |
-|        | eight-region primitives with no quad in  |          | until its end-tag plane is         | variant. Testbench case    |
-|        | the bin, far ahead of their planes,      |          | resident, so the retired tag never | protocol (end beats far    |
-|        | moved every slice's retired tag by 128,  |          | passes the newest resident plane   | ahead of their planes,     |
-|        | back to the same value modulo 128.       |          | and the window stays within 16 of  | tags wrapping twice).      |
-|        | Planes still to come then looked older   |          | the 128 tags (section 4.2).        |                            |
+| R2-1   | Sixteen primitive-end beats of           | serious  | An end event waits at plane lookup | Protocol model 1 (variant  |
+|        | eight-region primitives with no quad in  |          | until its end-tag plane is         | original_end_rule shows    |
+|        | the bin, far ahead of their planes,      |          | resident, so the retired tag never | it). Testbench case        |
+|        | moved every slice's retired tag by 128,  |          | passes the newest resident plane   | tag_wrap (end beats far    |
+|        | back to the same value modulo 128.       |          | and every compared tag stays below | ahead of their planes,     |
+|        | Planes still to come then looked older   |          | the half range of the 128 tags     | tags wrapping twice).      |
+|        |                                          |          | (sections 4.1 and 4.2).            |                            |
 |        | or newer than they were, and setup       |          |                                    |                            |
 |        | stopped with eight entries counted as    |          |                                    |                            |
 |        | occupied.                                |          |                                    |                            |
@@ -148,15 +151,17 @@ each. Section numbers refer to the Lakebed-DTU Specification.
 |        | per cycle that bank was asked for 1.6    |          |                                    |                            |
 |        | operations per cycle.                    |          |                                    |                            |
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
-| R2-7   | Merging end events could make one entry  | serious  | An end event rides only on an      | Protocol model 1 with the  |
-|        | wait for more planes than the cache      |          | older entry, and only when the     | merge limit switched off   |
-|        | holds. With eight entries, a quad of one |          | merged end tag lies within         | and on. A testbench case   |
-|        | primitive at the queue tail collected    |          | PLANE_CACHE_ENTRIES planes of the  | with a waiting queue tail  |
-|        | the end events of eight following        |          | tag that the slice will have       | and more one-plane         |
-|        | one-plane primitives with no quad in     |          | retired when the entry reaches     | primitives than cache      |
-|        | that slice, then waited for a ninth      |          | plane lookup. Otherwise it takes   | entries that have no quad  |
-|        | plane that setup could not send until    |          | its own slot (section 4.4).        | in that slice is to be     |
-|        | the same entry retired.                  |          |                                    | added.                     |
+| R2-7   | Merging end events could make one entry  | serious  | An end event rides on a waiting    | Protocol model 1 (variant  |
+|        | wait for more planes than the cache      |          | entry only when                    | unlimited_merge shows the  |
+|        | holds, because a merged end tag ran past |          | (end_tag - base) mod 128 <=        | deadlock, and the limited  |
+|        | the cache window. With eight entries, a  |          | PLANE_CACHE_ENTRIES, where base is | rule passes). Testbench    |
+|        | quad of one primitive at the queue tail  |          | the end tag of the newest event    | cases tag_wrap (a held     |
+|        | collected the end events of eight        |          | that can no longer be merged.      | quad with end beats        |
+|        | following one-plane primitives with no   |          | Otherwise it takes its own slot    | merging behind it) and     |
+|        | quad in that slice, then waited for a    |          | (section 4.4).                     | protocol.                  |
+|        | ninth plane that setup could not send    |          |                                    |                            |
+|        | until the same entry retired. Every      |          |                                    |                            |
+|        | slice hung and setup stopped.            |          |                                    |                            |
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
 | R2-8   | A fast clear set the tile bounds to the  | serious  | The bounds of a tile that has not  | Testbench case depth       |
 |        | old clear depth, and a configuration     |          | been written since its last fast   | (second bin with clear     |
@@ -166,9 +171,51 @@ each. Section numbers refer to the Lakebed-DTU Specification.
 |        | function less, a new depth of 5 was      |          | (section 3.5).                     |                            |
 |        | trivially accepted although 5 < 0 fails. |          |                                    |                            |
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
+| R2-9   | An end event of the next bin rode on a   | serious  | An end event never rides on a bin  | Testbench case protocol (a |
+|        | bin-end entry. The bin end then waited   |          | end, neither on the queue tail nor | bin end on lane 0 with a   |
+|        | at plane lookup for a plane of the next  |          | in its own beat, and the top never | last quad of the next bin  |
+|        | bin, which setup could not send because  |          | sets retire on a bin end (section  | for another slice on lane  |
+|        | the primitive port stays closed until    |          | 4.4).                              | 1).                        |
+|        | the bin resolves. The bin deadlocked.    |          |                                    |                            |
++--------+------------------------------------------+----------+------------------------------------+----------------------------+
+
+------------------------------
+2  Slice Pipeline Model Cases
+------------------------------
+
+Protocol model 2 steps the slice pipeline cycle by cycle (Specification,
+section 11.2). Each of its variants switches one rule off, and the
+counterexample it gives confirms that rule. The four counterexamples are
+listed below.
+
++------+---------------------------+--------------------------------------------+--------------------------------------+
+| ID   | Variant                   | Failing case                               | Design rule confirmed                |
++======+===========================+============================================+======================================+
+| M1   | no_compare_forward        | Quads A and B go back to back to one       | The compare stage forwards its word  |
+|      |                           | cleared word. B takes its data in the      | to the access just behind it, and    |
+|      |                           | cycle before A's write enters the buffer,  | that access reads no other source    |
+|      |                           | finds the clear value and passes a sample  | (section 5.1).                       |
+|      |                           | that A has already written.                |                                      |
++------+---------------------------+--------------------------------------------+--------------------------------------+
+| M2   | no_tile_check             | Two full-mask quads at equal depth go back | A shortcut is taken only when no     |
+|      |                           | to back to one quad after a clear. B sees  | access to the same tile is in the    |
+|      |                           | the bounds before A updates them and is    | issue, compare or bound-update stage |
+|      |                           | trivially accepted, although with less     | (section 3.5).                       |
+|      |                           | only A passes.                             |                                      |
++------+---------------------------+--------------------------------------------+--------------------------------------+
+| M3   | no_read_on_buffer_hit     | A write waits in the buffer, and a later   | A word found in a write buffer is    |
+|      |                           | access to the word skips its SRAM read.    | still read from the SRAM (section    |
+|      |                           | The buffer drains in that cycle, and the   | 5.1).                                |
+|      |                           | access finds no data source.               |                                      |
++------+---------------------------+--------------------------------------------+--------------------------------------+
+| M4   | no_full_buffer_stall      | Writes to two words of one bank in         | A write buffer never overflows. The  |
+|      |                           | consecutive cycles, then a read on that    | slice reserves buffer space at issue |
+|      |                           | bank that keeps the bank from draining,    | for every write in flight (section   |
+|      |                           | overflow a buffer of one entry.            | 5.1).                                |
++------+---------------------------+--------------------------------------------+--------------------------------------+
 
 -------------------------
-2  Checks Without a Fault
+3  Checks Without a Fault
 -------------------------
 
 The same readings recomputed the items below and found no fault.
@@ -183,9 +230,9 @@ Re-origin gives the correct depth at every sample                               
 Every quad has exactly one slice, bank and word                                     Specification, section 2.3
 The lane and coverage words fit 48 and 24 bits                                      Interface, section 4
 The compare, select and forward loop leaves about 600 ps of logic at SS (estimate)  Specification, section 8.3
-Top routes of 170 to 210 um fit the 40% budget with the planned register stages     Specification, section 8.1
+Top routes fit the 40% budget with the register stages (open at the present die)    Specification, section 8.1
 Slice and setup outlines hold their cells at 52% and 54%                            Specification, section 9.2
-Aspect ratio of 2.2 and pin counts per edge                                         Specification, sections 9 and 9.3
+Aspect ratio within 2.0 to 2.3 and pin counts per edge                              Specification, sections 9 and 9.3
 The IR split adds up to 2.5%                                                        Specification, section 10
 Idle leakage with 32% SLVT is small against full-load power                         to be measured by the idle power run
 ==================================================================================  ====================================

@@ -116,9 +116,9 @@ with ``rast_valid`` high at an edge where ``rast_ready`` is high, and its lanes
 are taken together. Within a beat lane 0 is the oldest, then lanes 1, 2 and 3,
 and a lane with ``rast_valid`` low is not part of the beat. ``rast_ready`` is low
 while the core is in reset and until a configuration has been applied after
-it. It also falls when the crossbar or a slice queue cannot take a full beat.
-A kind-3 lane is dropped at ingress and adds 1 to ERRORS, and the other lanes
-of its beat proceed.
+it. Otherwise it is a register that follows the space rule of the Lakebed-DTU
+Specification, section 7.6. A kind-3 lane is dropped at ingress and adds 1 to
+ERRORS, and the other lanes of its beat proceed.
 
 3.2  Primitives
 ~~~~~~~~~~~~~~~
@@ -126,8 +126,8 @@ of its beat proceed.
 A primitive is taken when ``prim_valid`` and ``prim_ready`` are both high, and
 two primitives are never taken at consecutive edges. A primitive of kind 1 (bin
 end) is consumed by the top. After it ``prim_ready`` stays low until the bin has
-been resolved (the count of bins resolved equals the count of primitive bin
-ends) and any pending configuration has been applied. ``prim_ready`` is low
+been resolved (the count of bins resolved is at least the count of primitive
+bin ends) and any pending configuration has been applied. ``prim_ready`` is low
 while the core is in reset and until a configuration has been applied after
 it. The rasterizer stream and the primitive stream must end the same bins.
 
@@ -157,17 +157,26 @@ counts as resolved at the edge at which word 2,047 is taken.
 
 The slave has zero wait states. An address phase is sampled when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY
-transfers and unselected cycles get OKAY without effect. Registers are decoded
-from ``ahb_haddr[11:2]``. A write updates only the byte lanes that
-``ahb_hsize`` and ``ahb_haddr[1:0]`` select (byte, halfword or word), and a
-read returns the whole word. A read that follows a write to the same register
-returns the written value. An unmapped offset gets the two-cycle ERROR response
-(``ahb_hreadyout`` low and ``ahb_hresp`` high, then both high), reads return 0
-and writes are ignored. A write to a read-only register is ignored with OKAY.
-An unaligned transfer, or one with ``ahb_hsize`` above 2, is outside AHB-Lite on
-a 32-bit bus and its effect is not specified. While ``hresetn`` is low
-``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the first address phase
-after ``hresetn`` rises is served normally.
+transfers and unselected cycles get OKAY without effect. ``ahb_htrans[0]``,
+``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are not read. Registers
+are decoded from ``ahb_haddr[11:2]``, and a read returns the whole word. A
+write updates the byte lanes below, whatever the alignment, and never gets
+ERROR for its size.
+
+=============  ======================================================
+``ahb_hsize``  Byte lanes written
+=============  ======================================================
+0 (byte)       the lane selected by ``ahb_haddr[1:0]``
+1 (halfword)   lanes 1 and 0, or 3 and 2 when ``ahb_haddr[1]`` is 1
+2 or more      all four lanes
+=============  ======================================================
+
+A read that follows a write to the same register returns the written value. An
+unmapped offset gets the two-cycle ERROR response (``ahb_hreadyout`` low and
+``ahb_hresp`` high, then both high), reads return 0 and writes are ignored. A
+write to a read-only register is ignored with OKAY. While ``hresetn`` is low
+``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the first address
+phase after ``hresetn`` rises is served normally.
 
 ---------------
 4  Word Formats
@@ -254,8 +263,16 @@ Bits         Field      Meaning
 
 For kind 0, bit 36 stays the rasterizer's last flag and is used only for
 coverage, while ``retire`` says whether an end event rides on the entry. Kind 1
-always retires. Kind 2 may also carry ``retire``, for an event older than the
-bin end.
+always retires. The top never sets ``retire`` on a bin end (kind 2).
+
+The top merges end events by the rules of the Lakebed-DTU Specification,
+section 4.4. An event rides on a waiting entry only when
+``(end_tag - base) mod 128 <= PLANE_CACHE_ENTRIES``, where ``base`` is the end
+tag of the newest event that can no longer be merged, and otherwise it takes
+its own slot. It never rides on a bin end, and an entry already offered to the
+slice is never changed. The slice input queue merges a kind-1 entry onto its
+tail only when at least two entries are stored, the tail is not a bin end, and
+the tail carries no end tag yet or the same one.
 
 4.5  Coverage lane word
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,14 +319,14 @@ The setup partition has the ports below. Every data and handshake port is on
 | ``clk``                        | in     | 1       | Gated core clock from its root gate                |
 +--------------------------------+--------+---------+----------------------------------------------------+
 | ``rst_n``                      | in     | 1       | Synchronous, active low, from the top's            |
-|                                |        |         | synchronizer                                       |
+|                                |        |         | synchronizer, registered once inside               |
 +--------------------------------+--------+---------+----------------------------------------------------+
 | ``prim_valid``                 | in     | 1       | Primitive offered (kind 0 only, the top consumes   |
 |                                |        |         | bin ends)                                          |
 +--------------------------------+--------+---------+----------------------------------------------------+
-| ``prim_ready``                 | out    | 1       | At most one primitive taken every two cycles       |
+| ``prim_ready``                 | out    | 1       | Registered, low in the cycle after an accept       |
 +--------------------------------+--------+---------+----------------------------------------------------+
-| ``prim_data``                  | in     | 128     | Primitive word                                     |
+| ``prim_data``                  | in     | 128     | Primitive word, bits ``[127:108]`` not read        |
 +--------------------------------+--------+---------+----------------------------------------------------+
 | ``plane_valid``                | out    | 1       | Plane broadcast, no ready                          |
 +--------------------------------+--------+---------+----------------------------------------------------+
@@ -327,7 +344,7 @@ The setup partition has the ports below. Every data and handshake port is on
 | ``cfg_region_y``               | in     | 128     | ``Y_r`` at ``[16r+15:16r]``, signed                |
 +--------------------------------+--------+---------+----------------------------------------------------+
 | ``busy``                       | out    | 1       | Registered, high while any primitive or plane is   |
-|                                |        |         | inside                                             |
+|                                |        |         | inside or ``plane_valid`` is high                  |
 +--------------------------------+--------+---------+----------------------------------------------------+
 | ``scan_in``, ``scan_out``      | in,    | 4, 4    | Chains, ``scan_out`` tied 0 in RTL                 |
 |                                | out    |         |                                                    |
@@ -335,12 +352,24 @@ The setup partition has the ports below. Every data and handshake port is on
 | ``scan_en``, ``test_mode``     | in     | 1, 1    | Used only by the flow and by a local clock gate    |
 +--------------------------------+--------+---------+----------------------------------------------------+
 
-Setup expands one region per cycle. Planes leave at one per cycle while the
-queue bypass applies and at one per two cycles while a backlog drains from the
-SRAMs, and the queue holds 128 planes. A plane is broadcast only when, for
-every slice, ``(last_sent_tag - plane_retired_s) mod 128 < PLANE_CACHE_ENTRIES``,
-counting planes in the top's broadcast stage as sent. After reset every retired
-level and ``last_sent_tag`` are 127.
+Setup expands one region per cycle. A primitive reaches ``plane_valid`` 9
+cycles after its handshake, and each later region of the primitive one cycle
+later. ``prim_ready`` is high only when the input register will be free and the
+plane queue has room, by the rule of the Lakebed-DTU Specification, section
+7.6, so at most 128 planes are inside. The plane rates are given in section 7.4
+of the same document. A plane is broadcast only when, for every slice,
+``(last_sent_tag - plane_retired_s) mod 128 < PLANE_CACHE_ENTRIES``, counting
+planes in the top's broadcast stage as sent. After reset every retired level
+and ``last_sent_tag`` are 127. A change of ``plane_retired_s`` at the port
+reaches ``plane_valid`` 3 cycles later.
+
+While ``plane_valid`` is low, ``plane_tag`` and ``plane_data`` hold the last
+plane sent (``plane_tag`` is 127 after reset). ``busy`` may stay high one cycle
+longer than the work inside. Setup registers ``rst_n`` once, so it enters and
+leaves reset one cycle after its pin. The region table is sampled in every
+cycle and must be stable while ``busy`` is high. Bits ``[127:108]`` of
+``prim_data``, the kind bit included, are not read, so a bin end must never
+reach setup.
 
 ------------------
 6  dtu_slice Ports
@@ -354,7 +383,7 @@ Each depth slice has the ports below. Every data and handshake port is on
 +==========================+========+========+==========================================================+
 | ``clk``                  | in     | 1      | Gated core clock from its root gate                      |
 +--------------------------+--------+--------+----------------------------------------------------------+
-| ``rst_n``                | in     | 1      | Synchronous, active low                                  |
+| ``rst_n``                | in     | 1      | Synchronous, active low, registered once inside          |
 +--------------------------+--------+--------+----------------------------------------------------------+
 | ``quad_valid``           | in     | 1      | Entry offered                                            |
 +--------------------------+--------+--------+----------------------------------------------------------+
@@ -394,7 +423,8 @@ Each depth slice has the ports below. Every data and handshake port is on
 | ``stat_access``          | out    | 1      | One-cycle pulse per access issued (a boundary quad       |
 |                          |        |        | issues two)                                              |
 +--------------------------+--------+--------+----------------------------------------------------------+
-| ``stat_read``            | out    | 1      | One-cycle pulse per SRAM read issued                     |
+| ``stat_read``            | out    | 1      | One-cycle pulse per SRAM read of a depth test (resolve   |
+|                          |        |        | reads are not counted)                                   |
 +--------------------------+--------+--------+----------------------------------------------------------+
 | ``scan_in``,             | in,    | 4, 4   | Chains, ``scan_out`` tied 0 in RTL                       |
 | ``scan_out``             | out    |        |                                                          |
@@ -403,10 +433,12 @@ Each depth slice has the ports below. Every data and handshake port is on
 | ``test_mode``            |        |        |                                                          |
 +--------------------------+--------+--------+----------------------------------------------------------+
 
-The slice's share of the latency is at most 8 cycles from its quad handshake to
-``cov_valid`` high for an unloaded quad, and 9 for a boundary quad. A kind-1
-entry returns no result, a kind-0 entry returns one, and a kind-2 entry returns
-its bin-end result after every older entry of the slice has its result.
+A slice registers ``rst_n`` once, so it leaves reset one cycle after its pin,
+and ``quad_ready`` is low for that cycle. For an unloaded quad ``cov_valid``
+rises 7 cycles after the quad handshake, and 8 cycles after it for a boundary
+quad. A kind-1 entry returns no result, a kind-0 entry returns one, and a
+kind-2 entry returns its bin-end result after every older entry of the slice
+has its result. The resolve port gives at most one word every second cycle.
 
 ---------------
 7  Sensor Macro
@@ -430,12 +462,17 @@ Port              Dir     Width  Description
 
 The handshake is unclocked and four-phase: ``req`` rises with a code held,
 ``ack`` rises, ``req`` falls, ``ack`` falls. ``req`` passes a two-flop
-synchronizer on the ungated ``clk``. When capture is armed, the synchronized
-rising edge of ``req`` captures ``code`` and raises ``ack``, and ``ack`` falls after
-the synchronized ``req`` falls. During a core reset ``ack`` follows the
-synchronized ``req`` without capturing, and capture is armed again only after
-``req`` has been seen low. The skew between ``code`` and ``req`` at the
-synchronizer must be at most 200 ps.
+synchronizer on the ungated ``clk``, and ``ack`` is a register that follows
+the synchronized ``req``. Counting the first ``clk`` edge that samples ``req``
+high as edge 1, the synchronized ``req`` rises at edge 2, and ``code`` is
+captured and ``ack`` rises at edge 3. Counted in the same way from the first
+edge that samples ``req`` low, ``ack`` falls at edge 3, one ``clk`` cycle after
+the synchronized ``req`` falls. A code is captured only at an edge where the synchronized
+``req`` is high and ``ack`` is low. During a core reset ``ack`` follows the
+synchronized ``req`` without capturing, so a ``req`` still high when the reset
+ends is already acknowledged, and the next capture waits for ``req`` to fall
+and rise again. The skew between ``code`` and ``req`` at the synchronizer must
+be at most 200 ps.
 
 7.2  Threshold flag
 ~~~~~~~~~~~~~~~~~~~
@@ -443,7 +480,9 @@ synchronizer must be at most 200 ps.
 ``pm_flag`` is a registered output on ``clk``. It is high while a reading has
 been captured since the last core reset and the last reading is at or above
 the threshold in force, and low during and after a core reset until the next
-such reading.
+such reading. It follows a new reading or a new threshold one ``clk`` cycle
+later. The threshold in force changes only when a configuration is applied
+(section 8.1).
 
 ------------
 8  Registers
@@ -467,7 +506,7 @@ Offset      Name                          Access       Reset        Description
 0x048       QUADS                         RO           0            Quads accepted (kind 0)
 0x04C       ACCESSES                      RO           0            Sum of ``stat_access`` of the four slices
 0x050       READS                         RO           0            Sum of ``stat_read`` of the four slices
-0x054       ERRORS                        RO           0            Malformed beats dropped
+0x054       ERRORS                        RO           0            Malformed lanes dropped
 ==========  ============================  ===========  ===========  =========================================
 
 The fields of each register are listed below. Bits not listed are reserved,
@@ -479,12 +518,14 @@ read 0 and ignore writes.
 | ID               | [31:0]     | ID             | 0x4454_0100                                          |
 +------------------+------------+----------------+------------------------------------------------------+
 | CONTROL          | [0]        | APPLY          | Writing 1 starts a configuration transfer (section   |
-|                  |            |                | 8.1). Writing 0 has no effect.                       |
+|                  |            |                | 8.1). It acts only in a write that includes byte     |
+|                  |            |                | lane 0 with bit 0 set. Writing 0 has no effect.      |
 +------------------+------------+----------------+------------------------------------------------------+
 | STATUS           | [0]        | CORE_RESET     | 1 while the core is in reset, seen through a         |
 |                  |            |                | synchronizer                                         |
 +------------------+------------+----------------+------------------------------------------------------+
-| STATUS           | [1]        | TRANSFER_BUSY  | Transfer request or acknowledge high                 |
+| STATUS           | [1]        | TRANSFER_BUSY  | Transfer request or acknowledge high, and 1 for the  |
+|                  |            |                | 7 ``hclk`` cycles after ``hresetn`` rises            |
 +------------------+------------+----------------+------------------------------------------------------+
 | STATUS           | [2]        | APPLY_PENDING  | APPLY written while a transfer was busy, cleared     |
 |                  |            |                | when its transfer starts                             |
@@ -511,11 +552,14 @@ read 0 and ignore writes.
 +------------------+------------+----------------+------------------------------------------------------+
 | QUADS            | [31:0]     | COUNT          | Quads accepted since core reset, wraps               |
 +------------------+------------+----------------+------------------------------------------------------+
-| ACCESSES         | [31:0]     | COUNT          | Accesses issued since core reset, wraps              |
+| ACCESSES         | [31:0]     | COUNT          | Accesses issued since core reset, two for a boundary |
+|                  |            |                | quad, wraps                                          |
 +------------------+------------+----------------+------------------------------------------------------+
-| READS            | [31:0]     | COUNT          | SRAM reads issued since core reset, wraps            |
+| READS            | [31:0]     | COUNT          | SRAM reads of depth tests since core reset, resolve  |
+|                  |            |                | reads excluded, wraps                                |
 +------------------+------------+----------------+------------------------------------------------------+
-| ERRORS           | [15:0]     | COUNT          | Malformed lanes dropped since core reset, wraps      |
+| ERRORS           | [15:0]     | COUNT          | Malformed lanes dropped since core reset (0 to 4 per |
+|                  |            |                | beat), wraps                                         |
 +------------------+------------+----------------+------------------------------------------------------+
 
 8.1  Configuration transfer
@@ -529,25 +573,31 @@ image at a bin boundary. A bin is open from the moment the primitive port
 opens until that bin has been resolved after its primitive bin end. A transfer
 that reaches the core while the port is still closed after a core reset is
 applied at once, and any other transfer is applied at the end of the open bin,
-before the port opens again. A transfer starts on
-an APPLY write when none is busy, or when the core needs a configuration after
-its own reset. An APPLY written while a transfer is busy sets APPLY_PENDING,
-and one further transfer starts when the busy one ends, with an image taken at
-that moment. Several such writes give one further transfer.
+before the port opens again. A transfer starts on an APPLY write when none is
+busy, or when the core needs a configuration after its own reset and ``hclk``
+sees the core out of reset. No transfer starts while STATUS.TRANSFER_BUSY is 1,
+which includes the 7 ``hclk`` cycles after ``hresetn`` rises. A transfer sends
+the registers as they are when it starts. An APPLY written while a transfer is
+busy sets APPLY_PENDING, and one further transfer starts when the busy one
+ends, with an image taken at that moment. Several such writes give one further
+transfer.
 
 8.2  Status
 ~~~~~~~~~~~
 
 The registers fed by the core (SENSOR, BINS, QUADS, ACCESSES, READS and
 ERRORS) reach the bus through repeated snapshots, so a read returns a whole
-value that may lag the core by a few ``hclk`` cycles. STATUS.CORE_RESET and
-STATUS.PM_FLAG pass synchronizers. Counters count from the last core reset.
-While the core is in reset, as seen through the synchronizer, SENSOR, BINS,
-QUADS, ACCESSES, READS and ERRORS read 0 and STATUS.CORE_RESET reads 1, with
-zero wait states. STATUS.TRANSFER_BUSY and STATUS.APPLY_PENDING keep showing
-the AHB side's transfer state, and STATUS.PM_FLAG reads 0 once the low
-``pm_flag`` has passed its synchronizer. After an AHB reset alone the status
-registers show the core's values again after the next snapshot.
+value that lags the core. An event reaches the core's counters two ``clk``
+cycles after it happens, and a register read reflects every event older than
+16 ``hclk`` cycles. STATUS.CORE_RESET and STATUS.PM_FLAG pass synchronizers.
+Counters count from the last core reset and wrap.
+
+While ``hclk`` sees the core in reset, STATUS.CORE_RESET reads 1,
+STATUS.TRANSFER_BUSY and STATUS.APPLY_PENDING keep showing the AHB side's
+transfer state, STATUS.PM_FLAG reads 0 once the low ``pm_flag`` has passed its
+synchronizer, and SENSOR, BINS, QUADS, ACCESSES, READS and ERRORS read 0, all
+with zero wait states. After ``hresetn`` these six registers read 0 until the
+first snapshot arrives, and then show the core's values again.
 
 Once every result of the traffic has been returned, ACCESSES equals QUADS plus
 the number of boundary quads accepted. READS depends on which read shortcuts the
@@ -576,8 +626,10 @@ The ports behave as follows around a reset of each domain.
 |                        | accesses have no effect. The core keeps running on its active          |
 |                        | configuration and its ports are not affected.                          |
 +------------------------+------------------------------------------------------------------------+
-| ``hresetn`` released   | The first address phase is served. The core loads nothing until the    |
-|                        | next APPLY write, or until its own reset.                              |
+| ``hresetn`` released   | The first address phase is served. STATUS.TRANSFER_BUSY reads 1 for 7  |
+|                        | ``hclk`` cycles while the handshake settles. The core loads nothing    |
+|                        | until the next APPLY write or its own reset, except in the case of     |
+|                        | section 10 (AHB reset during a configuration transfer).                |
 +------------------------+------------------------------------------------------------------------+
 
 ----------------------
@@ -634,23 +686,27 @@ must accept every order listed.
 |                                | again. The port counts as an open bin even before its first    |
 |                                | primitive.                                                     |
 +--------------------------------+----------------------------------------------------------------+
-| Status read during a core      | STATUS.CORE_RESET reads 1 and the core-fed registers read 0,   |
-| reset                          | with no wait state.                                            |
+| Status read during a core      | STATUS.CORE_RESET reads 1, TRANSFER_BUSY and APPLY_PENDING     |
+| reset                          | show the transfer state, PM_FLAG reads 0 and SENSOR to ERRORS  |
+|                                | read 0, with no wait state (section 8.2).                      |
 +--------------------------------+----------------------------------------------------------------+
 | Sensor reading against a       | The read shows the previous or the new reading, each whole,    |
 | register read                  | because the status crossing moves snapshots. The order is      |
 |                                | free.                                                          |
 +--------------------------------+----------------------------------------------------------------+
-| Sensor reading during a core   | Not captured. ``ack`` follows the synchronized ``req`` and     |
-| reset                          | capture is armed again after ``req`` has been seen low.        |
+| Sensor reading during a core   | Not captured. ``ack`` follows the synchronized ``req``, and    |
+| reset                          | the next capture waits for ``req`` to fall and rise again.     |
 +--------------------------------+----------------------------------------------------------------+
-| Core reset during a            | After the reset the core applies a whole image, either the     |
-| configuration transfer         | held one or that of a transfer started for its reset. The      |
-|                                | order is free and no partial image is applied.                 |
+| Core reset during a            | The transfer in flight is acknowledged without being applied.  |
+| configuration transfer         | Once ``hclk`` sees the core out of reset, a new transfer       |
+|                                | carries the current registers and is applied at the first bin  |
+|                                | boundary. No partial image is applied.                         |
 +--------------------------------+----------------------------------------------------------------+
-| AHB reset during a             | A transfer already seen by the core is applied with its held   |
-| configuration transfer         | image. Otherwise the transfer is abandoned. The defaults are   |
-|                                | never sent by an AHB reset alone.                              |
+| AHB reset during a             | The core loads nothing, except when it reaches a bin boundary  |
+| configuration transfer         | in the few ``clk`` cycles (about three) before it sees the     |
+|                                | request fall. It then applies the held image, which keeps the  |
+|                                | register values from before the reset. The defaults are never  |
+|                                | sent by an AHB reset alone.                                    |
 +--------------------------------+----------------------------------------------------------------+
 | AHB access while ``hresetn``   | No effect, ``ahb_hreadyout`` high.                             |
 | is low                         |                                                                |
@@ -682,6 +738,9 @@ must accept every order listed.
 | Unmapped AHB offset            | Two-cycle ERROR, read data 0, write ignored.                   |
 +--------------------------------+----------------------------------------------------------------+
 | Write to a read-only register  | Ignored, OKAY.                                                 |
++--------------------------------+----------------------------------------------------------------+
+| Byte, halfword or oversized    | Byte lanes as in section 3.5, OKAY. An APPLY needs byte lane 0 |
+| AHB write                      | with bit 0 set.                                                |
 +--------------------------------+----------------------------------------------------------------+
 | Counter overflow               | Wraps to 0.                                                    |
 +--------------------------------+----------------------------------------------------------------+

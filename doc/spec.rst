@@ -23,25 +23,38 @@ PDK at 1.1 GHz (0.909 ns at SS, 0.63 V, 100 C) as a top level with two kinds of
 hardened partition.
 
 The levels and instances below are used under these names in RTL, scripts and
-sign-off configurations.
+sign-off configurations, with the cell count of the first synthesis of each
+level.
 
-===============  =============  ============================  =============  =======================================
-Level            Module         Instances                     Planned cells  Memories
-===============  =============  ============================  =============  =======================================
-Top              ``dtu_top``    1                             12,000         ``thermal_droop_sensor`` (``u_sensor``)
-Setup partition  ``dtu_setup``  ``u_setup``                   20,000         2 x ``fakeram7_128x64``
-Depth slice      ``dtu_slice``  ``u_slice0`` to ``u_slice3``  22,000 each    2 x ``fakeram_256x128`` each
-Total                                                         120,000        10 SRAMs, 1 sensor macro
-===============  =============  ============================  =============  =======================================
+===============  =============  ============================  ==================  =======================================
+Level            Module         Instances                     Synthesized cells   Memories
+===============  =============  ============================  ==================  =======================================
+Top              ``dtu_top``    1                             about 27,300        ``thermal_droop_sensor`` (``u_sensor``)
+Setup partition  ``dtu_setup``  ``u_setup``                   13,962              2 x ``fakeram7_128x64``
+Depth slice      ``dtu_slice``  ``u_slice0`` to ``u_slice3``  39,347 each         2 x ``fakeram_256x128`` each
+Total                                                         about 199,000       10 SRAMs, 1 sensor macro
+===============  =============  ============================  ==================  =======================================
 
-The cell counts are planned values, to be confirmed by the first synthesis run.
-The one sizing parameter is ``PLANE_CACHE_ENTRIES`` of ``dtu_slice``, planned
-at 8. After the first synthesis it is set between 8 and 16 to bring the total
-nearest 120,000 cells. The value comes from ``dtu_pkg`` and the top
-instantiates the partitions without a parameter override. A value below 8 or
-above 16 stops elaboration, because the slice then instantiates a module named
-``plane_cache_entries_out_of_range`` that does not exist (section 4.3 gives the
-reasons for both limits).
+The partition counts come from ORFS synthesis at the WC corner and include the
+two SRAMs of each partition (2,220 flops in setup and 6,344 in a slice). The
+top count comes from a Yosys synthesis of the top level against the SS
+libraries, with the partitions and the sensor as black boxes, and includes the
+control block. That run gave 27,252 cells before the merge limit of section
+4.4 was added to the crossbar, so the top is given as about 27,300 cells. The
+total is 4 x 39,347 + 13,962 + 27,300, about 199,000 cells. The synthesis step
+of the project flow, also ORFS at the WC corner, produces the netlists from
+which the floorplan is sized (section 9.2) and counts 40,057 cells per slice,
+14,509 for setup and 36,716 for the top.
+
+The one sizing parameter is ``PLANE_CACHE_ENTRIES`` of ``dtu_slice``. It was
+to be set between 8 and 16 after the first synthesis, to bring the total
+nearest 120,000 cells. The total is already above 120,000 by either count with
+the minimum of 8, and a larger cache only adds cells, so ``PLANE_CACHE_ENTRIES`` stays at
+8. No function is cut or padded to reach a size. The value comes from
+``dtu_pkg`` and the top instantiates the partitions without a parameter
+override. A value below 8 or above 16 stops elaboration, because the slice then
+instantiates a module named ``plane_cache_entries_out_of_range`` that does not
+exist (section 4.3 gives the reasons for both limits).
 
 1.1  Units
 ~~~~~~~~~~
@@ -55,8 +68,8 @@ The design contains the units listed below, grouped by level.
 |              |                        | malformed beats.                                             |
 +--------------+------------------------+--------------------------------------------------------------+
 | Top          | Quad crossbar          | Routes every quad to its slice in lane and beat order, adds  |
-|              |                        | the lane number, and delivers primitive-end and bin-end      |
-|              |                        | events to all four slices.                                   |
+|              |                        | the lane number, delivers primitive-end and bin-end events   |
+|              |                        | to all four slices and merges end events (section 4.4).      |
 +--------------+------------------------+--------------------------------------------------------------+
 | Top          | Primitive ingress      | Passes primitives to setup and consumes primitive bin ends   |
 |              |                        | (section 4.5).                                               |
@@ -90,7 +103,8 @@ The design contains the units listed below, grouped by level.
 +--------------+------------------------+--------------------------------------------------------------+
 | Slice        | Evaluator              | Four sample depths per access, in two stages.                |
 +--------------+------------------------+--------------------------------------------------------------+
-| Slice        | Tile and clear state   | Per-tile min, max and valid, and one cleared bit per quad.   |
+| Slice        | Tile and clear state   | Per-tile min, max and fresh bit, and one cleared bit per     |
+|              |                        | quad.                                                        |
 +--------------+------------------------+--------------------------------------------------------------+
 | Slice        | Order unit             | In-flight table by word and by tile, split of boundary quads |
 |              |                        | into two accesses.                                           |
@@ -183,7 +197,7 @@ The fast-clear index ``{b, w}`` is unique within a slice for the same reason.
 
 A tile is 8 x 8 quads, so the bin has 32 tiles. A tile is made of 16 aligned
 2 x 2 blocks and each block gives one quad to every slice, so a slice holds 16
-quads of every tile. Each slice keeps ``tile_min``, ``tile_max`` and a valid bit
+quads of every tile. Each slice keeps ``tile_min``, ``tile_max`` and a fresh bit
 for each of the 32 tiles, and one cleared bit for each of its 512 quads.
 
 -------------------
@@ -296,9 +310,10 @@ Code  Function          Passes when
 A sample passes when its mask bit is set and the comparison holds. When the
 depth-write bit of the plane is 1, the stored depth of every passing sample
 becomes its new depth. A cleared quad reads as the clear depth
-(``cfg_clear_depth``) in every sample. The first write to a cleared quad writes
-the full word, with the clear depth in the samples that do not pass, and
-clears its cleared bit.
+(``cfg_clear_depth``) in every sample. An access with depth write to a cleared
+quad writes the full word, with the clear depth in the samples that do not
+pass, even when no sample passes, and clears its cleared bit. Cleared bits are
+cleared in input order, at the order stage of the slice.
 
 3.5  Hierarchical-Z and fast clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,9 +321,14 @@ clears its cleared bit.
 Hierarchical-Z is an optimization only. Pass masks and stored depths are
 exactly those of the plain test of section 3.4. Each slice keeps, for each
 tile, ``tile_min`` and ``tile_max`` such that every stored or cleared depth of
-its 16 quads of that tile lies between them. A write widens the bounds of its
-tile to include the written samples, and a fast clear sets every tile to
-(clear depth, clear depth, valid). A tile that is not valid takes no shortcut.
+its 16 quads of that tile lies between them. A bound is stored as its upper 16
+bits. ``tile_min`` is read with the lower 16 bits 0 (rounded down) and
+``tile_max`` with the lower 16 bits 1 (rounded up), so the rounding only widens
+the bounds. A tile is fresh while it has not been written since the last fast
+clear, and both bounds of a fresh tile are then the upper 16 bits of the clear
+depth in force. An access that writes at least one sample widens the bounds of
+its tile to include the new depth of every sample in its mask and clears the
+fresh bit of the tile. A fast clear marks every tile fresh.
 
 A read may be skipped in two cases, and only for functions 1, 3, 4 and 6. A
 quad is rejected when every masked sample fails against the bound below, and
@@ -333,18 +353,17 @@ four samples and, with depth write, its new word does not depend on the old
 one, so no read is needed. Reads of cleared quads are also skipped, because
 their value is the clear depth.
 
-A shortcut is taken only when no access to the same tile is in flight. An
-older access still in the pipeline or in a write buffer can store a depth
-outside the current bounds. For example, with bounds (10, 20), an older write of
-5 and a new depth of 7 under function 1, the bounds would accept the new quad
-although ``7 < 5`` fails.
+A shortcut is taken only when no access to the same tile is in the issue,
+compare or bound-update stage. An older access that has not yet updated the
+bounds can store a depth outside them. For example, with bounds (10, 20), an
+older write of 5 and a new depth of 7 under function 1, the bounds would accept
+the new quad although ``7 < 5`` fails.
 
 A configuration can change the clear depth at a bin boundary (section 6.3).
-Every quad is cleared at that point, but tile bounds set by an earlier fast
-clear would still hold the old value, and the last slice to finish may still be
-ending its fast clear. The bounds of a tile that has not been written since its
-last fast clear must therefore be the clear depth in force, so a new clear depth
-takes effect in the bounds at once.
+Every quad is cleared at that point, but bounds set by an earlier fast clear
+would still hold the old value, and the last slice to finish may still be
+ending its fast clear. The bounds of a fresh tile therefore come from the
+clear depth in force, so a new clear depth takes effect in the bounds at once.
 
 -----------------
 4  Plane Protocol
@@ -369,9 +388,14 @@ slice never holds more than PLANE_CACHE_ENTRIES planes and the plane port needs
 no ready. A retired level that reaches setup late is older than the true one
 and only makes setup more cautious.
 
-Since at most 16 planes are unretired at any time, every tag compared inside a
-slice or in setup lies within 16 of the reference tag. The half range of a
-7-bit tag is 64, so ``(t - retired) mod 128`` orders tags without ambiguity.
+Setup compares tags that lie within PLANE_CACHE_ENTRIES of each other. A tag
+compared in a slice lies at most (2 + 1) x PLANE_CACHE_ENTRIES + 8 planes past
+the slice's retired tag. The entry at plane lookup and an end event in each of
+the two evaluate stages can each reach PLANE_CACHE_ENTRIES planes past the
+event before it (section 4.4), and a quad lies at most one primitive of 8
+planes past the last event. With 16 entries the bound is 56 planes, below the
+half range of 64 of a 7-bit tag, so ``(t - retired) mod 128`` orders tags
+without ambiguity.
 
 4.2  End events
 ~~~~~~~~~~~~~~~
@@ -392,7 +416,8 @@ than the window never arrives.
 
 A quad with ``last`` = 1 goes to its own slice with ``retire`` = 1. The other
 three slices receive a kind-1 event with the same end tag. A primitive-end beat
-from the rasterizer goes to all four slices as a kind-1 event.
+from the rasterizer goes to all four slices as a kind-1 event. A bin end never
+carries ``retire``.
 
 4.3  Cache size limits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -402,8 +427,8 @@ because its planes are freed only by its own end event, which waits for its
 last plane. With fewer than 8 entries the last plane of an eight-region
 primitive waits for an entry, the entry waits for the end event, and the end
 event waits for that plane. The lower limit is therefore 8. A smaller cache
-would need a refill path from the setup queue. The upper limit of 16 keeps the
-window far below the half range of 64.
+would need a refill path from the setup queue. The upper limit of 16 keeps
+every compared tag below the half range of 64 (section 4.1).
 
 Progress follows from the same count. Take the oldest unretired primitive of
 the slowest slice. Every plane before it is retired in that slice, so until its
@@ -416,25 +441,52 @@ Section 4.4 keeps this true when end events are merged.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An end event costs a queue slot only when nothing is waiting that it can ride
-on. It may ride on an entry that is older than the event, which is the newest
-waiting entry of the slice (the queue tail) or a quad of the same beat for the
-same slice in a lower lane. A later end tag replaces an earlier one on the
-entry it rides on. An end event never rides on a younger entry, because that
-entry's plane may need the cache entries that the event frees.
+on. Events are merged in the crossbar queue of each slice and in the slice
+input queue, and a later end tag replaces an earlier one on the entry it rides
+on. An end event never rides on a younger entry, because that entry's plane
+may need the cache entries that the event frees.
 
 A merge must not make an entry wait for more planes than the window holds. An
-entry with end tag ``T`` waits for every plane up to ``T``. When it reaches
-plane lookup, every older end event has retired or will retire without help,
-so the slice's retired tag becomes the end tag ``B`` of the nearest older event
-(or stays at its present value when there is none). The planes up to ``T`` can
-all be resident only if ``(T - B) mod 128 <= PLANE_CACHE_ENTRIES``. An end event
-therefore rides on an entry only when this holds for the merged end tag, and
-otherwise it takes its own slot. The merging unit may use any older value in
-place of ``B``, such as the present retired level, which only stops merges. As
-an example of the failure that the rule prevents, with eight entries a quad of
-primitive P0 waiting at the queue tail could collect the end events of eight
-following one-plane primitives that have no quad in that slice. It would then
-wait for a ninth plane that setup cannot send until the same entry retires.
+entry with end tag ``T`` waits at plane lookup for every plane up to ``T``. By
+then every older end event has retired or will retire without help, so the
+slice's retired tag becomes the end tag ``B`` of the newest older event that
+is not merged into this entry. The planes up to ``T`` can all be resident only
+if ``(T - B) mod 128 <= PLANE_CACHE_ENTRIES``. Without this limit, with eight
+entries, a quad waiting at the queue tail could collect the end events of
+eight following one-plane primitives that have no quad in that slice. It would
+then wait for a ninth plane that setup cannot send until the same entry
+retires.
+
+The crossbar keeps, for each slice, a 7-bit register ``base`` with the end tag
+of the newest event that can no longer be merged. An event can no longer be
+merged once another entry has been appended behind its entry or its entry has
+been offered to the slice. ``base`` is 127 after a core reset. The crossbar
+merges by the rules below.
+
+1. An end event may ride on the queue tail of its slice, or on an older entry
+   for the same slice in a lower lane of the same beat, only when
+   ``(end_tag - base) mod 128 <= PLANE_CACHE_ENTRIES``. Otherwise it takes its
+   own slot as a kind-1 entry.
+2. All lanes of a beat compare with ``base`` as it was before the beat, which
+   can only stop merges. When the slice has no open queue tail, ``base`` is the
+   end tag of the newest end event of all.
+3. The queue tail takes a merge only while it waits in the crossbar queue. An
+   entry that has been offered to the slice is never changed, so an event that
+   finds only that entry takes its own slot.
+4. An end event never rides on a bin end, neither on the queue tail nor on a
+   bin end of its own beat. An event in a lane above a bin end of its beat takes
+   its own slot, even where a quad of the next bin could carry it.
+
+Rule 4 keeps a bin from waiting for the next one. Every event behind a bin end
+belongs to the next bin. A bin end that carried such an event would wait at
+plane lookup for a plane of the next bin, which setup cannot receive because
+the primitive port stays closed until the bin has resolved (section 4.5).
+
+The slice input queue merges a kind-1 entry onto its tail only when at least
+two entries are stored, the tail is not a bin end, and the tail carries no end
+tag yet or the same end tag. The head is never a target, because it may leave
+in the same cycle. The slice never combines two different end tags, so no
+entry waits for the planes of two primitives.
 
 4.5  Bin boundary on the primitive port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,13 +494,15 @@ wait for a ninth plane that setup cannot send until the same entry retires.
 The primitive word has a kind bit. A primitive of kind 1 marks the end of the
 primitives of a bin. It is consumed at the top's primitive ingress and not
 passed to setup. After it, ``prim_ready`` stays low until the number of bins
-resolved equals the number of primitive bin ends and any pending configuration
-has been applied. A pending configuration is applied at exactly that point, or
-at once while the port is still closed after a core reset. A bin counts as open
-from the moment the port opens, so a configuration that arrives between the
-end of one bin and the first primitive of the next waits for the next bin end. Primitives of the next bin
-are therefore converted with the configuration that the next bin uses. The
-rasterizer stream and the primitive stream must carry the same number of bins.
+resolved is at least the number of primitive bin ends (a saturating signed
+count), the primitive ingress register is empty, setup is not busy, and any
+pending configuration has been applied. A pending configuration is applied at
+exactly that point, or at once while the port is still closed after a core
+reset. A bin counts as open from the moment the port opens, so a configuration
+that arrives between the end of one bin and the first primitive of the next
+waits for the next bin end. Primitives of the next bin are therefore converted
+with the configuration that the next bin uses. The rasterizer stream and the
+primitive stream must carry the same number of bins.
 
 --------------------------
 5  Ordering and Forwarding
@@ -475,29 +529,89 @@ the same order.
    when the result carries lane number ``k``.
 6. A slice handles a bin end after every older access has completed and its
    write buffers have drained. It then returns its bin-end result, streams its
-   512 resolve words and marks every quad cleared with every tile set to
-   (clear, clear, valid). Entries of the next bin wait in its input queue until
-   then.
+   512 resolve words and marks every quad cleared and every tile fresh
+   (section 5.3). Entries of the next bin wait in its input queue until then.
 7. The top returns a bin-end coverage result on the lane that delivered the bin
    end, after every quad of that bin on every slice has its result, and counts
    a bin resolved when ``rsv_last`` is handshaken.
 
-5.1  Write buffers
-~~~~~~~~~~~~~~~~~~
+5.1  Bank access and write buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank does one read or one write per cycle. Reads go first and a write
-waits in the write buffer of its bank for a cycle without a read, forwarding
-its data to later reads of the same word. When the buffer of a bank is full,
-its oldest write goes ahead of the next read of that bank, so the buffer never
-blocks progress. At the budget of section 7.2 a bank carries at most 0.4 reads
-and 0.4 writes per cycle, which leaves 0.6 free cycles for 0.4 writes. The
-depth therefore only covers bursts. Quads that follow each other in row or column
-order alternate banks, and quads in block order meet one bank at most twice
-in a row (section 2.2). Such a burst leaves at most two writes waiting, so the
-slice needs at least two entries per bank. Quads at unrelated positions meet
-one bank at random, and the stalls of a full buffer count in the 12% allowance
-of section 7.2. The chosen depth is confirmed by pipeline model 2 and by the
-per-bank figures of the workload run.
+Each bank does one read or one write per cycle. Reads, resolve reads included,
+go first, and a write waits in the write buffer of its bank for a cycle without
+a read on that bank. The slice reads a word for an access except in the cases
+below.
+
+1. The quad is cleared, and the word is the clear depth.
+2. The access takes a hierarchical-Z shortcut (section 3.5).
+3. The access just ahead was to the same word and produced it. The word is
+   then taken from the compare stage.
+
+When a word is read, the newest older write to it that has not reached the
+SRAM is forwarded at issue, from the result register or else from the bank's
+write buffer, in place of the SRAM data. A word found in a write buffer is
+still read.
+
+Each bank has a write buffer of five entries with coalescing. A write to a word
+that is already waiting replaces that entry, so every word has at most one
+entry. An access that may write issues only when its bank's buffer has room
+for its own write and for the write of every older access still in flight, and
+when the result store has room for its result. A buffer therefore never
+overflows.
+
+At the budget of section 7.2 a bank carries at most 0.4 reads and 0.4 writes
+per cycle, which leaves 0.6 free cycles for 0.4 writes, so the buffer depth
+only covers bursts. The depth is set by the worst case of the slice smoke
+testbench, one slice with 10% boundary quads, function always and every access
+reading and writing. Its rate for each buffer depth is listed below.
+
+==================  ===============
+Entries per bank    Quads per cycle
+==================  ===============
+2                   0.647
+3                   0.752
+4                   0.798
+5                   0.829
+6                   0.850
+8                   0.875
+==================  ===============
+
+Five entries is the smallest depth at which this worst case reaches the 0.8
+quads per cycle that a slice needs (section 7.2). With five entries the same
+testbench gives 0.894 quads per cycle for quads at uniform random positions
+and 0.908 in row order.
+
+5.2  Boundary quads
+~~~~~~~~~~~~~~~~~~~
+
+A boundary quad is split at the order stage into two accesses to its word,
+issued in consecutive cycles. The first access defers its write. The second
+takes the first's merged word from the compare stage, and the merged word is
+written once. The result carries ``pass = pass1 | pass2`` and the tag of the
+first plane, and the quad counts as two accesses.
+
+5.3  Bin end and resolve
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice holds a bin end at the issue stage until the compare stage, the result
+register and both write buffers are empty and the result store has room. It
+then pushes the bin-end result and reads its 512 words in the bin's raster
+order. The slice's resolve port gives at most one word every second cycle. The
+fast clear takes the cycle after the last read, and one more cycle passes
+before the next bin proceeds. ``busy`` is high throughout.
+
+5.4  Statistics
+~~~~~~~~~~~~~~~
+
+Each slice pulses ``stat_access`` once for every access it issues, so a
+boundary quad counts twice, and ``stat_read`` once for every SRAM read of a
+depth test. Resolve reads are not counted. The top counts kind-0 lanes
+accepted, malformed lanes dropped (0 to 4 per beat) and bins resolved. An event
+reaches the counters two ``clk`` cycles after it happens, and counters wrap. A
+register read reflects every event older than 16 ``hclk`` cycles. The worst lag
+measured by the control block's testbench is 23.2 ns. The registers are given
+in the Lakebed-DTU Interface, section 8.
 
 --------------------------
 6  Clocks, Resets and Test
@@ -527,27 +641,39 @@ sign-off adds 5% OCV.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each partition has one root clock gate (``ICGx*_ASAP7_75t_R``) in the top, with
-``SE`` tied to ``test_mode``. The enable of a gate comes from a flop beside it
-on the ungated branch, so the gate's setup check sees an early clock. The
-enable follows these rules.
+``SE`` tied to ``test_mode``, and the coverage merge and resolve mux have one
+gate each. The enable of a gate is a flop beside it on the ungated branch, so
+the gate's setup check sees an early clock. The enable is on in a cycle when
+the gate's activity term was true in either of the two cycles before, and it is
+on during reset. The activity terms are listed below.
 
-1. It turns on in the cycle after a beat, plane or event for the partition
-   enters any top stage, and stays on while one is in a top stage.
-2. It stays on until the partition's registered ``busy`` has been seen low with
-   nothing pending for it.
-3. It is on while the partition's reset is applied.
-4. The slice gates also open when a primitive is in the top's primitive
-   ingress, and stay open while ``u_setup`` reports ``busy`` or a plane is in
-   the broadcast stage. Setup cannot be stalled and the broadcast stage holds
-   one plane, so a slice that woke only on the first plane would lose the
-   second of two back-to-back planes.
++------------------+---------------------------------------------------------------+
+| Gate             | Activity term, true when any of these holds                   |
++==================+===============================================================+
+| ``u_setup``      | Core reset, a primitive held in the primitive ingress, setup  |
+|                  | ``busy``, setup ``plane_valid``.                              |
++------------------+---------------------------------------------------------------+
+| Each slice       | Core reset, a primitive held in the primitive ingress, setup  |
+|                  | ``busy``, setup ``plane_valid``, a plane in the broadcast     |
+|                  | stage, an entry or event for the slice in the crossbar, the   |
+|                  | slice's ``busy``.                                             |
++------------------+---------------------------------------------------------------+
+| Coverage merge   | Core reset, a rasterizer lane register valid, merge busy,     |
+|                  | ``cov_valid`` of any slice.                                   |
++------------------+---------------------------------------------------------------+
+| Resolve mux      | Core reset, resolve busy, ``rsv_valid`` of any slice.         |
++------------------+---------------------------------------------------------------+
 
-The top sends a beat to a partition only when its gate was on in the cycle
-before, because the ``ready`` of a gated partition is stale. The port ingress
-registers run on the ungated clock, so a beat offered after idle is always
-captured. The merge and resolve stages are gated locally by the same rules.
-The wake-up fits inside the three top cycles of the latency budget, so the
-latency limit of section 7.5 also holds for the first quad after idle.
+The top transfers an item to or from a gated block only when the block's
+enable is on in the cycle of the handshake and in the cycle before, because the
+``ready`` of a gated block is stale. The slice term includes every plane
+source, because setup cannot be stalled and the broadcast stage holds one
+plane, so a slice that woke only on the first plane would lose the second of
+two back-to-back planes. The port ingress registers run on the ungated clock,
+so a beat or primitive offered after idle is always captured. After idle a
+primitive reaches setup two cycles after it is taken, while the setup gate
+wakes, and a quad for an idle slice takes one cycle more to reach it (section
+7.5).
 
 6.3  Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,7 +686,8 @@ falls. ``hresetn`` is asserted asynchronously and released synchronously to
 ``hclk``, so the AHB slave uses it directly and is out of reset for the first
 address phase after release. Every other flop uses synchronous reset, because
 the ASAP7 scan flops have none. The partitions receive the synchronized core
-reset on ``rst_n``. The effect of a reset of each domain alone is listed
+reset on ``rst_n`` and register it once, so they enter and leave reset one
+cycle after the top. The effect of a reset of each domain alone is listed
 below.
 
 +------------------+------------------------------------------+------------------------------------------+
@@ -570,19 +697,22 @@ below.
 |                  | cleared, plane tags restart at 0,        | core is in reset, the registers fed by   |
 |                  | retired levels 127, counters 0,          | the status crossing read 0 and           |
 |                  | ``pm_flag`` low. A bin in progress is    | STATUS.CORE_RESET reads 1, with zero     |
-|                  | abandoned and its remaining results and  | wait states. ``need_config`` starts a    |
-|                  | resolve words never appear.              | transfer of the current register values, |
-|                  | ``rast_ready`` and ``prim_ready`` stay   | which the core applies at once because   |
-|                  | low until a configuration has been       | no bin is open.                          |
-|                  | applied. The core raises                 |                                          |
-|                  | ``need_config``.                         |                                          |
+|                  | abandoned and its remaining results and  | wait states. Once ``hclk`` sees the core |
+|                  | resolve words never appear. A transfer   | out of reset, ``need_config`` starts a   |
+|                  | in flight is acknowledged without being  | transfer of the current register values, |
+|                  | applied. ``rast_ready`` and              | which the core applies at its first bin  |
+|                  | ``prim_ready`` stay low until a          | boundary, at once because no bin is      |
+|                  | configuration has been applied. The core | open.                                    |
+|                  | raises ``need_config``.                  |                                          |
 +------------------+------------------------------------------+------------------------------------------+
 | AHB reset alone  | Keeps running on its active              | Registers return to their defaults and   |
-|                  | configuration. Nothing is loaded. A      | ``ahb_hreadyout`` is high while          |
-|                  | transfer already seen by the core        | ``hresetn`` is low. The configuration    |
-|                  | completes with its held image, which is  | handshake waits for ack low before a new |
-|                  | never replaced by defaults.              | transfer. The next APPLY write loads the |
-|                  |                                          | core.                                    |
+|                  | configuration and loads nothing, except  | ``ahb_hreadyout`` is high while          |
+|                  | when it reaches a bin boundary in the    | ``hresetn`` is low. No transfer starts   |
+|                  | few cycles (about three) before it sees  | in the 7 ``hclk`` cycles after           |
+|                  | a transfer request fall. It then applies | ``hresetn`` rises, while the handshake   |
+|                  | the held image, which keeps the values   | settles, and STATUS.TRANSFER_BUSY reads  |
+|                  | from before the reset and is never       | 1 in that time. The next APPLY write     |
+|                  | replaced by defaults.                    | loads the core.                          |
 +------------------+------------------------------------------+------------------------------------------+
 | Both             | As a core reset.                         | The first transfer carries the default   |
 |                  |                                          | register values.                         |
@@ -599,15 +729,16 @@ during a transfer sets APPLY_PENDING, and the next transfer starts when the
 current one ends.
 
 Status crosses from ``clk`` to ``hclk`` as repeated four-phase snapshots, so a
-register read returns a whole snapshot that may lag the core by a few ``hclk``
-cycles.
+register read returns a whole snapshot that lags the core by at most the time
+given in section 5.4.
 
-The sensor ``req`` passes a two-flop synchronizer on the ungated ``clk``. On
-its synchronized rising edge, when capture is armed, the code is captured and
-``ack`` is raised. ``ack`` falls after the synchronized ``req`` falls. During a
-core reset ``ack`` follows the synchronized ``req`` without capturing, and
-capture is armed again only after ``req`` has been seen low, so a code that the
-sensor no longer holds is never taken.
+The sensor ``req`` passes a two-flop synchronizer on the ungated ``clk``, and
+``ack`` is a register that follows the synchronized ``req``, also during a
+core reset. A code is captured when the synchronized ``req`` is high while
+``ack`` is still low, so a ``req`` that is still high when a core reset ends has
+already been acknowledged, and a code that the sensor no longer holds is never
+taken. The edge-by-edge timing is given in the Lakebed-DTU Interface, section
+7.1.
 
 6.4  Scan
 ~~~~~~~~~
@@ -638,7 +769,8 @@ simulation through every chain checks the stitched netlist.
 -------------------------
 
 The peak rate is four quads per cycle, one per slice. The target of 3.2 quads
-per cycle and the latency limit of 16 cycles set the budgets below.
+per cycle and the latency limit of 16 cycles set the budgets below, and the
+measured figures follow each budget.
 
 7.1  Workload
 ~~~~~~~~~~~~~
@@ -646,25 +778,48 @@ per cycle and the latency limit of 16 cycles set the budgets below.
 Throughput is measured as quads accepted over the cycles from the first to the
 last quad accepted in a bin, with ``cov_ready`` held high, and must be at least
 3.2 quads per cycle. The testbench reports it as ``FIGURE quads_per_cycle``,
-taken as the quads of every bin of the run over the sum of their cycle spans.
-The workload is produced by the testbench's generator, which defines its exact
-sizes, counts and seeds. It follows these rules.
+the quads of the throughput bins over the sum of their cycle spans. The
+workload run, built by the testbench generator with seed 7, has one plane-rate
+bin and two throughput bins, and each bin starts after the previous one has
+been resolved. Its content is as follows.
 
-1. Bins of 64 x 32 quads, with every bin ended on both the rasterizer and the
-   primitive port.
-2. A region table with one full-density foveal region (``d`` = 0) and
-   peripheral regions at half (``d`` = 1) and quarter (``d`` = 2) density.
-3. Primitives that cover aligned 2 x 2 quad blocks and primitives that cover
-   runs of quads in row order.
-4. 10% of the quads are boundary quads (``split`` = 1), on vertical and on
-   horizontal region seams.
-5. All four lanes offer a quad in every cycle that the bin allows.
-6. Primitives are offered ahead of their quads at up to one every two cycles.
-   The port then limits the rate unless the mean is at least 3.2 x 2 = 6.4
-   quads per primitive, so the generator keeps the mean above that.
+1. The plane-rate bin holds 128 two-region primitives offered back to back,
+   each with one quad in either region and no boundary quad, two primitives per
+   beat. Every quad has a plane of its own, so the results per cycle are the
+   planes per cycle that reach the slices.
+2. A throughput bin holds 24 groups of ten primitives in random order. A group
+   has four 4 x 4-quad blocks and two 16 x 1 row runs inside one region, two
+   4 x 4 blocks across a vertical seam and two across a horizontal seam. Each
+   seam block has a column or row of four boundary quads, so 16 of every 160
+   quads (10%) are boundary quads.
+3. The first 16 primitives of a throughput bin are seam blocks (two-region
+   primitives) offered back to back.
+4. Blocks go out as aligned 2 x 2 groups and row runs as four quads along the
+   row per beat, one quad per lane, with all four lanes in every beat.
+   Non-boundary quads have a partial sample mask with probability 0.2.
+5. Seams are at storage sample x = 33 and x = 97 over sample rows 0 to 31, and
+   at y = 41 and y = 57 over rows 32 to 63. This gives regions 0 to 2 in the
+   upper half and 3 to 5 in the lower half, with density shifts 0, 1, 2, 1, 2
+   and 2.
+6. Every primitive writes depth, with function less (probability 0.8) or
+   less-or-equal (0.2), on a plane of slope at most 1.5e-4 per pixel through a
+   depth drawn from 0.15 to 0.85.
 
-The testbench also reports ``FIGURE planes_per_cycle`` and per-slice and
-per-bank operation counts for the same run.
+Every primitive of a throughput bin has 16 quads. The primitive port takes at
+most one primitive every two cycles, so it limits the rate only below
+3.2 x 2 = 6.4 quads per primitive. The testbench run workload gave the figures below. The per-bank figures count
+every access as a read, so they are an upper bound on bank operations.
+
+================================================================  ========================
+Figure                                                            Value
+================================================================  ========================
+``quads_per_cycle``, two throughput bins                          3.539 (3.565 and 3.513)
+Boundary fraction                                                 0.100
+Quads per cycle of each slice                                     0.885
+Operations per cycle of each bank                                 0.92 to 0.94
+``planes_per_cycle`` reaching the slices, plane-rate bin          0.423
+Planes accepted per cycle at the primitive port, plane-rate bin   0.970
+================================================================  ========================
 
 7.2  Issue-slot budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -705,54 +860,95 @@ Balance between the banks comes from section 2.2.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setup accepts at most one primitive every two cycles and expands one region per
-cycle. The two SRAMs of the plane queue together do one 128-bit read or write
-per cycle. A plane that can be broadcast at once bypasses them, and the queue
-head is prefetched into registers with reads ahead of writes. The rates are
-listed below.
+cycle, and a primitive reaches ``plane_valid`` 9 cycles after its handshake,
+each later region one cycle later. The two SRAMs of the plane queue together
+do one 128-bit read or write per cycle. A plane that can be broadcast at once
+bypasses them, and the queue head is prefetched into registers. Reads go ahead
+of writes unless an arriving plane needs the hold register. The setup smoke
+testbench measured the rates below.
 
-=====================================================  ================
-Condition                                              Planes per cycle
-=====================================================  ================
-Queue bypass applies (short queue)                     1
-Draining a backlog from the SRAMs                      0.5
-Needed by two-region primitives at the full port rate  1
-=====================================================  ================
+=========================================================  ================
+Condition                                                  Planes per cycle
+=========================================================  ================
+Bypass, two-region primitives at the full input rate       1.000
+Backlog drain, input stopped                               1.000
+Backlog drain, one-region primitives at the full rate      0.543
+Backlog drain, two-region primitives at the full rate      0.39 to 0.48
+=========================================================  ================
+
+While a backlog drains, every arriving plane also takes an SRAM cycle, so one
+plane every two cycles holds only while the input brings at most 0.5 planes per
+cycle. With two-region primitives at the full port rate (one plane per cycle)
+and a backlog in the SRAMs, the output falls below 0.5 planes per cycle and
+recovers only when the input pauses. The plane-rate bin of the workload run
+offers this case and measures 0.423 planes per cycle reaching the slices while
+0.970 planes per cycle are accepted (section 7.1). The throughput bins need far less. A bin
+has 240 primitives, 96 of them with two planes, so 336 planes for 3,840 quads,
+or about 0.31 planes per cycle at the measured throughput.
 
 A plane occupies a cache entry from its broadcast until its primitive retires
-in every slice, and the freed entry is refilled after the retire loop. The
-loop is planned at six cycles (retired register in the slice, setup input
-register, broadcast decision, top broadcast stage, slice plane register and
-plane lookup). With one plane per primitive at the port limit, 0.5 planes per
-cycle stay resident for about ten cycles including their use, so about five
-entries are busy. Two-plane primitives at the same rate need about ten, which
-the upper part of the 8 to 16 range covers. These figures are planning
-estimates, to be measured by the workload run (``FIGURE planes_per_cycle``).
+in every slice, and the freed entry is refilled after the retire loop. In that
+loop the top registers ``plane_retired`` once on its way to setup, setup sends
+the next plane 3 cycles after it sees the level change, and the plane passes
+the top's broadcast register. ``PLANE_CACHE_ENTRIES`` stays at its minimum of 8
+(section 1), and the workload run meets its throughput target with it.
 
 7.5  Latency
 ~~~~~~~~~~~~
 
 The unloaded latency from the rasterizer handshake to the coverage handshake
 must be at most 16 cycles. Unloaded means that the quad's planes are resident,
-no other work is inside and ``cov_ready`` is high. The planned stages are
+no other work is inside and ``cov_ready`` is high. The shares of the levels are
 listed below.
 
-============================================================  =====  ======
-Stage                                                         Level  Cycles
-============================================================  =====  ======
-Ingress register, crossbar, register to slice                 top    3
-Input queue, plane lookup, evaluate (2)                       slice  4
-Tile and clear lookup with read issue, SRAM data and forward  slice  2
-Compare and select, result register                           slice  2
-Register from slice, coverage merge, egress register          top    3
-Quad                                                                 14
-Boundary quad (second access)                                        15
-Limit                                                                16
-============================================================  =====  ======
+===============================================  ==================================  =================
+Share                                            Slices 1 and 2 (near)               Slices 0 and 3
+===============================================  ==================================  =================
+Top, rasterizer handshake to the slice port      2 cycles, 3 when the slice wakes    3 cycles
+Slice, quad handshake to ``cov_valid``           7 cycles, 8 for a boundary quad     as near slices
+Top, slice ``cov_valid`` to port ``cov_valid``   2 cycles                            3 cycles
+===============================================  ==================================  =================
 
-The slice share, from its input handshake to ``cov_valid`` high, is at most 8
-cycles (9 for a boundary quad). The top share is at most 3 cycles on each
-side, far slices included. The testbench asserts the limit for every slice,
-with and without split.
+The far slices take one more top register stage on each side (section 8.1).
+The testbench run latency, with single quads into each slice, plain and
+boundary, measured a worst unloaded latency of 15 cycles on slices 0 and 3, for
+plain and boundary quads alike, and 14 cycles on slices 1 and 2. The testbench
+asserts the limit for every slice, with and without split.
+
+7.6  Buffers and port ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffers along the path have the depths below.
+
+==================================  ==============================================================
+Buffer                              Depth
+==================================  ==============================================================
+Setup plane queue                   128 planes
+Top primitive ingress               1 primitive
+Crossbar queue, per slice           12 entries (4 banks of 3), then a head register for slices 1
+                                    and 2 or a two-entry relay stage for slices 0 and 3
+Coverage lane order queue           32 entries and a head register, per lane
+Top result stage, per slice         2 entries
+Far resolve relay                   1 entry
+Slice input queue                   4 entries and the port register
+Slice plane cache                   ``PLANE_CACHE_ENTRIES`` = 8
+Slice write buffer                  5 entries per bank
+Slice result store                  4 entries and the output register
+Slice resolve store                 2 entries and the output register
+==================================  ==============================================================
+
+``rast_ready`` is a register. It is set at an edge only when a configuration
+is valid, every crossbar queue holds at most 4 entries after that edge and
+every lane order queue holds at most 28 entries, its head register included.
+The synchronized core reset clears it at once. Two beats of four lanes can
+arrive after the register is decided, so each crossbar queue keeps 8 entries
+free.
+
+Setup's ``prim_ready`` is a register and is low in the cycle after an accept.
+It is high only when the input register will be free and the planes past the
+expansion register number at most 120 - 8 x n, where n is the number of
+primitives in the input and expansion registers. Each of those counts as eight
+planes, so setup never holds more than 128 planes.
 
 -----------------
 8  Timing Budgets
@@ -776,10 +972,11 @@ Output departure from a partition pin                  30%    273 ps
 Top route between a partition pin and a flop or a pin  40%    364 ps
 =====================================================  =====  ======
 
-The top routes from setup to the far slices and from the far slices to the east
-strip are 170 to 210 um long. The plane broadcast and the quad and result paths
-of the far slices therefore get one top register stage each, which is already
-counted in section 7.5.
+The longest top routes run from setup to the far slices and from the far
+slices to the east strip. At the die of section 9 the centre of a far slice is
+about 205 um above or below mid-height, where setup and the east pins sit. The
+plane broadcast and the quad and result paths of the far slices therefore get
+one top register stage each, which is counted in section 7.5.
 
 8.2  Top ports
 ~~~~~~~~~~~~~~
@@ -813,104 +1010,106 @@ and is an estimate until the SS timing run of the slice.
 9  Floorplan
 ------------
 
-The die is a portrait rectangle, planned at 200 x 440 um (aspect ratio 2.2,
-within 2.0 to 2.3). Data enters on the west and leaves on the east, so each
-slice takes its inputs on its west edge and drives its results from its east
-edge. The die and partition sizes are planned values, to be corrected by the
-first synthesis run. The areas are placed as follows, with the origin at the
-south-west corner of the die.
+The die is a portrait rectangle with an aspect ratio of 2.0 to 2.3. Data enters
+on the west and leaves on the east, so each slice takes its inputs on its west
+edge and drives its results from its east edge. The areas are placed from west
+to east as follows.
 
-+------------------+------------+------------+--------------------------------------------------------+
-| Area             | x (um)     | y (um)     | Contents                                               |
-+==================+============+============+========================================================+
-| West column      | 0 to 74    | 0 to 440   | Rasterizer ingress next to the lane pins north and     |
-|                  |            |            | south of setup, crossbar north of setup, AHB-Lite      |
-|                  |            |            | slave, registers and ``pm_flag`` at the north end      |
-|                  |            |            | under the north pins. White space is filled with decap |
-|                  |            |            | cells.                                                 |
-+------------------+------------+------------+--------------------------------------------------------+
-| ``u_setup``      | 10 to 70   | 170 to 270 | Setup at mid-height, 60 x 100 um, inset 10 um so that  |
-|                  |            |            | the primitive port registers and the ``clk`` and       |
-|                  |            |            | ``rst_n`` entry fit between it and the pins.           |
-+------------------+------------+------------+--------------------------------------------------------+
-| Channel to the   | 74 to 86   | 0 to 440   | Plane broadcast trunk and its register stage, quad     |
-| slices           |            |            | routes, root clock gates at mid-height.                |
-+------------------+------------+------------+--------------------------------------------------------+
-| ``u_slice0``     | 86 to 182  | 1 to 97    | Slice, 96 x 96 um.                                     |
-+------------------+------------+------------+--------------------------------------------------------+
-| Channel 0/1      | 86 to 182  | 97 to 109  | 12 um.                                                 |
-+------------------+------------+------------+--------------------------------------------------------+
-| ``u_slice1``     | 86 to 182  | 109 to 205 | Slice.                                                 |
-+------------------+------------+------------+--------------------------------------------------------+
-| Sensor channel   | 86 to 182  | 205 to 235 | Sensor, halo and interface flops, 30 um.               |
-+------------------+------------+------------+--------------------------------------------------------+
-| ``u_slice2``     | 86 to 182  | 235 to 331 | Slice.                                                 |
-+------------------+------------+------------+--------------------------------------------------------+
-| Channel 2/3      | 86 to 182  | 331 to 343 | 12 um.                                                 |
-+------------------+------------+------------+--------------------------------------------------------+
-| ``u_slice3``     | 86 to 182  | 343 to 439 | Slice.                                                 |
-+------------------+------------+------------+--------------------------------------------------------+
-| East strip       | 182 to 200 | 0 to 440   | Coverage merge, resolve mux, egress registers, pins at |
-|                  |            |            | mid-height.                                            |
-+------------------+------------+------------+--------------------------------------------------------+
++------------------+--------------+--------------------------------------------------------+
+| Area             | Width        | Contents                                               |
++==================+==============+========================================================+
+| West column      | rest of the  | Rasterizer ingress next to the lane pins north and     |
+|                  | die width    | south of setup, crossbar north of setup, AHB-Lite      |
+|                  |              | slave, registers and ``pm_flag`` at the north end      |
+|                  |              | under the north pins. ``u_setup`` at mid-height, at    |
+|                  |              | least 10 um from the west edge so that the primitive   |
+|                  |              | port registers and the ``clk`` and ``rst_n`` entry fit |
+|                  |              | between it and the pins. White space is filled with    |
+|                  |              | decap cells.                                           |
++------------------+--------------+--------------------------------------------------------+
+| Channel to the   | 10 um        | Plane broadcast trunk and its register stage, quad     |
+| slices           |              | routes, root clock gates at mid-height.                |
++------------------+--------------+--------------------------------------------------------+
+| Slice column     | slice width  | ``u_slice0`` to ``u_slice3`` stacked from south to     |
+|                  |              | north and centred in height, with 10 um channels       |
+|                  |              | between ``u_slice0`` and ``u_slice1`` and between      |
+|                  |              | ``u_slice2`` and ``u_slice3``, and the 30 um sensor    |
+|                  |              | channel between ``u_slice1`` and ``u_slice2``.         |
++------------------+--------------+--------------------------------------------------------+
+| East strip       | 18 um        | Coverage merge, resolve mux, egress registers, pins at |
+|                  |              | mid-height.                                            |
++------------------+--------------+--------------------------------------------------------+
 
-The widths add up to the die width: 10 + 60 + 4 (west column) + 12 (channel)
-+ 96 (slices) + 18 (east strip) = 200 um. The heights of the east column add up
-to the die height: 4 x 96 (slices) + 2 x 12 (plain channels) + 30 (sensor
-channel) + 2 x 1 (edge margins) = 440 um. Every plain channel is at the 12 um
-limit, and any slack from the first synthesis goes into the edge margins.
+The floorplan scripts compute the outline from the partition outlines of
+section 9.2, which follow the synthesized cell area. The width is at least
+10 + setup width + 10 + slice width + 18 um. The height is the larger of 2.0
+times that width and the slice stack with a 6 um band at the north and south
+edges, where the stack is four slice heights, two 10 um channels and the
+30 um sensor channel. When the height exceeds 2.3 times the width, the width
+grows to the height over 2.3, and the extra width goes to the west of setup.
+Every plain channel stays within the 12 um limit.
+
+With the slices of section 9.2 the stack sets the height, at
+4 x 119.88 + 2 x 10 + 30 + 2 x 6 = 541.52 um, which the row grid rounds up to
+541.62 um. The aspect limit then sets the width at 541.62 / 2.3 = 235.49 um,
+which places setup about 34.5 um from the west edge. The floorplan step of the
+project flow gave a die of 235.494 x 541.620 um, aspect 2.30. The figures of
+later flow steps are kept in the flow's run record.
 
 9.1  Sensor channel
 ~~~~~~~~~~~~~~~~~~~
 
 The sensor is 12 x 10 um, with its pins on M4 on its north edge. It is centred
-on the slices (x 128 to 140) and sits on a 4 um placement halo above
-``u_slice1`` (y 209 to 219). The halo takes the channel to y 223, and the
-synchronizer and code capture flops are placed in the remaining 12 um north of
-the halo, next to the pins. The sum is 4 + 10 + 4 + 12 = 30 um. No routing on
-M1 to M4 crosses the sensor. The skew between ``code`` and ``req`` at those
-flops must be at most 200 ps at every corner.
+on the slices and in the channel between ``u_slice1`` and ``u_slice2``. A 4 um
+placement halo with a hard placement blockage surrounds it, and a 6 um band on
+each side holds the synchronizer and code capture flops next to the pins. The
+channel is therefore 6 + 4 + 10 + 4 + 6 = 30 um. No routing on M1 to M4
+crosses the sensor. The skew between ``code`` and ``req`` at those flops must
+be at most 200 ps at every corner.
 
 9.2  Partition sizes
 ~~~~~~~~~~~~~~~~~~~~
 
-The SRAM outlines come from the kit: ``fakeram_256x128`` is 16.72 x 84.0 um and
-``fakeram7_128x64`` is 16.72 x 21.6 um. Starting utilization is the standard-cell
-area of the synthesized netlist with scan flops, over the core area less macros
-and halos. The planned sizes give the cell areas below.
+The SRAM outlines come from the kit, with ``fakeram_256x128`` at 16.72 x 84.0 um
+and ``fakeram7_128x64`` at 16.72 x 21.6 um. The halo is 2 um on the inner side of
+each macro and above and below it, and the two setup memories are stacked with
+one halo between them. The outline scripts size each partition from the
+standard-cell area of the project flow's synthesized netlist with scan flops
+swapped in, at the starting utilization below, over the core area less macros
+and halos. The core area is the blocked area plus the cell area over the
+utilization. The slice core is square, and the setup core has a height to
+width ratio of 100 to 60. Each core is rounded up to the row and site grid, and
+the die adds a 0.54 um row margin at the north and south edges.
 
-=============  ===========  ===================  =========  ===========  =========  =========
-Partition      Outline      Macros with halo     Free area  Utilization  Cell area  Mean cell
-=============  ===========  ===================  =========  ===========  =========  =========
-``dtu_slice``  96 x 96 um   2 x 18.72 x 88.0 um  5,921 um2  52%          3,079 um2  0.14 um2
-``dtu_setup``  60 x 100 um  18.72 x 49.2 um      5,079 um2  54%          2,743 um2  0.14 um2
-=============  ===========  ===================  =========  ===========  =========  =========
+The floorplan step of the project flow gave the sizes below.
 
-The halo is 2 um on the inner side of each macro and above and below it, and the
-two setup memories are stacked with one halo between them. The mean cell area
-is what the planned cell count implies, and the first synthesis replaces it by
-the measured one. Each outline is then sized so that the measured cell area
-meets the utilization, and the die follows.
+=============  ===================  ============  ===========  =========================  ====================  ====================
+Partition      Macros with halo     Blocked area  Utilization  Cell area with scan flops  Core outline          Die
+=============  ===================  ============  ===========  =========================  ====================  ====================
+``dtu_slice``  2 x 18.72 x 88.0 um  3,295 um2     52%          5,610 um2 (40,057 cells)   118.584 x 118.800 um  118.584 x 119.880 um
+``dtu_setup``  18.72 x 49.2 um      921 um2       54%          2,168 um2 (14,509 cells)   54.432 x 90.720 um    54.432 x 91.800 um
+=============  ===================  ============  ===========  =========================  ====================  ====================
 
 Inside a slice the two SRAMs form a sandwich. One is flush with the west edge
 and mirrored (MY) so that its pins face east, and the other is flush with the
 east edge in R0 with its pins facing west. The evaluate, order and compare
-logic is placed in the 58.6 um between their halos. Slice ports use M6 over the SRAMs,
-which obstruct M1 to M4 only. Setup places its two SRAMs on its east side, with
-their pins facing the converter.
+logic is placed between their halos, 81.1 um wide at the outline above. Slice
+ports use M6 over the SRAMs, which obstruct M1 to M4 only. Setup places its two
+SRAMs on its east side, with their pins facing the converter.
 
 9.3  Pins
 ~~~~~~~~~
 
-The signal pins are placed by edge as follows.
+The signal pins are placed by edge as follows, with the edge lengths of the die
+in section 9.
 
 =====  =====================================================  ====  ===========
 Edge   Groups                                                 Pins  Edge length
 =====  =====================================================  ====  ===========
-West   rasterizer, primitives, ``clk``, ``rst_n``             332   440 um
-East   coverage, resolve                                      235   440 um
-North  AHB-Lite, ``hclk``, ``hresetn``, ``pm_flag``           97    200 um
-South  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  50    200 um
+West   rasterizer, primitives, ``clk``, ``rst_n``             332   541.6 um
+East   coverage, resolve                                      235   541.6 um
+North  AHB-Lite, ``hclk``, ``hresetn``, ``pm_flag``           97    235.5 um
+South  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  50    235.5 um
 =====  =====================================================  ====  ===========
 
 --------------------------
@@ -953,45 +1152,142 @@ section 6.2 serve this target.
 11  Protocol Models
 -------------------
 
-The plane protocol and the slice order are model-checked in Murphi, with the
-``rumur`` checker, before the slice RTL. ``make model`` runs the models outside
-CI. Every model is sized down to the smallest case in which requests collide,
-and every tag carries a ghost sequence number of twice the tag range, so a
-comparison that would alias in hardware is seen. The models are listed below.
+The plane protocol and the slice pipeline are model-checked in Murphi with the
+``rumur`` checker (version 2025.02.02). Every model is sized down to the
+smallest case in which requests collide. ``make model`` runs the targets below
+and writes its output to ``build/model``. It is not part of CI.
 
-+-----------+-------------------------------+-------------------------------+-------------------------------+
-| Model     | Scope and sizes               | Checks                        | Left out                      |
-+===========+===============================+===============================+===============================+
-| 1, plane  | Primitive source, setup with  | Planes arrive in tag order    | Depth values, banks and write |
-| protocol  | the broadcast condition, the  | and only into a free entry,   | buffers, resolve, clock       |
-|           | crossbar with end-event       | the window never exceeds the  | gating and configuration.     |
-|           | merging, plane lookup,        | cache, retired never passes   |                               |
-|           | evaluate and retire in each   | newest, no tag aliases at     |                               |
-|           | slice, and the coverage       | lookup, no plane retires      |                               |
-|           | merge. Two slices, two lanes, | while a quad needs it, each   |                               |
-|           | a 2-entry cache, primitives   | lane returns its own results  |                               |
-|           | of one or two planes, tags    | in order, and every quad and  |                               |
-|           | modulo 8.                     | event drains.                 |                               |
-+-----------+-------------------------------+-------------------------------+-------------------------------+
+======================  ==================================================================  ======================================
+Target                  Runs                                                                Passes when
+======================  ==================================================================  ======================================
+``model-plane``         Model 1                                                             no error is found
+``model-plane-wide``    Model 1 with two crossbar entries per slice and one lane             no error is found
+``model-pipeline``      Model 2                                                             no error is found
+``model-variants``      Seven variants, each with one rule switched back to a failing form  each shows its expected error message
+======================  ==================================================================  ======================================
 
-The cache of the model holds exactly the planes of its largest primitive, as 8
-entries hold an eight-region primitive in the design. Switches in the model
-restore the earlier rules one at a time: an end event that retires without
-waiting for its end-tag plane (R2-1), merging without the limit of section 4.4
-(R2-7) and a coverage merge that ignores the lane number (DR-2). Each
-counterexample is turned into a testbench case, listed with its finding in the
-Lakebed-DTU Design Review. A second model, of the slice pipeline cycle by cycle
-with both banks and their write buffers, checks read-after-write forwarding and
-the in-flight rule for tile state (section 5). State counts, run times and
-traces are kept with the model runs.
+Each verifier is generated with ``--threads 2 --deadlock-detection stuck
+--pack-state off``, compiled with ``gcc -std=c11 -O2 -mcx16`` and stopped
+after 300 s, and a run that is stopped counts as a failure. A full run from an
+empty output directory took 9 min 57 s, of which each verifier takes 20 to
+40 s to compile.
+
+11.1  Model 1, plane and event protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Model 1 contains setup with its plane queue and the broadcast condition of
+section 4.1 on every slice, a primitive source that both setup and the
+rasterizer read (so the rasterizer can run ahead of the broadcast), the
+crossbar with its per-slice queue, end-event merging, lane order and beat
+order, two slices with their plane window, plane lookup register and an
+evaluate register that retires an end event as it leaves, and the coverage
+merge. A bin end is an ordered entry that returns on its lane once every
+slice's head is that bin end. Its sizes are 2 slices, 2 lanes, a cache of 2
+entries standing for ``PLANE_CACHE_ENTRIES``, primitives of 1 or 2 planes, tags
+modulo 8, a setup queue of 2 planes, 1 primitive issued ahead of the slower
+reader, 1 crossbar entry per slice (2 in the wide run) and lane queues of 2.
+Every tag has a ghost copy modulo 16, and every lookup compares its result with
+the ghost result, so an alias is reported. The cache of the model holds
+exactly the planes of its largest primitive, as 8 entries hold an eight-region
+primitive in the design.
+
+The model checks that no state deadlocks (every queue, slice and lane queue
+can drain from every reachable state, and ``stuck`` deadlock detection), that
+a lookup never waits for a plane beyond the cache window while nothing older
+is in the slice, that every result returns on the right lane with the right
+kind, that no plane retires while a quad that needs it is in the crossbar queue
+or at plane lookup, that the window never exceeds the cache, that setup never
+counts more than the cache, that retired never passes newest, and that no tag
+aliases at plane lookup.
+
+Model 1 leaves out depth data and the order unit, quads that use only the
+second plane of a two-plane primitive, bin ends on lane 1, ``cov_ready``
+backpressure as a separate register, the resolve stream and the bin-end drain,
+the closed primitive port after a bin end, clock gating, resets, the one-cycle
+delay of the ``plane_retired`` level, primitives of more than 2 planes, more
+than one primitive waiting for setup, and beats of more than one lane.
+
+11.2  Model 2, slice pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Model 2 steps the slice pipeline one clock per rule, with the input choice as
+the only nondeterminism. Its stages are the tile and fast-clear lookup with the
+in-flight check and the read issue, SRAM data with the forward mux, and compare
+and select with the write, tile and clear update. It holds the SRAM words, the
+fast-clear bits, the tile bounds, a write buffer per bank, the in-flight state
+by word and by tile, and a reference memory updated in slice order. Its sizes
+are 3 words (two on bank 0, one on bank 1, in two tiles), 2 samples per word,
+depths 0 to 2 with clear depth 2, function less with depth write, a write
+buffer of 1 entry per bank and at most 4 quads per bin. Its inputs are
+one-sample quads, full quads (depth 2 is a hierarchical-Z reject) and boundary
+quads.
+
+The model checks that every read, from the SRAM, a forward, the write buffer or
+the clear value, equals the reference word, that every pass mask equals the
+reference, that memory equals the reference whenever the pipeline is empty and
+at every bin end, that the tile bounds hold every stored or cleared depth in
+every cycle, that no write buffer overflows, that every access has a data
+source, and that every bin end resolves.
+
+Model 2 leaves out plane lookup and evaluate (accesses arrive with their
+depth), depth functions other than less, depth write 0, the input queue,
+``cov_ready`` backpressure, the resolve stream (one step), 4 samples, 256
+words per bank, more than 4 quads per bin and write buffers deeper than 1
+entry. The slice enters a write into its buffer from the result register, one
+cycle later than the model, so the result register is a forward source and
+counts as in flight for the tile rule (section 5.1). A slice reserves buffer
+space at issue instead of the model's one-cycle stall on a full buffer, which
+also keeps every buffer from overflowing.
+
+11.3  Results
+~~~~~~~~~~~~~
+
+The passing runs of ``make model`` give the same counts in every run, with the
+results below.
+
+=======================  ========================  =========  ===========  ==========
+Run                      Result                    States     Rules fired  Wall time
+=======================  ========================  =========  ===========  ==========
+``plane_protocol``       pass, liveness included   2,510,160  11,262,121   181 to 190 s
+``plane_protocol_wide``  pass, liveness included   508,240    2,098,920    33 to 34 s
+``slice_pipeline``       pass, liveness included   1,379,326  3,795,475    82 to 84 s
+=======================  ========================  =========  ===========  ==========
+
+Each variant switches one rule back to an earlier form and must show its
+counterexample. The variants are listed below with the error each shows and
+the finding of the Lakebed-DTU Design Review that it covers. The state counts
+are those of the first ``make model`` run. With two threads the search order is
+not fixed, so a variant's state count and trace change from run to run, but
+every run shows the same error.
+
+=========================  =====  ==================================================  ==================  =======
+Variant                    Model  Error shown                                         Design Review       States
+=========================  =====  ==================================================  ==================  =======
+``original_end_rule``      1      An end event that does not wait for its end-tag     R2-1                764
+                                  plane lets retired pass newest, and setup stops.
+``unlimited_merge``        1      A merged end tag beyond the cache window leaves an  R2-7                785
+                                  entry waiting for a plane that is never sent.
+``no_lane_check``          1      A lane takes another lane's bin-end result.         DR-2                2,590
+``no_compare_forward``     2      A read does not see the latest write.               M1                  2,756
+``no_tile_check``          2      A shortcut on stale bounds gives a wrong mask.      M2                  32,568
+``no_read_on_buffer_hit``  2      An access has no data source.                       M3                  64,341
+``no_full_buffer_stall``   2      A write buffer of one entry overflows.              M4                  107,001
+=========================  =====  ==================================================  ==================  =======
+
+Two checks run outside ``make model`` show that both hang checks can fire.
+With the merge limit off, the window invariant removed and deadlock detection
+off, model 1 reports its liveness property violated (850,298 states), and with
+deadlock detection on it reports a deadlock (49,280 states). A probe that
+reports an error when an event replaces an end tag under the merge limit fires
+after 40 states, so the limit still lets events merge.
 
 -----------
 12  Targets
 -----------
 
-The targets below are checked by the sign-off command or by the project's own
-scripts. No result is stated here. Measured figures are kept with the runs
-that produced them.
+The targets below are checked by the sign-off command, by the project's own
+scripts or by the protocol models. Measured figures are given in the sections
+named, with the run that produced each.
 
 +------------------------------------+------------------------+--------------------------------------+
 | Target                             | Limit                  | Checked by                           |
@@ -1015,16 +1311,20 @@ that produced them.
 | Skew between sensor ``code`` and   | at most 200 ps         | project script                       |
 | ``req``                            |                        |                                      |
 +------------------------------------+------------------------+--------------------------------------+
-| Throughput (``FIGURE               | at least 3.2           | testbench workload run               |
-| quads_per_cycle``)                 |                        |                                      |
+| Throughput (``FIGURE               | at least 3.2 quads per | testbench workload run (section 7.1) |
+| quads_per_cycle``)                 | cycle                  |                                      |
 +------------------------------------+------------------------+--------------------------------------+
-| Unloaded latency                   | at most 16 cycles      | testbench assertion                  |
+| Unloaded latency                   | at most 16 cycles      | testbench assertion (section 7.5)    |
 +------------------------------------+------------------------+--------------------------------------+
 | Utilization, channels, keep-outs,  | section 9              | floorplan check script               |
 | pin sides, macro orientation,      |                        |                                      |
 | routing layers                     |                        |                                      |
 +------------------------------------+------------------------+--------------------------------------+
 | Scan chains                        | 24, every chain shifts | scan shift simulation                |
++------------------------------------+------------------------+--------------------------------------+
+| Protocol models                    | both pass, every       | ``make model`` (section 11)          |
+|                                    | variant shows its      |                                      |
+|                                    | error                  |                                      |
 +------------------------------------+------------------------+--------------------------------------+
 | No unknown control output after    | none                   | four-state reset simulation          |
 | reset                              |                        |                                      |

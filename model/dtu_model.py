@@ -186,6 +186,32 @@ def sample_depth(plane, sx, sy):
     return max(0, min(DEPTH_MAX, depth))
 
 
+# Hierarchical-Z shortcut against tile bounds held as their upper 16 bits: the
+# minimum reads with zeros below them, the maximum with ones.
+def shortcut(function, mask, depths, minimum, maximum):
+    low = minimum << 16
+    high = (maximum << 16) | 0xFFFF
+    fails = {
+        FUNC_LESS:          lambda new: new >= high,
+        FUNC_LESS_EQUAL:    lambda new: new > high,
+        FUNC_GREATER:       lambda new: new <= low,
+        FUNC_GREATER_EQUAL: lambda new: new < low,
+    }
+    passes = {
+        FUNC_LESS:          lambda new: new < low,
+        FUNC_LESS_EQUAL:    lambda new: new <= low,
+        FUNC_GREATER:       lambda new: new > high,
+        FUNC_GREATER_EQUAL: lambda new: new >= high,
+    }
+    if function not in fails:
+        return None
+    if all(fails[function](depths[sample]) for sample in range(4) if bit(mask, sample)):
+        return "reject"
+    if mask == 0xF and all(passes[function](new) for new in depths):
+        return "accept"
+    return None
+
+
 def depth_passes(function, new, stored):
     return {
         FUNC_NEVER:         False,
@@ -256,6 +282,7 @@ class Result:
         self.errors = 0
         self.bins = 0
         self.first_touches = 0
+        self.reads = 0
         self.slice_quads = [0] * SLICES
         self.bank_accesses = [[0, 0] for _ in range(SLICES)]
 
@@ -282,6 +309,9 @@ def run(segment):
     depth = [0] * BIN_QUADS
     cleared = [True] * BIN_QUADS
     touched = [False] * BIN_QUADS
+    unwritten = [True] * BIN_QUADS
+    bounds = {}
+    previous = [None] * SLICES
     retired = -1
     bin_index = 0
 
@@ -315,6 +345,27 @@ def run(segment):
                     new_word[sample] = new
         return passed, new_word
 
+    # Exact only while no other access to the tile is in flight, which never
+    # holds for the second half of a boundary quad.
+    def count_read(plane, mask, qx, qy, passed, clear_depth, alone):
+        owner = slice_of(qx, qy)
+        index = quad_index(qx, qy)
+        key = (owner, tile_of(qx, qy))
+        depths = [sample_depth(plane, 2 * qx + (sample & 1), 2 * qy + (sample >> 1))
+                  for sample in range(4)]
+        minimum, maximum = bounds.get(key, (clear_depth >> 16, clear_depth >> 16))
+        decision = shortcut(plane.function, mask, depths, minimum, maximum) if alone else None
+        repeat = previous[owner] == (index, True)
+        if not (unwritten[index] or decision or repeat):
+            result.reads += 1
+        produced = unwritten[index] or decision is None or (decision == "accept" and plane.write)
+        previous[owner] = (index, produced)
+        if plane.write:
+            unwritten[index] = False
+            if passed:
+                masked = [depths[sample] >> 16 for sample in range(4) if bit(mask, sample)]
+                bounds[key] = (min([minimum] + masked), max([maximum] + masked))
+
     for beat_number, beat in enumerate(segment.beats):
         for lane, word in beat:
             fields = lane_fields(word)
@@ -340,6 +391,9 @@ def run(segment):
                 depth = [0] * BIN_QUADS
                 cleared = [True] * BIN_QUADS
                 touched = [False] * BIN_QUADS
+                unwritten = [True] * BIN_QUADS
+                bounds = {}
+                previous = [None] * SLICES
                 result.coverage[lane].append(coverage_word(1))
                 bin_index += 1
                 continue
@@ -349,6 +403,7 @@ def run(segment):
             stored = [clear_depth] * 4 if cleared[index] else list(depth[index])
             plane = plane_for(fields["tag"], where)
             passed, new_word = access(plane, fields["mask"], qx, qy, stored)
+            count_read(plane, fields["mask"], qx, qy, passed, clear_depth, True)
             result.quads += 1
             result.accesses += 1
             if not touched[index]:
@@ -360,6 +415,7 @@ def run(segment):
             if fields["split"]:
                 second = plane_for(fields["tag2"], where)
                 second_passed, new_word = access(second, fields["mask2"], qx, qy, new_word)
+                count_read(second, fields["mask2"], qx, qy, second_passed, clear_depth, False)
                 passed |= second_passed
                 result.accesses += 1
                 result.bank_accesses[owner][bank_of(qx, qy)] += 1

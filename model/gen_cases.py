@@ -325,14 +325,17 @@ class Case:
         return count
 
     # ------------------------------------------------------------ output
-    def finish_with_counters(self):
+    def finish_with_counters(self, exact_reads=False):
         """Reads the counters of the final segment once it has drained, then writes the files."""
+        self.check_segment(exact_reads)
+        return self.finish()
+
+    def check_segment(self, exact_reads=False):
         self.wait_drain()
         self.wait_hclk(60)
         segment = self.segment
         check_counters(self, model.run(model.Segment(segment.primitives, segment.beats,
-                                                     segment.configs)))
-        return self.finish()
+                                                     segment.configs)), exact_reads)
 
     def finish(self):
         self.ctrl_entry(CTRL_END)
@@ -381,11 +384,14 @@ def write_hex(name, entries, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def check_counters(case, result):
+def check_counters(case, result, exact_reads=False):
     case.read(REG_QUADS, result.quads)
     case.read(REG_ACCESSES, result.accesses)
-    # the first access to a quad in a bin finds it cleared and reads nothing
-    case.read(REG_READS, result.accesses - result.first_touches, at_most=True)
+    if exact_reads:
+        case.read(REG_READS, result.reads)
+    else:
+        # the first access to a quad in a bin finds it cleared and reads nothing
+        case.read(REG_READS, result.accesses - result.first_touches, at_most=True)
     case.read(REG_BINS, result.bins, 0xFFFF)
     case.read(REG_ERRORS, result.errors, 0xFFFF)
 
@@ -440,6 +446,11 @@ def block_cells(qx0, qy0, width=4, height=4):
 
 def row_cells(qx0, qy, length=16):
     return [(qx0 + index, qy) for index in range(length)]
+
+
+def slice_cells(slice_number, qx0, qy0, width=24, height=8):
+    return [(qx, qy) for qy in range(qy0, qy0 + height) for qx in range(qx0, qx0 + width)
+            if model.slice_of(qx, qy) == slice_number]
 
 
 def regions_of(layout, cells):
@@ -632,6 +643,17 @@ def build_latency():
     words = draw(case, layout, config, block_cells(31, 10, 2, 2), model.FUNC_LESS, 1)
     case.beats(words, first_gap=80)
     beats += 1
+
+    # a quad of the last plane of an eight-region primitive, once that plane has
+    # reached the slices: 9 cycles of setup, 7 more regions and the broadcast register
+    for slice_number in range(4):
+        case.prim_wait_rast(beats)
+        tags = case.primitive(0.0, 0.0, 0.6 - 0.1 * slice_number, 0xFF, model.FUNC_LESS, 1)
+        qx, qy = slice_cells(slice_number, 36, 4)[0]
+        lanes = [None] * 4
+        lanes[3 - slice_number] = lane_word(KIND_QUAD, qx, qy, FULL, tags[7], last=1, end_tag=tags[7])
+        case.beat(lanes, gap=EIGHT_PLANE_GAP)
+        beats += 1
     case.prim_bin_end()
     case.rast_bin_end(3, gap=60)
     return case.finish_with_counters()
@@ -1161,17 +1183,184 @@ def build_depth():
     case.rast_bin_end(3)
     case.wait_prim(opened)
     case.program(FINE_CONFIGS[0])
+    sequence = FINE_CONFIGS + [CONVERSION_CONFIG]
     for bin_index, config in enumerate(FINE_CONFIGS):
         case.rast_wait_bins(2 + bin_index)
         opened = case.prim_items() + 1
-        following = FINE_CONFIGS[min(bin_index + 1, len(FINE_CONFIGS) - 1)]
         hierarchical_bin(case, config.clear_depth, FINE_STEPS[bin_index])
-        case.prim_bin_end(next_config=following)
+        case.prim_bin_end(next_config=sequence[bin_index + 1])
         case.rast_bin_end(bin_index % 4)
-        if bin_index + 1 < len(FINE_CONFIGS):
-            case.wait_prim(opened)
-            case.program(following)
-    return case.finish_with_counters()
+        case.wait_prim(opened)
+        case.program(sequence[bin_index + 1])
+
+    # re-origin sums over wide ranges, every sample written and resolved
+    case.rast_wait_bins(2 + len(FINE_CONFIGS))
+    conversion_bin(case, CONVERSION_CONFIG)
+    case.prim_bin_end()
+    case.rast_bin_end(1)
+
+    # isolated accesses after a core reset, so that the read count is exact
+    case.check_segment()
+    case.program(SHORTCUT_CONFIGS[0], apply=False)
+    case.core_reset(24, config=SHORTCUT_CONFIGS[0], probe=False)
+    case.release_core()
+    case.wait_hclk(10)
+    case.poll(REG_STATUS, 0, STATUS_CORE_RESET | STATUS_TRANSFER_BUSY | STATUS_APPLY_PENDING)
+    token = case.token()
+    case.post_token(token)
+    case.rast_wait_token(token)
+    case.prim_wait_token(token)
+    opened = case.prim_items() + 1
+    shortcut_steps(case, SHORTCUT_FIRST)
+    case.prim_bin_end(next_config=SHORTCUT_CONFIGS[1])
+    case.rast_bin_end(2)
+    case.wait_prim(opened)
+    case.program(SHORTCUT_CONFIGS[1])
+    case.rast_wait_bins(1)
+    shortcut_steps(case, SHORTCUT_SECOND)
+    case.prim_bin_end()
+    case.rast_bin_end(0)
+    return case.finish_with_counters(exact_reads=True)
+
+
+# Planes whose re-origin sum c + a*X + b*Y lands in the depth range at one sample
+# of their quad, from terms up to 2^22 that cancel, so that every bit of the sum
+# reaches a resolved depth. The other samples add a and b and often saturate.
+CONVERSION_CONFIG = Config(density=[0, 1, 2, 2, 1, 0, 2, 1],
+                           origin_x=[0x8000, 0x7FFF, 0xFFFF, 0x1234, 0x9ABC, 0x0001, 0xC000, 0x3FFF],
+                           origin_y=[0x7FFF, 0x8000, 0x0001, 0xEDCB, 0x4000, 0xFFFF, 0x8001, 0xC350])
+CONVERSION_PLANES = 160
+
+
+def conversion_plane(rng, config, region, qx, qy):
+    scale = 1 << min(config.density[region], 2)
+    origin_x = model.to_signed(config.origin_x[region], 16)
+    origin_y = model.to_signed(config.origin_y[region], 16)
+    while True:
+        a = rng.choice((-1, 1)) * 2.0 ** rng.uniform(-24, 7)
+        if rng.random() < 0.6:
+            b = -a * origin_x / origin_y * (1 + rng.uniform(-1e-6, 1e-6))
+        else:
+            b = rng.choice((-1, 1)) * 2.0 ** rng.uniform(-24, 7)
+        a_bits, b_bits = float_bits(a), float_bits(b)
+        a_fixed, b_fixed = model.fix(a_bits), model.fix(b_bits)
+        plane_a = model.saturate(a_fixed << min(config.density[region], 2), 40)
+        plane_b = model.saturate(b_fixed << min(config.density[region], 2), 40)
+        target = int(rng.uniform(0.05, 0.95) * 2 ** 40)
+        needed = target - plane_a * 2 * qx - plane_b * 2 * qy - a_fixed * origin_x - b_fixed * origin_y
+        if abs(needed) < 120 * 2 ** 40:
+            return a_bits, b_bits, float_bits(needed / 2.0 ** 40)
+
+
+def conversion_bin(case, config):
+    rng = case.random
+    cells = rng.sample([(qx, qy) for qy in range(32) for qx in range(64)], CONVERSION_PLANES)
+    words = []
+    for index, (qx, qy) in enumerate(cells):
+        region = index % 8
+        a_bits, b_bits, c_bits = conversion_plane(rng, config, region, qx, qy)
+        tags = case.primitive(a_bits, b_bits, c_bits, 1 << region, model.FUNC_ALWAYS, 1, raw=True)
+        words.append(lane_word(KIND_QUAD, qx, qy, FULL, tags[region], last=1, end_tag=tags[region]))
+    case.beats(words)
+
+
+# One access per slice in a beat, beats far enough apart that no access to the
+# tile is in flight, so that every shortcut the bounds allow is taken. A step is
+# (tile x, tile y, block, function, write, depth, mask), where the block is one of
+# the 16 aligned 2 x 2 groups of the tile and holds one quad of each slice, and
+# the depth is a flat plane or (depth, a, b) for a sloped one.
+SHORTCUT_CONFIGS = [Config(clear_depth=0x6000_0000), Config(clear_depth=0x2000_0000)]
+SHORTCUT_GAP = 12
+
+LESS, LESS_EQUAL = model.FUNC_LESS, model.FUNC_LESS_EQUAL
+GREATER, GREATER_EQUAL = model.FUNC_GREATER, model.FUNC_GREATER_EQUAL
+EQUAL, NOT_EQUAL = model.FUNC_EQUAL, model.FUNC_NOT_EQUAL
+ALWAYS, NEVER = model.FUNC_ALWAYS, model.FUNC_NEVER
+
+SHORTCUT_FIRST = [
+    # bounds (0x5000, 0x6000) after four fills
+    (0, 0, 0, ALWAYS, 1, 0x5000_0000, FULL),
+    (0, 0, 1, ALWAYS, 1, 0x5000_0000, FULL),
+    (0, 0, 2, ALWAYS, 1, 0x5000_0000, FULL),
+    (0, 0, 3, ALWAYS, 1, 0x5000_0000, FULL),
+    (0, 0, 0, LESS, 1, 0x4000_0000, FULL),
+    (0, 0, 1, LESS, 0, 0x4000_0000, 0b0011),
+    (0, 0, 2, LESS, 1, 0x7000_0000, 0b0101),
+    (0, 0, 3, LESS, 0, 0x6001_0000, FULL),
+    (0, 0, 3, LESS, 0, 0x6000_FF80, FULL),
+    (0, 0, 1, LESS_EQUAL, 0, 0x4000_0000, FULL),
+    (0, 0, 2, LESS, 0, 0x4000_0000, FULL),
+    (0, 0, 1, GREATER, 0, 0x6001_0000, FULL),
+    (0, 0, 1, GREATER, 0, 0x6000_FF80, FULL),
+    (0, 0, 2, GREATER, 0, 0x4000_0000, 0b1000),
+    (0, 0, 1, GREATER_EQUAL, 1, 0x6001_0000, FULL),
+    (0, 0, 0, GREATER_EQUAL, 0, 0x3FFF_FFC0, 0b0110),
+    (0, 0, 0, EQUAL, 0, 0x4000_0000, FULL),
+    (0, 0, 0, EQUAL, 0, 0x4000_0000, FULL),
+    (0, 0, 3, NOT_EQUAL, 0, 0x1000_0000, FULL),
+    (0, 0, 2, NEVER, 0, 0x1000_0000, FULL),
+    (0, 0, 3, ALWAYS, 1, 0x5800_0000, 0b1001),
+    (0, 0, 2, LESS, 0, 0x3FFF_FFC0, FULL),
+    (0, 0, 2, LESS_EQUAL, 0, 0x3FFF_FFC0, 0b1110),
+    # cleared quads and a word produced by the access just ahead
+    (0, 0, 4, LESS, 0, 0x7000_0000, FULL),
+    (0, 0, 4, LESS, 1, 0x5000_0000, FULL),
+    (0, 0, 4, LESS_EQUAL, 1, 0x5000_0000, FULL),
+    (0, 0, 5, GREATER, 1, 0x5000_0000, FULL),
+    (0, 0, 5, GREATER, 0, 0x3000_0000, 0b0001),
+    (0, 0, 5, EQUAL, 0, 0x6000_0000, FULL),
+    # a tile whose only writes passed no sample stays fresh
+    (2, 0, 0, GREATER, 1, 0x5000_0000, FULL),
+    (2, 0, 1, GREATER, 1, 0x5800_0000, 0b0110),
+    (2, 0, 0, LESS, 0, 0x5FFF_FF80, FULL),
+    (2, 0, 1, GREATER_EQUAL, 0, 0x6001_0000, FULL),
+    (2, 0, 0, LESS_EQUAL, 0, 0x6000_0000, 0b0100),
+]
+
+# A sloped write far beyond a fresh tile's bound, then a flat test between the
+# clear depth and the written word. Each slope direction puts the extreme depth
+# in another sample, in a tile of its own.
+for number, (a, b) in enumerate(((1e-4, 1e-4), (1e-4, -1e-4), (-1e-4, 1e-4), (-1e-4, -1e-4))):
+    SHORTCUT_FIRST += [(number, 1, 5, ALWAYS, 1, (0x9000_0000, a, b), FULL),
+                       (4 + number, 1, 5, ALWAYS, 1, (0x3000_0000, a, b), FULL)]
+for number in range(4):
+    SHORTCUT_FIRST += [(number, 1, 5, LESS, 0, 0x8000_0000, FULL),
+                       (4 + number, 1, 5, GREATER, 0, 0x4000_0000, FULL)]
+
+# the new clear depth sets the bounds of fresh tiles
+SHORTCUT_SECOND = [
+    (0, 0, 0, LESS, 1, 0x3000_0000, FULL),
+    (0, 0, 0, GREATER, 0, 0x2001_0000, FULL),
+    (0, 0, 1, GREATER, 1, 0x1000_0000, FULL),
+    (0, 0, 1, LESS, 0, 0x2001_0000, FULL),
+    (0, 0, 0, GREATER_EQUAL, 0, 0x2000_FF80, FULL),
+    (0, 0, 1, LESS_EQUAL, 0, 0x2000_FF80, 0b0011),
+]
+
+
+def shortcut_plane(case, depth, function, write, qx, qy):
+    if isinstance(depth, tuple):
+        level, a, b = depth
+        c = level / 2.0 ** 32 - a * (2 * qx + 1) - b * (2 * qy + 1)
+        return case.primitive(a, b, c, 1, function, write)[0]
+    bits = float_bits(depth / 2.0 ** 32)
+    assert model.sample_depth(model.Plane(model.fix(bits), 0, 0, 0, 0, 0), 0, 0) == depth
+    return case.primitive(0, 0, bits, 1, function, write, raw=True)[0]
+
+
+def shortcut_steps(case, steps):
+    for number, (tile_x, tile_y, block, function, write, depth, mask) in enumerate(steps):
+        qx0 = 8 * tile_x + 2 * (block % 4)
+        qy0 = 8 * tile_y + 2 * (block // 4)
+        tag = shortcut_plane(case, depth, function, write, qx0, qy0)
+        lanes = [None] * 4
+        for slice_number in range(4):
+            qx, qy = [(qx0 + dx, qy0 + dy) for dy in range(2) for dx in range(2)
+                      if model.slice_of(qx0 + dx, qy0 + dy) == slice_number][0]
+            lane = (slice_number + number) % 4
+            last = int(lane == 3)
+            lanes[lane] = lane_word(KIND_QUAD, qx, qy, mask, tag, last=last, end_tag=tag if last else 0)
+        case.beat(lanes, gap=60 if number == 0 else SHORTCUT_GAP)
 
 
 # Tiles at the clear depth, with a few quads moved by one step and then probed, so
@@ -1310,6 +1499,47 @@ def build_protocol():
                lane_word(KIND_QUAD, 0, 0, FULL, tags[0]), lane_word(KIND_QUAD, 0, 0, FULL, tags[0], last=1,
                                                                     end_tag=tags[0])])
 
+    # a test right behind a write to its word, two slices per beat: the bounds of
+    # the fresh tile still hold the clear depth and would accept the test
+    low = case.primitive(0.0, 0.0, 0.2, 1, model.FUNC_ALWAYS, 1)[0]
+    test = case.primitive(0.0, 0.0, 0.5, 1, model.FUNC_LESS, 1)[0]
+    case.rast_entry(STREAM_WAIT_PRIM, arg=case.prim_items())
+    for pair in ((0, 1), (2, 3)):
+        lanes = []
+        for slice_number in pair:
+            qx, qy = slice_cells(slice_number, 40, 24)[0]
+            lanes += [lane_word(KIND_QUAD, qx, qy, FULL, low), lane_word(KIND_QUAD, qx, qy, FULL, test)]
+        if pair[0]:
+            lanes[3] |= (1 << 36) | (test << 37)
+        case.beat(lanes, gap=40)
+
+    # repeated writes to three words of one bank that reads every cycle, so
+    # that the writes wait in the buffer and a read finds its word there
+    fill = case.primitive(0.0, 0.0, 0.9, 1, model.FUNC_ALWAYS, 1)[0]
+    streams = []
+    words = []
+    for slice_number in range(4):
+        for bank in range(2):
+            chosen = []
+            for qx, qy in slice_cells(slice_number, 0, 24, 40, 8):
+                if model.bank_of(qx, qy) == bank and all(model.word_of(qx, qy) != model.word_of(*cell)
+                                                         for cell in chosen):
+                    chosen.append((qx, qy))
+            streams.append(chosen[:3])
+            words += [lane_word(KIND_QUAD, qx, qy, FULL, fill) for qx, qy in chosen[:3]]
+    words[-1] |= (1 << 36) | (fill << 37)
+    case.beats(words)
+    planes = [case.primitive(0.0, 0.0, 0.1 + 0.1 * index, 1, model.FUNC_ALWAYS, 1)[0]
+              for index in range(8)]
+    case.rast_entry(STREAM_WAIT_PRIM, arg=case.prim_items())
+    masks = [0b0001, 0b0010, 0b0100, 0b1000, 0b0011, 0b1100, 0b0101, 0b1010, 0b0110]
+    for number, cells in enumerate(streams):
+        words = [lane_word(KIND_QUAD, *cells[index % 3], masks[(index + number) % 9],
+                           planes[(index + number) % 8]) for index in range(16)]
+        if number == len(streams) - 1:
+            words[-1] |= (1 << 36) | (planes[-1] << 37)
+        case.beats(words, first_gap=40 if number == 0 else 0)
+
     # malformed lanes, reserved bits set
     tags = case.primitive(0.0, 0.0, 0.1, 1, model.FUNC_LESS, 1, reserved=0x5A5A5)
     malformed = lane_word(KIND_MALFORMED, 7, 7, FULL, tags[0])
@@ -1383,9 +1613,30 @@ def build_tag_wrap():
             case.rast_post_token(token)
         check = case.primitive(0.0, 0.0, 0.6 - 0.05 * group, 1, model.FUNC_LESS, 1)
         case.beat([lane_word(KIND_QUAD, 20 + group, 20, FULL, check[0], last=1, end_tag=check[0])])
+
+    # end beats ahead of their planes on one lane at a time, one event per beat:
+    # each rides on the waiting queue tail of every slice instead of taking a slot
+    for lane in range(4):
+        case.rast_wait_cov(case.cov_items())
+        token = case.token()
+        case.prim_wait_token(token)
+        for index in range(LANE_ENDS):
+            tag = case.primitive(0.0, 0.0, 0.05 * (index % 10), 1, model.FUNC_LESS, 1)[0]
+            lanes = [None] * 4
+            lanes[lane] = lane_word(KIND_PRIM_END, end_tag=tag)
+            case.beat(lanes)
+        case.rast_post_token(token)
+        check = case.primitive(0.0, 0.0, 0.3 - 0.05 * lane, 1, model.FUNC_LESS, 1)
+        lanes = [None] * 4
+        lanes[lane] = lane_word(KIND_QUAD, 30 + lane, 21, FULL, check[0], last=1, end_tag=check[0])
+        case.beat(lanes)
     case.prim_bin_end()
     case.rast_bin_end(1)
     return case.finish_with_counters()
+
+
+LANE_ENDS = 24
+EIGHT_PLANE_GAP = 20
 
 
 BUILDERS = [build_workload, build_latency, build_core_reset, build_ahb_reset, build_sensor,

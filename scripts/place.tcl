@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# Cells barred from repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
 

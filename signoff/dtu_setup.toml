@@ -43,6 +43,16 @@ load_ff    = 4
 name  = "fakeram7_128x64"
 model = ["views/fakeram7_128x64.sv"]
 
+
+# The rest of the block, around this partition in the testbench
+[[macro]]
+name  = "fakeram_256x128"
+model = ["views/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "thermal_droop_sensor"
+model = ["tb/dtu_tb_pkg.sv", "tb/thermal_droop_sensor.sv"]
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -5,6 +5,10 @@
 include = "signoff/dtu_top.limits.toml"
 design = "design.json"
 
+# Partition views, written by the flow from the placed or routed partitions.
+[vars]
+views = "build/flow"
+
 [files]
 synth = "build/flow/dtu_top/synth.v"
 odb   = "build/flow/dtu_top/final.odb"
@@ -72,15 +76,15 @@ load_ff = 4
 # ============================================================================
 [[macro]]
 name = "dtu_slice"
-lef  = "build/flow/dtu_slice/abstract/dtu_slice.lef"
+lef  = "$views/dtu_slice/abstract/dtu_slice.lef"
 gds  = "build/flow/dtu_slice/final.gds"
-lib  = { slow = "build/flow/dtu_slice/abstract/dtu_slice_SS.lib", typical = "build/flow/dtu_slice/abstract/dtu_slice_TT.lib", fast = "build/flow/dtu_slice/abstract/dtu_slice_FF.lib" }
+lib  = { slow = "$views/dtu_slice/abstract/dtu_slice_SS.lib", typical = "$views/dtu_slice/abstract/dtu_slice_TT.lib", fast = "$views/dtu_slice/abstract/dtu_slice_FF.lib" }
 
 [[macro]]
 name = "dtu_setup"
-lef  = "build/flow/dtu_setup/abstract/dtu_setup.lef"
+lef  = "$views/dtu_setup/abstract/dtu_setup.lef"
 gds  = "build/flow/dtu_setup/final.gds"
-lib  = { slow = "build/flow/dtu_setup/abstract/dtu_setup_SS.lib", typical = "build/flow/dtu_setup/abstract/dtu_setup_TT.lib", fast = "build/flow/dtu_setup/abstract/dtu_setup_FF.lib" }
+lib  = { slow = "$views/dtu_setup/abstract/dtu_setup_SS.lib", typical = "$views/dtu_setup/abstract/dtu_setup_TT.lib", fast = "$views/dtu_setup/abstract/dtu_setup_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -156,8 +160,8 @@ reason = "scan flops are swapped in after the floorplan and the top chains are s
 # Supply
 # ============================================================================
 # Bumps on a 50 um pitch for each rail feed the M9 mesh, three points under
-# each pad. The points follow the floorplan and are written by the flow's
-# bump_sources.tcl from the top floorplan.
+# each pad. The points follow the floorplan, and make dtu_top-sources writes
+# them again when the outline moves.
 [power]
 sources.VDD = [
   ["M9", 8.280, 26.480],
