@@ -5,7 +5,7 @@
 SHELL         := /bin/bash
 .DEFAULT_GOAL := all
 LEVELS        := dtu_slice dtu_setup dtu_top
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
 include mk/flow.mk
 include mk/model.mk
@@ -29,9 +29,14 @@ bench-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call bench_rules,$(level))))
 
-.PHONY: mutants
-mutants:
-	signoff run signoff/dtu_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants/dtu_top
+define mutants_rules
+mutants-$(1):
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff-mutants/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call mutants_rules,$(level))))
+
+.PHONY: mutants $(foreach level,$(LEVELS),mutants-$(level))
+mutants: $(foreach level,$(LEVELS),mutants-$(level))
 
 # PLANE_CACHE_ENTRIES outside 8 to 16 must stop elaboration.
 CACHE_SIZES_GOOD := 8 12 16
@@ -57,17 +62,37 @@ cache-range:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-.PHONY: ci
+# Two streams run side by side: the function checks on signoff's cores and
+# the flow checks on the flow's threads. Each step leaves its log in
+# build/ci, and the summary line counts the steps.
+CI_FUNCTION := bench-dtu_top bench-dtu_setup bench-dtu_slice \
+               mutants-dtu_top mutants-dtu_setup mutants-dtu_slice cache-range
+CI_FLOW     := ci-flow early test-flow
+
+.PHONY: ci ci-stream
 ci:
-	@passed=0; failed=0; \
-	for step in bench-dtu_top bench-dtu_setup bench-dtu_slice mutants cache-range \
-	            ci-flow early test-flow; do \
-	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@rm -rf build/ci
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory ci-stream CI_STEPS="$(CI_FUNCTION)" & \
+	 $(MAKE) --no-print-directory ci-stream CI_STEPS="$(CI_FLOW)" & \
+	 wait
+	@cat build/ci/*.result
+	@passed=$$(grep -c " passed$$" build/ci/*.result | awk -F: '{s += $$2} END {print s}'); \
+	 failed=$$(grep -c " failed$$" build/ci/*.result | awk -F: '{s += $$2} END {print s}'); \
+	 echo "ci: $$passed passed, $$failed failed"; \
+	 [ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_FUNCTION) $(CI_FLOW)) ]
+
+ci-stream:
+	@for step in $(CI_STEPS); do \
+	  echo "ci: $$step started"; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    echo "$$step passed" > build/ci/$$step.result; \
+	  else \
+	    echo "$$step failed" > build/ci/$$step.result; \
+	    tail -n 30 build/ci/$$step.log; \
+	  fi; \
+	  echo "ci: $$(cat build/ci/$$step.result)"; \
+	done
 
 # ============================================================================
 # Sign-off
