@@ -105,3 +105,27 @@ signoff-$(1): all
 	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+# ============================================================================
+# Layout pictures for the run record
+# ============================================================================
+ASAP7_LEF    := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_128x64.lef \
+                views/thermal_droop_sensor.lef \
+                build/flow/dtu_slice/abstract/dtu_slice.lef build/flow/dtu_setup/abstract/dtu_setup.lef
+PICTURE_SIZE_dtu_slice := 500 500
+PICTURE_SIZE_dtu_setup := 330 540
+PICTURE_SIZE_dtu_top   := 300 690
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+
+runs/%_placed.png: build/flow/%/place.odb scripts/layout_picture.tcl scripts/layout_picture.py flow-abstract
+	@mkdir -p build/picture
+	DESIGN_IN=$< DEF_OUT=build/picture/$*.def openroad -exit -no_init -threads 2 scripts/layout_picture.tcl \
+	  > build/picture/$*.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/$*.def -rd lef_files="$(PICTURE_LEFS)" \
+	  -rd png_file=$@ -rd width=$(word 1,$(PICTURE_SIZE_$*)) -rd height=$(word 2,$(PICTURE_SIZE_$*)) \
+	  >> build/picture/$*.log 2>&1

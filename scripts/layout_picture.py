@@ -3,6 +3,7 @@
 # ============================================================================
 # Run as: klayout -zz -r scripts/layout_picture.py
 #           -rd def_file=IN.def -rd lef_files="A.lef B.lef" -rd png_file=OUT.png
+#           -rd width=PIXELS -rd height=PIXELS
 import klayout.db as db
 import klayout.lay as lay
 
@@ -21,4 +22,4 @@ view.set_config("text-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 600, 1200)
+view.save_image(png_file, int(width), int(height))

@@ -1,0 +1,41 @@
+..
+   ============================================================================
+   index.rst  -  table of implementation runs
+   ============================================================================
+
+====
+Runs
+====
+
+Every run of the flow that decided something is listed below, with the stage
+it reached. Timing is at SS (0.63 V, 100 C) against 909 ps with ideal clocks,
+scan flops, clock gates, 5% OCV (10% on the typical-only SRAM views) and 25 ps
+of setup uncertainty, so every figure before the clock tree is an estimate.
+Hold figures marked n/r were not recorded. Overflow and DRC counts stay empty until a run reaches global and detailed
+routing.
+
+.. csv-table::
+   :header: Level, Run, Stage reached, Cells, WNS (ps), TNS (ps), Hold (ps), Overflow, DRC, Core (um), Record
+
+   dtu_slice, 1, placement, "48,807", -137.2, "-315,293", +10.4, , , 127.1 x 127.2, `slice placement`_
+   dtu_slice, 2, placement, "39,586", -23.4, -76.1, +10.9, , , 118.3 x 118.5, `slice placement`_
+   dtu_slice, 3, placement, "40,057", +1.1, 0.0, +10.7, , , 118.6 x 118.8, `slice placement`_
+   dtu_setup, 1, placement, "14,549", -105.7, "-103,675", n/r, , , 54.4 x 90.7, `setup placement`_
+   dtu_setup, 2, placement, "14,552", -1.1, -2.0, n/r, , , 54.3 x 90.7, `setup placement`_
+   dtu_setup, 3, placement, "14,509", +17.4, 0.0, +10.5, , , 54.4 x 90.7, `setup placement`_
+   dtu_top, 1, placement, "36,914", -136.6, -152.9, -746.7, , , 253.1 x 585.1, `top placement`_
+   dtu_top, 2, placement, "36,716", +6.9, 0.0, +39.3, , , 233.3 x 539.5, `top placement`_
+
+Cells are those of the synthesized netlist of the run. The utilization of the
+standard cells over the free core area after placement is 52.5% for the slice
+and 55.4% for setup (targets 52% and 54% at the floorplan), from the floorplan
+check of run 3 of each partition.
+
+.. _slice placement: slice_placement.rst
+.. _setup placement: setup_placement.rst
+.. _top placement: top_placement.rst
+
+The testbench, mutation and protocol-model runs that changed the design are
+recorded in `function runs`_.
+
+.. _function runs: function_runs.rst
