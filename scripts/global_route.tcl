@@ -1,0 +1,51 @@
+# ============================================================================
+# global_route.tcl  -  global routing, repair and timing at route estimates
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set reports $stage_dir/reports
+
+# ============================================================================
+# Global route
+# ============================================================================
+# Signals run on M2 to M6 and clocks on M4 to M6, as set at the floorplan.
+# Every cell's pin access falls on M2 and M3, so those keep the most room
+# for detailed routing; the grid's straps on M5 and M6 are already blocked.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M6 0.15
+
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# Nets of an ideal clock get no parasitics.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set report_stage grt_estimate
+source $::env(SCRIPTS_DIR)/route_report.tcl
+
+# ============================================================================
+# Repair at route parasitics
+# ============================================================================
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -hold -setup_margin 5 -hold_margin 15 -repair_tns 100 -max_passes 10000
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Reports at the slow corner
+# ============================================================================
+estimate_parasitics -global_routing
+report_design_area
+set report_stage grt
+source $::env(SCRIPTS_DIR)/route_report.tcl
+
+write_db $stage_dir/grt.odb
