@@ -8,15 +8,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # The platform's clock wire is 51 ohm/um; the tree runs on M5, at 19.
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
-# ============================================================================
 # Memory clock pins
-# ============================================================================
 # The tree builder gives the memories a macro tree of their own, clocked
 # apart from the registers. They are taken off the clock here and hung on
 # the nearest register leaf once the tree is built.
-set clock_net [$block findNet clk]
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -26,13 +22,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ============================================================================
 # Clock tree
-# ============================================================================
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 
+# Memories on register leaves
 foreach pin $memory_clocks {
   lassign [$pin getAvgXY] - pin_x pin_y
   set nearest ""
@@ -45,8 +40,7 @@ foreach pin $memory_clocks {
     if {[lsearch -glob $masters SDFH*] < 0} {
       continue
     }
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] driver_x driver_y
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
     if {$distance < $nearest_distance} {
       set nearest $net
@@ -60,9 +54,7 @@ foreach pin $memory_clocks {
 
 detailed_placement
 
-# ============================================================================
 # Port budgets on the built tree
-# ============================================================================
 # Nets of an ideal clock get no parasitics, so the clock is propagated ahead
 # of the estimate that the mean arrival is measured on.
 set_propagated_clock [all_clocks]
@@ -70,9 +62,16 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# ============================================================================
+# Fanout repair
+# Placement buffered some nets as one driver for 60 to 70 loads across the
+# block; at global route their wires took 55 to 70 ps and their far slews
+# 175 to 210 ps. Such nets are split here, ahead of the hold buffers.
+set_max_fanout 24 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+estimate_parasitics -placement
+
 # Setup and hold repair
-# ============================================================================
 # The hold margin covers flat timing at the top, which read block hold 4 to
 # 6 ps worse than the block alone, and the fast corner not loaded here.
 repair_timing -setup -hold -setup_margin 5 -hold_margin 15 -repair_tns 100 -max_passes 10000
@@ -82,9 +81,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
-# ============================================================================
 # Reports at the slow corner
-# ============================================================================
 estimate_parasitics -placement
 report_design_area
 set report_stage cts

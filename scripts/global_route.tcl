@@ -7,9 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set reports $stage_dir/reports
 
-# ============================================================================
 # Global route
-# ============================================================================
 # Signals run on M2 to M6 and clocks on M4 to M6, as set at the floorplan.
 # Every cell's pin access falls on M2 and M3, so those keep the most room
 # for detailed routing; the grid's straps on M5 and M6 are already blocked.
@@ -28,22 +26,23 @@ read_sdc $::env(SDC)
 set report_stage grt_estimate
 source $::env(SCRIPTS_DIR)/route_report.tcl
 
-# ============================================================================
 # Repair at route parasitics
-# ============================================================================
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin 5 -hold_margin 15 -repair_tns 100 -max_passes 10000
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+# Repaired nets are rerouted only at the end of a round, and the slice lost
+# a further 19 ps there after one round, so a second round follows.
+set_max_fanout 24 [current_design]
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 15 -repair_tns 100 -max_passes 10000
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+}
 
 check_placement -verbose
 global_connect
 
-# ============================================================================
 # Reports at the slow corner
-# ============================================================================
-estimate_parasitics -global_routing
 report_design_area
 set report_stage grt
 source $::env(SCRIPTS_DIR)/route_report.tcl
