@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 6
 
 include mk/flow.mk
 include mk/model.mk
+include mk/route.mk
 
 # ============================================================================
 # Implementation

@@ -11,7 +11,7 @@ Every run of the flow that decided something is listed below, with the stage
 it reached. Timing is at SS (0.63 V, 100 C) against 909 ps with ideal clocks,
 scan flops, clock gates, 5% OCV (10% on the typical-only SRAM views) and 25 ps
 of setup uncertainty, so every figure before the clock tree is an estimate.
-Hold figures marked n/r were not recorded. Overflow and DRC counts stay empty until a run reaches global and detailed
+Hold figures marked n/r were not recorded. Runs that reached global route have the clock tree built and parasitics estimated from the routes, and hold there is at SS only. Overflow and DRC counts stay empty until a run reaches global and detailed
 routing.
 
 .. csv-table::
@@ -23,6 +23,8 @@ routing.
    dtu_setup, 1, placement, "14,549", -105.7, "-103,675", n/r, , , 54.4 x 90.7, `setup placement`_
    dtu_setup, 2, placement, "14,552", -1.1, -2.0, n/r, , , 54.3 x 90.7, `setup placement`_
    dtu_setup, 3, placement, "14,509", +17.4, 0.0, +10.5, , , 54.4 x 90.7, `setup placement`_
+   dtu_setup, 4, global route, "14,509", +6.3, 0.0, +15.5, 0, , 54.4 x 90.7, `partition clock and route`_
+   dtu_slice, 4, global route, "40,057", -7.5, -7.5, +16.0, 0, , 118.6 x 118.8, `partition clock and route`_
    dtu_top, 1, placement, "36,914", -136.6, -152.9, -746.7, , , 253.1 x 585.1, `top placement`_
    dtu_top, 2, placement, "36,716", +6.9, 0.0, +39.3, , , 233.3 x 539.5, `top placement`_
 
@@ -34,6 +36,7 @@ check of run 3 of each partition.
 .. _slice placement: slice_placement.rst
 .. _setup placement: setup_placement.rst
 .. _top placement: top_placement.rst
+.. _partition clock and route: partition_clock_route.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.

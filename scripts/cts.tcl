@@ -62,18 +62,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Fanout repair
-# Placement buffered some nets as one driver for 60 to 70 loads across the
-# block; at global route their wires took 55 to 70 ps and their far slews
-# 175 to 210 ps. Such nets are split here, ahead of the hold buffers.
-set_max_fanout 24 [current_design]
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-estimate_parasitics -placement
-
 # Setup and hold repair
 # The hold margin covers flat timing at the top, which read block hold 4 to
-# 6 ps worse than the block alone, and the fast corner not loaded here.
+# 6 ps worse than the block alone. Only the slow corner is loaded here.
 repair_timing -setup -hold -setup_margin 5 -hold_margin 15 -repair_tns 100 -max_passes 10000
 
 detailed_placement

@@ -29,7 +29,6 @@ source $::env(SCRIPTS_DIR)/route_report.tcl
 # Repair at route parasitics
 # Repaired nets are rerouted only at the end of a round, and the slice lost
 # a further 19 ps there after one round, so a second round follows.
-set_max_fanout 24 [current_design]
 foreach round {1 2} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
