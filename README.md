@@ -15,9 +15,11 @@ the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it.*
 
 **Status: not signed off.** Every level is placed on its floorplan and meets
-0.909 ns at SS with ideal clocks. The clock trees, routing, GDS, hand-off views
-and the full sign-off run are the next stage, and every item still open is
-listed in `signoff/pending`.
+0.909 ns at SS with ideal clocks. The two partitions have also been taken
+through the clock tree and global routing with no overflow (setup +6.3 ps,
+slice -7.5 ps at SS), with hold at FF still failing on the SRAM inputs.
+Detailed routing, GDS, the hand-off views and the full sign-off run are the
+next stage, and every item still open is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -64,6 +66,7 @@ Python 3. `make model` needs the Debian package `rumur`.
 | `bash .ci/run` | the test command of CI: installs what it uses and runs `make ci` |
 | `make ci` | lock, design and testbench of every level, mutants of every level and the cache-size elaboration check, in parallel with the slice through global placement with its flow checks, early sign-off of every level and the flow checks' bad inputs |
 | `make` | every level through synthesis, floorplan, power grid, scan, placement, the partition abstracts and the floorplan check |
+| `make dtu_slice-grt`, `make dtu_setup-grt` | a partition through the clock tree and global routing |
 | `make model` | the two Murphi protocol models and their failing variants (outside CI) |
 | `make signoff` | the full sign-off run of every level (fails until the levels are routed) |
 | `make pictures` | the layout pictures under `runs/` |
