@@ -1217,9 +1217,16 @@ def build_depth():
     case.wait_prim(opened)
     case.program(SHORTCUT_CONFIGS[1])
     case.rast_wait_bins(1)
+    opened = case.prim_items() + 1
     shortcut_steps(case, SHORTCUT_SECOND)
-    case.prim_bin_end()
+    case.prim_bin_end(next_config=SHORTCUT_CONFIGS[2])
     case.rast_bin_end(0)
+    case.wait_prim(opened)
+    case.program(SHORTCUT_CONFIGS[2])
+    case.rast_wait_bins(2)
+    shortcut_steps(case, SHORTCUT_THIRD)
+    case.prim_bin_end()
+    case.rast_bin_end(1)
     return case.finish_with_counters(exact_reads=True)
 
 
@@ -1269,7 +1276,8 @@ def conversion_bin(case, config):
 # (tile x, tile y, block, function, write, depth, mask), where the block is one of
 # the 16 aligned 2 x 2 groups of the tile and holds one quad of each slice, and
 # the depth is a flat plane or (depth, a, b) for a sloped one.
-SHORTCUT_CONFIGS = [Config(clear_depth=0x6000_0000), Config(clear_depth=0x2000_0000)]
+SHORTCUT_CONFIGS = [Config(clear_depth=0x6000_0000), Config(clear_depth=0x2000_0000),
+                    Config(clear_depth=0x6400_0000)]
 SHORTCUT_GAP = 12
 
 LESS, LESS_EQUAL = model.FUNC_LESS, model.FUNC_LESS_EQUAL
@@ -1326,6 +1334,9 @@ for number, (a, b) in enumerate(((1e-4, 1e-4), (1e-4, -1e-4), (-1e-4, 1e-4), (-1
 for number in range(4):
     SHORTCUT_FIRST += [(number, 1, 5, LESS, 0, 0x8000_0000, FULL),
                        (4 + number, 1, 5, GREATER, 0, 0x4000_0000, FULL)]
+# below the written minimum, which a later sample of the quad holds
+for number in range(4):
+    SHORTCUT_FIRST += [(4 + number, 1, 5, GREATER, 0, 0x2FF0_0000, FULL)]
 
 # the new clear depth sets the bounds of fresh tiles
 SHORTCUT_SECOND = [
@@ -1335,6 +1346,17 @@ SHORTCUT_SECOND = [
     (0, 0, 1, LESS, 0, 0x2001_0000, FULL),
     (0, 0, 0, GREATER_EQUAL, 0, 0x2000_FF80, FULL),
     (0, 0, 1, LESS_EQUAL, 0, 0x2000_FF80, 0b0011),
+]
+
+# failed writes that leave the tile fresh, then tests between the previous
+# clear depth and this one, with bit 26 set
+SHORTCUT_THIRD = [
+    (0, 0, 0, GREATER, 1, 0x5000_0000, FULL),
+    (0, 0, 1, GREATER, 1, 0x5000_0000, FULL),
+    (0, 0, 0, LESS, 0, 0x6200_0000, FULL),
+    (0, 0, 1, GREATER, 0, 0x6200_0000, FULL),
+    (0, 0, 2, LESS, 0, 0x6200_0000, FULL),
+    (0, 0, 3, GREATER, 0, 0x6200_0000, FULL),
 ]
 
 

@@ -67,18 +67,20 @@ latency of an eight-region primitive. The check then passed at every level.
 Level       All (bar 26/30)  Control (bar 14/20)  Survivors
 ==========  ===============  ===================  ==============================
 dtu_top     26 caught        20 caught, 1 proved  2, 12, 22, 29
-dtu_slice   26 caught        18 caught, 1 proved  3, 18, 19, 28, 93, 106
+dtu_slice   28 caught        18 caught, 1 proved  18, 19, 93, 106
 dtu_setup   28 caught        20 caught            0, 29
 ==========  ===============  ===================  ==============================
 
 Survivors 12 and 29 of the top hold a clock-gate enable term at 1, and 2
 inverts slice 3's own last-word flag, which the top does not use. Survivor 22
 inverts one term of slice 0's gate enable; no port behaviour has been found
-that shows it, but this is not proved. The slice survivors (a clear-depth bit
-of a fresh tile bound, the resolve index on a bin-end push, one end-tag bit at
-lookup, the equality term of the bound compare, the issue space term, and the
-write-buffer allocate) and the setup survivors (a prefetch count bit and one
-carry of the re-origin adder) have no better test yet and stay open.
+that shows it, but this is not proved. Two more cases then answered the slice survivors 3 (a clear-depth bit of a
+fresh tile bound) and 28 (the equality term of the bound compare) with equal
+depths at the tile bounds and a clear depth with bit 26 set. The slice
+survivors 18 (the resolve index on a bin-end push), 19 (one end-tag bit at
+lookup), 93 (the issue space term) and 106 (the write-buffer allocate) and the
+setup survivors 0 (a prefetch count bit) and 29 (one carry of the re-origin
+adder) have no better test yet and stay open.
 
 3  Protocol models
 ------------------

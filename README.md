@@ -40,7 +40,7 @@ estimate, and the SRAM views are typical-only.
 | Static IR drop per rail | at most 2.5% (1.0% partition, 1.5% top) | not measured | needs the routed levels |
 | IR drop at the sensor's supply pins | at most 1% | not measured | needs the routed top |
 | Sensor code to req skew at the synchronizer | at most 200 ps | not measured | needs the routed top |
-| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 26 / 18, setup 28 / 20 | `make mutants` |
+| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 28 / 18, setup 28 / 20 | `make mutants` |
 | Coverage of lines and branches | at least 90% | pass at every level | `signoff run --only coverage` |
 | Slice utilization at the floorplan | 52% | 52.5% placed | slice run 3 |
 | Setup utilization at the floorplan | 54% | 55.4% placed | setup run 3 |
