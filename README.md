@@ -71,7 +71,7 @@ Python 3. `make model` needs the Debian package `rumur`.
 | `make signoff` | the full sign-off run of every level (fails until the levels are routed) |
 | `make pictures` | the layout pictures under `runs/` |
 
-A run of `.ci/run` from a clean clone passed all ten steps in 25.5 minutes on
+A run of `.ci/run` from a clean clone passed all ten steps in 24.3 minutes on
 15 cores, against an aim of 20 minutes. Each flow stage is redone only when
 the content of its inputs changes. All
 output goes to `build/`, which is best made a link to a folder under
