@@ -14,8 +14,10 @@ include mk/route.mk
 # ============================================================================
 # Implementation
 # ============================================================================
+# Every level to GDS, with the hand-off views: GDS, LEF abstract, Liberty at
+# SS, TT and FF, netlist, SPEF and SDC (build/route/<level>/).
 .PHONY: all
-all: flow-place flow-abstract flow-check-floorplan
+all: route-gds route-views flow-check-floorplan
 
 # ============================================================================
 # Function checks on the sources
@@ -121,7 +123,7 @@ PICTURE_SIZE_dtu_setup := 330 540
 PICTURE_SIZE_dtu_top   := 300 690
 
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png runs/$(level)_routed.png)
 
 runs/%_placed.png: build/flow/%/place.odb scripts/layout_picture.tcl scripts/layout_picture.py flow-abstract
 	@mkdir -p build/picture
@@ -130,3 +132,12 @@ runs/%_placed.png: build/flow/%/place.odb scripts/layout_picture.tcl scripts/lay
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/picture/$*.def -rd lef_files="$(PICTURE_LEFS)" \
 	  -rd png_file=$@ -rd width=$(word 1,$(PICTURE_SIZE_$*)) -rd height=$(word 2,$(PICTURE_SIZE_$*)) \
 	  >> build/picture/$*.log 2>&1
+
+ROUTED_LEFS := $(filter-out build/flow/%,$(PICTURE_LEFS)) \
+               build/route/dtu_slice/views/dtu_slice.lef build/route/dtu_setup/views/dtu_setup.lef
+
+runs/%_routed.png: build/route/%/final.def scripts/layout_picture.py
+	@mkdir -p build/picture
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$< -rd lef_files="$(ROUTED_LEFS)" \
+	  -rd png_file=$@ -rd width=$(word 1,$(PICTURE_SIZE_$*)) -rd height=$(word 2,$(PICTURE_SIZE_$*)) \
+	  > build/picture/$*_routed.log 2>&1

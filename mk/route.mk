@@ -1,44 +1,170 @@
 # ============================================================================
-# route.mk  -  clock tree and global routing of the partitions
+# route.mk  -  clock tree, routing, fill, GDS and hand-off views
 # ============================================================================
+# Stages of every level after placement, each saved as a database:
+#   cts.odb -> grt.odb -> route.odb -> eco.odb -> final.odb (with final.v, final.spef,
+#   final.sdc, final.def) -> final.gds, and for the partitions views/ (LEF
+#   abstract and Liberty at SS, TT and FF from the routed database).
+# The top is placed on the placed partitions' abstracts and built from its
+# clock tree on on the routed partitions' views.
 
-ROUTE_DIR     ?= build/route
-ROUTE_THREADS ?= 4
-ROUTE_LEVELS  := dtu_slice dtu_setup
+ROUTE_DIR      ?= build/route
+ROUTE_THREADS  ?= 4
+ROUTE_LEVELS   := dtu_slice dtu_setup dtu_top
+REPAIR_CORNERS := SS FF
+REPORT_CORNERS := SS TT FF
+VIEW_CORNERS   := SS TT FF
 
-cts_inputs = $(FLOW_DIR)/$(1)/place.odb $(LOAD_SCRIPTS) scripts/cts.tcl \
-             scripts/route_report.tcl constraints/$(1).sdc
-grt_inputs = $(ROUTE_DIR)/$(1)/cts.odb $(LOAD_SCRIPTS) scripts/global_route.tcl \
-             scripts/route_report.tcl constraints/$(1).sdc
+# ============================================================================
+# Views by level and corner
+# ============================================================================
+FINAL_VIEWS_dtu_slice := $(ROUTE_DIR)/dtu_slice/views
+FINAL_VIEWS_dtu_setup := $(ROUTE_DIR)/dtu_setup/views
 
-# Runs one openroad stage of a level, with its log under the level's folder.
+SENSOR_LIB_SS := $(VIEW_DIR)/thermal_droop_sensor_ss.lib
+SENSOR_LIB_TT := $(VIEW_DIR)/thermal_droop_sensor_tt.lib
+SENSOR_LIB_FF := $(VIEW_DIR)/thermal_droop_sensor_ff.lib
+
+$(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_slice_$(c) := $(LIBS_dtu_slice)))
+$(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_setup_$(c) := $(LIBS_dtu_setup)))
+$(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_top_$(c) := $(SENSOR_LIB_$(c)) \
+  $(FINAL_VIEWS_dtu_setup)/dtu_setup_$(c).lib $(FINAL_VIEWS_dtu_slice)/dtu_slice_$(c).lib))
+
+route_libs = $(sort $(foreach c,$(VIEW_CORNERS),$(ROUTE_LIBS_$(1)_$(c))))
+route_env  = $(foreach c,$(VIEW_CORNERS),MACRO_LIBS_$(c)="$(ROUTE_LIBS_$(1)_$(c))")
+
+# Layout of each level for the GDS: the kit's cells, and at the top the
+# routed partitions. The kit's memories and the sensor are black boxes.
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_dtu_slice := $(CELL_GDS)
+GDS_dtu_setup := $(CELL_GDS)
+GDS_dtu_top   := $(CELL_GDS) $(ROUTE_DIR)/dtu_setup/final.gds $(ROUTE_DIR)/dtu_slice/final.gds
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+ROUTE_SCRIPTS := $(LOAD_SCRIPTS) scripts/route_report.tcl
+
+cts_inputs    = $(FLOW_DIR)/$(1)/place.odb $(ROUTE_SCRIPTS) scripts/cts.tcl \
+                constraints/$(1).sdc $(call route_libs,$(1))
+grt_inputs    = $(ROUTE_DIR)/$(1)/cts.odb $(ROUTE_SCRIPTS) scripts/global_route.tcl
+drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.tcl
+eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/eco.tcl
+finish_inputs = $(ROUTE_DIR)/$(1)/eco.odb $(ROUTE_SCRIPTS) scripts/finish.tcl
+gds_inputs    = $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1))
+views_inputs  = $(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.spef $(LOAD_SCRIPTS) \
+                scripts/abstract.tcl constraints/$(1).sdc
+
+# Runs one openroad stage of a level, with its log under the level's folder:
+# $(1) level, $(2) script, $(3) database in, $(4) corners.
 define route_stage
 	@mkdir -p $(ROUTE_DIR)/$(1)/logs
 	@echo "route: $(1) $(2)"
 	@LEVEL=$(1) STAGE_DIR=$(ROUTE_DIR)/$(1) SCRIPTS_DIR=scripts THREADS=$(ROUTE_THREADS) \
-	  DESIGN_IN=$(3) SDC=constraints/$(1).sdc MACRO_LIBS="$(LIBS_$(1))" \
+	  DESIGN_IN=$(3) SDC=constraints/$(1).sdc CORNERS="$(4)" MACRO_LIBS="$(ROUTE_LIBS_$(1)_SS)" \
+	  $(call route_env,$(1)) \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/$(2).tcl \
 	  > $(ROUTE_DIR)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(ROUTE_DIR)/$(1)/logs/$(2).log; exit 1; }
 	@! grep -E "^(Error|\[ERROR)" $(ROUTE_DIR)/$(1)/logs/$(2).log
 endef
 
+# ============================================================================
+# Stages by level
+# ============================================================================
 define route_rules
 $(ROUTE_DIR)/$(1)/cts.hash: $(FLOW_DIR)/$(1)/place.odb FORCE
 	$$(call write_hash,$$(call cts_inputs,$(1)))
 
 $(ROUTE_DIR)/$(1)/cts.odb: $(ROUTE_DIR)/$(1)/cts.hash
-	$$(call route_stage,$(1),cts,$(FLOW_DIR)/$(1)/place.odb)
+	$$(call route_stage,$(1),cts,$(FLOW_DIR)/$(1)/place.odb,$(REPAIR_CORNERS))
 
 $(ROUTE_DIR)/$(1)/grt.hash: $(ROUTE_DIR)/$(1)/cts.odb FORCE
 	$$(call write_hash,$$(call grt_inputs,$(1)))
 
 $(ROUTE_DIR)/$(1)/grt.odb: $(ROUTE_DIR)/$(1)/grt.hash
-	$$(call route_stage,$(1),global_route,$(ROUTE_DIR)/$(1)/cts.odb)
+	$$(call route_stage,$(1),global_route,$(ROUTE_DIR)/$(1)/cts.odb,$(REPAIR_CORNERS))
 
-.PHONY: $(1)-cts $(1)-grt
-$(1)-cts: $(ROUTE_DIR)/$(1)/cts.odb
-$(1)-grt: $(ROUTE_DIR)/$(1)/grt.odb
+$(ROUTE_DIR)/$(1)/route.hash: $(ROUTE_DIR)/$(1)/grt.odb FORCE
+	$$(call write_hash,$$(call drt_inputs,$(1)))
+
+$(ROUTE_DIR)/$(1)/route.odb: $(ROUTE_DIR)/$(1)/route.hash
+	$$(call route_stage,$(1),detail_route,$(ROUTE_DIR)/$(1)/grt.odb,SS)
+
+# The routed database's last timing misses are repaired by ECO, at SS and FF.
+$(ROUTE_DIR)/$(1)/eco.hash: $(ROUTE_DIR)/$(1)/route.odb FORCE
+	$$(call write_hash,$$(call eco_inputs,$(1)))
+
+$(ROUTE_DIR)/$(1)/eco.odb: $(ROUTE_DIR)/$(1)/eco.hash
+	$$(call route_stage,$(1),eco,$(ROUTE_DIR)/$(1)/route.odb,$(REPAIR_CORNERS))
+
+$(ROUTE_DIR)/$(1)/finish.hash: $(ROUTE_DIR)/$(1)/eco.odb FORCE
+	$$(call write_hash,$$(call finish_inputs,$(1)))
+
+$(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.def $(ROUTE_DIR)/$(1)/final.spef &: $(ROUTE_DIR)/$(1)/finish.hash
+	$$(call route_stage,$(1),finish,$(ROUTE_DIR)/$(1)/eco.odb,$(REPORT_CORNERS))
+
+$(ROUTE_DIR)/$(1)/gds.hash: $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) FORCE
+	$$(call write_hash,$$(call gds_inputs,$(1)))
+
+# The layer technology lists its LEFs from the DEF's folder, or the stream
+# loses its vias.
+$(ROUTE_DIR)/$(1)/final.gds: $(ROUTE_DIR)/$(1)/gds.hash
+	@echo "route: $(1) gds"
+	@cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ROUTE_DIR)/$(1)/klayout_tech.lef
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(ROUTE_DIR)/$(1)/klayout.lyt \
+	  --lef-files $(ROUTE_DIR)/$(1)/klayout_tech.lef $(CELL_LEF) $(LEFS_$(1)) \
+	  --reference-dir $(ROUTE_DIR)/$(1) > $(ROUTE_DIR)/$(1)/logs/gds.log 2>&1
+	@klayout -zz -rd design_name=$(1) -rd in_def=$(ROUTE_DIR)/$(1)/final.def \
+	  -rd in_files="$(GDS_$(1))" -rd seal_file="" -rd out_file=$$@ \
+	  -rd tech_file=$(ROUTE_DIR)/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(ROUTE_DIR)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/$(1)/logs/gds.log; exit 1; }
+	@! grep -iE "^(error|\[error)" $(ROUTE_DIR)/$(1)/logs/gds.log
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-finish $(1)-gds
+$(1)-cts:    $(ROUTE_DIR)/$(1)/cts.odb
+$(1)-grt:    $(ROUTE_DIR)/$(1)/grt.odb
+$(1)-route:  $(ROUTE_DIR)/$(1)/route.odb
+$(1)-eco:    $(ROUTE_DIR)/$(1)/eco.odb
+$(1)-finish: $(ROUTE_DIR)/$(1)/final.odb
+$(1)-gds:    $(ROUTE_DIR)/$(1)/final.gds
 endef
 
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
+
+# ============================================================================
+# Partition views from the routed databases
+# ============================================================================
+# Each corner's Liberty is written in a session of its own, from the SDC's
+# view mode (no driving cell), on the extracted parasitics.
+define view_rules
+$(ROUTE_DIR)/$(1)/views.hash: $(ROUTE_DIR)/$(1)/final.odb FORCE
+	$$(call write_hash,$$(call views_inputs,$(1)))
+
+$(FINAL_VIEWS_$(1))/$(1).lef $(foreach c,$(VIEW_CORNERS),$(FINAL_VIEWS_$(1))/$(1)_$(c).lib) &: $(ROUTE_DIR)/$(1)/views.hash
+	@mkdir -p $(FINAL_VIEWS_$(1)) $(ROUTE_DIR)/$(1)/logs
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "route: $(1) views $$$$corner"; \
+	  LEVEL=$(1) STAGE_DIR=$(ROUTE_DIR)/$(1) SCRIPTS_DIR=scripts THREADS=$(ROUTE_THREADS) CORNER=$$$$corner \
+	    DESIGN_IN=$(ROUTE_DIR)/$(1)/final.odb SPEF=$(ROUTE_DIR)/$(1)/final.spef \
+	    SDC=constraints/$(1).sdc DTU_MODE=view MACRO_LIBS="$(LIBS_$(1))" ABSTRACT_DIR=$(FINAL_VIEWS_$(1)) \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/abstract.tcl \
+	    > $(ROUTE_DIR)/$(1)/logs/views_$$$$corner.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/$(1)/logs/views_$$$$corner.log; exit 1; }; \
+	done
+
+.PHONY: $(1)-views
+$(1)-views: $(FINAL_VIEWS_$(1))/$(1).lef
+endef
+
+$(foreach level,dtu_slice dtu_setup,$(eval $(call view_rules,$(level))))
+
+# ============================================================================
+# Level groups
+# ============================================================================
+.PHONY: route-gds route-views
+route-gds:   $(foreach level,$(ROUTE_LEVELS),$(level)-gds)
+route-views: dtu_slice-views dtu_setup-views

@@ -12,10 +12,12 @@ set_wire_rc -clock -layer M5
 # Memory clock pins
 # The tree builder gives the memories a macro tree of their own, clocked
 # apart from the registers. They are taken off the clock here and hung on
-# the nearest register leaf once the tree is built.
+# the nearest register leaf once the tree is built. The partitions at the top
+# stay on the tree, which balances them by the clock-tree latency that their
+# timing views give.
 set memory_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
     set pin [$inst findITerm clk]
     $pin disconnect
     lappend memory_clocks $pin
@@ -64,18 +66,21 @@ read_sdc $::env(SDC)
 
 # Setup and hold repair
 # The hold margin covers flat timing at the top, which read block hold 4 to
-# 6 ps worse than the block alone. Only the slow corner is loaded here.
-repair_timing -setup -hold -setup_margin 5 -hold_margin 15 -repair_tns 100 -max_passes 10000
+# 6 ps worse than the block alone. SS and FF are loaded together (CORNERS),
+# so that hold is repaired at the fast corner, where the memories' write-data
+# pins failed by 18 to 20 ps when the slow corner alone was loaded.
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
 
-# Reports at the slow corner
+write_db $stage_dir/cts.odb
+
+# Reports, per corner in the summary
 estimate_parasitics -placement
 report_design_area
 set report_stage cts
 source $::env(SCRIPTS_DIR)/route_report.tcl
 
-write_db $stage_dir/cts.odb

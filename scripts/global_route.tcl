@@ -32,7 +32,7 @@ source $::env(SCRIPTS_DIR)/route_report.tcl
 foreach round {1 2} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 15 -repair_tns 100 -max_passes 10000
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_$round.rpt
   estimate_parasitics -global_routing
@@ -41,9 +41,10 @@ foreach round {1 2} {
 check_placement -verbose
 global_connect
 
+write_db $stage_dir/grt.odb
+
 # Reports at the slow corner
 report_design_area
 set report_stage grt
 source $::env(SCRIPTS_DIR)/route_report.tcl
 
-write_db $stage_dir/grt.odb

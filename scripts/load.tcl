@@ -16,18 +16,31 @@ if {[info exists ::env(THREADS)]} {
 # ============================================================================
 # Liberty
 # ============================================================================
+# CORNERS names the corners of a repair session (SS FF for the clock tree and
+# routing stages, so that hold is repaired at the fast corner too). Views and
+# reports stay on one corner, CORNER. A macro's views for a corner come from
+# MACRO_LIBS_<corner>, else from MACRO_LIBS (the kit's memories have one view).
 source $platform/liberty_suppressions.tcl
 
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_*_211120 INVBUF_*_220122 OA_*_211120 SIMPLE_*_211120} {
-    set name [string map [list * ${vt}_${corner}_nldm] $group]
-    read_liberty $lib_dir/asap7sc7p5t_${name}.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
 
-foreach view $::env(MACRO_LIBS) {
-  read_liberty $view
+foreach lib_corner $corners {
+  set corner_flag [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_*_211120 INVBUF_*_220122 OA_*_211120 SIMPLE_*_211120} {
+      set name [string map [list * ${vt}_${lib_corner}_nldm] $group]
+      read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_${name}.lib.gz
+    }
+    read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+  }
+  set macro_libs [expr {[info exists ::env(MACRO_LIBS_$lib_corner)] \
+    ? $::env(MACRO_LIBS_$lib_corner) : $::env(MACRO_LIBS)}]
+  foreach view $macro_libs {
+    read_liberty {*}$corner_flag $view
+  }
 }
 
 # ============================================================================
@@ -48,6 +61,16 @@ if {[string match *.odb $::env(DESIGN_IN)]} {
 }
 
 set block [ord::get_db_block]
+
+# A routed database is read with its extracted parasitics and its built
+# clock tree, so that the SDC's port budgets count from the propagated mean
+# arrival.
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+  foreach spef_corner $corners {
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $spef_corner] : {}}] $::env(SPEF)
+  }
+}
 
 read_sdc $::env(SDC)
 source $platform/setRC.tcl

@@ -13,8 +13,6 @@ report_clock_skew -setup -digits 1 > $reports/${report_stage}_clock_skew.txt
 report_clock_skew -hold -digits 1 >> $reports/${report_stage}_clock_skew.txt
 report_clock_latency -digits 1 > $reports/${report_stage}_clock_latency.txt
 
-# Mean arrival at the registers, as the port budgets count it
-set mean_arrival [mean_clock_arrival clk]
 set clock_buffers 0
 set hold_buffers 0
 set cells 0
@@ -35,11 +33,14 @@ puts $summary [format "%-24s %s %s" level $level $report_stage]
 puts $summary [format "%-24s %d" cells $cells]
 puts $summary [format "%-24s %d" clock_buffers $clock_buffers]
 puts $summary [format "%-24s %d" hold_buffers $hold_buffers]
-puts $summary [format "%-24s %.1f" mean_clock_arrival_ps $mean_arrival]
-puts $summary [format "%-24s %.1f" setup_wns_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $summary [format "%-24s %.1f" setup_tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "%-24s %.1f" hold_wns_ps [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts $summary [format "%-24s %.1f" hold_tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+foreach name $corners {
+  puts $summary [format "%-24s %.1f" mean_clock_arrival_ps_$name [mean_clock_arrival clk $name]]
+  set scene [sta::find_scene $name]
+  puts $summary [format "%-24s %.1f" setup_wns_ps_$name [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+  puts $summary [format "%-24s %.1f" setup_tns_ps_$name [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+  puts $summary [format "%-24s %.1f" hold_wns_ps_$name [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  puts $summary [format "%-24s %.1f" hold_tns_ps_$name [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
 close $summary
 puts [exec cat $reports/${report_stage}_summary.txt]
 puts [exec cat $reports/${report_stage}_clock_skew.txt]

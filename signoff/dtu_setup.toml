@@ -7,8 +7,8 @@ design = "designs/dtu_setup.json"
 
 [files]
 synth = "build/flow/dtu_setup/synth.v"
-odb   = "build/flow/dtu_setup/final.odb"
-gds   = "build/flow/dtu_setup/final.gds"
+odb   = "build/route/dtu_setup/final.odb"
+gds   = "build/route/dtu_setup/final.gds"
 
 # ============================================================================
 # Modes

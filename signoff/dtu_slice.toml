@@ -7,8 +7,8 @@ design = "designs/dtu_slice.json"
 
 [files]
 synth = "build/flow/dtu_slice/synth.v"
-odb   = "build/flow/dtu_slice/final.odb"
-gds   = "build/flow/dtu_slice/final.gds"
+odb   = "build/route/dtu_slice/final.odb"
+gds   = "build/route/dtu_slice/final.gds"
 
 # ============================================================================
 # Modes

@@ -5,14 +5,14 @@
 include = "signoff/dtu_top.limits.toml"
 design = "design.json"
 
-# Partition views, written by the flow from the placed or routed partitions.
+# Partition views, written by the flow from the routed partitions.
 [vars]
-views = "build/flow"
+views = "build/route"
 
 [files]
 synth = "build/flow/dtu_top/synth.v"
-odb   = "build/flow/dtu_top/final.odb"
-gds   = "build/flow/dtu_top/final.gds"
+odb   = "build/route/dtu_top/final.odb"
+gds   = "build/route/dtu_top/final.gds"
 
 # ============================================================================
 # Modes
@@ -76,15 +76,15 @@ load_ff = 4
 # ============================================================================
 [[macro]]
 name = "dtu_slice"
-lef  = "$views/dtu_slice/abstract/dtu_slice.lef"
-gds  = "build/flow/dtu_slice/final.gds"
-lib  = { slow = "$views/dtu_slice/abstract/dtu_slice_SS.lib", typical = "$views/dtu_slice/abstract/dtu_slice_TT.lib", fast = "$views/dtu_slice/abstract/dtu_slice_FF.lib" }
+lef  = "$views/dtu_slice/views/dtu_slice.lef"
+gds  = "$views/dtu_slice/final.gds"
+lib  = { slow = "$views/dtu_slice/views/dtu_slice_SS.lib", typical = "$views/dtu_slice/views/dtu_slice_TT.lib", fast = "$views/dtu_slice/views/dtu_slice_FF.lib" }
 
 [[macro]]
 name = "dtu_setup"
-lef  = "$views/dtu_setup/abstract/dtu_setup.lef"
-gds  = "build/flow/dtu_setup/final.gds"
-lib  = { slow = "$views/dtu_setup/abstract/dtu_setup_SS.lib", typical = "$views/dtu_setup/abstract/dtu_setup_TT.lib", fast = "$views/dtu_setup/abstract/dtu_setup_FF.lib" }
+lef  = "$views/dtu_setup/views/dtu_setup.lef"
+gds  = "$views/dtu_setup/final.gds"
+lib  = { slow = "$views/dtu_setup/views/dtu_setup_SS.lib", typical = "$views/dtu_setup/views/dtu_setup_TT.lib", fast = "$views/dtu_setup/views/dtu_setup_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

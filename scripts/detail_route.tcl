@@ -1,0 +1,29 @@
+# ============================================================================
+# detail_route.tcl  -  detailed routing and antenna check
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set reports $stage_dir/reports
+
+if {![grt::have_routes]} {
+  # The global routes are not kept in the database, so they are made again
+  # from the guides' inputs, as the previous stage left them.
+  global_route -congestion_report_file $reports/drt_grt_congestion.rpt
+}
+
+# Detailed route
+# The routing layers are those set at the floorplan and kept in the database.
+detailed_route -output_drc $reports/drt_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so this reports what the
+# rules give, and the report is kept with the stage.
+check_antennas -report_file $reports/drt_antennas.rpt
+
+if {![design_is_routed]} {
+  error "detail_route: the design has unrouted nets"
+}
+
+report_design_area
+write_db $stage_dir/route.odb

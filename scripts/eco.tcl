@@ -1,0 +1,100 @@
+# ============================================================================
+# eco.tcl  -  timing repair on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set reports $stage_dir/reports
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/eco_in.spef
+file delete $level.totCap
+foreach spef_corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $spef_corner] : {}}] $stage_dir/eco_in.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set report_stage eco_in
+source $::env(SCRIPTS_DIR)/route_report.tcl
+
+proc worst_slack {} {
+  set worst Inf
+  foreach name $::corners {
+    set scene [sta::find_scene $name]
+    foreach side {max min} {
+      set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene $side]])}]
+    }
+  }
+  return $worst
+}
+
+# Repair
+# Only cells that the repair adds or changes move in legalisation, and only
+# nets whose pins changed or moved lose their wires, so the router keeps the
+# rest of the routed block.
+if {[worst_slack] < 0.0} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap term [$net getITerms] {$term getName}]]
+  }
+
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin 2 -hold_margin 4 -repair_tns 100 -max_passes 10000
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set pins [lsort [lmap term [$net getITerms] {$term getName}]]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins)} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "eco: %d nets rerouted" [dict size $touched]]
+
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  check_antennas -report_file $reports/eco_antennas.rpt
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+} else {
+  puts "eco: no setup or hold miss at any loaded corner, the routed database is kept"
+}
+
+write_db $stage_dir/eco.odb

@@ -1,0 +1,66 @@
+# ============================================================================
+# finish.tcl  -  fill, extraction and the final database, netlist and SPEF
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set reports $stage_dir/reports
+
+# Fill and decap
+# Decap cells fill the white space of every row, the largest first, and
+# plain fill the gaps under the smallest decap. They carry only the rails.
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+                  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+set decaps 0
+set fillers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DECAP* $master]} {
+    incr decaps
+  } elseif {[string match FILLER* $master]} {
+    incr fillers
+  }
+}
+puts [format "finish: %d decap and %d fill cells" $decaps $fillers]
+
+write_db $stage_dir/final.odb
+
+# Hand-off files
+# Routing blockages stay in the database and leave the DEF, from which the
+# GDS is streamed.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $stage_dir/final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match {TAPCELL*} [$master getName]] || [string match {DECAP*} [$master getName]]
+        || [string match {FILLER*} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $stage_dir/final.v
+write_sdc -no_timestamp $stage_dir/final.sdc
+
+# Extraction
+# The kit's extraction rules have one corner; its SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/final.spef
+file delete $level.totCap
+foreach spef_corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $spef_corner] : {}}] $stage_dir/final.spef
+}
+
+# Reports on extracted parasitics, each corner in the summary
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+report_design_area
+set report_stage final
+source $::env(SCRIPTS_DIR)/route_report.tcl
