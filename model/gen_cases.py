@@ -81,6 +81,8 @@ CTRL_POLL         = 0x1A
 CTRL_WAIT_WORDS   = 0x1B
 CTRL_PIPELINE     = 0x1C
 CTRL_IDLE_WINDOW  = 0x1D
+CTRL_RESULT_RUN   = 0x1E
+CTRL_TEST_MODE    = 0x1F
 
 READ_ERROR    = 1 << 2
 READ_AT_MOST  = 1 << 3
@@ -285,14 +287,24 @@ class Case:
     def release_core(self):
         self.ctrl_entry(CTRL_CORE_RELEASE)
 
-    def core_reset(self, cycles, config=None, probe=True, at_once=False):
+    def core_reset(self, cycles, config=None, probe=True, at_once=False, test_mode=False):
         """Ends the segment; the next one starts with the configuration held in the registers."""
         self.ctrl_entry(CTRL_CORE_ASSERT, (RESET_PROBE if probe else 0) | (RESET_AT_ONCE if at_once else 0))
+        if test_mode:
+            self.wait_clk(4)
+            self.ctrl_entry(CTRL_TEST_MODE, address=1)
+            self.wait_clk(8)
+            self.ctrl_entry(CTRL_TEST_MODE, address=0)
+            cycles -= 12
         self.wait_clk(cycles)
         self.rast_entry(STREAM_SEGMENT)
         self.prim_entry(STREAM_SEGMENT)
         self.segment.reset_ended = True
         self.segments.append(SegmentState(config if config else self.segment.configs[-1]))
+
+    def result_run(self, lane, count):
+        """The next count results of the lane must come in consecutive cycles."""
+        self.ctrl_entry(CTRL_RESULT_RUN, aux=lane, address=self.lane_results(lane), data=count)
 
     def poll(self, address, expect, mask):
         self.ctrl_entry(CTRL_POLL, 0, 0, address, expect, mask)
@@ -315,6 +327,18 @@ class Case:
 
     def prim_items(self):
         return len(self.segment.primitives)
+
+    def lane_results(self, lane):
+        """Results the bench has taken on a lane before the next one, segment markers included."""
+        count = 0
+        for segment in self.segments[:-1]:
+            result = model.run(model.Segment(segment.primitives, segment.beats, segment.configs))
+            count += len(result.coverage[lane]) + int(segment.reset_ended)
+        for beat in self.segment.beats:
+            for index, word in beat:
+                if index == lane and word & 3 in (KIND_QUAD, KIND_BIN_END):
+                    count += 1
+        return count
 
     def cov_items(self):
         count = 0
@@ -654,9 +678,27 @@ def build_latency():
         lanes[3 - slice_number] = lane_word(KIND_QUAD, qx, qy, FULL, tags[7], last=1, end_tag=tags[7])
         case.beat(lanes, gap=EIGHT_PLANE_GAP)
         beats += 1
+
+    # second quad at every spacing behind a first one
+    # One spacing in each slice brings the second quad while the slice gate closes.
+    case.prim_wait_rast(beats)
+    tags = case.primitive(0.0, 0.0, 0.55, 1, model.FUNC_ALWAYS, 1)
+    for slice_number in range(4):
+        cells = slice_cells(slice_number, 0, 16, 64, 16)
+        for spacing in range(SPACINGS):
+            for offset, gap in ((0, 60), (1, spacing)):
+                qx, qy = cells[2 * spacing + offset]
+                last = int(slice_number == 3 and spacing == SPACINGS - 1 and offset == 1)
+                lanes = [None] * 4
+                lanes[slice_number] = lane_word(KIND_QUAD, qx, qy, FULL, tags[0], last=last,
+                                                end_tag=tags[0] if last else 0)
+                case.beat(lanes, gap=gap)
     case.prim_bin_end()
     case.rast_bin_end(3, gap=60)
     return case.finish_with_counters()
+
+
+SPACINGS = 20
 
 
 def build_core_reset():
@@ -693,7 +735,9 @@ def build_core_reset():
     case.read(REG_STATUS, STATUS_TRANSFER_BUSY | STATUS_APPLY_PENDING,
               STATUS_TRANSFER_BUSY | STATUS_APPLY_PENDING)
     case.ctrl_entry(CTRL_WAIT_WORDS, address=2048 + 1000)
-    case.core_reset(24, config=third)
+
+    # test mode pulse inside the reset, which then comes from the pin
+    case.core_reset(24, config=third, test_mode=True)
 
     # segment 1: the reloaded configuration must be the programmed one
     case.ctrl_entry(CTRL_CORE_RELEASE)
@@ -1196,6 +1240,7 @@ def build_depth():
     # re-origin sums over wide ranges, every sample written and resolved
     case.rast_wait_bins(2 + len(FINE_CONFIGS))
     conversion_bin(case, CONVERSION_CONFIG)
+    overflow_probes(case)
     case.prim_bin_end()
     case.rast_bin_end(1)
 
@@ -1268,6 +1313,35 @@ def conversion_bin(case, config):
         a_bits, b_bits, c_bits = conversion_plane(rng, config, region, qx, qy)
         tags = case.primitive(a_bits, b_bits, c_bits, 1 << region, model.FUNC_ALWAYS, 1, raw=True)
         words.append(lane_word(KIND_QUAD, qx, qy, FULL, tags[region], last=1, end_tag=tags[region]))
+    case.beats(words)
+
+
+# Re-origin sums far above the range of C', from terms of mixed signs, some of
+# them saturated. C' must saturate high. Sample 0 of quad (0, 0) shows C'
+# directly, so a less test there against a flat 0.5 must fail. Entries are
+# (region, A, B, C) as FP32 bits for the regions of CONVERSION_CONFIG.
+OVERFLOW_PLANES = [
+    (0, 0xC09CE606, 0xB77C7DFA, 0x3F24AA17),
+    (0, 0xC0BF1E1C, 0x3C6A7015, 0x43800000),
+    (1, 0x40CB2153, 0xBFC0FE34, 0x00000000),
+    (1, 0x38654139, 0xC05E67CB, 0xC038C686),
+    (3, 0x3EFF9851, 0xC233E3B6, 0xBCB20C96),
+    (3, 0xBDD01FF9, 0xC222877B, 0xB871F5B5),
+    (4, 0x405CD509, 0x41376FF5, 0xC3800000),
+    (4, 0xBEC5DA0C, 0x408566DD, 0x00000000),
+    (6, 0xBD19D086, 0xC0E895E2, 0x43800000),
+    (6, 0xBE608364, 0xC07657E2, 0xC3800000),
+    (7, 0x417D5070, 0x3B692B6A, 0xBAC13ADD),
+    (7, 0x41CC7D38, 0x00000000, 0xB9C601C2),
+]
+
+
+def overflow_probes(case):
+    flat = case.primitive(0.0, 0.0, 0.5, 1, model.FUNC_ALWAYS, 1)[0]
+    words = [lane_word(KIND_QUAD, 0, 0, FULL, flat, last=1, end_tag=flat)]
+    for region, a_bits, b_bits, c_bits in OVERFLOW_PLANES:
+        tag = case.primitive(a_bits, b_bits, c_bits, 1 << region, model.FUNC_LESS, 0, raw=True)[region]
+        words.append(lane_word(KIND_QUAD, 0, 0, 0b0001, tag, last=1, end_tag=tag))
     case.beats(words)
 
 
@@ -1562,6 +1636,36 @@ def build_protocol():
             words[-1] |= (1 << 36) | (planes[-1] << 37)
         case.beats(words, first_gap=40 if number == 0 else 0)
 
+    # full write buffer in one bank
+    # Five writes wait in the buffer while every access reads the bank, and the
+    # accesses behind them write nothing, so they need no room and their results
+    # come in consecutive cycles. A spare write ahead of each round moves the
+    # full position through every buffer entry.
+    cells = []
+    for qx, qy in slice_cells(1, 40, 8, 24, 8):
+        if model.bank_of(qx, qy) == 0 and all(model.word_of(qx, qy) != model.word_of(*cell)
+                                              for cell in cells):
+            cells.append((qx, qy))
+    writes, reads, spare = cells[:5], cells[5:13], cells[13]
+    base = case.primitive(0.0, 0.0, 0.7, 1, model.FUNC_ALWAYS, 1)[0]
+    case.rast_entry(STREAM_WAIT_PRIM, arg=case.prim_items())
+    case.beats([lane_word(KIND_QUAD, qx, qy, FULL, base) for qx, qy in cells], first_gap=40)
+    for round_number in range(BUFFER_ROUNDS):
+        depth = 0.3 + 0.05 * round_number
+        near = case.primitive(0.0, 0.0, depth, 1, model.FUNC_NOT_EQUAL, 1)[0]
+        probe = case.primitive(0.0, 0.0, 0.7, 1, model.FUNC_EQUAL, 0)[0]
+        check = case.primitive(0.0, 0.0, depth, 1, model.FUNC_EQUAL, 0)[0]
+        case.rast_entry(STREAM_WAIT_PRIM, arg=case.prim_items())
+        case.beat([lane_word(KIND_QUAD, *spare, FULL, near), None, None, None], gap=40)
+        words = [lane_word(KIND_QUAD, qx, qy, FULL, near) for qx, qy in writes]
+        words += [lane_word(KIND_QUAD, qx, qy, masks[index % 9], probe)
+                  for index, (qx, qy) in enumerate(reads + reads)]
+        words += [lane_word(KIND_QUAD, qx, qy, FULL, check) for qx, qy in writes]
+        words[-1] |= (1 << 36) | (check << 37)
+        case.result_run(0, len(words))
+        for index, word in enumerate(words):
+            case.beat([word, None, None, None], gap=40 if index == 0 else 0)
+
     # malformed lanes, reserved bits set
     tags = case.primitive(0.0, 0.0, 0.1, 1, model.FUNC_LESS, 1, reserved=0x5A5A5)
     malformed = lane_word(KIND_MALFORMED, 7, 7, FULL, tags[0])
@@ -1593,6 +1697,9 @@ def build_protocol():
     case.prim_bin_end()
     case.rast_bin_end(2)
     return case.finish_with_counters()
+
+
+BUFFER_ROUNDS = 5
 
 
 def build_tag_wrap():
@@ -1652,9 +1759,56 @@ def build_tag_wrap():
         lanes = [None] * 4
         lanes[lane] = lane_word(KIND_QUAD, 30 + lane, 21, FULL, check[0], last=1, end_tag=check[0])
         case.beat(lanes)
+
+    # eight planes that fill the window above a retired tag exactly
+    # Every slice retires through a tag with bit 2 set first, so a retired level
+    # reported short of it leaves the last plane unsent and the run stalls.
+    case.rast_wait_cov(case.cov_items())
+    token = case.token()
+    while case.segment.sequence % 8 != 5:
+        tag = case.primitive(0.0, 0.0, 0.45, 1, model.FUNC_LESS, 1)[0]
+        case.beat([lane_word(KIND_PRIM_END, end_tag=tag)])
+    tag = case.primitive(0.0, 0.0, 0.35, 1, model.FUNC_LESS, 1)[0]
+    case.beat([None, lane_word(KIND_QUAD, 40, 20, FULL, tag, last=1, end_tag=tag)])
+    case.rast_wait_cov(case.cov_items())
+    case.rast_post_token(token)
+    case.prim_wait_token(token)
+    eight = case.primitive(0.0, 0.0, 0.25, 0xFF, model.FUNC_LESS, 1)
+    case.beat([None, None, lane_word(KIND_QUAD, 41, 20, FULL, eight[7], last=1, end_tag=eight[7])])
+
+    # the same with results held back
+    # The end event follows a growing number of quads of slice 0, so the stopped
+    # pipeline holds it in each of its stages in turn.
+    cells = slice_cells(0, 0, 24, 64, 8)
+    for count in range(STALL_QUADS):
+        case.rast_wait_cov(case.cov_items())
+        hold, release, sent = case.token(), case.token(), case.token()
+        while case.segment.sequence % 8 != 4:
+            tag = case.primitive(0.0, 0.0, 0.45, 1, model.FUNC_LESS, 1)[0]
+            case.beat([lane_word(KIND_PRIM_END, end_tag=tag)])
+        quad_tag = case.primitive(0.0, 0.0, 0.35, 1, model.FUNC_ALWAYS, 1)[0]
+        end_tag = case.primitive(0.0, 0.0, 0.3, 1, model.FUNC_LESS, 1)[0]
+        case.prim_wait_token(sent)
+        case.rast_entry(STREAM_WAIT_PRIM, arg=case.prim_items())
+        case.rast_post_token(hold)
+        case.ctrl_entry(CTRL_WAIT_TOKEN, address=hold)
+        case.ctrl_entry(CTRL_COV_READY, address=0)
+        case.post_token(release)
+        case.rast_wait_token(release)
+        case.beats([lane_word(KIND_QUAD, qx, qy, FULL, quad_tag) for qx, qy in cells[:count]])
+        case.beat([lane_word(KIND_PRIM_END, end_tag=end_tag)])
+        case.wait_clk(80)
+        case.ctrl_entry(CTRL_COV_READY, address=100)
+        case.rast_wait_cov(case.cov_items())
+        case.rast_post_token(sent)
+        eight = case.primitive(0.0, 0.0, 0.25, 0xFF, model.FUNC_LESS, 1)
+        case.beat([None, None, lane_word(KIND_QUAD, 41, 21, FULL, eight[7], last=1, end_tag=eight[7])])
     case.prim_bin_end()
     case.rast_bin_end(1)
     return case.finish_with_counters()
+
+
+STALL_QUADS = 40
 
 
 LANE_ENDS = 24

@@ -62,6 +62,8 @@ module dtu_tb;
   localparam logic [7:0] CTRL_WAIT_WORDS   = 8'h1B;
   localparam logic [7:0] CTRL_PIPELINE     = 8'h1C;
   localparam logic [7:0] CTRL_IDLE_WINDOW  = 8'h1D;
+  localparam logic [7:0] CTRL_RESULT_RUN   = 8'h1E;
+  localparam logic [7:0] CTRL_TEST_MODE    = 8'h1F;
   localparam real        QUADS_PER_CYCLE_MIN = 3.2;
 
   localparam logic [1:0] KIND_QUAD      = 2'd0;
@@ -200,6 +202,7 @@ module dtu_tb;
   int unsigned     rsv_ready_pct;
   int unsigned     gap_pct;
   bit              latency_check;
+  bit              latency_log;
   int unsigned     ready_low_cycles;
   bit              reset_probe;
   logic [31:0]     random_state;
@@ -209,6 +212,11 @@ module dtu_tb;
   int unsigned     latency_max;
   int unsigned     latency_max_split;
   int unsigned     latency_slice [4];
+
+  // runs of results of a lane that must come in consecutive cycles
+  int unsigned     run_first  [4][$];
+  int unsigned     run_last   [4][$];
+  longint unsigned run_cycle  [4];
 
   // throughput per rasterizer bin
   int unsigned     stat_bin;
@@ -296,6 +304,7 @@ module dtu_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    latency_log = $test$plusargs("latency_log");
     random_state = 32'h9E37_79B9 ^ seed;
     if (random_state == 0) random_state = 32'h1;
     #0.1;
@@ -494,6 +503,17 @@ module dtu_tb;
         fail($sformatf("lane %0d: coverage %06h after the end of the segment", lane, result));
         continue;
       end
+      while (run_last[lane].size() != 0 && cov_head[lane] > run_last[lane][0]) begin
+        void'(run_first[lane].pop_front());
+        void'(run_last[lane].pop_front());
+      end
+      if (run_first[lane].size() != 0 && cov_head[lane] >= run_first[lane][0]) begin
+        if (cov_head[lane] != run_first[lane][0] && cycle != run_cycle[lane] + 1) begin
+          fail($sformatf("lane %0d result %0d: %0d cycles after the one before, expected the next cycle",
+                         lane, cov_head[lane], cycle - run_cycle[lane]));
+        end
+        run_cycle[lane] = cycle;
+      end
       if (result !== expected[23:0]) begin
         fail($sformatf("lane %0d result %0d: expected %06h (kind %0d qx %0d qy %0d pass %h tag %0d last %0d), got %06h (kind %0d qx %0d qy %0d pass %h tag %0d last %0d)",
                        lane, cov_head[lane], expected[23:0], expected[0], expected[6:1], expected[11:7],
@@ -517,6 +537,10 @@ module dtu_tb;
         if (accepted[62] && latency > latency_max_split) latency_max_split = latency;
         if (latency > latency_slice[slice_of(result[6:1], result[11:7])]) begin
           latency_slice[slice_of(result[6:1], result[11:7])] = latency;
+        end
+        if (latency_log) begin
+          $display("BENCH latency lane %0d quad (%0d, %0d) split %0d: %0d cycles", lane, result[6:1],
+                   result[11:7], accepted[62], latency);
         end
         if (latency > LATENCY_LIMIT) begin
           fail($sformatf("lane %0d: latency %0d cycles for quad (%0d, %0d), limit %0d",
@@ -1120,6 +1144,16 @@ module dtu_tb;
         end
 
         CTRL_READY_LOW: ready_low_cycles = address;
+
+        CTRL_RESULT_RUN: begin
+          run_first[aux[1:0]].push_back(address);
+          run_last[aux[1:0]].push_back(address + data - 1);
+        end
+
+        CTRL_TEST_MODE: begin
+          @(negedge clk);
+          test_mode = address[0];
+        end
 
         CTRL_REPORT: report_workload(data, address);
 
