@@ -10,6 +10,7 @@ SIGNOFF_CORES ?= 6
 include mk/flow.mk
 include mk/model.mk
 include mk/route.mk
+include mk/sim.mk
 
 # ============================================================================
 # Implementation
@@ -41,6 +42,16 @@ $(foreach level,$(LEVELS),$(eval $(call mutants_rules,$(level))))
 .PHONY: mutants $(foreach level,$(LEVELS),mutants-$(level))
 mutants: $(foreach level,$(LEVELS),mutants-$(level))
 
+# Line and branch coverage over all runs, at least 90% each.
+define coverage_rules
+coverage-$(1):
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff-coverage/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call coverage_rules,$(level))))
+
+.PHONY: coverage $(foreach level,$(LEVELS),coverage-$(level))
+coverage: $(foreach level,$(LEVELS),coverage-$(level))
+
 # PLANE_CACHE_ENTRIES outside 8 to 16 must stop elaboration.
 CACHE_SIZES_GOOD := 8 12 16
 CACHE_SIZES_BAD  := 4 7 17
@@ -69,7 +80,9 @@ cache-range:
 # the flow checks on the flow's threads. Each step leaves its log in
 # build/ci, and the summary line counts the steps.
 CI_FUNCTION := bench-dtu_top bench-dtu_setup bench-dtu_slice \
-               mutants-dtu_top mutants-dtu_setup mutants-dtu_slice cache-range
+               coverage-dtu_top coverage-dtu_setup coverage-dtu_slice \
+               mutants-dtu_top mutants-dtu_setup mutants-dtu_slice cache-range \
+               reset-four-state test-sim-reset
 CI_FLOW     := ci-flow early test-flow
 
 .PHONY: ci ci-stream
