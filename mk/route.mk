@@ -40,6 +40,7 @@ CELL_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 GDS_dtu_slice := $(CELL_GDS)
 GDS_dtu_setup := $(CELL_GDS)
 GDS_dtu_top   := $(CELL_GDS) $(ROUTE_DIR)/dtu_setup/final.gds $(ROUTE_DIR)/dtu_slice/final.gds
+GDS_EMPTY     := fakeram.*|thermal_droop_sensor
 
 # ============================================================================
 # Stage inputs
@@ -49,21 +50,22 @@ ROUTE_SCRIPTS := $(LOAD_SCRIPTS) scripts/route_report.tcl
 cts_inputs    = $(FLOW_DIR)/$(1)/place.odb $(ROUTE_SCRIPTS) scripts/cts.tcl \
                 constraints/$(1).sdc $(call route_libs,$(1))
 grt_inputs    = $(ROUTE_DIR)/$(1)/cts.odb $(ROUTE_SCRIPTS) scripts/global_route.tcl
-drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.tcl
-eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/eco.tcl
+drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.tcl scripts/grid_vias.tcl
+eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/extract.tcl scripts/eco.tcl \
+                scripts/grid_vias.tcl
 finish_inputs = $(ROUTE_DIR)/$(1)/eco.odb $(ROUTE_SCRIPTS) scripts/finish.tcl
 gds_inputs    = $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1))
 views_inputs  = $(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.spef $(LOAD_SCRIPTS) \
                 scripts/abstract.tcl constraints/$(1).sdc
 
 # Runs one openroad stage of a level, with its log under the level's folder:
-# $(1) level, $(2) script, $(3) database in, $(4) corners.
+# $(1) level, $(2) script, $(3) database in, $(4) corners, $(5) more settings.
 define route_stage
 	@mkdir -p $(ROUTE_DIR)/$(1)/logs
 	@echo "route: $(1) $(2)"
 	@LEVEL=$(1) STAGE_DIR=$(ROUTE_DIR)/$(1) SCRIPTS_DIR=scripts THREADS=$(ROUTE_THREADS) \
 	  DESIGN_IN=$(3) SDC=constraints/$(1).sdc CORNERS="$(4)" MACRO_LIBS="$(ROUTE_LIBS_$(1)_SS)" \
-	  $(call route_env,$(1)) \
+	  $(call route_env,$(1)) $(5) \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/$(2).tcl \
 	  > $(ROUTE_DIR)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(ROUTE_DIR)/$(1)/logs/$(2).log; exit 1; }
@@ -97,7 +99,8 @@ $(ROUTE_DIR)/$(1)/eco.hash: $(ROUTE_DIR)/$(1)/route.odb FORCE
 	$$(call write_hash,$$(call eco_inputs,$(1)))
 
 $(ROUTE_DIR)/$(1)/eco.odb: $(ROUTE_DIR)/$(1)/eco.hash
-	$$(call route_stage,$(1),eco,$(ROUTE_DIR)/$(1)/route.odb,$(REPAIR_CORNERS))
+	$$(call route_stage,$(1),extract,$(ROUTE_DIR)/$(1)/route.odb,SS,SPEF_OUT=$(ROUTE_DIR)/$(1)/eco_in.spef)
+	$$(call route_stage,$(1),eco,$(ROUTE_DIR)/$(1)/route.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/$(1)/eco_in.spef)
 
 $(ROUTE_DIR)/$(1)/finish.hash: $(ROUTE_DIR)/$(1)/eco.odb FORCE
 	$$(call write_hash,$$(call finish_inputs,$(1)))
@@ -117,12 +120,12 @@ $(ROUTE_DIR)/$(1)/final.gds: $(ROUTE_DIR)/$(1)/gds.hash
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(ROUTE_DIR)/$(1)/klayout.lyt \
 	  --lef-files $(ROUTE_DIR)/$(1)/klayout_tech.lef $(CELL_LEF) $(LEFS_$(1)) \
 	  --reference-dir $(ROUTE_DIR)/$(1) > $(ROUTE_DIR)/$(1)/logs/gds.log 2>&1
-	@klayout -zz -rd design_name=$(1) -rd in_def=$(ROUTE_DIR)/$(1)/final.def \
+	@GDS_ALLOW_EMPTY="$(GDS_EMPTY)" klayout -zz -rd design_name=$(1) -rd in_def=$(ROUTE_DIR)/$(1)/final.def \
 	  -rd in_files="$(GDS_$(1))" -rd seal_file="" -rd out_file=$$@ \
 	  -rd tech_file=$(ROUTE_DIR)/$(1)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(ROUTE_DIR)/$(1)/logs/gds.log 2>&1 \
-	  || { tail -20 $(ROUTE_DIR)/$(1)/logs/gds.log; exit 1; }
-	@! grep -iE "^(error|\[error)" $(ROUTE_DIR)/$(1)/logs/gds.log
+	  || { tail -20 $(ROUTE_DIR)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+	@if grep -iE "^(error|\[error)" $(ROUTE_DIR)/$(1)/logs/gds.log; then rm -f $$@; exit 1; fi
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-finish $(1)-gds
 $(1)-cts:    $(ROUTE_DIR)/$(1)/cts.odb

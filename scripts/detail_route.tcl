@@ -12,6 +12,10 @@ if {![grt::have_routes]} {
   global_route -congestion_report_file $reports/drt_grt_congestion.rpt
 }
 
+# Grid vias at the pins
+source $::env(SCRIPTS_DIR)/grid_vias.tcl
+puts "detail_route: [remove_pin_stacks $block] grid vias removed beside signal pins"
+
 # Detailed route
 # The routing layers are those set at the floorplan and kept in the database.
 detailed_route -output_drc $reports/drt_drc.rpt -drc_report_iter_step 5 -verbose 1

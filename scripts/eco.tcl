@@ -7,17 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set reports $stage_dir/reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# Extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/eco_in.spef
-file delete $level.totCap
-foreach spef_corner $corners {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $spef_corner] : {}}] $stage_dir/eco_in.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-
+# The routed database's parasitics come from the extraction stage (SPEF).
 set report_stage eco_in
 source $::env(SCRIPTS_DIR)/route_report.tcl
 
@@ -32,11 +22,17 @@ proc worst_slack {} {
   return $worst
 }
 
+# Rail stacks
+source $::env(SCRIPTS_DIR)/grid_vias.tcl
+set stacks [add_rail_stacks $block]
+puts "eco: $stacks rail via stacks added"
+
 # Repair
 # Only cells that the repair adds or changes move in legalisation, and only
 # nets whose pins changed or moved lose their wires, so the router keeps the
 # rest of the routed block.
-if {[worst_slack] < 0.0} {
+set repair [expr {[worst_slack] < 0.0}]
+if {$repair} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -87,14 +83,17 @@ if {[worst_slack] < 0.0} {
     }
   }
   puts [format "eco: %d nets rerouted" [dict size $touched]]
+} else {
+  puts "eco: no setup or hold miss at any loaded corner"
+}
 
+# The router clears what the new stacks and cells touch.
+if {$repair || $stacks > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   check_antennas -report_file $reports/eco_antennas.rpt
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
-} else {
-  puts "eco: no setup or hold miss at any loaded corner, the routed database is kept"
 }
 
 write_db $stage_dir/eco.odb

@@ -6,11 +6,43 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 set reports $stage_dir/reports
 
+# Loose grid pads
+# A rail stack removed beside a pin leaves its M3 pad behind, unconnected.
+set pads 0
+foreach net_name {VDD VSS} {
+  set cuts [dict create]
+  set candidates {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        dict set cuts [$sbox getViaXY] 1
+      } elseif {[[$sbox getTechLayer] getName] eq "M3"} {
+        lappend candidates $sbox
+      }
+    }
+  }
+  foreach sbox $candidates {
+    set center [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+    if {![dict exists $cuts $center]} {
+      odb::dbSBox_destroy $sbox
+      incr pads
+    }
+  }
+}
+puts "finish: $pads loose grid pads removed"
+
 # Fill and decap
 # Decap cells fill the white space of every row, the largest first, and
 # plain fill the gaps under the smallest decap. They carry only the rails.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-                  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each gap takes the flavour of its neighbours' implant, so every flavour is
+# offered.
+set fill_masters {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
