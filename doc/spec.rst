@@ -119,6 +119,12 @@ The design contains the units listed below, grouped by level.
 | Slice        | Resolve and fast clear | Streams the 512 words of the slice and clears its state.     |
 +--------------+------------------------+--------------------------------------------------------------+
 
+The RTL is frozen at the design of commit 9cb36f9, on which every level was
+taken through layout and sign-off. Coverage is at least 90% of lines and of
+branches over all testbench runs, checked in CI. A later change to the RTL
+needs a reason from a layout or sign-off report, a review finding or a failing
+test, and is recorded with that reason.
+
 ------------------
 2  Storage Mapping
 ------------------

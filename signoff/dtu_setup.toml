@@ -61,3 +61,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["prim_data[108]", "prim_data[109]", "prim_data[110]", "prim_data[111]", "prim_data[112]", "prim_data[113]", "prim_data[114]", "prim_data[115]", "prim_data[116]", "prim_data[117]", "prim_data[118]", "prim_data[119]", "prim_data[120]", "prim_data[121]", "prim_data[122]", "prim_data[123]", "prim_data[124]", "prim_data[125]", "prim_data[126]", "prim_data[127]"]
+reason = "bit 108 of the primitive word marks a bin end and is consumed by the top, and bits 109 to 127 are reserved"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition holds no clock gate or reset bypass of its own, since its root gate sits in the top; the pin keeps the partitions' test ports alike"

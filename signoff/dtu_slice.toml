@@ -61,3 +61,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_slice_id[0]"]
+reason = "bit 0 of the slice number sets only qx[0] of a resolved quad, which neither the bank nor the word of the storage mapping uses"
+
+[[allow]]
+what   = "unread_input"
+names  = ["plane_data[127]"]
+reason = "bit 127 of the plane word is reserved"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice holds no clock gate or reset bypass of its own, since its root gate sits in the top; the pin keeps the partitions' test ports alike"

@@ -1,0 +1,40 @@
+name,figure,value
+dtu_setup,bench_boundary_fraction,0.1
+dtu_setup,bench_cycles,9441
+dtu_setup,bench_idle_end_ns,5473.6
+dtu_setup,bench_idle_start_ns,3653.7
+dtu_setup,bench_planes_accepted_per_cycle,0.9697
+dtu_setup,bench_planes_per_cycle,0.4231
+dtu_setup,bench_quads_per_cycle,3.5392
+dtu_setup,bench_slice0_bank0_ops_per_cycle,0.9175
+dtu_setup,bench_slice0_bank1_ops_per_cycle,0.9406
+dtu_setup,bench_slice0_quads_per_cycle,0.8848
+dtu_setup,bench_slice1_bank0_ops_per_cycle,0.9249
+dtu_setup,bench_slice1_bank1_ops_per_cycle,0.9332
+dtu_setup,bench_slice1_quads_per_cycle,0.8848
+dtu_setup,bench_slice2_bank0_ops_per_cycle,0.9161
+dtu_setup,bench_slice2_bank1_ops_per_cycle,0.9419
+dtu_setup,bench_slice2_quads_per_cycle,0.8848
+dtu_setup,bench_slice3_bank0_ops_per_cycle,0.9235
+dtu_setup,bench_slice3_bank1_ops_per_cycle,0.9346
+dtu_setup,bench_slice3_quads_per_cycle,0.8848
+dtu_setup,bench_unloaded_latency_max,15
+dtu_setup,bench_unloaded_latency_max_boundary,15
+dtu_setup,bench_unloaded_latency_slice0,15
+dtu_setup,bench_unloaded_latency_slice1,14
+dtu_setup,bench_unloaded_latency_slice2,14
+dtu_setup,bench_unloaded_latency_slice3,15
+dtu_setup,bench_workload_end_ns,6485.1
+dtu_setup,bench_workload_start_ns,2614
+dtu_setup,cell_area_um2,2377.63
+dtu_setup,core_area_um2,4938.07
+dtu_setup,die_area_um2,4996.86
+dtu_setup,excepted_endpoints,0
+dtu_setup,exceptions,4
+dtu_setup,hold_slack_ns,0.005435
+dtu_setup,period_ns,0.909
+dtu_setup,power_mw,6.56297
+dtu_setup,setup_slack_ns,0.001965
+dtu_setup,synth_cells,14507
+dtu_setup,timed_endpoints,9456
+dtu_setup,wire_length_um,86185.3
