@@ -30,6 +30,10 @@ $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_setup_$(c) := $(LIBS_dtu_setup
 $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_top_$(c) := $(SENSOR_LIB_$(c)) \
   $(FINAL_VIEWS_dtu_setup)/dtu_setup_$(c).lib $(FINAL_VIEWS_dtu_slice)/dtu_slice_$(c).lib))
 
+# The top repairs hold alone at global route and ECO (scripts/global_route.tcl).
+GRT_SETTINGS_dtu_top := GRT_REPAIR="-hold -hold_margin 10"
+ECO_SETTINGS_dtu_top := ECO_REPAIR="-hold -hold_margin 4"
+
 route_libs = $(sort $(foreach c,$(VIEW_CORNERS),$(ROUTE_LIBS_$(1)_$(c))))
 route_env  = $(foreach c,$(VIEW_CORNERS),MACRO_LIBS_$(c)="$(ROUTE_LIBS_$(1)_$(c))")
 
@@ -49,14 +53,23 @@ ROUTE_SCRIPTS := $(LOAD_SCRIPTS) scripts/route_report.tcl
 
 cts_inputs    = $(FLOW_DIR)/$(1)/place.odb $(ROUTE_SCRIPTS) scripts/cts.tcl \
                 constraints/$(1).sdc $(call route_libs,$(1))
-grt_inputs    = $(ROUTE_DIR)/$(1)/cts.odb $(ROUTE_SCRIPTS) scripts/global_route.tcl
+grt_inputs    = $(ROUTE_DIR)/$(1)/cts.odb $(ROUTE_SCRIPTS) scripts/global_route.tcl \
+                $(ROUTE_DIR)/$(1)/grt.settings
 drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.tcl scripts/grid_vias.tcl
 eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/extract.tcl scripts/eco.tcl \
-                scripts/grid_vias.tcl
+                scripts/grid_vias.tcl $(ROUTE_DIR)/$(1)/eco.settings
 finish_inputs = $(ROUTE_DIR)/$(1)/eco.odb $(ROUTE_SCRIPTS) scripts/finish.tcl
 gds_inputs    = $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1))
 views_inputs  = $(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.spef $(LOAD_SCRIPTS) \
                 scripts/abstract.tcl constraints/$(1).sdc
+
+# A stage's level settings are kept in a file among its inputs, rewritten only
+# when they change.
+define write_settings
+	@mkdir -p $(dir $(1))
+	@echo '$(2)' > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+endef
 
 # Runs one openroad stage of a level, with its log under the level's folder:
 # $(1) level, $(2) script, $(3) database in, $(4) corners, $(5) more settings.
@@ -83,10 +96,11 @@ $(ROUTE_DIR)/$(1)/cts.odb: $(ROUTE_DIR)/$(1)/cts.hash
 	$$(call route_stage,$(1),cts,$(FLOW_DIR)/$(1)/place.odb,$(REPAIR_CORNERS))
 
 $(ROUTE_DIR)/$(1)/grt.hash: $(ROUTE_DIR)/$(1)/cts.odb FORCE
+	$$(call write_settings,$(ROUTE_DIR)/$(1)/grt.settings,$(GRT_SETTINGS_$(1)))
 	$$(call write_hash,$$(call grt_inputs,$(1)))
 
 $(ROUTE_DIR)/$(1)/grt.odb: $(ROUTE_DIR)/$(1)/grt.hash
-	$$(call route_stage,$(1),global_route,$(ROUTE_DIR)/$(1)/cts.odb,$(REPAIR_CORNERS))
+	$$(call route_stage,$(1),global_route,$(ROUTE_DIR)/$(1)/cts.odb,$(REPAIR_CORNERS),$(GRT_SETTINGS_$(1)))
 
 $(ROUTE_DIR)/$(1)/route.hash: $(ROUTE_DIR)/$(1)/grt.odb FORCE
 	$$(call write_hash,$$(call drt_inputs,$(1)))
@@ -96,11 +110,12 @@ $(ROUTE_DIR)/$(1)/route.odb: $(ROUTE_DIR)/$(1)/route.hash
 
 # The routed database's last timing misses are repaired by ECO, at SS and FF.
 $(ROUTE_DIR)/$(1)/eco.hash: $(ROUTE_DIR)/$(1)/route.odb FORCE
+	$$(call write_settings,$(ROUTE_DIR)/$(1)/eco.settings,$(ECO_SETTINGS_$(1)))
 	$$(call write_hash,$$(call eco_inputs,$(1)))
 
 $(ROUTE_DIR)/$(1)/eco.odb: $(ROUTE_DIR)/$(1)/eco.hash
 	$$(call route_stage,$(1),extract,$(ROUTE_DIR)/$(1)/route.odb,SS,SPEF_OUT=$(ROUTE_DIR)/$(1)/eco_in.spef)
-	$$(call route_stage,$(1),eco,$(ROUTE_DIR)/$(1)/route.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/$(1)/eco_in.spef)
+	$$(call route_stage,$(1),eco,$(ROUTE_DIR)/$(1)/route.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/$(1)/eco_in.spef $(ECO_SETTINGS_$(1)))
 
 $(ROUTE_DIR)/$(1)/finish.hash: $(ROUTE_DIR)/$(1)/eco.odb FORCE
 	$$(call write_hash,$$(call finish_inputs,$(1)))

@@ -48,7 +48,9 @@ if {$repair} {
     }
   }
   global_route -start_incremental
-  repair_timing -setup -hold -setup_margin 2 -hold_margin 4 -repair_tns 100 -max_passes 10000
+  set repair_args [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) \
+    : "-setup -hold -setup_margin 2 -hold_margin 4 -repair_tns 100 -max_passes 10000"}]
+  repair_timing {*}$repair_args
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
@@ -91,7 +93,7 @@ if {$repair} {
 if {$repair || $stacks > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   check_antennas -report_file $reports/eco_antennas.rpt
-  if {![design_is_routed]} {
+  if {![$block designIsRouted 0]} {
     error "eco: the design has unrouted nets"
   }
 }

@@ -29,10 +29,16 @@ source $::env(SCRIPTS_DIR)/route_report.tcl
 # Repair at route parasitics
 # Repaired nets are rerouted only at the end of a round, and the slice lost
 # a further 19 ps there after one round, so a second round follows.
+# GRT_REPAIR replaces the repair arguments of a level that is far off at this
+# stage. The top missed by 170 ps over 2,694 endpoints, and its setup repair
+# had not ended one pass in 20 minutes, so it repairs hold alone here and is
+# judged on extracted parasitics after detailed routing.
+set repair_args [expr {[info exists ::env(GRT_REPAIR)] ? $::env(GRT_REPAIR) \
+  : "-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000"}]
 foreach round {1 2} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000
+  repair_timing {*}$repair_args
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_$round.rpt
   estimate_parasitics -global_routing

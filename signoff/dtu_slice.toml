@@ -73,7 +73,7 @@ reason = "bit 0 of the slice number sets only qx[0] of a resolved quad, which ne
 [[allow]]
 what   = "unread_input"
 names  = ["plane_data[127]"]
-reason = "bit 127 of the plane word is reserved"
+reason = "bit 127 of the plane word marks the last plane of a primitive, which the top uses; the slice holds each plane by its tag and needs no last flag"
 
 [[allow]]
 what   = "unread_input"

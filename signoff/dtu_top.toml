@@ -497,3 +497,21 @@ sources.VSS = [
   ["M9", 205.080, 529.280],
   ["M9", 205.080, 535.280],
 ]
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hmastlock", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave treats every access as a single transfer, ignores protection and lock, and tells an active transfer by HTRANS[1] alone, so BUSY is taken as IDLE"
+
+[[allow]]
+what   = "unread_input"
+names  = ["prim_data[109]", "prim_data[110]", "prim_data[111]", "prim_data[112]", "prim_data[113]", "prim_data[114]", "prim_data[115]", "prim_data[116]", "prim_data[117]", "prim_data[118]", "prim_data[119]", "prim_data[120]", "prim_data[121]", "prim_data[122]", "prim_data[123]", "prim_data[124]", "prim_data[125]", "prim_data[126]", "prim_data[127]"]
+reason = "bits 109 to 127 of the primitive word are reserved"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rast_quad[44]", "rast_quad[45]", "rast_quad[46]", "rast_quad[47]", "rast_quad[92]", "rast_quad[93]", "rast_quad[94]", "rast_quad[95]", "rast_quad[140]", "rast_quad[141]", "rast_quad[142]", "rast_quad[143]", "rast_quad[188]", "rast_quad[189]", "rast_quad[190]", "rast_quad[191]"]
+reason = "bits 44 to 47 of each 48-bit lane word are reserved"
