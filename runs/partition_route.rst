@@ -85,13 +85,14 @@ and then stopped in the router:
 
 Pins that were routed with the stacks absent had lost every access point
 under the new pads. The slice was therefore routed again from global route
-with the corrected pin windows, so the stacks stay in place from the start.
+with the corrected pin windows, so the stacks stay in place from the start
+(38 minutes on 11 threads, no violation).
 
 5  Results
 ----------
 
 The table compares the stage reports of each partition (flow mode, SS unless
-marked).
+marked) and the sign-off runs (func mode).
 
 ==================================  ==============  ==============
 Figure                              dtu_setup       dtu_slice
@@ -101,18 +102,35 @@ Clock tree: hold WNS at FF          +8.3 ps         +9.1 ps
 Global route: setup WNS             +7.7 ps         -11.4 ps
 Global route: overflow              0               0
 Detailed route: violations          0               0
-Extracted, before ECO: setup WNS    +2.1 ps         -5.1 ps
-Extracted, before ECO: hold at FF   +5.7 ps         -3.6 ps
-Final: setup WNS, SS                +2.1 ps
-Final: hold WNS at SS, TT, FF       +26.7, +14.5,
-                                    +5.4 ps
-Cells with fill and decap           41,235
-Mean clock arrival, SS and FF       193.8, 109.1 ps
+Detailed route: run time            28 min          38 min
+Extracted, before ECO: setup WNS    +2.1 ps         -9.9 ps
+Extracted, before ECO: hold at FF   +5.7 ps         -3.7 ps
+ECO                                 599 stacks      3 stacks, 18
+                                                    setup and 1 hold
+                                                    endpoints
+Final stage report: setup WNS       +2.1 ps         -0.7 ps
+Sign-off: setup WNS SS, TT, FF      +2.0, +84.1,    -1.1, +63.6,
+                                    +128.6 ps       +93.5 ps
+Sign-off: hold WNS SS, TT, FF       +26.7, +14.5,   +14.4, +12.5,
+                                    +5.4 ps         +4.9 ps
+Sign-off: DRC, LVS                  0, pass         0, pass
+Sign-off: IR drop                   0.33% (2.3 mV)  0.50% (3.5 mV)
+Sign-off: power                     6.56 mW         30.34 mW
+Sign-off: clock skew, latency       23.8, 193.8 ps  23.0, 242.6 ps
+Sign-off: utilization               63.3%           62.7%
+Sign-off verdict                    PASS            FAIL on slack
 ==================================  ==============  ==============
+
+The slice's one miss is the input ``quad_valid`` to the ``busy`` register
+(-1.1 ps at SS in func mode): the input arrives at 70% of the period, three
+AND5 gates follow, and the register is clocked about 40 ps before the mean
+arrival. It stands in the pending list. An RTL change that takes the accepted
+quad out of ``busy``'s cone, or a written useful skew on that register, would
+close it.
 
 6  Not checked
 --------------
 
-The slice's final figures and sign-off run are given in the runs table once
-its second route is through. The stage reports use the flow mode only; both
-sign-off modes are judged by the sign-off run.
+Shift-mode figures are in ``runs/signoff.csv``. The slice's last ECO stopped
+after it had written its database, on a check that followed (an invalid
+command name in the routed check), so that database was finished as written.

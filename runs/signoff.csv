@@ -38,3 +38,42 @@ dtu_setup,setup_slack_ns,0.001965
 dtu_setup,synth_cells,14507
 dtu_setup,timed_endpoints,9456
 dtu_setup,wire_length_um,86185.3
+dtu_slice,bench_boundary_fraction,0.1
+dtu_slice,bench_cycles,9441
+dtu_slice,bench_idle_end_ns,5473.6
+dtu_slice,bench_idle_start_ns,3653.7
+dtu_slice,bench_planes_accepted_per_cycle,0.9697
+dtu_slice,bench_planes_per_cycle,0.4231
+dtu_slice,bench_quads_per_cycle,3.5392
+dtu_slice,bench_slice0_bank0_ops_per_cycle,0.9175
+dtu_slice,bench_slice0_bank1_ops_per_cycle,0.9406
+dtu_slice,bench_slice0_quads_per_cycle,0.8848
+dtu_slice,bench_slice1_bank0_ops_per_cycle,0.9249
+dtu_slice,bench_slice1_bank1_ops_per_cycle,0.9332
+dtu_slice,bench_slice1_quads_per_cycle,0.8848
+dtu_slice,bench_slice2_bank0_ops_per_cycle,0.9161
+dtu_slice,bench_slice2_bank1_ops_per_cycle,0.9419
+dtu_slice,bench_slice2_quads_per_cycle,0.8848
+dtu_slice,bench_slice3_bank0_ops_per_cycle,0.9235
+dtu_slice,bench_slice3_bank1_ops_per_cycle,0.9346
+dtu_slice,bench_slice3_quads_per_cycle,0.8848
+dtu_slice,bench_unloaded_latency_max,15
+dtu_slice,bench_unloaded_latency_max_boundary,15
+dtu_slice,bench_unloaded_latency_slice0,15
+dtu_slice,bench_unloaded_latency_slice1,14
+dtu_slice,bench_unloaded_latency_slice2,14
+dtu_slice,bench_unloaded_latency_slice3,15
+dtu_slice,bench_workload_end_ns,6485.1
+dtu_slice,bench_workload_start_ns,2614
+dtu_slice,cell_area_um2,5979.93
+dtu_slice,core_area_um2,14087.8
+dtu_slice,die_area_um2,14215.8
+dtu_slice,excepted_endpoints,0
+dtu_slice,exceptions,4
+dtu_slice,hold_slack_ns,0.004935
+dtu_slice,period_ns,0.909
+dtu_slice,power_mw,30.3389
+dtu_slice,setup_slack_ns,-0.001097
+dtu_slice,synth_cells,40055
+dtu_slice,timed_endpoints,26272
+dtu_slice,wire_length_um,252233
