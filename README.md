@@ -9,45 +9,51 @@ at 1.1 GHz as a top level (`dtu_top`) with one setup partition (`dtu_setup`),
 four depth slices (`dtu_slice`) and a thermal and supply-droop sensor macro.
 
 <img src="runs/dtu_top_placed.png" alt="Placed top level" width="150">
+<img src="runs/dtu_slice_routed.png" alt="Routed depth slice" width="250">
+<img src="runs/dtu_setup_routed.png" alt="Routed setup partition" width="110">
 
 *Placed top level (235.5 x 541.6 um): the four slices stacked on the east side,
 the sensor in the channel between the middle two, setup at mid-height on the
-west side with the top logic around it.*
+west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
+and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
-**Status: not signed off.** Every level is placed on its floorplan and meets
-0.909 ns at SS with ideal clocks. The two partitions have also been taken
-through the clock tree and global routing with no overflow (setup +6.3 ps,
-slice -7.5 ps at SS), with hold at FF still failing on the SRAM inputs.
-Detailed routing, GDS, the hand-off views and the full sign-off run are the
-next stage, and every item still open is listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (see the specification,
+section 1). `dtu_setup` is signed off (SIGNOFF PASS). `dtu_slice` is routed
+and passes every check but one setup endpoint, 1.1 ps short at SS. `dtu_top`
+is taken through the clock tree and global routing on the routed partitions'
+views and into detailed routing, and its sign-off is open. Every item still
+open is listed in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against its latest measured
-figure and the run that produced it. Timing before the clock tree is an
-estimate, and the SRAM views are typical-only.
+figure and the run that produced it. Sign-off figures are from `signoff run`
+of the level (recorded in `runs/signoff.csv`); the SRAM views are
+typical-only and carry 10% of OCV.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` (`runs/function_runs.rst`) |
 | Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3) | testbench runs `latency` and `idle` |
-| Setup, slice, SS, placed | WNS at least -45 ps before the tree | +1.1 ps, TNS 0 | slice run 3 (`runs/slice_placement.rst`) |
-| Setup, setup partition, SS, placed | WNS at least -45 ps | +17.4 ps, TNS 0 | setup run 3 (`runs/setup_placement.rst`) |
-| Setup, top, SS, placed | WNS at least -45 ps | +6.9 ps, TNS 0 | top run 2 (`runs/top_placement.rst`) |
-| Setup and hold, every mode, SS and FF, OCV, extracted, per level and flat | met | not run | needs the routed levels |
-| SLVT share of cells per level | at most 32% | 15.8% slice, 15.6% setup, 11.2% top (placed) | placement runs above |
-| Standard-cell idle power over full load | at most 15% | not measured | needs the final netlists |
-| Static IR drop per rail | at most 2.5% (1.0% partition, 1.5% top) | not measured | needs the routed levels |
-| IR drop at the sensor's supply pins | at most 1% | not measured | needs the routed top |
+| Setup, every mode and corner, dtu_setup | met | +2.0 ps (func SS), +84.1 ps TT, +128.6 ps FF | sign-off of dtu_setup (`runs/partition_route.rst`) |
+| Hold, every mode and corner, dtu_setup | met | +5.4 ps (FF) | sign-off of dtu_setup |
+| Setup, every mode and corner, dtu_slice | met | **-1.1 ps** (func SS, one endpoint), +63.6 ps TT, +93.5 ps FF | sign-off of dtu_slice |
+| Hold, every mode and corner, dtu_slice | met | +4.9 ps (FF) | sign-off of dtu_slice |
+| Setup and hold, dtu_top and flat | met | open | top detailed routing in progress |
+| DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions |
+| Static IR drop, partitions | at most 1.0% | 0.33% setup, 0.50% slice | sign-off runs of both partitions |
+| SLVT share of cells per level | at most 32% | 15.8% slice, 15.6% setup, 11.2% top (placed) | placement runs (`runs/index.rst`) |
+| Standard-cell idle power over full load | at most 15% | not measured | needs the project power script and the top's netlist |
+| IR drop at the sensor's supply pins | at most 1% | not measured | needs the top's sign-off run |
 | Sensor code to req skew at the synchronizer | at most 200 ps | not measured | needs the routed top |
-| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 28 / 18, setup 28 / 20 | `make mutants` |
-| Coverage of lines and branches | at least 90% | pass at every level | `signoff run --only coverage` |
-| Slice utilization at the floorplan | 52% | 52.5% placed | slice run 3 |
-| Setup utilization at the floorplan | 54% | 55.4% placed | setup run 3 |
-| Channels between partitions | at most 12 um | 10.2 um, 10.2 um, 10.0 um (sensor channel 30.3 um) | top run 2 |
+| Scan shift through every chain | every chain | 4 of 4 setup (routed), 4 of 4 slice and 24 of 24 top (placed netlists) | `make scan-shift` |
+| No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state` |
+| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 29 / 20 | `make mutants` |
+| Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.56 mW setup, 30.34 mW slice (SS-annotated workload at TT) | sign-off runs |
 
-The levels came out much larger than planned. Synthesis gives 40,057 cells per
-slice, 14,509 for setup and 36,716 for the top, about 211,000 in all against
+The levels came out much larger than planned. Synthesis gives 40,055 cells per
+slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
 the planned 120,000, so `PLANE_CACHE_ENTRIES` stays at its minimum of 8 and
 the die grew from about 200 x 440 um to 235.5 x 541.6 um. The locked sign-off
 limits plan 44,000, 40,000 and 24,000 cells, twice the specification's
@@ -64,11 +70,12 @@ Python 3. `make model` needs the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: installs what it uses and runs `make ci` |
-| `make ci` | lock, design and testbench of every level, mutants of every level and the cache-size elaboration check, in parallel with the slice through global placement with its flow checks, early sign-off of every level and the flow checks' bad inputs |
-| `make` | every level through synthesis, floorplan, power grid, scan, placement, the partition abstracts and the floorplan check |
-| `make dtu_slice-grt`, `make dtu_setup-grt` | a partition through the clock tree and global routing |
+| `make ci` | lock, design, testbench and coverage of every level, mutants of every level, the cache-size elaboration check and the four-state reset simulation with its bad input, in parallel with the slice through global placement with its flow checks, early sign-off of every level and the flow checks' bad inputs |
+| `make` | every level to GDS with its hand-off views under `build/route/<level>/`: GDS, netlist, SPEF and SDC, and for the partitions the LEF abstract and Liberty at SS, TT and FF |
+| `make dtu_slice-grt`, `make dtu_top-route`, ... | one level to a given stage (`cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`) |
+| `make signoff` | rebuilds every level and runs the sign-off command on each |
+| `make scan-shift`, `make reset-four-state`, `make test-sim` | the scan shift simulation through every chain of every level, the four-state reset simulation, and their bad inputs |
 | `make model` | the two Murphi protocol models and their failing variants (outside CI) |
-| `make signoff` | the full sign-off run of every level (fails until the levels are routed) |
 | `make pictures` | the layout pictures under `runs/` |
 
 A run of `.ci/run` from a clean clone passed all ten steps in 24.3 minutes on
