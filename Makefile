@@ -11,6 +11,7 @@ include mk/flow.mk
 include mk/model.mk
 include mk/route.mk
 include mk/sim.mk
+include mk/checks.mk
 
 # ============================================================================
 # Implementation

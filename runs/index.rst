@@ -11,7 +11,10 @@ Every run of the flow that decided something is listed below, with the stage
 it reached. Timing is at SS (0.63 V, 100 C) against 909 ps with ideal clocks,
 scan flops, clock gates, 5% OCV (10% on the typical-only SRAM views) and 25 ps
 of setup uncertainty, so every figure before the clock tree is an estimate.
-Hold figures marked n/r were not recorded. Runs that reached global route have the clock tree built and parasitics estimated from the routes, and hold there is at SS only. Overflow and DRC counts stay empty until a run reaches global and detailed
+Hold figures marked n/r were not recorded. Runs 4 of the partitions had hold
+repaired at SS only; later runs repair at SS and FF together, and their hold
+figure is the worst of the loaded corners. Sign-off rows give the sign-off
+command's func-mode figures on extracted parasitics. Overflow and DRC counts stay empty until a run reaches global and detailed
 routing.
 
 .. csv-table::
@@ -25,8 +28,14 @@ routing.
    dtu_setup, 3, placement, "14,509", +17.4, 0.0, +10.5, , , 54.4 x 90.7, `setup placement`_
    dtu_setup, 4, global route, "14,509", +6.3, 0.0, +15.5, 0, , 54.4 x 90.7, `partition clock and route`_
    dtu_slice, 4, global route, "40,057", -7.5, -7.5, +16.0, 0, , 118.6 x 118.8, `partition clock and route`_
+   dtu_setup, 5, sign-off, "14,507", +2.0, 0.0, +5.4, 0, 0, 54.4 x 90.7, `partition route`_
+   dtu_slice, 5, detailed route and ECO, "40,055", -9.9 before ECO, -92.6, -3.7, 0, "ECO stopped (DRT-1231)", 118.6 x 118.8, `partition route`_
+   dtu_slice, 6, sign-off, "40,055", -1.1, -1.1, +4.9, 0, 0, 118.6 x 118.8, `partition route`_
    dtu_top, 1, placement, "36,914", -136.6, -152.9, -746.7, , , 253.1 x 585.1, `top placement`_
    dtu_top, 2, placement, "36,716", +6.9, 0.0, +39.3, , , 233.3 x 539.5, `top placement`_
+   dtu_top, 3, clock tree, "36,716", +5.8, 0.0, -11.8 (FF), , , 233.3 x 539.5, `top route`_
+   dtu_top, 4, global route (estimate before repair), "36,716", -201.5, "-130,944", -59.9 (FF), 0, , 233.3 x 539.5, `top route`_
+   dtu_top, 5, detailed route, "36,716", , , , 0, "11,742 after the first pass", 233.3 x 539.5, `top route`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -37,6 +46,8 @@ check of run 3 of each partition.
 .. _setup placement: setup_placement.rst
 .. _top placement: top_placement.rst
 .. _partition clock and route: partition_clock_route.rst
+.. _partition route: partition_route.rst
+.. _top route: top_route.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.

@@ -1,0 +1,166 @@
+# ============================================================================
+# checks.mk  -  post-layout checks beyond the sign-off
+# ============================================================================
+
+CHECKS_DIR      ?= build/checks
+CHECKS_SIGNOFF  ?= build/signoff
+CHECKS_ROUTE    ?= build/route
+CHECKS_FROM     ?= signoff
+CHECKS_THREADS  ?= 2
+CHECK_LEVELS    := dtu_top dtu_setup dtu_slice
+CHECK_SCRIPTS   := scripts/checks
+CHECK_KIT       := $(FLOW_HOME)/platforms/asap7
+
+# Modes, corners and the sensor instance, narrowed while working
+CHECK_MODES          ?= func shift
+CHECK_TIMING_CORNERS ?= SS FF
+CHECK_SKEW_CORNERS   ?= SS TT FF
+CHECK_SENSOR         ?= u_sensor
+
+# ============================================================================
+# Inputs by level
+# ============================================================================
+# CHECKS_FROM=signoff reads each level's sign-off run (netlist and one SPEF
+# per corner), CHECKS_FROM=route the routed hand-off files (one SPEF for all
+# corners). The sensor's voltage files exist only in the top's sign-off run.
+ifeq ($(CHECKS_FROM),route)
+check_netlist = $(CHECKS_ROUTE)/$(1)/final.v
+check_spef    = $(CHECKS_ROUTE)/$(1)/final.spef
+else
+check_netlist = $(CHECKS_SIGNOFF)/$(1)/layout/final.v
+check_spef    = $(CHECKS_SIGNOFF)/$(1)/parasitics/{corner}.spef
+endif
+
+CHECK_NETLISTS   = $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call check_netlist,$(level)))
+CHECK_SPEFS      = $(foreach level,$(CHECK_LEVELS),--spef $(level)=$(call check_spef,$(level)))
+CHECK_MACRO_LIBS = --macro-lib $(CHECK_KIT)/lib/NLDM/fakeram_256x128.lib \
+                   --macro-lib $(CHECK_KIT)/lib/NLDM/fakeram7_128x64.lib \
+                   --macro-lib views/thermal_droop_sensor_{corner_lower}.lib
+CHECK_FLAT       = --top dtu_top $(CHECK_NETLISTS) $(CHECK_SPEFS) $(CHECK_MACRO_LIBS) \
+                   --sdc constraints/dtu_top.sdc --threads $(CHECKS_THREADS)
+CHECK_CELL_LEFS  = $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_MODELS     = --model views/fakeram_256x128.sv --model views/fakeram7_128x64.sv \
+                   --model tb/dtu_tb_pkg.sv --model tb/thermal_droop_sensor.sv
+CHECK_IR_DIR    ?= $(CHECKS_SIGNOFF)/dtu_top/ir
+CHECK_SUPPLY_LIB = $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
+# ============================================================================
+# Checks
+# ============================================================================
+.PHONY: flat-timing vt-share idle-power sensor-ir sensor-skew checks
+
+flat-timing:
+	python3 $(CHECK_SCRIPTS)/flat_timing.py $(CHECK_FLAT) --sensor $(CHECK_SENSOR) \
+	  --modes $(CHECK_MODES) --corners $(CHECK_TIMING_CORNERS) --out $(CHECKS_DIR)/flat_timing
+
+vt-share:
+	python3 $(CHECK_SCRIPTS)/vt_share.py $(CHECK_NETLISTS) --lef $(CHECK_CELL_LEFS) --limit-pct 32 \
+	  --out $(CHECKS_DIR)/vt_share
+
+idle-power:
+	python3 $(CHECK_SCRIPTS)/idle_power.py $(CHECK_FLAT) $(CHECK_MODELS) --corner TT --limit-pct 15 \
+	  --out $(CHECKS_DIR)/idle_power
+
+sensor-ir:
+	python3 $(CHECK_SCRIPTS)/sensor_ir.py --power-file $(CHECK_IR_DIR)/VDD.voltage.csv \
+	  --ground-file $(CHECK_IR_DIR)/VSS.voltage.csv --instance $(CHECK_SENSOR) \
+	  --liberty $(CHECK_SUPPLY_LIB) --limit-pct 1 --out $(CHECKS_DIR)/sensor_ir
+
+# The functional sessions of flat-timing list the sensor's arrivals too, and
+# stand in for this check's own sessions while their inputs are unchanged.
+sensor-skew:
+	python3 $(CHECK_SCRIPTS)/sensor_skew.py $(CHECK_FLAT) --sensor $(CHECK_SENSOR) \
+	  --corners $(CHECK_SKEW_CORNERS) --limit-ps 200 --reuse $(CHECKS_DIR)/flat_timing \
+	  --out $(CHECKS_DIR)/sensor_skew
+
+# Every check runs, and the summary counts them.
+CHECK_TARGETS := vt-share sensor-ir flat-timing sensor-skew idle-power
+
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; \
+	 for check in $(CHECK_TARGETS); do \
+	   if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	   else failed=$$((failed + 1)); echo "checks: $$check failed"; fi; \
+	 done; \
+	 echo "checks: $$passed of $(words $(CHECK_TARGETS)) passed"; \
+	 [ $$failed -eq 0 ]
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Each bad input must make its check fail, so these targets pass only when
+# the failure is seen. They read the same inputs as the checks.
+CHECK_TESTS := $(CHECKS_DIR)/tests
+BAD_INPUTS  := python3 tests/checks/bad_inputs.py
+
+.PHONY: test-checks test-flat-timing test-vt-share test-idle-power test-sensor-ir test-sensor-skew
+test-checks: test-vt-share test-sensor-ir test-sensor-skew test-flat-timing test-idle-power
+
+# Expects the check's FAIL verdict in the log: $(1) check, $(2) log, $(3)
+# what was broken, $(4) the start of the verdict.
+define expect_failure
+	@if grep -qE "^$(1): $(4).*: FAIL$$" $(2); then \
+	  grep -E "^$(1): $(4).*: FAIL$$" $(2) | tail -n 1; \
+	  echo "test-$(1): $(3) was detected"; \
+	else \
+	  tail -n 5 $(2); echo "test-$(1): $(3) was not detected"; exit 1; \
+	fi
+endef
+
+# The slice's parasitics lose the second half of their nets, and stay
+# readable.
+UNANNOTATED := cannot run: [0-9]+ drivers with loads have no parasitics
+
+test-flat-timing:
+	@mkdir -p $(CHECK_TESTS)
+	@$(BAD_INPUTS) truncate --clean-end "*END" $(subst {corner},FF,$(call check_spef,dtu_slice)) \
+	  $(CHECK_TESTS)/slice_half.spef
+	@python3 $(CHECK_SCRIPTS)/flat_timing.py --top dtu_top $(CHECK_NETLISTS) \
+	  $(foreach level,dtu_top dtu_setup,--spef $(level)=$(call check_spef,$(level))) \
+	  --spef dtu_slice=$(CHECK_TESTS)/slice_half.spef $(CHECK_MACRO_LIBS) --sdc constraints/dtu_top.sdc \
+	  --threads $(CHECKS_THREADS) --modes func --corners FF --out $(CHECK_TESTS)/flat_timing \
+	  > $(CHECK_TESTS)/flat_timing.log 2>&1 || true
+	$(call expect_failure,flat-timing,$(CHECK_TESTS)/flat_timing.log,the truncated slice SPEF,$(UNANNOTATED))
+
+# Every logic cell of the setup partition becomes SLVT.
+test-vt-share:
+	@mkdir -p $(CHECK_TESTS)
+	@$(BAD_INPUTS) slvt $(call check_netlist,dtu_setup) $(CHECK_TESTS)/setup_slvt.v
+	@python3 $(CHECK_SCRIPTS)/vt_share.py --netlist dtu_setup=$(CHECK_TESTS)/setup_slvt.v \
+	  --lef $(CHECK_CELL_LEFS) --limit-pct 32 --out $(CHECK_TESTS)/vt_share \
+	  > $(CHECK_TESTS)/vt_share.log 2>&1 || true
+	$(call expect_failure,vt-share,$(CHECK_TESTS)/vt_share.log,the all-SLVT setup netlist,highest SLVT share)
+
+# The idle trace loses its second half, and ends inside a scope.
+test-idle-power:
+	@mkdir -p $(CHECK_TESTS)
+	@$(BAD_INPUTS) truncate $(CHECKS_DIR)/idle_power/sim/idle.saif $(CHECK_TESTS)/idle_half.saif
+	@python3 $(CHECK_SCRIPTS)/idle_power.py $(CHECK_FLAT) $(CHECK_MODELS) --corner TT --limit-pct 15 \
+	  --saif workload=$(CHECKS_DIR)/idle_power/sim/workload.saif --saif idle=$(CHECK_TESTS)/idle_half.saif \
+	  --out $(CHECK_TESTS)/idle_power > $(CHECK_TESTS)/idle_power.log 2>&1 || true
+	$(call expect_failure,idle-power,$(CHECK_TESTS)/idle_power.log,the truncated idle trace,cannot run)
+
+# The sensor's power pins sit 2% below the rail, and a ground file lacks
+# the sensor's rows.
+test-sensor-ir:
+	@mkdir -p $(CHECK_TESTS)
+	@$(BAD_INPUTS) droop --instance $(CHECK_SENSOR) --volts 0.686 $(CHECK_IR_DIR)/VDD.voltage.csv $(CHECK_TESTS)/VDD_droop.voltage.csv
+	@python3 $(CHECK_SCRIPTS)/sensor_ir.py --power-file $(CHECK_TESTS)/VDD_droop.voltage.csv \
+	  --ground-file $(CHECK_IR_DIR)/VSS.voltage.csv --instance $(CHECK_SENSOR) \
+	  --liberty $(CHECK_SUPPLY_LIB) --limit-pct 1 --out $(CHECK_TESTS)/sensor_ir \
+	  > $(CHECK_TESTS)/sensor_ir.log 2>&1 || true
+	$(call expect_failure,sensor-ir,$(CHECK_TESTS)/sensor_ir.log,the 2% drop at the sensor,worst rail drop)
+	@$(BAD_INPUTS) without --instance $(CHECK_SENSOR) $(CHECK_IR_DIR)/VSS.voltage.csv $(CHECK_TESTS)/VSS_without.voltage.csv
+	@python3 $(CHECK_SCRIPTS)/sensor_ir.py --power-file $(CHECK_IR_DIR)/VDD.voltage.csv \
+	  --ground-file $(CHECK_TESTS)/VSS_without.voltage.csv --instance $(CHECK_SENSOR) \
+	  --liberty $(CHECK_SUPPLY_LIB) --limit-pct 1 --out $(CHECK_TESTS)/sensor_ir \
+	  > $(CHECK_TESTS)/sensor_ir_missing.log 2>&1 || true
+	$(call expect_failure,sensor-ir,$(CHECK_TESTS)/sensor_ir_missing.log,the voltage file without the sensor,cannot run)
+
+# A 1 ps limit, which any routed handshake exceeds.
+test-sensor-skew:
+	@mkdir -p $(CHECK_TESTS)
+	@python3 $(CHECK_SCRIPTS)/sensor_skew.py $(CHECK_FLAT) --corners FF --limit-ps 1 \
+	  --reuse $(CHECKS_DIR)/flat_timing --out $(CHECK_TESTS)/sensor_skew > $(CHECK_TESTS)/sensor_skew.log 2>&1 || true
+	$(call expect_failure,sensor-skew,$(CHECK_TESTS)/sensor_skew.log,the 1 ps skew limit,worst skew)

@@ -1,0 +1,120 @@
+# ============================================================================
+# flat_load.tcl  -  whole hierarchy at one corner, with parasitics
+# ============================================================================
+
+puts "FLAT started [clock seconds]"
+puts "FLAT inputs $::env(CHECK_DIGEST)"
+set corner   $::env(CHECK_CORNER)
+set top      $::env(CHECK_TOP)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+sta::set_thread_count $::env(CHECK_THREADS)
+suppress_msg 1212
+
+# ============================================================================
+# Liberty
+# ============================================================================
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_*_211120 INVBUF_*_220122 OA_*_211120 SIMPLE_*_211120} {
+    set name [string map [list * ${vt}_${corner}_nldm] $group]
+    read_liberty $lib_dir/asap7sc7p5t_${name}.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach view $::env(CHECK_MACRO_LIBS) {
+  read_liberty $view
+}
+
+# ============================================================================
+# Netlists
+# ============================================================================
+foreach netlist $::env(CHECK_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $top
+
+# Every hardened partition gets its own level's parasitics under its path.
+set partitions {}
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[info exists ::env(CHECK_SPEF_$master)]} {
+    lappend partitions [get_full_name $cell] $master
+    puts "FLAT partition [get_full_name $cell] $master"
+  }
+}
+
+# Networks are reduced as they are read, as the delay calculator would
+# reduce them anyway, to save memory and time.
+proc read_parasitics {partitions} {
+  read_spef -reduce $::env(CHECK_SPEF_TOP)
+  foreach {instance master} $partitions {
+    read_spef -reduce -path $instance $::env(CHECK_SPEF_$master)
+  }
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+read_parasitics $partitions
+puts "FLAT parasitics_read [clock seconds]"
+
+# Parasitic annotation
+# A driver whose net has no load has no network in the SPEF either, so only
+# drivers with loads count as unannotated.
+report_parasitic_annotation -report_unannotated > $::env(CHECK_OUT).annotation
+set annotation [open $::env(CHECK_OUT).annotation]
+set counts {unannotated 0 partially_unannotated 0 without_load 0}
+set section ""
+foreach line [split [read $annotation] \n] {
+  if {[regexp {Found \d+ (unannotated|partially unannotated) drivers} $line -> found]} {
+    set section [string map {" " _} $found]
+    continue
+  }
+  set name [string trim $line]
+  if {$section eq "" || $name eq ""} continue
+  set object [get_ports -quiet $name]
+  if {[llength $object]} {
+    set net [get_nets -quiet $name]
+  } else {
+    set object [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $object]
+  }
+  set ends 0
+  if {[llength $net] && $net ne "NULL"} {
+    set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+  }
+  if {[llength $object] && $ends < 2} {
+    dict incr counts without_load
+  } else {
+    dict incr counts $section
+  }
+}
+close $annotation
+dict for {key count} $counts {
+  puts "FLAT $key $count"
+}
+
+# A session without parasitics for a loaded driver stops here.
+if {[dict get $counts unannotated]} {
+  puts "FLAT stopped"
+  exit
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# The SDC's port budgets need the propagated tree on its parasitics. Its
+# port loads are timed wrongly until the parasitics of the port nets are
+# read again, and those are all in the top's SPEF. A power session takes
+# only the port drivers and loads, because a clock of the SDC would run
+# ungated over the gated trees.
+if {[info exists ::env(CHECK_SDC)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(CHECK_SDC)
+} else {
+  source $::env(CHECK_PORTS)
+}
+puts "FLAT constraints_read [clock seconds]"
+read_spef -reduce $::env(CHECK_SPEF_TOP)
+
+puts "FLAT loaded [clock seconds]"

@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing.py  -  flat setup and hold per mode and corner
+# ============================================================================
+
+import argparse
+
+import check_common as common
+
+CHECK = "flat-timing"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    common.flat_arguments(parser)
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--limit-ns", type=float, default=0.0)
+    parser.add_argument("--sensor", default="u_sensor", help="sensor whose arrivals the func sessions list")
+    options = parser.parse_args()
+    options.out.mkdir(parents=True, exist_ok=True)
+
+    def body():
+        rows = []
+        for mode in options.modes:
+            for corner in options.corners:
+                stem = options.out / f"{mode}_{corner}"
+                log = f"{stem}.log"
+                env = common.flat_environment(options, corner, mode, stem)
+                env["CHECK_SENSOR"] = options.sensor
+                print(f"{CHECK}: timing mode {mode} at {corner}")
+                found = common.run_sta("flat_timing.tcl", env, log, options.threads)
+                common.check_partitions(options, log)
+                _, partial = common.check_annotation(found, log)
+                rows.append((mode, corner, *(common.number(found, key, log) for key in
+                             ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns"))))
+
+        # Table
+        header = f"{'mode':<7} {'corner':<7} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}"
+        lines = [header] + [f"{mode:<7} {corner:<7} {sw:>10.4f} {st:>12.4f} {hw:>10.4f} {ht:>12.4f}"
+                            for mode, corner, sw, st, hw, ht in rows]
+        (options.out / "timing.txt").write_text("\n".join(lines) + "\n")
+        for line in lines:
+            print(f"{CHECK}: {line}")
+
+        print(f"{CHECK}: every loaded driver has parasitics; {partial:.0f} drivers at partition pins are partly "
+              "annotated, because a partition's SPEF is read under its instance and the port's inner wire stays "
+              "in that SPEF")
+        worst_setup = min(row[2] for row in rows)
+        worst_hold = min(row[4] for row in rows)
+        passed = worst_setup >= options.limit_ns and worst_hold >= options.limit_ns
+        return common.verdict(CHECK, passed, f"worst setup slack {worst_setup:.4f} ns, worst hold slack "
+                              f"{worst_hold:.4f} ns, limit >= {options.limit_ns:g} ns (table in {options.out / 'timing.txt'})")
+
+    common.run_check(CHECK, body)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bad_inputs.py  -  broken copies of check inputs
+# ============================================================================
+
+import argparse
+import csv
+import re
+from pathlib import Path
+
+
+def truncate(options):
+    """Keeps the first part of a file, up to the last line that starts with options.clean_end."""
+    lines = Path(options.source).read_text().splitlines(keepends=True)
+    kept = lines[:int(len(lines) * options.fraction)]
+    if options.clean_end:
+        ends = [index for index, line in enumerate(kept) if line.startswith(options.clean_end)]
+        kept = kept[:ends[-1] + 1] if ends else []
+    Path(options.out).write_text("".join(kept))
+
+
+def slvt(options):
+    text = Path(options.source).read_text()
+    Path(options.out).write_text(re.sub(r"_ASAP7_75t_(R|L)\b", "_ASAP7_75t_SL", text))
+
+
+def droop(options):
+    with open(options.source, newline="") as stream:
+        reader = csv.DictReader(stream)
+        fields = reader.fieldnames
+        rows = list(reader)
+    for row in rows:
+        if row["Instance"].replace("\\", "") == options.instance:
+            row["Voltage"] = f"{options.volts:.6f}"
+    with open(options.out, "w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=fields)
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def without(options):
+    with open(options.source, newline="") as stream:
+        reader = csv.DictReader(stream)
+        fields = reader.fieldnames
+        rows = [row for row in reader if row["Instance"].replace("\\", "") != options.instance]
+    with open(options.out, "w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=fields)
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("truncate", help="keep the first part of a file")
+    command.add_argument("--fraction", type=float, default=0.5)
+    command.add_argument("--clean-end", help="cut after the last line that starts with this text")
+    command = commands.add_parser("slvt", help="every logic cell of a netlist as its SLVT twin")
+    command = commands.add_parser("droop", help="one instance's rows of a voltage file at another voltage")
+    command.add_argument("--instance", default="u_sensor")
+    command.add_argument("--volts", type=float, required=True)
+    command = commands.add_parser("without", help="a voltage file without one instance's rows")
+    command.add_argument("--instance", default="u_sensor")
+    for command in commands.choices.values():
+        command.add_argument("source")
+        command.add_argument("out")
+    options = parser.parse_args()
+    Path(options.out).parent.mkdir(parents=True, exist_ok=True)
+    {"truncate": truncate, "slvt": slvt, "droop": droop, "without": without}[options.command](options)
+
+
+if __name__ == "__main__":
+    main()
