@@ -30,9 +30,10 @@ $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_setup_$(c) := $(LIBS_dtu_setup
 $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_top_$(c) := $(SENSOR_LIB_$(c)) \
   $(FINAL_VIEWS_dtu_setup)/dtu_setup_$(c).lib $(FINAL_VIEWS_dtu_slice)/dtu_slice_$(c).lib))
 
-# The top repairs hold alone at global route and ECO (scripts/global_route.tcl).
-GRT_SETTINGS_dtu_top := GRT_REPAIR="-hold -hold_margin 10"
-ECO_SETTINGS_dtu_top := ECO_REPAIR="-hold -hold_margin 4"
+# The top is routed and taken through the ECO without timing repair
+# (scripts/global_route.tcl), and its misses are judged at sign-off.
+GRT_SETTINGS_dtu_top := GRT_REPAIR=""
+ECO_SETTINGS_dtu_top := ECO_REPAIR=""
 
 route_libs = $(sort $(foreach c,$(VIEW_CORNERS),$(ROUTE_LIBS_$(1)_$(c))))
 route_env  = $(foreach c,$(VIEW_CORNERS),MACRO_LIBS_$(c)="$(ROUTE_LIBS_$(1)_$(c))")

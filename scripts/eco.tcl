@@ -31,7 +31,9 @@ puts "eco: $stacks rail via stacks added"
 # Only cells that the repair adds or changes move in legalisation, and only
 # nets whose pins changed or moved lose their wires, so the router keeps the
 # rest of the routed block.
-set repair [expr {[worst_slack] < 0.0}]
+set repair_args [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) \
+  : "-setup -hold -setup_margin 2 -hold_margin 4 -repair_tns 100 -max_passes 10000"}]
+set repair [expr {[llength $repair_args] && [worst_slack] < 0.0}]
 if {$repair} {
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -48,8 +50,6 @@ if {$repair} {
     }
   }
   global_route -start_incremental
-  set repair_args [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) \
-    : "-setup -hold -setup_margin 2 -hold_margin 4 -repair_tns 100 -max_passes 10000"}]
   repair_timing {*}$repair_args
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -86,7 +86,7 @@ if {$repair} {
   }
   puts [format "eco: %d nets rerouted" [dict size $touched]]
 } else {
-  puts "eco: no setup or hold miss at any loaded corner"
+  puts "eco: no repair (no miss at any loaded corner, or none asked for)"
 }
 
 # The router clears what the new stacks and cells touch.

@@ -30,12 +30,12 @@ source $::env(SCRIPTS_DIR)/route_report.tcl
 # Repaired nets are rerouted only at the end of a round, and the slice lost
 # a further 19 ps there after one round, so a second round follows.
 # GRT_REPAIR replaces the repair arguments of a level that is far off at this
-# stage. The top missed by 170 ps over 2,694 endpoints, and its setup repair
-# had not ended one pass in 20 minutes, so it repairs hold alone here and is
-# judged on extracted parasitics after detailed routing.
+# stage. The top missed by 170 ps over 2,694 endpoints, and neither its setup
+# nor its hold repair ended one pass in 20 minutes, so the top is routed
+# without repair here and judged on extracted parasitics.
 set repair_args [expr {[info exists ::env(GRT_REPAIR)] ? $::env(GRT_REPAIR) \
   : "-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000"}]
-foreach round {1 2} {
+foreach round [expr {[llength $repair_args] ? {1 2} : {}}] {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing {*}$repair_args
