@@ -114,8 +114,11 @@ ci-stream:
 # ============================================================================
 # Sign-off
 # ============================================================================
+# The project's own checks follow: flat timing, SLVT share, idle power,
+# sensor IR and skew on the sign-off outputs, and the simulations.
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
+	$(MAKE) --no-print-directory checks scan-shift reset-four-state
 
 define signoff_rules
 signoff-$(1): all

@@ -82,6 +82,30 @@ lookup), 93 (the issue space term) and 106 (the write-buffer allocate) and the
 setup survivors 0 (a prefetch count bit) and 29 (one carry of the re-origin
 adder) have no better test yet and stay open.
 
+Later testbench cases (runs ``latency``, ``core_reset``, ``protocol``,
+``tag_wrap`` and ``depth``) then caught four of these survivors: slice 19
+(held results behind an end event, then an eight-plane primitive that needs
+the exact retired level), slice 93 (results of a marked burst must arrive in
+consecutive cycles), slice 106 (a full write buffer with the full position
+moved through every entry) and setup 29 (twelve planes whose C' saturates
+high). The table gives the scores of the last mutant runs.
+
+==========  ===============  ===================  ==============================
+Level       All (bar 26/30)  Control (bar 14/20)  Survivors
+==========  ===============  ===================  ==============================
+dtu_top     26 caught        20 caught            2, 12, 22, 29
+dtu_slice   29 caught        20 caught            18
+dtu_setup   29 caught        20 caught            0
+==========  ===============  ===================  ==============================
+
+Setup survivor 0 (the queue bypass never taken) delays every plane by one
+cycle and no more, and no run's figure is bound tightly enough to see it.
+Top 2, 12, 22 and 29 and slice 18 showed no change at any top port in any
+cycle of the twelve runs, with hand-made copies of each mutation compared
+against the design, but the tool's proof did not decide them within its time
+limit, so they are not proved. Coverage reached 100% of lines and branches at
+every level, with no exclusion.
+
 3  Protocol models
 ------------------
 

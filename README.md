@@ -73,13 +73,16 @@ Python 3. `make model` needs the Debian package `rumur`.
 | `make ci` | lock, design, testbench and coverage of every level, mutants of every level, the cache-size elaboration check and the four-state reset simulation with its bad input, in parallel with the slice through global placement with its flow checks, early sign-off of every level and the flow checks' bad inputs |
 | `make` | every level to GDS with its hand-off views under `build/route/<level>/`: GDS, netlist, SPEF and SDC, and for the partitions the LEF abstract and Liberty at SS, TT and FF |
 | `make dtu_slice-grt`, `make dtu_top-route`, ... | one level to a given stage (`cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`) |
-| `make signoff` | rebuilds every level and runs the sign-off command on each |
+| `make signoff` | rebuilds every level, runs the sign-off command on each, then the project checks and simulations |
+| `make checks`, `make test-checks` | flat timing in sta, SLVT share, idle power, sensor IR and sensor skew on the sign-off outputs, and their bad inputs |
 | `make scan-shift`, `make reset-four-state`, `make test-sim` | the scan shift simulation through every chain of every level, the four-state reset simulation, and their bad inputs |
 | `make model` | the two Murphi protocol models and their failing variants (outside CI) |
 | `make pictures` | the layout pictures under `runs/` |
 
-A run of `.ci/run` from a clean clone passed all ten steps in 24.3 minutes on
-15 cores, against an aim of 20 minutes. Each flow stage is redone only when
+`make ci` from a clean clone passed all 15 steps in 32.4 minutes with
+SIGNOFF_CORES=2 and FLOW_THREADS=2, run beside the top's detailed routing;
+the last run of `.ci/run` itself, with its default cores and before coverage
+and the reset simulation joined CI, took 24.3 minutes for ten steps. Each flow stage is redone only when
 the content of its inputs changes. All
 output goes to `build/`, which is best made a link to a folder under
 `/var/cache`.
