@@ -33,7 +33,8 @@ $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_top_$(c) := $(SENSOR_LIB_$(c))
 # The top is routed and taken through the ECO without timing repair
 # (scripts/global_route.tcl), and its misses are judged at sign-off.
 GRT_SETTINGS_dtu_top := GRT_REPAIR=""
-ECO_SETTINGS_dtu_top := ECO_REPAIR=""
+DRT_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
+ECO_SETTINGS_dtu_top := ECO_REPAIR="" DRT_ARGS="-droute_end_iter 4"
 
 route_libs = $(sort $(foreach c,$(VIEW_CORNERS),$(ROUTE_LIBS_$(1)_$(c))))
 route_env  = $(foreach c,$(VIEW_CORNERS),MACRO_LIBS_$(c)="$(ROUTE_LIBS_$(1)_$(c))")
@@ -56,7 +57,8 @@ cts_inputs    = $(FLOW_DIR)/$(1)/place.odb $(ROUTE_SCRIPTS) scripts/cts.tcl \
                 constraints/$(1).sdc $(call route_libs,$(1))
 grt_inputs    = $(ROUTE_DIR)/$(1)/cts.odb $(ROUTE_SCRIPTS) scripts/global_route.tcl \
                 $(ROUTE_DIR)/$(1)/grt.settings
-drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.tcl scripts/grid_vias.tcl
+drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.tcl scripts/grid_vias.tcl \
+                $(ROUTE_DIR)/$(1)/route.settings
 eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/extract.tcl scripts/eco.tcl \
                 scripts/grid_vias.tcl $(ROUTE_DIR)/$(1)/eco.settings
 finish_inputs = $(ROUTE_DIR)/$(1)/eco.odb $(ROUTE_SCRIPTS) scripts/finish.tcl
@@ -104,10 +106,11 @@ $(ROUTE_DIR)/$(1)/grt.odb: $(ROUTE_DIR)/$(1)/grt.hash
 	$$(call route_stage,$(1),global_route,$(ROUTE_DIR)/$(1)/cts.odb,$(REPAIR_CORNERS),$(GRT_SETTINGS_$(1)))
 
 $(ROUTE_DIR)/$(1)/route.hash: $(ROUTE_DIR)/$(1)/grt.odb FORCE
+	$$(call write_settings,$(ROUTE_DIR)/$(1)/route.settings,$(DRT_SETTINGS_$(1)))
 	$$(call write_hash,$$(call drt_inputs,$(1)))
 
 $(ROUTE_DIR)/$(1)/route.odb: $(ROUTE_DIR)/$(1)/route.hash
-	$$(call route_stage,$(1),detail_route,$(ROUTE_DIR)/$(1)/grt.odb,SS)
+	$$(call route_stage,$(1),detail_route,$(ROUTE_DIR)/$(1)/grt.odb,SS,$(DRT_SETTINGS_$(1)))
 
 # The routed database's last timing misses are repaired by ECO, at SS and FF.
 $(ROUTE_DIR)/$(1)/eco.hash: $(ROUTE_DIR)/$(1)/route.odb FORCE

@@ -18,7 +18,11 @@ puts "detail_route: [remove_pin_stacks $block] grid vias removed beside signal p
 
 # Detailed route
 # The routing layers are those set at the floorplan and kept in the database.
-detailed_route -output_drc $reports/drt_drc.rpt -drc_report_iter_step 5 -verbose 1
+# DRT_ARGS caps the passes of a level whose last faults do not clear: the
+# top's first route held at 15 faults on partition and sensor pins from its
+# fifth pass on, and each full pass took 7 minutes.
+set route_args [expr {[info exists ::env(DRT_ARGS)] ? $::env(DRT_ARGS) : {}}]
+detailed_route -output_drc $reports/drt_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_args
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so this reports what the

@@ -91,7 +91,8 @@ if {$repair} {
 
 # The router clears what the new stacks and cells touch.
 if {$repair || $stacks > 0} {
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set route_args [expr {[info exists ::env(DRT_ARGS)] ? $::env(DRT_ARGS) : {}}]
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_args
   check_antennas -report_file $reports/eco_antennas.rpt
   if {![$block designIsRouted 0]} {
     error "eco: the design has unrouted nets"
