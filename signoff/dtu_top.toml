@@ -5,6 +5,10 @@
 include = "signoff/dtu_top.limits.toml"
 design = "design.json"
 
+# The whole hierarchy is about 211,000 cells, so every tool gets three times
+# its time-out.
+patience = 3
+
 # Partition views, written by the flow from the routed partitions.
 [vars]
 views = "build/route"
