@@ -35,7 +35,8 @@ routing.
    dtu_top, 2, placement, "36,716", +6.9, 0.0, +39.3, , , 233.3 x 539.5, `top placement`_
    dtu_top, 3, clock tree, "36,716", +5.8, 0.0, -11.8 (FF), , , 233.3 x 539.5, `top route`_
    dtu_top, 4, global route (estimate before repair), "36,716", -201.5, "-130,944", -59.9 (FF), 0, , 233.3 x 539.5, `top route`_
-   dtu_top, 5, detailed route, "36,716", , , , 0, "11,742 after the first pass", 233.3 x 539.5, `top route`_
+   dtu_top, 5, detailed route (stopped), "36,716", , , , 0, "15 from the fifth pass on", 233.3 x 539.5, `top route`_
+   dtu_top, 6, GDS (four routing passes), "36,716", -198.2, "-150,762", -77.7 (FF), 0, 20, 233.3 x 539.5, `top route`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice

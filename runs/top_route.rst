@@ -54,14 +54,54 @@ pass.
 3  Detailed route
 -----------------
 
-The first pass of detailed routing took 29.5 minutes on 10 threads (25 GB)
-and left 11,742 violations, and the repair passes followed.
+The first detailed route took 29.5 minutes for its first pass on 10 threads
+(25 GB, peak 29 GB) and left 11,742 violations. The repair passes brought
+them to 62 after the third pass and to 15 from the fifth, and there they
+stayed, with every other pass a full one of 7 minutes.
 
-4  Not run or not met
+.. code-block:: text
+
+   Metal Spacing  srcs: net:cfg_region_x[0] net:VDD      (34.506, 232.005) - (34.906, 232.064) on M6
+   Metal Spacing  srcs: net:VDD net:net6373              (98.928, 423.621) - (99.328, 423.680) on M6
+   Short          srcs: inst:u_sensor net:sensor_req     (158.046, 276.432) - (158.099, 276.456) on M4
+
+The faults are 0.4 um spacing markers between top signal nets and the supply
+on M6 at x = 34.5, 88.5 and 98.9 um, the edges of the setup partition and of
+the slice column, and a short at the sensor's req pin. Their cause was not
+traced in this pass. That run was
+stopped after 1 hour 39 minutes, and the top was routed again with its
+passes capped at four (``DRT_ARGS``).
+
+4  Route with four passes and finish
+-----------------------------------
+
+With its passes capped at four, the second detailed route ended with 20
+violations after the same first pass (11,742, 62 after the third pass). The
+ECO added no rail stack and, with no repair asked for the top, changed
+nothing. Fill placed 181,779 decap and 40,361 fill cells in the top's white
+space, and the GDS merged both partitions' layouts.
+
+The table gives the top's stage reports in the flow mode on OpenRCX
+parasitics.
+
+=====================  ==============  ==============  ==============
+Figure                 SS              TT              FF
+=====================  ==============  ==============  ==============
+Setup WNS              -198.2 ps       +7.7 ps         +80.0 ps
+Setup TNS              -150,762 ps     0               0
+Hold WNS               -63.5 ps        -73.1 ps        -77.7 ps
+Hold TNS               -764.9 ps       -3,022.6 ps     -8,786.9 ps
+Mean clock arrival     593.7 ps        436.7 ps        351.7 ps
+=====================  ==============  ==============  ==============
+
+5  Not run or not met
 ---------------------
 
-The top's ECO, fill, extraction, GDS and sign-off run follow the detailed
-route and are recorded in the runs table when through. The root gates'
-enable paths need a register stage or gates placed beside the slices; the
-ingress to crossbar paths need the crossbar's head register nearer its
-lanes. Neither was tried in this pass.
+The top's timing was not repaired after the clock tree, so its setup misses at
+SS and its hold misses at every corner stand. The root gates' enable paths
+need a register stage or gates placed beside the slices; the ingress to
+crossbar paths need the crossbar's head register nearer its lanes; hold needs
+the repair that did not finish at global route, on extracted parasitics.
+Neither change was tried in this pass. The top's sign-off run left out drc,
+gatesim, bench, coverage and mutants for time (the last three pass in CI on
+the same RTL).

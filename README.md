@@ -8,11 +8,11 @@ for every quad and streams the resolved bin out. It is built in the ASAP7 PDK
 at 1.1 GHz as a top level (`dtu_top`) with one setup partition (`dtu_setup`),
 four depth slices (`dtu_slice`) and a thermal and supply-droop sensor macro.
 
-<img src="runs/dtu_top_placed.png" alt="Placed top level" width="150">
+<img src="runs/dtu_top_routed.png" alt="Routed top level" width="150">
 <img src="runs/dtu_slice_routed.png" alt="Routed depth slice" width="250">
 <img src="runs/dtu_setup_routed.png" alt="Routed setup partition" width="110">
 
-*Placed top level (235.5 x 541.6 um): the four slices stacked on the east side,
+*Routed top level (235.5 x 541.6 um): the four slices stacked on the east side,
 the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
@@ -20,9 +20,10 @@ and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 **Status: not signed off.** The RTL is frozen (see the specification,
 section 1). `dtu_setup` is signed off (SIGNOFF PASS). `dtu_slice` is routed
 and passes every check but one setup endpoint, 1.1 ps short at SS. `dtu_top`
-is taken through the clock tree and global routing on the routed partitions'
-views and into detailed routing, and its sign-off is open. Every item still
-open is listed in `signoff/pending`.
+is routed to GDS on the routed partitions' views, with 20 router violations
+left and its timing not repaired after the clock tree: setup -198.2 ps at SS
+and hold -77.7 ps at FF on extracted parasitics (`runs/top_route.rst`). Every
+item still open is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -39,7 +40,9 @@ typical-only and carry 10% of OCV.
 | Hold, every mode and corner, dtu_setup | met | +5.4 ps (FF) | sign-off of dtu_setup |
 | Setup, every mode and corner, dtu_slice | met | **-1.1 ps** (func SS, one endpoint), +63.6 ps TT, +93.5 ps FF | sign-off of dtu_slice |
 | Hold, every mode and corner, dtu_slice | met | +4.9 ps (FF) | sign-off of dtu_slice |
-| Setup and hold, dtu_top and flat | met | open | top detailed routing in progress |
+| Setup, dtu_top | met | **-198.2 ps** SS, +7.7 ps TT, +80.0 ps FF (flow mode, extracted) | top run 6 (`runs/top_route.rst`) |
+| Hold, dtu_top | met | **-63.5 ps** SS, **-73.1 ps** TT, **-77.7 ps** FF | top run 6 |
+| Flat timing of the hierarchy | met | not run | `make flat-timing`, waits for the top's sign-off outputs |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions |
 | Static IR drop, partitions | at most 1.0% | 0.33% setup, 0.50% slice | sign-off runs of both partitions |
 | SLVT share of cells per level | at most 32% | 15.8% slice, 15.6% setup, 11.2% top (placed) | placement runs (`runs/index.rst`) |
