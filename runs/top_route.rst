@@ -94,7 +94,35 @@ Hold TNS               -764.9 ps       -3,022.6 ps     -8,786.9 ps
 Mean clock arrival     593.7 ps        436.7 ps        351.7 ps
 =====================  ==============  ==============  ==============
 
-5  Not run or not met
+5  Sign-off run
+---------------
+
+The top's sign-off run (``signoff run signoff/dtu_top.toml --only`` every
+check but drc, gatesim, bench, coverage and mutants, 14 cores) passed size,
+placement, structure, equiv, design, grid, parasitics, corners, rtl, power,
+constrained, exceptions and sdc. It failed on the misses below, each now in
+the pending list.
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.19821 ns, u_prim.pending to gen_slice_gate[1].u_gate.enable; 2688 of 13637 endpoints
+                      hold/func/FF: -0.077652 ns; 554 of 13628 endpoints
+                      removal/shift/SS: -0.1431 ns, rst_n to u_reset_sync.first_stage_n
+   FAIL  crossings    7 crossings with no [[crossing]] entry; four entries match nothing under their names
+   FAIL  electrical   slew/func/SS: 117 pins over; worst gen_slice_gate[3].u_gate.u_gate.u_icg/SE 3.418 ns (at most 0.32)
+   FAIL  clocks       port_skew/func/SS/clk: 0.10241 ns (at most 0.04545); 30 of 760 port registers over
+   FAIL  macros       lef/dtu_slice: 12 differences from the LEF that the layout was made with
+   ERROR ir           power.sources: ['M9', 8.28, 538.48] lies on no wire of VDD
+
+The causes, as far as read: timing was not repaired after the tree; the
+crossing entries were written against RTL names that synthesis flattened
+differently; ``test_mode`` drives the root gates' SE pins without a buffer,
+because the flow holds it by case analysis; the top was placed on the placed
+partitions' abstracts and not replaced by the routed ones; the bump points
+were taken from the floorplan's grid and miss the routed M9 mesh at the
+die's top edge.
+
+6  Not run or not met
 ---------------------
 
 The top's timing was not repaired after the clock tree, so its setup misses at
@@ -102,6 +130,9 @@ SS and its hold misses at every corner stand. The root gates' enable paths
 need a register stage or gates placed beside the slices; the ingress to
 crossbar paths need the crossbar's head register nearer its lanes; hold needs
 the repair that did not finish at global route, on extracted parasitics.
-Neither change was tried in this pass. The top's sign-off run left out drc,
-gatesim, bench, coverage and mutants for time (the last three pass in CI on
-the same RTL).
+None of these changes was tried in this pass. The top's sign-off run left out
+drc, gatesim, bench, coverage and mutants for time (the last three pass in CI
+on the same RTL), and had not finished routing, lvs and levels when this
+record was written. The project checks (flat timing, idle power, sensor IR
+and skew, the top's SLVT share and scan shift on the routed top) were not run
+on the top.
