@@ -23,7 +23,10 @@ and passes every check but one setup endpoint, 1.1 ps short at SS. `dtu_top`
 is routed to GDS on the routed partitions' views, with 20 router violations
 left and its timing not repaired after the clock tree: setup -198.2 ps at SS
 and hold -77.7 ps at FF on extracted parasitics (`runs/top_route.rst`). Every
-item still open is listed in `signoff/pending`.
+item still open is listed in `signoff/pending`. The top's sign-off run, without
+drc and gatesim, lists its real misses: timing, crossings entries, the
+unbuffered `test_mode` at the root gates, port register skew, the partitions'
+LEF and the bump points.
 
 ## Targets and results
 
@@ -44,10 +47,12 @@ typical-only and carry 10% of OCV.
 | Hold, dtu_top | met | **-63.5 ps** SS, **-73.1 ps** TT, **-77.7 ps** FF | top run 6 |
 | Flat timing of the hierarchy | met | not run | `make flat-timing`, waits for the top's sign-off outputs |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions |
+| DRC and LVS, top | clean | DRC not run; 20 router violations (`routing`) | top sign-off run without drc (`runs/top_route.rst`) |
 | Static IR drop, partitions | at most 1.0% | 0.33% setup, 0.50% slice | sign-off runs of both partitions |
 | SLVT share of cells per level | at most 32% | 15.8% slice, 15.6% setup, 11.2% top (placed) | placement runs (`runs/index.rst`) |
 | Standard-cell idle power over full load | at most 15% | not measured | needs the project power script and the top's netlist |
-| IR drop at the sensor's supply pins | at most 1% | not measured | needs the top's sign-off run |
+| Static IR drop, top | at most 1.5% | not computed: the bump points miss the routed M9 mesh | top sign-off run |
+| IR drop at the sensor's supply pins | at most 1% | not measured | needs the top's IR run |
 | Sensor code to req skew at the synchronizer | at most 200 ps | not measured | needs the routed top |
 | Scan shift through every chain | every chain | 4 of 4 setup (routed), 4 of 4 slice and 24 of 24 top (placed netlists) | `make scan-shift` |
 | No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state` |
