@@ -132,7 +132,8 @@ crossbar paths need the crossbar's head register nearer its lanes; hold needs
 the repair that did not finish at global route, on extracted parasitics.
 None of these changes was tried in this pass. The top's sign-off run left out
 drc, gatesim, bench, coverage and mutants for time (the last three pass in CI
-on the same RTL), and had not finished routing, lvs and levels when this
-record was written. The project checks (flat timing, idle power, sensor IR
+on the same RTL), and then passed lvs (7 of 7 items) and failed routing (the 20 router
+violations) and levels (the slice's run is FAIL). Power at the workload was
+144.7 mW. The project checks (flat timing, idle power, sensor IR
 and skew, the top's SLVT share and scan shift on the routed top) were not run
 on the top.

@@ -47,7 +47,7 @@ typical-only and carry 10% of OCV.
 | Hold, dtu_top | met | **-63.5 ps** SS, **-73.1 ps** TT, **-77.7 ps** FF | top run 6 |
 | Flat timing of the hierarchy | met | not run | `make flat-timing`, waits for the top's sign-off outputs |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions |
-| DRC and LVS, top | clean | DRC not run; 20 router violations (`routing`) | top sign-off run without drc (`runs/top_route.rst`) |
+| DRC and LVS, top | clean | DRC not run; LVS pass; 20 router violations (`routing`) | top sign-off run without drc (`runs/top_route.rst`) |
 | Static IR drop, partitions | at most 1.0% | 0.33% setup, 0.50% slice | sign-off runs of both partitions |
 | SLVT share of cells per level | at most 32% | 15.8% slice, 15.6% setup, 11.2% top (placed) | placement runs (`runs/index.rst`) |
 | Standard-cell idle power over full load | at most 15% | not measured | needs the project power script and the top's netlist |
