@@ -83,6 +83,7 @@ CTRL_PIPELINE     = 0x1C
 CTRL_IDLE_WINDOW  = 0x1D
 CTRL_RESULT_RUN   = 0x1E
 CTRL_TEST_MODE    = 0x1F
+CTRL_RESULT_TIME  = 0x20
 
 READ_ERROR    = 1 << 2
 READ_AT_MOST  = 1 << 3
@@ -239,6 +240,9 @@ class Case:
     def prim_wait_rast(self, count):
         self.prim_entry(STREAM_WAIT_RAST, arg=count)
 
+    def prim_wait_cov(self, count):
+        self.prim_entry(STREAM_WAIT_COV, arg=count)
+
 
     # ------------------------------------------------------------ control program
     def ctrl_entry(self, op, flags=0, aux=0, address=0, data=0, mask=0):
@@ -305,6 +309,10 @@ class Case:
     def result_run(self, lane, count):
         """The next count results of the lane must come in consecutive cycles."""
         self.ctrl_entry(CTRL_RESULT_RUN, aux=lane, address=self.lane_results(lane), data=count)
+
+    def result_time(self, lane, cycles):
+        """The next result of the lane must come exactly cycles after its handshake."""
+        self.ctrl_entry(CTRL_RESULT_TIME, aux=lane, address=self.lane_results(lane), data=cycles)
 
     def poll(self, address, expect, mask):
         self.ctrl_entry(CTRL_POLL, 0, 0, address, expect, mask)
@@ -634,6 +642,27 @@ def build_workload():
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
+# Unloaded latency in cycles, rasterizer handshake to coverage handshake: the top
+# to the slice port, the slice to its cov_valid (one more for a boundary quad),
+# the top to the port cov_valid, and the edge at which the port takes the result.
+# A far slice has a register stage on either side of the top, and a near slice
+# that wakes takes one cycle more on the way in.
+def slice_entry(slice_number, waking=False):
+    return 3 if slice_number in (0, 3) or waking else 2
+
+
+def unloaded_latency(slice_number, boundary=False, waking=False):
+    slice_exit = 3 if slice_number in (0, 3) else 2
+    return slice_entry(slice_number, waking) + 7 + int(boundary) + slice_exit + 1
+
+
+# Edges from an idle primitive port's handshake to the one at which the slices
+# take the plane of the eighth region: 2 while the setup gate wakes, 9 through
+# setup to the first plane, 7 more regions, the broadcast stage and the slice
+# input. A quad handed to the slice at the next edge finds that plane at lookup.
+EIGHT_PLANE_TAKEN = 2 + 9 + 7 + 1 + 1
+
+
 def build_latency():
     config = Config(density=[0, 1] + [0] * 6, origin_x=[100, 300] + [0] * 6,
                     origin_y=[50, 60] + [0] * 6)
@@ -655,6 +684,7 @@ def build_latency():
             words = draw(case, layout, config, [cell], model.FUNC_ALWAYS, 1)
             lanes = [None] * 4
             lanes[lane] = words[0]
+            case.result_time(lane, unloaded_latency(slice_number, split, waking=True))
             case.beat(lanes, gap=80)
             beats += 1
 
@@ -693,6 +723,30 @@ def build_latency():
                 lanes[slice_number] = lane_word(KIND_QUAD, qx, qy, FULL, tags[0], last=last,
                                                 end_tag=tags[0] if last else 0)
                 case.beat(lanes, gap=gap)
+
+    # quad one cycle early, then just in time for the eighth plane
+    # A quad that reaches lookup one cycle before its plane waits one cycle, so
+    # a plane one cycle early or late in setup changes both latencies. Both
+    # streams start from the same drained cycle, and the quad's handshake follows
+    # the primitive's by the difference of their gaps. These results stay out of
+    # the unloaded figures, because half of them wait for a plane.
+    case.wait_cov(case.cov_items())
+    case.ctrl_entry(CTRL_LATENCY, address=0)
+    for slice_number in range(4):
+        cells = slice_cells(slice_number, 0, 20, 64, 4)
+        in_time = EIGHT_PLANE_TAKEN + 1 - slice_entry(slice_number)
+        for index, early in enumerate((1, 0)):
+            results = case.cov_items()
+            case.prim_wait_cov(results)
+            case.rast_wait_cov(results)
+            tags = case.primitive(0.0, 0.0, 0.45, 0xFF, model.FUNC_ALWAYS, 1, gap=40)
+            qx, qy = cells[index]
+            lane = (slice_number + index) % 4
+            lanes = [None] * 4
+            lanes[lane] = lane_word(KIND_QUAD, qx, qy, FULL, tags[7], last=1, end_tag=tags[7])
+            case.result_time(lane, unloaded_latency(slice_number) + early)
+            case.beat(lanes, gap=40 + in_time - early)
+
     case.prim_bin_end()
     case.rast_bin_end(3, gap=60)
     return case.finish_with_counters()

@@ -64,6 +64,7 @@ module dtu_tb;
   localparam logic [7:0] CTRL_IDLE_WINDOW  = 8'h1D;
   localparam logic [7:0] CTRL_RESULT_RUN   = 8'h1E;
   localparam logic [7:0] CTRL_TEST_MODE    = 8'h1F;
+  localparam logic [7:0] CTRL_RESULT_TIME  = 8'h20;
   localparam real        QUADS_PER_CYCLE_MIN = 3.2;
 
   localparam logic [1:0] KIND_QUAD      = 2'd0;
@@ -217,6 +218,10 @@ module dtu_tb;
   int unsigned     run_first  [4][$];
   int unsigned     run_last   [4][$];
   longint unsigned run_cycle  [4];
+
+  // results of a lane with an exact latency
+  int unsigned     timed_result  [4][$];
+  int unsigned     timed_latency [4][$];
 
   // throughput per rasterizer bin
   int unsigned     stat_bin;
@@ -392,6 +397,7 @@ module dtu_tb;
     int unsigned latency;
     logic [1:0] owner;
     logic bank;
+    int unsigned index;
 
     cycle = cycle + 1;
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
@@ -514,6 +520,7 @@ module dtu_tb;
         end
         run_cycle[lane] = cycle;
       end
+      index = cov_head[lane];
       if (result !== expected[23:0]) begin
         fail($sformatf("lane %0d result %0d: expected %06h (kind %0d qx %0d qy %0d pass %h tag %0d last %0d), got %06h (kind %0d qx %0d qy %0d pass %h tag %0d last %0d)",
                        lane, cov_head[lane], expected[23:0], expected[0], expected[6:1], expected[11:7],
@@ -527,6 +534,14 @@ module dtu_tb;
       end
       accepted = accept_cycle[lane].pop_front();
       latency  = int'(cycle - accepted[39:0]);
+      if (timed_result[lane].size() != 0 && timed_result[lane][0] == index) begin
+        if (latency != timed_latency[lane][0]) begin
+          fail($sformatf("lane %0d result %0d (quad %0d, %0d): latency %0d cycles, expected exactly %0d",
+                         lane, index, result[6:1], result[11:7], latency, timed_latency[lane][0]));
+        end
+        void'(timed_result[lane].pop_front());
+        void'(timed_latency[lane].pop_front());
+      end
       if (!accepted[63] && accepted[47:40] < MAX_BINS) begin
         if (result_count[accepted[47:40]] == 0) result_first[accepted[47:40]] = cycle;
         result_last[accepted[47:40]]   = cycle;
@@ -1155,6 +1170,11 @@ module dtu_tb;
           test_mode = address[0];
         end
 
+        CTRL_RESULT_TIME: begin
+          timed_result[aux[1:0]].push_back(address);
+          timed_latency[aux[1:0]].push_back(data);
+        end
+
         CTRL_REPORT: report_workload(data, address);
 
         CTRL_IDLE_WINDOW: begin
@@ -1182,6 +1202,7 @@ module dtu_tb;
         fail($sformatf("lane %0d: %0d of %0d expected results seen", lane, cov_head[lane], cov_count[lane]));
       end
       if (accept_cycle[lane].size() != 0) fail($sformatf("lane %0d: entries without results", lane));
+      if (timed_result[lane].size() != 0) fail($sformatf("lane %0d: result %0d never timed", lane, timed_result[lane][0]));
     end
     if (rsv_head != rsv_count) fail($sformatf("resolve: %0d of %0d entries seen", rsv_head, rsv_count));
     if (sensor_faults != 0) fail($sformatf("%0d sensor handshake faults", sensor_faults));
