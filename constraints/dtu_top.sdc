@@ -116,7 +116,9 @@ if {$mode ne "shift"} {
 
 # The flow times scan_en as in shift mode: six core cycles stand for the
 # 5 ns shift period, and its input delay is the shift budget plus the
-# difference (454 ps).
+# difference (454 ps). This holds only for a tester that stops clk for five
+# edges after each scan_en change (make formal, scan enable), a rule that
+# the specification does not state.
 if {$mode eq "flow"} {
   set shift_lead [expr {6 * $core_period - 5000.0}]
   set_input_delay {*}$core_outside -max [expr {2000.0 + $shift_lead}] [get_ports scan_en]
@@ -150,13 +152,21 @@ if {$mode eq "shift"} {
   set_max_delay 900.0 -ignore_clock_latency -from [get_ports rst_n]
 
   # No hold relation exists for rst_n, whose release is resampled in clk.
-  set_false_path -hold -from [get_ports rst_n]
+  # The flow keeps shift mode's removal check at the synchronizer instead,
+  # which the first routed top missed by 143 ps.
+  if {$mode eq "flow"} {
+    set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
+  } else {
+    set_false_path -hold -from [get_ports rst_n]
+  }
 }
 
 # hresetn is asserted without a clock, so its paths into the bus registers
 # are bounded instead of timed against hclk. Its path through the slave to
 # ahb_hreadyout gets no bound, because OpenSTA would take the port's 900 ps
-# output budget off this 900 ps bound.
+# output budget off this 900 ps bound. That path is live only when hresetn
+# is asserted in the first cycle of an ERROR response, and ahb_hreadyout
+# stays high across every release (make formal, bus reset).
 set_max_delay 900.0 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -clock hclk]
 
 # No hold relation exists for the unclocked assertion of hresetn.
@@ -171,7 +181,10 @@ set_false_path -hold -from [get_ports hresetn] -to [all_registers -clock hclk]
 # point, so the sensor pins are named by -through.
 set_max_delay 900.0 -ignore_clock_latency -through [get_pins {u_sensor/req u_sensor/code[*]}]
 
-# No hold relation exists for the unclocked sensor outputs.
+# No hold relation exists for the unclocked sensor outputs. A code is
+# captured only at the edge that raises ack, from a code held since before
+# req rose (make formal, sensor handshake). The loop from the ack register
+# through the sensor back to the capture register is not timed.
 set_false_path -hold -through [get_pins {u_sensor/req u_sensor/code[*]}]
 
 # The sensor samples ack without a clock, so its path is bounded.

@@ -125,30 +125,46 @@ from   = ["hresetn"]
 reason = "AHB-Lite reset, released synchronously to hclk by the bus, and used directly as the slave's synchronous reset and to hold ahb_hreadyout high"
 
 # ============================================================================
-# Configuration and status handshakes
+# Core state into hclk
 # ============================================================================
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.config_req", "u_control.config_ack", "u_control.need_config", "u_control.status_req", "u_control.status_ack"]
-reason = "four-phase request and acknowledge of the configuration and status transfers, each through a two-flop synchronizer"
+from   = ["u_reset_sync.second_stage_n", "u_control.u_sensor_interface.pm_flag"]
+reason = "the core reset state and the threshold flag are single-bit levels, each sampled by a two-flop synchronizer on hclk, and they are read only as status bits and to hold back a configuration request while the core is in reset, so a lag of a few hclk cycles is harmless"
+
+# ============================================================================
+# Configuration handshake
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_config_send.config_req", "u_control.u_config_apply.config_ack", "u_control.u_config_apply.need_config"]
+reason = "request and acknowledge of the four-phase configuration transfer, and the core's request for a configuration after its reset, are single bits that each pass a two-flop synchronizer in the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_control.u_config_send.image_*", "u_control.u_status_count.snapshot_*"]
-reason = "held transfer image and status snapshot, read only after the synchronized request and stable until the acknowledge"
+from   = ["u_control.u_config_send.image_*"]
+reason = "the transfer image is loaded only while request and acknowledge are both low and is then held until the acknowledge has fallen again, and the core loads it only on an apply, which needs the synchronized request"
+
+# ============================================================================
+# Status handshake
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_status_capture.status_req", "u_control.u_status_count.status_ack"]
+reason = "request and acknowledge of the repeated four-phase status snapshot are single bits that each pass a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_status_count.snapshot_*"]
+reason = "the snapshot is frozen from the clk edge that raises the acknowledge until the request has fallen, and the status registers load it only in the hclk cycle in which the synchronized acknowledge is first seen high"
 
 # ============================================================================
 # Sensor
 # ============================================================================
-[[crossing]]
-scheme = "synchroniser"
-from   = ["sensor_req"]
-reason = "unclocked sensor request, through a two-flop synchronizer on the ungated clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["sensor_code"]
-reason = "the sensor holds its code from before req rises until ack, and the code is captured on the synchronized rising edge of req"
+# The sensor's Liberty gives req and code a combinational arc from ack, so the
+# crossing search takes them as clk data launched by the sensor_ack register
+# and finds nothing to list. The req synchronizer and the code capture are
+# exercised by the testbench's sensor case.
 
 # ============================================================================
 # Scan
