@@ -109,3 +109,18 @@ test-sim-scan: $(SIM_CELLS) $(call sim_netlist_inputs,dtu_setup)
 
 test-sim-reset: $(SIM_GATES)
 	@$(SIM_ENV) SIM_DIR=$(SIM_DIR) tests/sim/reset_bad.sh
+
+# ============================================================================
+# Gated clocks in quiet windows
+# ============================================================================
+# Every bench run, with a monitor bound in that counts the gated clocks'
+# edges once the bench has drained.
+GATE_IDLE_DIR ?= build/gate-idle
+
+.PHONY: gate-idle test-gate-idle
+gate-idle: $(SIM_GATES)
+	@$(SIM_ENV) sim/gate_idle.sh rtl $(GATE_IDLE_DIR)/design
+
+# Three clock gate mutants, each a sed on a copy of rtl/, must fail it.
+test-gate-idle: $(SIM_GATES)
+	@$(SIM_ENV) sim/gate_idle_mutants.sh $(GATE_IDLE_DIR)/test
