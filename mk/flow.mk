@@ -29,14 +29,17 @@ LIBS_dtu_slice := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 LEFS_dtu_setup := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 LIBS_dtu_setup := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-# The top is placed on the abstracts of the placed partitions, at the slow
-# corner.
+# The top is placed on the routed partitions' views, so that its layout and
+# sign-off read the same abstracts.
+ROUTE_DIR             ?= build/route
+FINAL_VIEWS_dtu_slice := $(ROUTE_DIR)/dtu_slice/views
+FINAL_VIEWS_dtu_setup := $(ROUTE_DIR)/dtu_setup/views
 ABSTRACT_dtu_slice := $(FLOW_DIR)/dtu_slice/abstract
 ABSTRACT_dtu_setup := $(FLOW_DIR)/dtu_setup/abstract
 LEFS_dtu_top := $(VIEW_DIR)/thermal_droop_sensor.lef \
-                $(ABSTRACT_dtu_setup)/dtu_setup.lef $(ABSTRACT_dtu_slice)/dtu_slice.lef
+                $(FINAL_VIEWS_dtu_setup)/dtu_setup.lef $(FINAL_VIEWS_dtu_slice)/dtu_slice.lef
 LIBS_dtu_top := $(VIEW_DIR)/thermal_droop_sensor_ss.lib \
-                $(ABSTRACT_dtu_setup)/dtu_setup_SS.lib $(ABSTRACT_dtu_slice)/dtu_slice_SS.lib
+                $(FINAL_VIEWS_dtu_setup)/dtu_setup_SS.lib $(FINAL_VIEWS_dtu_slice)/dtu_slice_SS.lib
 
 BLACK_BOXES_dtu_top := dtu_setup dtu_slice thermal_droop_sensor
 
@@ -159,7 +162,7 @@ endef
 
 $(foreach level,dtu_slice dtu_setup,$(eval $(call abstract_rules,$(level))))
 
-$(FLOW_DIR)/dtu_top/floorplan.hash: $(ABSTRACT_dtu_slice)/dtu_slice.lef $(ABSTRACT_dtu_setup)/dtu_setup.lef
+$(FLOW_DIR)/dtu_top/floorplan.hash: $(FINAL_VIEWS_dtu_slice)/dtu_slice.lef $(FINAL_VIEWS_dtu_setup)/dtu_setup.lef
 
 # ============================================================================
 # Bump feed points

@@ -5,10 +5,8 @@
 #   cts.odb -> grt.odb -> route.odb -> eco.odb -> final.odb (with final.v, final.spef,
 #   final.sdc, final.def) -> final.gds, and for the partitions views/ (LEF
 #   abstract and Liberty at SS, TT and FF from the routed database).
-# The top is placed on the placed partitions' abstracts and built from its
-# clock tree on on the routed partitions' views.
+# The top is placed and built on the routed partitions' views.
 
-ROUTE_DIR      ?= build/route
 ROUTE_THREADS  ?= 4
 ROUTE_LEVELS   := dtu_slice dtu_setup dtu_top
 REPAIR_CORNERS := SS FF
@@ -18,8 +16,6 @@ VIEW_CORNERS   := SS TT FF
 # ============================================================================
 # Views by level and corner
 # ============================================================================
-FINAL_VIEWS_dtu_slice := $(ROUTE_DIR)/dtu_slice/views
-FINAL_VIEWS_dtu_setup := $(ROUTE_DIR)/dtu_setup/views
 
 SENSOR_LIB_SS := $(VIEW_DIR)/thermal_droop_sensor_ss.lib
 SENSOR_LIB_TT := $(VIEW_DIR)/thermal_droop_sensor_tt.lib
@@ -30,11 +26,28 @@ $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_setup_$(c) := $(LIBS_dtu_setup
 $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_top_$(c) := $(SENSOR_LIB_$(c)) \
   $(FINAL_VIEWS_dtu_setup)/dtu_setup_$(c).lib $(FINAL_VIEWS_dtu_slice)/dtu_slice_$(c).lib))
 
-# The top is routed and taken through the ECO without timing repair
-# (scripts/global_route.tcl), and its misses are judged at sign-off.
-GRT_SETTINGS_dtu_top := GRT_REPAIR=""
+# The top's clock tree is timed on the platform's clock wire, its long clock
+# nets are buffered, and its repair after the tree runs on a signal wire
+# scaled for the detours round the partitions (scripts/cts.tcl). With a
+# scale of 1.2 the repair reached -69 ps where global route then read
+# -101 ps, so the scale is 1.3.
+CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform CLOCK_NET_LENGTH=80 SIGNAL_WIRE_SCALE=1.3
+
+# The top is not repaired at global route, where neither its setup repair
+# nor its electrical repair ended a pass in 10 to 20 minutes. It is repaired
+# after the tree and by the ECO on extracted parasitics. Its detailed routing
+# stops after four passes, where the count of violations had stopped falling.
+GRT_SETTINGS_dtu_top := GRT_ARGS="-resistance_aware" GRT_REPAIR=""
 DRT_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
-ECO_SETTINGS_dtu_top := ECO_REPAIR="" DRT_ARGS="-droute_end_iter 4"
+ECO_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
+
+# The slice's last ECO repaired quad_valid to busy to +4.3 ps on estimates
+# for its resized cells, and the rerouted block read -1.1 ps at sign-off, so
+# its ECO repairs setup to a margin of 10 ps, by sizing and pin swaps only:
+# buffering there stopped on a net whose global route reached one of its two
+# pins (RSZ-0074). Sizing again left -0.8 ps, so the busy register also moves
+# to a later clock leaf (scripts/dtu_slice_eco.tcl).
+ECO_SETTINGS_dtu_slice := ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin 4 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning"
 
 route_libs = $(sort $(foreach c,$(VIEW_CORNERS),$(ROUTE_LIBS_$(1)_$(c))))
 route_env  = $(foreach c,$(VIEW_CORNERS),MACRO_LIBS_$(c)="$(ROUTE_LIBS_$(1)_$(c))")
@@ -53,13 +66,13 @@ GDS_EMPTY     := fakeram.*|thermal_droop_sensor
 # ============================================================================
 ROUTE_SCRIPTS := $(LOAD_SCRIPTS) scripts/route_report.tcl
 
-cts_inputs    = $(FLOW_DIR)/$(1)/place.odb $(ROUTE_SCRIPTS) scripts/cts.tcl \
-                constraints/$(1).sdc $(call route_libs,$(1))
+cts_inputs    = $(FLOW_DIR)/$(1)/place.odb $(ROUTE_SCRIPTS) scripts/cts.tcl $(wildcard scripts/$(1)_clock.tcl) \
+                constraints/$(1).sdc $(call route_libs,$(1)) $(ROUTE_DIR)/$(1)/cts.settings
 grt_inputs    = $(ROUTE_DIR)/$(1)/cts.odb $(ROUTE_SCRIPTS) scripts/global_route.tcl \
                 $(ROUTE_DIR)/$(1)/grt.settings
 drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.tcl scripts/grid_vias.tcl \
                 $(ROUTE_DIR)/$(1)/route.settings
-eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/extract.tcl scripts/eco.tcl \
+eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/extract.tcl scripts/eco.tcl $(wildcard scripts/$(1)_eco.tcl) \
                 scripts/grid_vias.tcl $(ROUTE_DIR)/$(1)/eco.settings
 finish_inputs = $(ROUTE_DIR)/$(1)/eco.odb $(ROUTE_SCRIPTS) scripts/finish.tcl
 gds_inputs    = $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1))
@@ -93,10 +106,11 @@ endef
 # ============================================================================
 define route_rules
 $(ROUTE_DIR)/$(1)/cts.hash: $(FLOW_DIR)/$(1)/place.odb FORCE
+	$$(call write_settings,$(ROUTE_DIR)/$(1)/cts.settings,$(CTS_SETTINGS_$(1)))
 	$$(call write_hash,$$(call cts_inputs,$(1)))
 
 $(ROUTE_DIR)/$(1)/cts.odb: $(ROUTE_DIR)/$(1)/cts.hash
-	$$(call route_stage,$(1),cts,$(FLOW_DIR)/$(1)/place.odb,$(REPAIR_CORNERS))
+	$$(call route_stage,$(1),cts,$(FLOW_DIR)/$(1)/place.odb,$(REPAIR_CORNERS),$(CTS_SETTINGS_$(1)))
 
 $(ROUTE_DIR)/$(1)/grt.hash: $(ROUTE_DIR)/$(1)/cts.odb FORCE
 	$$(call write_settings,$(ROUTE_DIR)/$(1)/grt.settings,$(GRT_SETTINGS_$(1)))

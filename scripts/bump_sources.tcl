@@ -5,6 +5,7 @@
 # Writes the [power] sources of the top to SOURCES_OUT. Each bump of a rail sits on every
 # second M9 strap, every 50 um along it, and feeds the strap at three points
 # over the 12 um under its pad, since one point alone overstates the drop.
+# Points beyond a strap's ends are left out, since sign-off rejects them.
 read_db $::env(DESIGN_IN)
 set block [ord::get_db_block]
 set bump_pitch 50.0
@@ -28,7 +29,10 @@ foreach net_name {VDD VSS} {
     lassign $strap x low high
     for {set y [expr {$low + $bump_pitch / 2}]} {$y < $high} {set y [expr {$y + $bump_pitch}]} {
       foreach offset {-6.0 0.0 6.0} {
-        lappend points [format {  ["M9", %.3f, %.3f],} $x [expr {$y + $offset}]]
+        set point_y [expr {$y + $offset}]
+        if {$point_y > $low + 1.0 && $point_y < $high - 1.0} {
+          lappend points [format {  ["M9", %.3f, %.3f],} $x $point_y]
+        }
       }
     }
   }

@@ -7,7 +7,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # The platform's clock wire is 51 ohm/um; the tree runs on M5, at 19.
-set_wire_rc -clock -layer M5
+# CLOCK_WIRE = platform keeps the platform's figure, which the top's
+# extracted leaf nets matched (a 95 um leaf net read 132 ps in both).
+if {![info exists ::env(CLOCK_WIRE)] || $::env(CLOCK_WIRE) ne "platform"} {
+  set_wire_rc -clock -layer M5
+}
 
 # Memory clock pins
 # The tree builder gives the memories a macro tree of their own, clocked
@@ -54,15 +58,43 @@ foreach pin $memory_clocks {
     [$nearest getName] [expr {$nearest_distance / 1000.0}]]
 }
 
+# CLOCK_NET_LENGTH buffers clock nets longer than it (um). The top's tree
+# left 100 um nets to its root gates (230 ps of slew), and buffering them at
+# 80 um took its mean arrival from 648 to 587 ps and the latest from 743 to
+# 686 ps at SS.
+if {[info exists ::env(CLOCK_NET_LENGTH)]} {
+  repair_clock_nets -max_wire_length $::env(CLOCK_NET_LENGTH)
+}
+
+# Level's own tree steps
+set level_clock $::env(SCRIPTS_DIR)/${level}_clock.tcl
+if {[file exists $level_clock]} {
+  source $level_clock
+}
+
 detailed_placement
 
 # Port budgets on the built tree
 # Nets of an ideal clock get no parasitics, so the clock is propagated ahead
 # of the estimate that the mean arrival is measured on.
+# SIGNAL_WIRE_SCALE scales the signal wire for repair. The top's long nets
+# detour round the partitions, and its placement estimate read +5.6 ps where
+# the extracted route read -198 ps on the same database; with the wire scaled
+# by 1.25 the estimate read -152 ps.
 set_propagated_clock [all_clocks]
+if {[info exists ::env(SIGNAL_WIRE_SCALE)]} {
+  set scale $::env(SIGNAL_WIRE_SCALE)
+  set_wire_rc -signal -resistance [expr {3.23151e-02 * $scale}] -capacitance [expr {1.73323e-01 * $scale}]
+}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# Slew and load on the scaled wire, since such a level gets no electrical
+# repair at global route.
+if {[info exists ::env(SIGNAL_WIRE_SCALE)]} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 
 # Setup and hold repair
 # The hold margin covers flat timing at the top, which read block hold 4 to

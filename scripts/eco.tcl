@@ -34,7 +34,9 @@ puts "eco: $stacks rail via stacks added"
 set repair_args [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) \
   : "-setup -hold -setup_margin 2 -hold_margin 4 -repair_tns 100 -max_passes 10000"}]
 set repair [expr {[llength $repair_args] && [worst_slack] < 0.0}]
-if {$repair} {
+set level_eco $::env(SCRIPTS_DIR)/${level}_eco.tcl
+set edits [file exists $level_eco]
+if {$repair || $edits} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -50,7 +52,12 @@ if {$repair} {
     }
   }
   global_route -start_incremental
-  repair_timing {*}$repair_args
+  if {$edits} {
+    source $level_eco
+  }
+  if {$repair} {
+    repair_timing {*}$repair_args
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
@@ -90,7 +97,7 @@ if {$repair} {
 }
 
 # The router clears what the new stacks and cells touch.
-if {$repair || $stacks > 0} {
+if {$repair || $edits || $stacks > 0} {
   set route_args [expr {[info exists ::env(DRT_ARGS)] ? $::env(DRT_ARGS) : {}}]
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_args
   check_antennas -report_file $reports/eco_antennas.rpt

@@ -216,7 +216,6 @@ sources.VDD = [
   ["M9", 8.280, 488.480],
   ["M9", 8.280, 526.480],
   ["M9", 8.280, 532.480],
-  ["M9", 8.280, 538.480],
   ["M9", 58.280, 26.480],
   ["M9", 58.280, 32.480],
   ["M9", 58.280, 38.480],
@@ -249,7 +248,6 @@ sources.VDD = [
   ["M9", 58.280, 488.480],
   ["M9", 58.280, 526.480],
   ["M9", 58.280, 532.480],
-  ["M9", 58.280, 538.480],
   ["M9", 108.280, 26.480],
   ["M9", 108.280, 32.480],
   ["M9", 108.280, 38.480],
@@ -282,7 +280,6 @@ sources.VDD = [
   ["M9", 108.280, 488.480],
   ["M9", 108.280, 526.480],
   ["M9", 108.280, 532.480],
-  ["M9", 108.280, 538.480],
   ["M9", 158.280, 26.480],
   ["M9", 158.280, 32.480],
   ["M9", 158.280, 38.480],
@@ -315,7 +312,6 @@ sources.VDD = [
   ["M9", 158.280, 488.480],
   ["M9", 158.280, 526.480],
   ["M9", 158.280, 532.480],
-  ["M9", 158.280, 538.480],
   ["M9", 208.280, 26.480],
   ["M9", 208.280, 32.480],
   ["M9", 208.280, 38.480],
@@ -348,7 +344,6 @@ sources.VDD = [
   ["M9", 208.280, 488.480],
   ["M9", 208.280, 526.480],
   ["M9", 208.280, 532.480],
-  ["M9", 208.280, 538.480],
 ]
 sources.VSS = [
   ["M9", 5.080, 23.280],
@@ -383,7 +378,6 @@ sources.VSS = [
   ["M9", 5.080, 485.280],
   ["M9", 5.080, 523.280],
   ["M9", 5.080, 529.280],
-  ["M9", 5.080, 535.280],
   ["M9", 55.080, 23.280],
   ["M9", 55.080, 29.280],
   ["M9", 55.080, 35.280],
@@ -416,7 +410,6 @@ sources.VSS = [
   ["M9", 55.080, 485.280],
   ["M9", 55.080, 523.280],
   ["M9", 55.080, 529.280],
-  ["M9", 55.080, 535.280],
   ["M9", 105.080, 23.280],
   ["M9", 105.080, 29.280],
   ["M9", 105.080, 35.280],
@@ -449,7 +442,6 @@ sources.VSS = [
   ["M9", 105.080, 485.280],
   ["M9", 105.080, 523.280],
   ["M9", 105.080, 529.280],
-  ["M9", 105.080, 535.280],
   ["M9", 155.080, 23.280],
   ["M9", 155.080, 29.280],
   ["M9", 155.080, 35.280],
@@ -482,7 +474,6 @@ sources.VSS = [
   ["M9", 155.080, 485.280],
   ["M9", 155.080, 523.280],
   ["M9", 155.080, 529.280],
-  ["M9", 155.080, 535.280],
   ["M9", 205.080, 23.280],
   ["M9", 205.080, 29.280],
   ["M9", 205.080, 35.280],
@@ -515,7 +506,6 @@ sources.VSS = [
   ["M9", 205.080, 485.280],
   ["M9", 205.080, 523.280],
   ["M9", 205.080, 529.280],
-  ["M9", 205.080, 535.280],
 ]
 
 # ============================================================================
