@@ -117,3 +117,72 @@ the unlimited merge, the coverage merge without the lane check, and in the
 slice pipeline no compare-stage forward, no tile check, a read skipped on a
 write-buffer hit and no stall on a full write buffer. The specification lists
 what each model leaves out.
+
+4  Surviving mutants and the clock gates
+----------------------------------------
+
+The ``latency`` run now requires the exact unloaded latency of each
+single-quad probe (13 cycles for a near slice waking up, 14 for a far slice,
+one more for a boundary quad) and sends, for every slice, an eight-region
+primitive with the quad of its eighth plane once a cycle early and once just
+in time. Setup survivor 0, which delays every plane by one cycle, now fails
+it.
+
+.. code-block:: text
+
+   lane 0 result 46 (quad 0, 20): latency 16 cycles, expected exactly 15
+
+Slice survivor 18 and top survivor 2 were proved equivalent with Yosys
+(``sat -tempinduct`` and ``sat -seq 1``) outside the sign-off command, whose
+own count still lists them. In the resolve state machine the index is 0 in
+every state but READ, so the missing clear on a bin-end push changes nothing;
+the top's last flag is used only at the all-ones position, which slice 0
+owns, so slice 3's flag reaches no port.
+
+Top survivors 12, 22 and 29 change only the gated clocks. A bench check of
+the gated clocks caught all three, but the sign-off's ``design`` check fails a
+bench that reaches inside the design, so the check became a project
+simulation of its own. ``make gate-idle`` binds a monitor into the bench that
+counts the edges of the seven gated clocks once the bench has drained and
+stayed quiet for 16 cycles, in the idle window and at the end of every run.
+All 12 runs were quiet. ``make test-gate-idle`` applies the three mutations
+to copies of the RTL: 12 and 29 keep the merge clock running and 22 the slice
+0 clock, in all 12 runs. The one-cycle stop of 22 right after activity is not
+seen. The table gives the scores of the sign-off command's mutant runs after
+these changes.
+
+==========  ===============  ===================  ==============================
+Level       All (bar 26/30)  Control (bar 14/20)  Survivors
+==========  ===============  ===================  ==============================
+dtu_top     26 caught        20 caught            2 (proved), 12, 22, 29 (gate-idle)
+dtu_slice   29 caught        20 caught            18 (proved)
+dtu_setup   30 caught        20 caught            none
+==========  ===============  ===================  ==============================
+
+Coverage stayed at 100% of lines and branches at every level.
+
+5  Proofs of the timing exceptions
+----------------------------------
+
+``make formal`` proves three exceptions that lie inside one clock, each with
+SymbiYosys (abc pdr for the proof, and covers that show the assumptions leave
+the protocol room to work). All six runs passed in about 22 s.
+
+- Sensor handshake: a code is captured only at the edge that raises ack, from
+  a code held since before req rose; ack changes only while the sensor waits
+  for that change; each request is captured once. This stands behind the
+  hold false paths through the sensor's pins. The proof assumes req low for
+  the first three clk edges after power-up, and the hold of the loop from the
+  ack register through the sensor back to the capture register is not checked.
+- Bus reset: after any hclk edge with hresetn low the slave is ready, OKAY and
+  reads 0, so a release never moves ``ahb_hreadyout``, and the value at the
+  asserting edge cannot change the slave after the reset. This stands behind
+  the unbounded path from hresetn to ``ahb_hreadyout``. A bounded check found
+  that ``ahb_hresp`` can still read ERROR at the first reset edge, where the
+  Interface, section 3.5, says OKAY.
+- Scan enable: the flow mode's six-cycle multicycle on scan_en is exact only
+  for a tester that stops clk for five edges after each change. The
+  specification states no such rule, so this exception stays open.
+
+``make test-formal`` changes one line of a copy of the RTL (or of the tester
+rule) for each of five bad inputs, and each gave its counterexample.

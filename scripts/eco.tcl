@@ -55,8 +55,11 @@ if {$repair || $edits} {
   if {$edits} {
     source $level_eco
   }
-  if {$repair} {
-    repair_timing {*}$repair_args
+  # Buffering can stop on a net whose global route reaches only some of its
+  # pins (RSZ-0074); the repair then goes on by sizing alone.
+  if {$repair && [catch {repair_timing {*}$repair_args} message]} {
+    puts "eco: repair stopped ($message), continued without buffering"
+    repair_timing {*}$repair_args -skip_buffering -skip_gate_cloning
   }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
