@@ -35,19 +35,22 @@ CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform CLOCK_NET_LENGTH=80 SIGNAL_WIRE_SCAL
 
 # The top is not repaired at global route, where neither its setup repair
 # nor its electrical repair ended a pass in 10 to 20 minutes. It is repaired
-# after the tree and by the ECO on extracted parasitics. Its detailed routing
+# after the tree only: each detailed-routing pass of the top took 25 to 30
+# minutes, and an ECO's reroute did not fit this pass. Its detailed routing
 # stops after four passes, where the count of violations had stopped falling.
 GRT_SETTINGS_dtu_top := GRT_ARGS="-resistance_aware" GRT_REPAIR=""
 DRT_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
-ECO_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
+ECO_SETTINGS_dtu_top := ECO_REPAIR="" DRT_ARGS="-droute_end_iter 4"
 
 # The slice's last ECO repaired quad_valid to busy to +4.3 ps on estimates
 # for its resized cells, and the rerouted block read -1.1 ps at sign-off, so
 # its ECO repairs setup to a margin of 10 ps, by sizing and pin swaps only:
 # buffering there stopped on a net whose global route reached one of its two
 # pins (RSZ-0074). Sizing again left -0.8 ps, so the busy register also moves
-# to a later clock leaf (scripts/dtu_slice_eco.tcl).
-ECO_SETTINGS_dtu_slice := ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin 4 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning"
+# to a later clock leaf (scripts/dtu_slice_eco.tcl). Its scan input then read
+# +4.1 ps of hold here and -2.8 ps at sign-off's fast corner, which takes the
+# minimum RC, so hold is repaired to a margin of 10 ps.
+ECO_SETTINGS_dtu_slice := ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning"
 
 route_libs = $(sort $(foreach c,$(VIEW_CORNERS),$(ROUTE_LIBS_$(1)_$(c))))
 route_env  = $(foreach c,$(VIEW_CORNERS),MACRO_LIBS_$(c)="$(ROUTE_LIBS_$(1)_$(c))")

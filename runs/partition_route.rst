@@ -124,11 +124,29 @@ Sign-off verdict                    PASS            FAIL on slack
 The slice's one miss is the input ``quad_valid`` to the ``busy`` register
 (-1.1 ps at SS in func mode): the input arrives at 70% of the period, three
 AND5 gates follow, and the register is clocked about 40 ps before the mean
-arrival. It stands in the pending list. An RTL change that takes the accepted
-quad out of ``busy``'s cone, or a written useful skew on that register, would
-close it.
+arrival. Section 6 gives the ECO that moved that register's clock.
 
-6  Not checked
+6  Slice ECO for the busy register
+---------------------------------
+
+The slice's ECO was run twice more from its routed database. With a setup
+margin of 10 ps and sizing and pin swaps only (buffering had stopped on a net
+whose global route reached one of its two pins, RSZ-0074), the repair again
+ended at +4.3 ps on estimates for ``busy`` and the rerouted slice read -0.8
+ps. The AND5 chain cannot be sped further by sizing, while ``busy``'s path to
+its port kept +11.6 ps, so the ECO now moves the register to a clock leaf
+within 25 um that is 6.5 ps later (``scripts/dtu_slice_eco.tcl``). Setup then
+read +3.3 ps in the flow mode, but sign-off found the register's scan input
+2.8 ps short of hold at FF, where the ECO's estimate had read +4.1 ps. The
+last ECO repairs hold to a margin of 10 ps (85 hold buffers).
+
+.. code-block:: text
+
+   slice eco: busy moved from 257.8 ps to leaf clknet_leaf_207_clk, 6.5 ps later
+       final |  0 | 14 | 0 | 0 | 9 | +0.0% |  9.201 | -2052.7 | 0.0 | 1 | busy$_SDFF_PN0_/D
+       final |  0 | 85 | 0 | +0.1% | 10.015 | 0.000 | u_resolve.store[0][99]$_DFFE_PP_/SI
+
+7  Not checked
 --------------
 
 Shift-mode figures are in ``runs/signoff.csv``. The slice's last ECO stopped

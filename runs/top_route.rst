@@ -137,3 +137,72 @@ violations) and levels (the slice's run is FAIL). Power at the workload was
 144.7 mW. The project checks (flat timing, idle power, sensor IR
 and skew, the top's SLVT share and scan shift on the routed top) were not run
 on the top.
+
+7  Second pass: causes read from the first route
+------------------------------------------------
+
+On the first routed top, the placement estimate read +5.6 ps of setup where
+the extracted parasitics read -198.2 ps on the same database. Three causes
+were read from its paths and wires:
+
+- Long nets detoured round the partitions and ran on M2 and M3: of the nets
+  longer than 50 um, the routed length was 1.4 times the half perimeter at the
+  median and 2.5 times at the 90th percentile, and 60% of their length lay on
+  M2 and M3.
+- The register tree spread from 580 to 742 ps at SS. Its last-level nets ran
+  up to 95 um to a leaf buffer (132 ps of wire, the same in the extraction and
+  on the platform's clock wire of 51 ohm/um, but not on the M5 figure the
+  tree was timed on), and the nets from the macro tree to the root gates
+  reached 230 ps of slew.
+- ``test_mode`` was never buffered, since case analysis hid its net from port
+  buffering and repair, and nothing repaired slew after global routing.
+
+Each fix was tried on the first pass's databases before this pass. The table
+gives those trials.
+
+========================================================  ====================
+Trial                                                     Result at SS
+========================================================  ====================
+Global route with ``-critical_nets_percentage 20``        -227.7 ps, worse
+Global route with ``-resistance_aware``                   -130.4 ps (TNS -48 ns, was -131 ns)
+Tree on the platform's clock wire, no other change        latest register 743 ps
+Clock nets buffered at 80 um (``repair_clock_nets``)      latest 686 ps, mean 587 ps
+Clock nets buffered at 50 um                              latest 769 ps
+Estimate on a signal wire scaled by 1.25 (routed top)     -151.9 ps (extraction -198.2)
+Repair after the tree on a wire scaled by 1.2             -69.4 ps, then -101.3 at global route
+========================================================  ====================
+
+The second pass places the top on the routed partitions' views, buffers
+``test_mode`` at placement with its case analysis lifted, times the tree on
+the platform's clock wire, buffers clock nets over 80 um, delays a gated
+register branch that leads the ungated registers' mean (none did in this
+placement: merge and resolve trailed by 12.5 and 14.9 ps), repairs slew and
+timing after the tree on a signal wire scaled by 1.3, routes globally with
+``-resistance_aware``, and repairs setup and hold on the extracted parasitics
+in the ECO. The flow mode also keeps shift mode's removal check on ``rst_n``.
+
+.. code-block:: text
+
+   [INFO RSZ-0048] Inserted 21 buffers in 18 nets.
+   top clock: u_gate_merge -12.5 ps ahead of 593.2 ps, 0 buffers
+   top clock: u_gate_resolve -14.9 ps ahead of 593.2 ps, 0 buffers
+       0* | ... | -178.674 | -52787.0 | -283619.9 | 3091 | u_slice3/cov_ready
+    final | ... | -110.974 | -48319.4 |   -5519.3 |  548 | scan_out[17]
+
+The table gives the second pass's stage reports in the flow mode at SS; the
+clock-tree figures are on the scaled wire.
+
+=====================  ==============  ==============
+Figure                 Clock tree      Global route
+=====================  ==============  ==============
+Setup WNS              -110.7 ps       -114.9 ps
+Setup TNS              -19,561 ps      -19,311 ps
+Hold WNS (SS / FF)     -39.0 / -54.7   -15.9 / -23.8
+Mean clock arrival     549.4 ps        565.4 ps
+Hold buffers           2,689           2,689
+=====================  ==============  ==============
+
+The worst setup paths at global route are the slice 0 root gate's enable to
+the slice, and ``rsv_ready`` into the resolve egress registers, which are
+clocked 74 ps before the mean and which two hold buffers on the shared input
+net also slow; the hold misses are scan shift paths in the merge unit.

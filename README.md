@@ -73,17 +73,19 @@ The project needs the installed `signoff` command, which is its sign-off:
 only its SIGNOFF PASS at every level, together with the project scripts, is
 signed off. It also needs OpenROAD-flow-scripts with the ASAP7 platform
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, KLayout and
-Python 3. `make model` needs the Debian package `rumur`.
+Python 3, and SymbiYosys for the proofs. `make model` needs the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: installs what it uses and runs `make ci` |
-| `make ci` | lock, design, testbench and coverage of every level, mutants of every level, the cache-size elaboration check and the four-state reset simulation with its bad input, in parallel with the slice through global placement with its flow checks, early sign-off of every level and the flow checks' bad inputs |
+| `make ci` | lock, design, testbench and coverage of every level, mutants of every level, the cache-size elaboration check, the four-state reset simulation, the proofs and the gate-idle simulation, each with its bad inputs, in parallel with the slice through global placement with its flow checks, early sign-off of every level and the flow checks' bad inputs |
 | `make` | every level to GDS with its hand-off views under `build/route/<level>/`: GDS, netlist, SPEF and SDC, and for the partitions the LEF abstract and Liberty at SS, TT and FF |
 | `make dtu_slice-grt`, `make dtu_top-route`, ... | one level to a given stage (`cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`) |
 | `make signoff` | rebuilds every level, runs the sign-off command on each, then the project checks and simulations |
 | `make checks`, `make test-checks` | flat timing in sta, SLVT share, idle power, sensor IR and sensor skew on the sign-off outputs, and their bad inputs |
 | `make scan-shift`, `make reset-four-state`, `make test-sim` | the scan shift simulation through every chain of every level, the four-state reset simulation, and their bad inputs |
+| `make formal`, `make test-formal` | proofs of the timing exceptions inside one clock (sensor handshake, bus reset, scan enable) with SymbiYosys, and their bad inputs |
+| `make gate-idle`, `make test-gate-idle` | every bench run with a monitor that fails on a gated clock edge once the bench has drained, and three clock-gate mutants that must fail it |
 | `make model` | the two Murphi protocol models and their failing variants (outside CI) |
 | `make pictures` | the layout pictures under `runs/` |
 
@@ -103,6 +105,8 @@ output goes to `build/`, which is best made a link to a folder under
 | `views/` | the sensor's LEF and Liberty, and behavioural models of the memory macros |
 | `tb/`, `model/`, `tests/cases/` | the testbench, the bit-exact reference model with its case generator, and the generated cases |
 | `model/murphi/` | the protocol models |
+| `formal/` | the proofs of the timing exceptions |
+| `sim/` | the gate-level scan shift and reset simulations and the gate-idle monitor |
 | `constraints/`, `flow/`, `scripts/`, `mk/` | constraints by level and mode, synthesis settings and the project's own flow stages |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the specification, the interface and the design review |
