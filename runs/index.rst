@@ -31,6 +31,9 @@ routing.
    dtu_setup, 5, sign-off, "14,507", +2.0, 0.0, +5.4, 0, 0, 54.4 x 90.7, `partition route`_
    dtu_slice, 5, detailed route and ECO, "40,055", -9.9 before ECO, -92.6, -3.7, 0, "ECO stopped (DRT-1231)", 118.6 x 118.8, `partition route`_
    dtu_slice, 6, sign-off, "40,055", -1.1, -1.1, +4.9, 0, 0, 118.6 x 118.8, `partition route`_
+   dtu_setup, 6, sign-off (new bench), "14,507", +2.0, 0.0, +5.4, 0, 0, 54.4 x 90.7, `partition route`_
+   dtu_slice, 7, ECO (busy leaf move), "40,055", +3.3 (flow), 0.0, -2.8 (sign-off FF), 0, 0, 118.6 x 118.8, `partition route`_
+   dtu_slice, 8, sign-off, "40,055", +2.0, 0.0, +4.6, 0, 0, 118.6 x 118.8, `partition route`_
    dtu_top, 1, placement, "36,914", -136.6, -152.9, -746.7, , , 253.1 x 585.1, `top placement`_
    dtu_top, 2, placement, "36,716", +6.9, 0.0, +39.3, , , 233.3 x 539.5, `top placement`_
    dtu_top, 3, clock tree, "36,716", +5.8, 0.0, -11.8 (FF), , , 233.3 x 539.5, `top route`_

@@ -138,7 +138,25 @@ its port kept +11.6 ps, so the ECO now moves the register to a clock leaf
 within 25 um that is 6.5 ps later (``scripts/dtu_slice_eco.tcl``). Setup then
 read +3.3 ps in the flow mode, but sign-off found the register's scan input
 2.8 ps short of hold at FF, where the ECO's estimate had read +4.1 ps. The
-last ECO repairs hold to a margin of 10 ps (85 hold buffers).
+last ECO repairs hold to a margin of 10 ps (85 hold buffers), and the
+slice's sign-off run then passed every check (SIGNOFF PASS, recorded). The
+table gives its figures against the earlier run.
+
+==================================  ==============  ==============
+Figure (sign-off, func mode)        First ECO       Last ECO
+==================================  ==============  ==============
+Setup WNS SS, TT, FF                -1.1, +63.6,    +2.0, +55.8,
+                                    +93.5 ps        +86.4 ps
+Hold WNS SS, TT, FF                 +14.4, +12.5,   +13.0, +10.0,
+                                    +4.9 ps         +4.6 ps
+DRC, router violations, LVS         0, 0, pass      0, 0, pass
+IR drop, power                      0.50%, 30.3 mW  0.50%, 30.3 mW
+Clock skew, latency                 23.0, 242.6 ps  23.0, 242.6 ps
+Verdict                             FAIL on slack   PASS
+==================================  ==============  ==============
+
+The scan shift simulation passed all four chains of the last netlist (1,842
+shift cycles).
 
 .. code-block:: text
 
