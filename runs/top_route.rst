@@ -206,3 +206,58 @@ The worst setup paths at global route are the slice 0 root gate's enable to
 the slice, and ``rsv_ready`` into the resolve egress registers, which are
 clocked 74 ps before the mean and which two hold buffers on the shared input
 net also slow; the hold misses are scan shift paths in the merge unit.
+
+8  Second pass: route, fill and sign-off
+----------------------------------------
+
+Detailed routing on 8 threads took 92 minutes, with the slice's ECO running
+beside it, and left 17 violations. The ECO added no rail stack and no repair
+(see ``mk/route.mk``), and fill placed 181,182 decap and 41,007 fill cells.
+
+.. code-block:: text
+
+   pass 1  11,410 violations  31.6 min      pass 4     51  6.8 min
+   pass 2   1,782             39.6 min      pass 5     17  0.9 min
+   pass 3   1,219             12.4 min
+
+The 17 are not random. Fourteen lie at partition pins on M6 that sit 0.059 um
+from a 0.288 um supply strap of the partition, where the technology LEF asks
+0.072 um for a wire that wide. The partitions' own runs never saw it, since
+there the pin is a port and not a wire of a net, and their DRC passed, so the
+deck's rule differs from the LEF's. The other three are at the sensor's
+``req`` pin, which lies under a pair of the top's M5 straps, so its via up to
+M5 breaks the spacing to both straps and touches the sensor's M4 obstruction.
+Moving those pins off the strap-adjacent tracks in the partitions' pin
+placement, and cutting the M5 straps over the sensor's pin row, would remove
+them; neither was done in this pass.
+
+The table gives the stage reports in the flow mode on the extracted
+parasitics, against the first pass.
+
+=====================  ==============  ==============
+Figure                 First pass      Second pass
+=====================  ==============  ==============
+Setup WNS SS           -198.2 ps       -81.2 ps
+Setup TNS SS           -150,762 ps     -22,569 ps
+Setup WNS TT, FF       +7.7, +80.0     +58.3, +119.7
+Hold WNS SS, TT, FF    -63.5, -73.1,   -36.1, -40.6,
+                       -77.7 ps        -45.5 ps
+Mean clock arrival SS  593.7 ps        525.4 ps
+Router violations      20              17
+=====================  ==============  ==============
+
+The routed top's scan chains all shifted in simulation (``make
+scan-shift-dtu_top``, 24 of 24 chains, 2,042 shift cycles, with the routed
+partitions' netlists). On the routed netlists the project checks gave the
+figures below; each is from its own make target with ``CHECKS_FROM=route``
+(the routed OpenRCX SPEF of each level for every corner).
+
+=========================================  ==================  ==========
+Check                                      Figure              Verdict
+=========================================  ==================  ==========
+Flat timing, func SS setup / FF hold       -81.2 / -55.3 ps    FAIL
+Flat timing, shift SS setup / FF hold      +182.5 / -47.8 ps   FAIL
+SLVT share, top / setup / slice            15.8 / 15.1 / 18.4%  PASS
+Sensor code and req skew, SS, TT and FF    179.8 ps            PASS
+Sensor rail drop (sign-off voltage files)  0.82%               PASS
+=========================================  ==================  ==========

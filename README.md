@@ -89,10 +89,9 @@ Python 3, and SymbiYosys for the proofs. `make model` needs the Debian package `
 | `make model` | the two Murphi protocol models and their failing variants (outside CI) |
 | `make pictures` | the layout pictures under `runs/` |
 
-`make ci` from a clean clone passed all 15 steps in 32.4 minutes with
-SIGNOFF_CORES=2 and FLOW_THREADS=2, run beside the top's detailed routing;
-the last run of `.ci/run` itself, with its default cores and before coverage
-and the reset simulation joined CI, took 24.3 minutes for ten steps. Each flow stage is redone only when
+`bash .ci/run` from a clean clone (commit d78ddf9), with an empty HOME,
+SIGNOFF_CORES=2 and FLOW_THREADS=2 beside the top's detailed routing, passed
+all 19 steps in 33.5 minutes; it was not run with its default cores. Each flow stage is redone only when
 the content of its inputs changes. All
 output goes to `build/`, which is best made a link to a folder under
 `/var/cache`.
