@@ -40,6 +40,9 @@ routing.
    dtu_top, 4, global route (estimate before repair), "36,716", -201.5, "-130,944", -59.9 (FF), 0, , 233.3 x 539.5, `top route`_
    dtu_top, 5, detailed route (stopped), "36,716", , , , 0, "15 from the fifth pass on", 233.3 x 539.5, `top route`_
    dtu_top, 6, GDS (four routing passes), "36,716", -198.2, "-150,762", -77.7 (FF), 0, 20, 233.3 x 539.5, `top route`_
+   dtu_top, 7, clock tree (wire scaled by 1.3), "36,716", -110.7, "-19,561", -54.7 (FF), , , 233.3 x 539.5, `top route`_
+   dtu_top, 8, global route (resistance-aware), "36,716", -114.9, "-19,311", -23.8 (FF), 0, , 233.3 x 539.5, `top route`_
+   dtu_top, 9, sign-off (GDS after five routing passes), "36,716", -81.2, "-22,950", -43.0 (FF), 0, 17, 233.3 x 539.5, `top route`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice

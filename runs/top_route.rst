@@ -252,12 +252,13 @@ partitions' netlists). On the routed netlists the project checks gave the
 figures below; each is from its own make target with ``CHECKS_FROM=route``
 (the routed OpenRCX SPEF of each level for every corner).
 
-=========================================  ==================  ==========
-Check                                      Figure              Verdict
-=========================================  ==================  ==========
-Flat timing, func SS setup / FF hold       -81.2 / -55.3 ps    FAIL
-Flat timing, shift SS setup / FF hold      +182.5 / -47.8 ps   FAIL
-SLVT share, top / setup / slice            15.8 / 15.1 / 18.4%  PASS
-Sensor code and req skew, SS, TT and FF    179.8 ps            PASS
-Sensor rail drop (sign-off voltage files)  0.82%               PASS
-=========================================  ==================  ==========
+=========================================  ====================  ========
+Check                                      Figure                Verdict
+=========================================  ====================  ========
+Flat timing, func SS setup / FF hold       -81.2 / -55.3 ps      FAIL
+Flat timing, shift SS setup / FF hold      +182.5 / -47.8 ps     FAIL
+SLVT share, top / setup / slice            15.8 / 15.1 / 18.4%   PASS
+Sensor code and req skew, SS, TT and FF    179.8 ps              PASS
+Sensor rail drop (sign-off voltage files)  0.82%                 PASS
+Idle over workload power, cells at TT      12.2%                 PASS
+=========================================  ====================  ========

@@ -18,15 +18,15 @@ west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
 **Status: not signed off.** The RTL is frozen (see the specification,
-section 1). `dtu_setup` is signed off (SIGNOFF PASS). `dtu_slice` is routed
-and passes every check but one setup endpoint, 1.1 ps short at SS. `dtu_top`
-is routed to GDS on the routed partitions' views, with 20 router violations
-left and its timing not repaired after the clock tree: setup -198.2 ps at SS
-and hold -77.7 ps at FF on extracted parasitics (`runs/top_route.rst`). Every
-item still open is listed in `signoff/pending`. The top's sign-off run, without
-drc and gatesim, lists its real misses: timing, crossings entries, the
-unbuffered `test_mode` at the root gates, port register skew, the partitions'
-LEF and the bump points.
+section 1). `dtu_setup` and `dtu_slice` are signed off (SIGNOFF PASS, recorded
+in `runs/signoff.csv`). `dtu_top` is routed to GDS on the routed partitions'
+views and passes lvs, crossings, macros, gatesim, bench, coverage and mutants
+in its sign-off run, but misses timing (setup -81.2 ps at SS over 930
+endpoints, hold -43.0 ps at FF, removal on `rst_n` in shift mode), the port
+register skew (67.9 ps against 45.5 ps), slew at 31 pins, IR drop (2.1%
+against 1.5%) and routing (17 router markers at partition and sensor pins),
+as `runs/top_route.rst` gives. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -41,24 +41,24 @@ typical-only and carry 10% of OCV.
 | Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3) | testbench runs `latency` and `idle` |
 | Setup, every mode and corner, dtu_setup | met | +2.0 ps (func SS), +84.1 ps TT, +128.6 ps FF | sign-off of dtu_setup (`runs/partition_route.rst`) |
 | Hold, every mode and corner, dtu_setup | met | +5.4 ps (FF) | sign-off of dtu_setup |
-| Setup, every mode and corner, dtu_slice | met | **-1.1 ps** (func SS, one endpoint), +63.6 ps TT, +93.5 ps FF | sign-off of dtu_slice |
-| Hold, every mode and corner, dtu_slice | met | +4.9 ps (FF) | sign-off of dtu_slice |
-| Setup, dtu_top | met | **-198.2 ps** SS, +7.7 ps TT, +80.0 ps FF (flow mode, extracted) | top run 6 (`runs/top_route.rst`) |
-| Hold, dtu_top | met | **-63.5 ps** SS, **-73.1 ps** TT, **-77.7 ps** FF | top run 6 |
-| Flat timing of the hierarchy | met | not run | `make flat-timing`, waits for the top's sign-off outputs |
+| Setup, every mode and corner, dtu_slice | met | +2.0 ps (func SS), +55.8 ps TT, +86.4 ps FF | sign-off of dtu_slice (`runs/partition_route.rst`, section 6) |
+| Hold, every mode and corner, dtu_slice | met | +4.6 ps (FF) | sign-off of dtu_slice |
+| Setup, dtu_top | met | **-81.2 ps** func SS (930 endpoints), outputs **-14.2 ps** | sign-off of dtu_top, second pass (`runs/top_route.rst`, section 8) |
+| Hold, dtu_top | met | **-36.1 ps** SS, **-40.6 ps** TT, **-43.0 ps** FF (scan inputs); removal on `rst_n` **-46.5 ps** (shift FF) | sign-off of dtu_top |
+| Flat timing of the hierarchy | met | **-81.2 ps** setup (func SS), **-55.3 ps** hold (func FF) | `make flat-timing` on the routed netlists |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions |
-| DRC and LVS, top | clean | DRC not run; LVS pass; 20 router violations (`routing`) | top sign-off run without drc (`runs/top_route.rst`) |
+| DRC and LVS, top | clean | DRC_PLACEHOLDER; LVS pass; **17** router markers (`routing`) | sign-off of dtu_top |
 | Static IR drop, partitions | at most 1.0% | 0.33% setup, 0.50% slice | sign-off runs of both partitions |
-| SLVT share of cells per level | at most 32% | 15.8% slice, 15.6% setup, 11.2% top (placed) | placement runs (`runs/index.rst`) |
-| Standard-cell idle power over full load | at most 15% | not measured | needs the project power script and the top's netlist |
-| Static IR drop, top | at most 1.5% | not computed: the bump points miss the routed M9 mesh | top sign-off run |
-| IR drop at the sensor's supply pins | at most 1% | not measured | needs the top's IR run |
-| Sensor code to req skew at the synchronizer | at most 200 ps | not measured | needs the routed top |
-| Scan shift through every chain | every chain | 4 of 4 setup (routed), 4 of 4 slice and 24 of 24 top (placed netlists) | `make scan-shift` |
+| SLVT share of cells per level | at most 32% | 18.4% slice, 15.1% setup, 15.8% top (routed) | `make vt-share` |
+| Standard-cell idle power over full load | at most 15% | 12.2% (12.87 mW idle over 105.66 mW workload, standard cells at TT, routed netlists) | `make idle-power` |
+| Static IR drop, top | at most 1.5% | **2.1%** VDD, **2.0%** VSS, worst inside slice 0 | sign-off of dtu_top |
+| IR drop at the sensor's supply pins | at most 1% | 0.82% per rail | `make sensor-ir` on the top's sign-off voltage files |
+| Sensor code to req skew at the synchronizer | at most 200 ps | 179.8 ps (worst of SS, TT, FF) | `make sensor-skew` |
+| Scan shift through every chain | every chain | 4 of 4 setup, 4 of 4 slice, 24 of 24 top (routed netlists) | `make scan-shift` |
 | No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state` |
-| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 29 / 20 | `make mutants` |
+| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.56 mW setup, 30.34 mW slice (SS-annotated workload at TT) | sign-off runs |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.56 mW setup, 30.34 mW slice, TOPPOWER_PLACEHOLDER top (SS-annotated workload at TT) | sign-off runs |
 
 The levels came out much larger than planned. Synthesis gives 40,055 cells per
 slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
