@@ -77,3 +77,43 @@ dtu_slice,setup_slack_ns,0.001996
 dtu_slice,synth_cells,40055
 dtu_slice,timed_endpoints,26272
 dtu_slice,wire_length_um,252361
+dtu_top,bench_boundary_fraction,0.1
+dtu_top,bench_cycles,9441
+dtu_top,bench_idle_end_ns,5473.6
+dtu_top,bench_idle_start_ns,3653.7
+dtu_top,bench_planes_accepted_per_cycle,0.9697
+dtu_top,bench_planes_per_cycle,0.4231
+dtu_top,bench_quads_per_cycle,3.5392
+dtu_top,bench_slice0_bank0_ops_per_cycle,0.9175
+dtu_top,bench_slice0_bank1_ops_per_cycle,0.9406
+dtu_top,bench_slice0_quads_per_cycle,0.8848
+dtu_top,bench_slice1_bank0_ops_per_cycle,0.9249
+dtu_top,bench_slice1_bank1_ops_per_cycle,0.9332
+dtu_top,bench_slice1_quads_per_cycle,0.8848
+dtu_top,bench_slice2_bank0_ops_per_cycle,0.9161
+dtu_top,bench_slice2_bank1_ops_per_cycle,0.9419
+dtu_top,bench_slice2_quads_per_cycle,0.8848
+dtu_top,bench_slice3_bank0_ops_per_cycle,0.9235
+dtu_top,bench_slice3_bank1_ops_per_cycle,0.9346
+dtu_top,bench_slice3_quads_per_cycle,0.8848
+dtu_top,bench_unloaded_latency_max,15
+dtu_top,bench_unloaded_latency_max_boundary,15
+dtu_top,bench_unloaded_latency_slice0,15
+dtu_top,bench_unloaded_latency_slice1,14
+dtu_top,bench_unloaded_latency_slice2,14
+dtu_top,bench_unloaded_latency_slice3,15
+dtu_top,bench_workload_end_ns,6485.1
+dtu_top,bench_workload_start_ns,2614
+dtu_top,cell_area_um2,5686.16
+dtu_top,core_area_um2,125874
+dtu_top,die_area_um2,127548
+dtu_top,excepted_endpoints,3848
+dtu_top,exceptions,16
+dtu_top,hold_slack_ns,-0.046456
+dtu_top,max_delays_ns,0.9
+dtu_top,period_ns,0.909
+dtu_top,power_mw,144.407
+dtu_top,setup_slack_ns,-0.081207
+dtu_top,synth_cells,36710
+dtu_top,timed_endpoints,27865
+dtu_top,wire_length_um,496334

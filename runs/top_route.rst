@@ -262,3 +262,33 @@ Sensor code and req skew, SS, TT and FF    179.8 ps              PASS
 Sensor rail drop (sign-off voltage files)  0.82%                 PASS
 Idle over workload power, cells at TT      12.2%                 PASS
 =========================================  ====================  ========
+
+The sign-off command then ran every check on ``signoff/dtu_top.toml`` in both
+modes at SS, TT and FF, and recorded its figures in ``runs/signoff.csv``. It
+gave SIGNOFF FAIL: 24 checks passed, among them ``lvs``, ``drc`` (0 markers
+on 264 of 1,320 windows), ``crossings``, ``macros``, ``gatesim`` (24 of 24),
+``bench``, ``coverage``, ``mutants``, ``levels`` and ``power`` (144.4 mW);
+five failed.
+
+=============  ==============================================================
+Check          Tool's figure
+=============  ==============================================================
+slack          func setup -81.2 ps at SS, 930 of 13,637 endpoints, worst
+               ``u_prim.port_open`` to ``u_control.u_config_apply``
+               ``cfg_region_y[121]``; output setup -14.2 ps (reset
+               synchronizer to ``rast_ready[0]``); hold -36.1, -40.6 and
+               -43.0 ps at SS, TT and FF on scan input paths, 69 endpoints at
+               FF; ``rst_n`` removal in shift -29.1, -38.2 and -46.5 ps
+clocks         port register skew 67.9 ps at SS against 45.5 ps, 19 of 760
+               port registers (``u_ingress.lane_word[38]`` at 593.3 ps against
+               a mean of 525.4 ps); 58.6 ps TT, 53.7 ps FF
+electrical     31 pins above 0.32 ns slew at SS, 16 at TT, 15 at FF; worst
+               0.531 ns
+ir             2.1% on VDD (14.7 mV) and 2.0% on VSS, worst inside slice 0;
+               the figure includes the slice's own 0.5%
+routing        the 17 router markers described above
+=============  ==============================================================
+
+The TT and FF setup slacks were +58.2 and +119.6 ps, shift setup +182.5 ps at
+SS, clock skew 98.5 ps, mean latency 525.4 ps, utilization 54.0% of a
+235.5 x 541.6 um die.

@@ -47,7 +47,7 @@ typical-only and carry 10% of OCV.
 | Hold, dtu_top | met | **-36.1 ps** SS, **-40.6 ps** TT, **-43.0 ps** FF (scan inputs); removal on `rst_n` **-46.5 ps** (shift FF) | sign-off of dtu_top |
 | Flat timing of the hierarchy | met | **-81.2 ps** setup (func SS), **-55.3 ps** hold (func FF) | `make flat-timing` on the routed netlists |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions |
-| DRC and LVS, top | clean | DRC_PLACEHOLDER; LVS pass; **17** router markers (`routing`) | sign-off of dtu_top |
+| DRC and LVS, top | clean | DRC 0 markers (264 of 1,320 windows; 104,384 markers in 19 rules that stock blocks break are not judged); LVS pass; **17** router markers (`routing`) | sign-off of dtu_top |
 | Static IR drop, partitions | at most 1.0% | 0.33% setup, 0.50% slice | sign-off runs of both partitions |
 | SLVT share of cells per level | at most 32% | 18.4% slice, 15.1% setup, 15.8% top (routed) | `make vt-share` |
 | Standard-cell idle power over full load | at most 15% | 12.2% (12.87 mW idle over 105.66 mW workload, standard cells at TT, routed netlists) | `make idle-power` |
@@ -58,7 +58,7 @@ typical-only and carry 10% of OCV.
 | No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state` |
 | Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.56 mW setup, 30.34 mW slice, TOPPOWER_PLACEHOLDER top (SS-annotated workload at TT) | sign-off runs |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.56 mW setup, 30.34 mW slice, 144.4 mW top (SS-annotated workload at TT) | sign-off runs |
 
 The levels came out much larger than planned. Synthesis gives 40,055 cells per
 slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
