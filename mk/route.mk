@@ -34,13 +34,18 @@ $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_top_$(c) := $(SENSOR_LIB_$(c))
 CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform CLOCK_NET_LENGTH=80 SIGNAL_WIRE_SCALE=1.3
 
 # The top is not repaired at global route, where neither its setup repair
-# nor its electrical repair ended a pass in 10 to 20 minutes. It is repaired
-# after the tree only: each detailed-routing pass of the top took 25 to 30
-# minutes, and an ECO's reroute did not fit this pass. Its detailed routing
-# stops after four passes, where the count of violations had stopped falling.
+# nor its electrical repair ended a pass in 10 to 20 minutes. Its detailed
+# routing stops after four passes, where the count of violations had stopped
+# falling. The routed top without repair missed setup by 81 ps at SS, hold
+# by up to 43 ps on scan inputs and slew at 31 pins, so its ECO repairs slew,
+# setup and hold on the extracted parasitics, and puts a buffer in front of
+# each hold miss that the repair leaves. Buffer removal is left out, as in
+# the slice.
 GRT_SETTINGS_dtu_top := GRT_ARGS="-resistance_aware" GRT_REPAIR=""
 DRT_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
-ECO_SETTINGS_dtu_top := ECO_REPAIR="" DRT_ARGS="-droute_end_iter 4"
+ECO_SETTINGS_dtu_top := ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffer_removal" \
+                        ECO_DESIGN="-slew_margin 10 -cap_margin 10" \
+                        ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 DRT_ARGS="-droute_end_iter 4"
 
 # The slice's last ECO repaired quad_valid to busy to +4.3 ps on estimates
 # for its resized cells, and the rerouted block read -1.1 ps at sign-off, so
@@ -49,8 +54,10 @@ ECO_SETTINGS_dtu_top := ECO_REPAIR="" DRT_ARGS="-droute_end_iter 4"
 # pins (RSZ-0074). Sizing again left -0.8 ps, so the busy register also moves
 # to a later clock leaf (scripts/dtu_slice_eco.tcl). Its scan input then read
 # +4.1 ps of hold here and -2.8 ps at sign-off's fast corner, which takes the
-# minimum RC, so hold is repaired to a margin of 10 ps.
-ECO_SETTINGS_dtu_slice := ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning"
+# minimum RC, so hold is repaired to a margin of 10 ps. Buffer removal once
+# stopped the repair with a segmentation fault (UnbufferMove), so it is left
+# out.
+ECO_SETTINGS_dtu_slice := ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal"
 
 route_libs = $(sort $(foreach c,$(VIEW_CORNERS),$(ROUTE_LIBS_$(1)_$(c))))
 route_env  = $(foreach c,$(VIEW_CORNERS),MACRO_LIBS_$(c)="$(ROUTE_LIBS_$(1)_$(c))")

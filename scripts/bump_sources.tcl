@@ -2,8 +2,9 @@
 # bump_sources.tcl  -  bump feed points on the M9 mesh for sign-off
 # ============================================================================
 
-# Writes the [power] sources of the top to SOURCES_OUT. Each bump of a rail sits on every
-# second M9 strap, every 50 um along it, and feeds the strap at three points
+# Writes the [power] sources of the top to SOURCES_OUT. The bumps of a rail
+# stand 50 um apart both ways, each on the M9 strap of its rail nearest that
+# grid, and feeds the strap at three points
 # over the 12 um under its pad, since one point alone overstates the drop.
 # Points beyond a strap's ends are left out, since sign-off rejects them.
 read_db $::env(DESIGN_IN)
@@ -22,11 +23,13 @@ foreach net_name {VDD VSS} {
     }
   }
   set points {}
-  foreach strap [lsort -real -index 0 $straps] index [lsearch -all [lsort -real -index 0 $straps] *] {
-    if {$index % 2} {
+  set last_x -Inf
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap x low high
+    if {$x < $last_x + $bump_pitch - 0.001} {
       continue
     }
-    lassign $strap x low high
+    set last_x $x
     for {set y [expr {$low + $bump_pitch / 2}]} {$y < $high} {set y [expr {$y + $bump_pitch}]} {
       foreach offset {-6.0 0.0 6.0} {
         set point_y [expr {$y + $offset}]

@@ -15,6 +15,11 @@ if {![grt::have_routes]} {
 # Grid vias at the pins
 source $::env(SCRIPTS_DIR)/grid_vias.tcl
 puts "detail_route: [remove_pin_stacks $block] grid vias removed beside signal pins"
+# Stacks that the grid lacks away from the pins are added before routing, so
+# that the router routes round them. Added after routing, in the ECO, they
+# sat on routed wires, and the ECO's route of the setup partition then kept
+# 5 faults and stopped on pins without access points (DRT-1231).
+puts "detail_route: [add_rail_stacks $block] rail via stacks added"
 
 # Detailed route
 # The routing layers are those set at the floorplan and kept in the database.

@@ -22,6 +22,83 @@ proc worst_slack {} {
   return $worst
 }
 
+# Buffers in front of the pins whose hold slack is below the margin (ps),
+# where their setup slack is at least ten times the margin.
+proc hold_buffers {cell margin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "eco: no cell $cell"
+  }
+  set added 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $margin]
+    # The path ends are read out before any other query, which would free
+    # them.
+    set names [lsort -unique [lmap end $ends {get_full_name [$end pin]}]]
+    set pins {}
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && $setup < 10 * $margin} {
+        continue
+      }
+      lappend pins $name
+    }
+    if {![llength $pins]} {
+      break
+    }
+    # insert_buffer stopped with a segmentation fault here, so the buffer
+    # is made in the database, on the endpoint cell's location.
+    foreach name $pins {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set buffer [odb::dbInst_create $block $master eco_hold_$added]
+      set net [odb::dbNet_create $block eco_hold_net_$added]
+      set driver_net [$iterm getNet]
+      $iterm disconnect
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    puts "eco: hold round $round, [llength $pins] endpoints buffered"
+  }
+  puts "eco: $added hold buffers in front of endpoints"
+}
+
+# The ECO's detailed route can stop with DRT-1231 (a pin without an access
+# point) on a net that the repair did not touch. The wires of the nets named
+# are destroyed and the route runs again, up to four times.
+proc eco_route {route_args} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set names [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message] || ![llength $names]} {
+      error $message
+    }
+    foreach {- name} $names {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: route attempt $attempt stopped at $name; [$net getName] loses its wire"
+    }
+  }
+  error "eco: detailed route stopped with DRT-1231 four times"
+}
+
 # Rail stacks
 source $::env(SCRIPTS_DIR)/grid_vias.tcl
 set stacks [add_rail_stacks $block]
@@ -57,9 +134,20 @@ if {$repair || $edits} {
   }
   # Buffering can stop on a net whose global route reaches only some of its
   # pins (RSZ-0074); the repair then goes on by sizing alone.
+  # ECO_DESIGN repairs slew and capacitance first, on the extracted
+  # parasitics of the nets that it does not touch.
+  if {[info exists ::env(ECO_DESIGN)] && [llength $::env(ECO_DESIGN)]} {
+    repair_design {*}$::env(ECO_DESIGN)
+  }
   if {$repair && [catch {repair_timing {*}$repair_args} message]} {
     puts "eco: repair stopped ($message), continued without buffering"
     repair_timing {*}$repair_args -skip_buffering -skip_gate_cloning
+  }
+  # Hold misses that the repair leaves (RSZ-0064) get a buffer of
+  # ECO_HOLD_CELL in front of the endpoint pin, where that pin's setup slack
+  # allows, for up to six rounds.
+  if {$repair && [info exists ::env(ECO_HOLD_CELL)]} {
+    hold_buffers $::env(ECO_HOLD_CELL) $::env(ECO_HOLD_MARGIN)
   }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -69,9 +157,19 @@ if {$repair || $edits} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+  # A cell that only changed its threshold flavour in place keeps its pins'
+  # shapes, so its nets keep their wires.
   set touched [dict create]
   foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before [$inst getName]]} {
+      set was [dict get $before [$inst getName]]
+      set flavour {_ASAP7_75t_(L|R|SL)$}
+      if {[lrange $was 1 end] eq [lrange $now 1 end]
+          && [regsub $flavour [lindex $was 0] ""] eq [regsub $flavour [lindex $now 0] ""]} {
+        continue
+      }
+    }
     if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
       foreach term [$inst getITerms] {
         set net [$term getNet]
@@ -94,15 +192,19 @@ if {$repair || $edits} {
       odb::dbWire_destroy $wire
     }
   }
-  puts [format "eco: %d nets rerouted" [dict size $touched]]
+  set rerouted [dict size $touched]
+  puts [format "eco: %d nets rerouted" $rerouted]
 } else {
+  set rerouted 0
   puts "eco: no repair (no miss at any loaded corner, or none asked for)"
 }
 
-# The router clears what the new stacks and cells touch.
-if {$repair || $edits || $stacks > 0} {
+# The router clears what the new stacks and cells touch. Cells that only
+# changed flavour in place need no routing, and a route over the unchanged
+# setup partition once kept 5 faults that its own route had cleared.
+if {$rerouted > 0 || $stacks > 0} {
   set route_args [expr {[info exists ::env(DRT_ARGS)] ? $::env(DRT_ARGS) : {}}]
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$route_args
+  eco_route [concat -output_drc $reports/eco_drc.rpt -verbose 1 $route_args]
   check_antennas -report_file $reports/eco_antennas.rpt
   if {![$block designIsRouted 0]} {
     error "eco: the design has unrouted nets"

@@ -17,9 +17,12 @@ proc place_edge_pins {edge layer names low high} {
     set tracks [$grid getGridX]
   }
 
-  # Supply wires on this layer block the tracks they cover, with one
-  # spacing of margin.
-  set margin [expr {[$tech_layer getSpacing] + [$tech_layer getWidth]}]
+  # Supply wires on this layer block the tracks they cover, with the
+  # spacing that the layer's table asks for a wire of the supply's width, and
+  # one pin width, as margin. With the layer's default spacing a pin next to
+  # a 0.288 um M6 strap lay 0.059 um from it, where the table asks 0.072 um,
+  # and the router at the level above flagged it.
+  set pin_width [$tech_layer getWidth]
   set blocked {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -30,6 +33,9 @@ proc place_edge_pins {edge layer names low high} {
         if {[$box getTechLayer] ne $tech_layer} {
           continue
         }
+        set wide [expr {min([$box getDX], [$box getDY])}]
+        set long [expr {max([$box getDX], [$box getDY])}]
+        set margin [expr {[$tech_layer getSpacing $wide $long] + $pin_width}]
         if {$vertical_edge} {
           lappend blocked [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
         } else {

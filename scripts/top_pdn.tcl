@@ -11,15 +11,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Standard cell grid and mesh
 # ============================================================================
-# The mesh ends on M9, where the bump array feeds it.
+# The mesh ends on M9, where the bump array feeds it. M8 and M9 carry only
+# supply, and at a 25 um pitch the routed top dropped 2.1% of VDD, most of it
+# along the M9 straps between bumps (M9 has 0.4 ohm a square in sign-off), so
+# their pitch is 10 um. M8 may be at most 2 um wide.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -43,4 +46,16 @@ define_pdn_grid -name sensor -voltage_domains CORE -macro -cells {thermal_droop_
   -halo {4.0 4.0 4.0 4.0}
 add_pdn_connect -grid sensor -layers {M5 M6}
 
+# The core grid's M5 straps would run over the sensor, where pdngen cuts only
+# those that meet the sensor's own M5 pins, and one pair then lay over its
+# req pin, whose via up to M5 broke spacing to both straps. A temporary M5
+# obstruction over the sensor and its halo cuts them all.
+set sensor_box [[[ord::get_db_block] findInst u_sensor] getBBox]
+set sensor_halo 4000
+set sensor_cut [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M5] \
+  [expr {[$sensor_box xMin] - $sensor_halo}] [expr {[$sensor_box yMin] - $sensor_halo}] \
+  [expr {[$sensor_box xMax] + $sensor_halo}] [expr {[$sensor_box yMax] + $sensor_halo}]]
+
 pdngen
+
+odb::dbObstruction_destroy $sensor_cut
