@@ -56,8 +56,13 @@ ECO_SETTINGS_dtu_top := ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10
 # +4.1 ps of hold here and -2.8 ps at sign-off's fast corner, which takes the
 # minimum RC, so hold is repaired to a margin of 10 ps. Buffer removal once
 # stopped the repair with a segmentation fault (UnbufferMove), so it is left
-# out.
-ECO_SETTINGS_dtu_slice := ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal"
+# out. The partitions' ECO routes stopped on pins without access points
+# (DRT-1231) over their kept wires, so both partitions are routed again in
+# full from the global routes after their ECO (about 20 minutes for the
+# slice on 8 threads).
+ECO_SETTINGS_dtu_slice := ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
+                          ECO_FULL_REROUTE=1
+ECO_SETTINGS_dtu_setup := ECO_FULL_REROUTE=1
 
 route_libs = $(sort $(foreach c,$(VIEW_CORNERS),$(ROUTE_LIBS_$(1)_$(c))))
 route_env  = $(foreach c,$(VIEW_CORNERS),MACRO_LIBS_$(c)="$(ROUTE_LIBS_$(1)_$(c))")

@@ -26,18 +26,18 @@ dtu_setup,bench_unloaded_latency_slice2,14
 dtu_setup,bench_unloaded_latency_slice3,15
 dtu_setup,bench_workload_end_ns,6485.1
 dtu_setup,bench_workload_start_ns,2614
-dtu_setup,cell_area_um2,2377.63
+dtu_setup,cell_area_um2,2384.69
 dtu_setup,core_area_um2,4938.07
 dtu_setup,die_area_um2,4996.86
 dtu_setup,excepted_endpoints,0
 dtu_setup,exceptions,4
-dtu_setup,hold_slack_ns,0.005435
+dtu_setup,hold_slack_ns,0.005162
 dtu_setup,period_ns,0.909
-dtu_setup,power_mw,6.56297
-dtu_setup,setup_slack_ns,0.001965
+dtu_setup,power_mw,6.56969
+dtu_setup,setup_slack_ns,0.002783
 dtu_setup,synth_cells,14507
 dtu_setup,timed_endpoints,9456
-dtu_setup,wire_length_um,86185.3
+dtu_setup,wire_length_um,87818.6
 dtu_slice,bench_boundary_fraction,0.1
 dtu_slice,bench_cycles,9441
 dtu_slice,bench_idle_end_ns,5473.6

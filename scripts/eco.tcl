@@ -74,9 +74,9 @@ proc hold_buffers {cell margin} {
 
 # The ECO's detailed route can stop with DRT-1231 (a pin without an access
 # point) on a net that the repair did not touch. The wires of the nets named
-# are destroyed and the route runs again, up to four times.
+# are destroyed and the route runs again, up to six times.
 proc eco_route {route_args} {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set log [utl::teeStringEnd]
@@ -96,7 +96,7 @@ proc eco_route {route_args} {
       puts "eco: route attempt $attempt stopped at $name; [$net getName] loses its wire"
     }
   }
-  error "eco: detailed route stopped with DRT-1231 four times"
+  error "eco: detailed route stopped with DRT-1231 six times"
 }
 
 # Rail stacks
@@ -157,19 +157,9 @@ if {$repair || $edits} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  # A cell that only changed its threshold flavour in place keeps its pins'
-  # shapes, so its nets keep their wires.
   set touched [dict create]
   foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before [$inst getName]]} {
-      set was [dict get $before [$inst getName]]
-      set flavour {_ASAP7_75t_(L|R|SL)$}
-      if {[lrange $was 1 end] eq [lrange $now 1 end]
-          && [regsub $flavour [lindex $was 0] ""] eq [regsub $flavour [lindex $now 0] ""]} {
-        continue
-      }
-    }
     if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
       foreach term [$inst getITerms] {
         set net [$term getNet]
@@ -186,6 +176,17 @@ if {$repair || $edits} {
       dict set touched $name $net
     }
   }
+  # ECO_FULL_REROUTE takes every signal net's wire off, so that the router
+  # starts again from the global routes. An ECO's route over the kept wires
+  # stopped with DRT-1231 on pins that the repair did not touch, in both
+  # partitions.
+  if {[info exists ::env(ECO_FULL_REROUTE)] && $::env(ECO_FULL_REROUTE)} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -199,9 +200,9 @@ if {$repair || $edits} {
   puts "eco: no repair (no miss at any loaded corner, or none asked for)"
 }
 
-# The router clears what the new stacks and cells touch. Cells that only
-# changed flavour in place need no routing, and a route over the unchanged
-# setup partition once kept 5 faults that its own route had cleared.
+# The router clears what the new stacks and cells touch. A cell that only
+# changed its threshold flavour in place still has its nets rerouted: kept
+# wires left two of them open at sign-off.
 if {$rerouted > 0 || $stacks > 0} {
   set route_args [expr {[info exists ::env(DRT_ARGS)] ? $::env(DRT_ARGS) : {}}]
   eco_route [concat -output_drc $reports/eco_drc.rpt -verbose 1 $route_args]
