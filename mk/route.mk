@@ -64,6 +64,13 @@ ECO_SETTINGS_dtu_slice := ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin
                           ECO_FULL_REROUTE=1
 ECO_SETTINGS_dtu_setup := ECO_FULL_REROUTE=1
 
+# The slice's full reroute after its ECO read -9.8 ps at SS (147 endpoints;
+# sign-off gave the same), so a second round sizes on the rerouted
+# database's parasitics and routes only the nets that it touched: +7.3 ps
+# at SS and +10.0 ps of hold at FF on a trial of it.
+ECO2_SETTINGS_dtu_slice := ECO_LEVEL_EDITS=0 \
+  ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal"
+
 route_libs = $(sort $(foreach c,$(VIEW_CORNERS),$(ROUTE_LIBS_$(1)_$(c))))
 route_env  = $(foreach c,$(VIEW_CORNERS),MACRO_LIBS_$(c)="$(ROUTE_LIBS_$(1)_$(c))")
 
@@ -142,13 +149,19 @@ $(ROUTE_DIR)/$(1)/route.odb: $(ROUTE_DIR)/$(1)/route.hash
 	$$(call route_stage,$(1),detail_route,$(ROUTE_DIR)/$(1)/grt.odb,SS,$(DRT_SETTINGS_$(1)))
 
 # The routed database's last timing misses are repaired by ECO, at SS and FF.
+# A level with ECO2_SETTINGS gets a second round on the first round's
+# extracted database (the first round's logs are kept as eco1*.log).
 $(ROUTE_DIR)/$(1)/eco.hash: $(ROUTE_DIR)/$(1)/route.odb FORCE
-	$$(call write_settings,$(ROUTE_DIR)/$(1)/eco.settings,$(ECO_SETTINGS_$(1)))
+	$$(call write_settings,$(ROUTE_DIR)/$(1)/eco.settings,$(ECO_SETTINGS_$(1)) | $(ECO2_SETTINGS_$(1)))
 	$$(call write_hash,$$(call eco_inputs,$(1)))
 
 $(ROUTE_DIR)/$(1)/eco.odb: $(ROUTE_DIR)/$(1)/eco.hash
 	$$(call route_stage,$(1),extract,$(ROUTE_DIR)/$(1)/route.odb,SS,SPEF_OUT=$(ROUTE_DIR)/$(1)/eco_in.spef)
 	$$(call route_stage,$(1),eco,$(ROUTE_DIR)/$(1)/route.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/$(1)/eco_in.spef $(ECO_SETTINGS_$(1)))
+	$(if $(ECO2_SETTINGS_$(1)),@cp $(ROUTE_DIR)/$(1)/logs/eco.log $(ROUTE_DIR)/$(1)/logs/eco1.log)
+	$(if $(ECO2_SETTINGS_$(1)),@cp $(ROUTE_DIR)/$(1)/logs/extract.log $(ROUTE_DIR)/$(1)/logs/eco1_extract.log)
+	$(if $(ECO2_SETTINGS_$(1)),$$(call route_stage,$(1),extract,$(ROUTE_DIR)/$(1)/eco.odb,SS,SPEF_OUT=$(ROUTE_DIR)/$(1)/eco2_in.spef))
+	$(if $(ECO2_SETTINGS_$(1)),$$(call route_stage,$(1),eco,$(ROUTE_DIR)/$(1)/eco.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/$(1)/eco2_in.spef $(ECO2_SETTINGS_$(1))))
 
 $(ROUTE_DIR)/$(1)/finish.hash: $(ROUTE_DIR)/$(1)/eco.odb FORCE
 	$$(call write_hash,$$(call finish_inputs,$(1)))

@@ -112,7 +112,10 @@ set repair_args [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) \
   : "-setup -hold -setup_margin 2 -hold_margin 4 -repair_tns 100 -max_passes 10000"}]
 set repair [expr {[llength $repair_args] && [worst_slack] < 0.0}]
 set level_eco $::env(SCRIPTS_DIR)/${level}_eco.tcl
-set edits [file exists $level_eco]
+# ECO_LEVEL_EDITS=0 leaves the level's own edits out, for a second round on
+# a database that has them already.
+set edits [expr {[file exists $level_eco]
+  && !([info exists ::env(ECO_LEVEL_EDITS)] && !$::env(ECO_LEVEL_EDITS))}]
 if {$repair || $edits} {
   set before [dict create]
   foreach inst [$block getInsts] {
