@@ -65,18 +65,18 @@ dtu_slice,bench_unloaded_latency_slice2,14
 dtu_slice,bench_unloaded_latency_slice3,15
 dtu_slice,bench_workload_end_ns,6485.1
 dtu_slice,bench_workload_start_ns,2614
-dtu_slice,cell_area_um2,5978.91
+dtu_slice,cell_area_um2,5980.18
 dtu_slice,core_area_um2,14087.8
 dtu_slice,die_area_um2,14215.8
 dtu_slice,excepted_endpoints,0
 dtu_slice,exceptions,4
-dtu_slice,hold_slack_ns,0.008838
+dtu_slice,hold_slack_ns,0.010003
 dtu_slice,period_ns,0.909
-dtu_slice,power_mw,30.3927
-dtu_slice,setup_slack_ns,-0.009835
+dtu_slice,power_mw,30.3935
+dtu_slice,setup_slack_ns,0.007451
 dtu_slice,synth_cells,40055
 dtu_slice,timed_endpoints,26272
-dtu_slice,wire_length_um,252872
+dtu_slice,wire_length_um,252877
 dtu_top,bench_boundary_fraction,0.1
 dtu_top,bench_cycles,9441
 dtu_top,bench_idle_end_ns,5473.6

@@ -1,0 +1,80 @@
+..
+   ============================================================================
+   third_pass.rst  -  clean rebuild of every level and the third top pass
+   ============================================================================
+
+=================================
+Clean Rebuild and Third Top Pass
+=================================
+
+Every level was built again from the committed files into an empty
+``build/`` (``make dtu_setup-views dtu_setup-gds``, ``make dtu_slice-views
+dtu_slice-gds``, then ``make dtu_top-gds``), with the thread counts pinned
+(setup 4, slice 8, top 8). The changes below went in before or during this
+pass; each names the fault of the second pass that it answers.
+
+1  Changes
+----------
+
+=======================================  ============================================
+Change                                   Fault it answers
+=======================================  ============================================
+Pins kept off the tracks that the        14 M6 spacing markers at the top, at
+spacing table bars beside a wide strap   partition pins 0.059 um from 0.288 um
+(``scripts/pins.tcl``)                   straps (the table asks 0.072 um)
+Core M5 straps cut over the sensor and   3 markers at the sensor's ``req`` pin,
+its 4 um halo by a temporary M5          which lay under a VSS/VDD strap pair
+obstruction (``scripts/top_pdn.tcl``)
+M8 and M9 straps at a 10 um pitch        2.1% IR drop at the top, mostly along
+instead of 25 um; bumps stay 50 um       the M9 straps between bumps
+apart both ways (the source list in
+the top's configuration is unchanged)
+Rail stacks added before detailed        stacks added in the ECO sat on routed
+routing, not in the ECO                  wires (5 faults in the setup ECO)
+ECO: ``repair_design``, buffers in       the routed top was never repaired: setup
+front of hold misses that the repair     -81.2 ps, hold -43.0 ps, 31 slew pins
+leaves, DRT-1231 retries
+(``scripts/eco.tcl``); the top's ECO
+repairs slew, setup and hold
+Port registers of ``clk`` more than      port register skew 67.9 ps against
+30 ps from the mean arrival moved to a   45.5 ps
+leaf of their own root within 40 um
+whose registers arrive within 20 ps of
+the mean (``scripts/dtu_top_clock.tcl``)
+=======================================  ============================================
+
+2  Partitions
+-------------
+
+Setup placed, routed and passed its first ECO at once. Its ECO sized one
+inverter to SLVT to mend a -1.0 ps path, and the incremental route over the
+kept wires then stopped on a pin without an access point (DRT-1231), four
+times on neighbouring flops of ``u_convert.u_fix_b``. With the inverter's
+wires kept instead, sign-off found both of its nets open:
+
+.. code-block:: text
+
+   FAIL  lvs   fail opens: 2 of 17159 nets open: _00612_ (u_queue.plane_data[87]$_DFFE_PP_/QN
+               on M1 at 53.957 0.846 um does not reach _13372_/A), net1388 (...)
+
+So each partition's first ECO now routes every signal net again from the
+global routes (``ECO_FULL_REROUTE``), which cleared both: setup 0 faults,
+slice 0 faults. Setup then gave SIGNOFF PASS (27 checks; setup +2.8 ps at
+SS, hold +5.2 ps at FF, 6.57 mW).
+
+The slice's first ECO also stopped once, in ``repair_timing``, with a
+segmentation fault in its buffer-removal move (``UnbufferMove``), so buffer
+removal is left out of every ECO repair. After its full reroute the slice
+read -9.8 ps at SS, and its sign-off agreed:
+
+.. code-block:: text
+
+   FAIL  slack  fail setup/func/SS: -0.009835 ns, _73127_/QN to
+                u_tile_state.tile_minimum[30][6]$_DFFE_PP_/D; 147 of 12964 endpoints miss
+
+The path runs through a fanout tree whose last net gained 59.6 ps of wire
+in the reroute. A second round (``ECO2_SETTINGS_dtu_slice``: sizing only,
+on the rerouted database's extraction, routing only the 82 nets it touched)
+gave +7.3 ps at SS and +10.0 ps of hold at FF in a trial, with the
+incremental route at 0 faults and no DRT-1231; it is now part of the
+slice's ECO stage.
