@@ -39,16 +39,16 @@ typical-only and carry 10% of OCV.
 |---|---|---|---|
 | Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` (`runs/function_runs.rst`) |
 | Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3) | testbench runs `latency` and `idle` |
-| Setup, every mode and corner, dtu_setup | met | +2.0 ps (func SS), +84.1 ps TT, +128.6 ps FF | sign-off of dtu_setup (`runs/partition_route.rst`) |
-| Hold, every mode and corner, dtu_setup | met | +5.4 ps (FF) | sign-off of dtu_setup |
-| Setup, every mode and corner, dtu_slice | met | +2.0 ps (func SS), +55.8 ps TT, +86.4 ps FF | sign-off of dtu_slice (`runs/partition_route.rst`, section 6) |
-| Hold, every mode and corner, dtu_slice | met | +4.6 ps (FF) | sign-off of dtu_slice |
+| Setup, every mode and corner, dtu_setup | met | +2.8 ps (func SS) | sign-off of dtu_setup, clean rebuild (`runs/third_pass.rst`, section 2) |
+| Hold, every mode and corner, dtu_setup | met | +5.2 ps (FF) | sign-off of dtu_setup, clean rebuild |
+| Setup, every mode and corner, dtu_slice | met | +7.5 ps (func SS) | sign-off of dtu_slice, clean rebuild with two ECO rounds (`runs/third_pass.rst`, section 2) |
+| Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, clean rebuild |
 | Setup, dtu_top | met | **-81.2 ps** func SS (930 endpoints), outputs **-14.2 ps** | sign-off of dtu_top, second pass (`runs/top_route.rst`, section 8) |
 | Hold, dtu_top | met | **-36.1 ps** SS, **-40.6 ps** TT, **-43.0 ps** FF (scan inputs); removal on `rst_n` **-46.5 ps** (shift FF) | sign-off of dtu_top |
 | Flat timing of the hierarchy | met | **-81.2 ps** setup (func SS), **-55.3 ps** hold (func FF) | `make flat-timing` on the routed netlists |
-| DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions |
+| DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, clean rebuild |
 | DRC and LVS, top | clean | DRC 0 markers (264 of 1,320 windows; 104,384 markers in 19 rules that stock blocks break are not judged); LVS pass; **17** router markers (`routing`) | sign-off of dtu_top |
-| Static IR drop, partitions | at most 1.0% | 0.33% setup, 0.50% slice | sign-off runs of both partitions |
+| Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.89 mV) | sign-off runs of both partitions, clean rebuild |
 | SLVT share of cells per level | at most 32% | 18.4% slice, 15.1% setup, 15.8% top (routed) | `make vt-share` |
 | Standard-cell idle power over full load | at most 15% | 12.2% (12.87 mW idle over 105.66 mW workload, standard cells at TT, routed netlists) | `make idle-power` |
 | Static IR drop, top | at most 1.5% | **2.1%** VDD, **2.0%** VSS, worst inside slice 0 | sign-off of dtu_top |
