@@ -78,3 +78,68 @@ on the rerouted database's extraction, routing only the 82 nets it touched)
 gave +7.3 ps at SS and +10.0 ps of hold at FF in a trial, with the
 incremental route at 0 faults and no DRT-1231; it is now part of the
 slice's ECO stage.
+
+3  Top
+------
+
+The top was placed on the slice's views from its second ECO round and the
+setup partition's views, and built through ``mk/route.mk`` on 8 threads.
+Global placement and placement were not run again (the floorplan's database
+came out the same); the clock tree, global route, detailed route, ECO,
+finish and GDS took 1 hour 30 minutes.
+
+.. code-block:: text
+
+   top clock: u_gate_merge 20.3 ps ahead of 607.1 ps, 1 buffers
+   top clock: u_gate_resolve 24.6 ps ahead of 607.1 ps, 1 buffers
+   top clock: 756 port registers, 612 more than 30 ps from the mean of 567.8 ps, 201 moved
+
+The port registers' clock leaves trail the mean arrival by about 40 ps at
+SS, because the mean (sign-off's ``mean_clock_arrival``) counts the
+partitions' clock pins with their views' latency; 201 of them found a leaf
+within 40 um that arrives within 20 ps of the mean.
+
+Detailed routing took 30 minutes in four passes (11,335, 1,660, 1,169 and
+19 faults) and ended at 0 faults, against 17 in the second pass: the
+partition-pin and sensor-pin faults are gone.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 35 slew violations.
+   [INFO RSZ-0038] Inserted 17 buffers in 35 nets.
+   [INFO RSZ-0094] Found 262 endpoints with setup violations.
+       0* | ... |  -62.438 | ... | 262 | u_resolve.u_egress.out_data\[11\]$_DFFE_PP_/D
+    final | ... |    5.066 | ... |   0 | u_resolve.u_egress.out_data\[32\]$_DFFE_PP_/D
+   [INFO RSZ-0051] Resized 124 instances: 11 up, 0 up match, 0 down, 113 VT
+   [INFO RSZ-0046] Found 467 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   eco: 0 hold buffers in front of endpoints
+   eco: 1786 nets rerouted
+
+The ECO repaired slew at 35 nets and setup from -62.4 ps to +5.1 ps on
+its estimate. The hold misses that it left are on ``rsv_ready`` into the
+resolve egress registers, whose setup slack is below the 100 ps that
+``hold_buffers`` asks for, so no buffer went in front of them. The ECO's
+route of the 1,786 nets it touched took 35 minutes in four passes
+(18,352, 1,747, 1,198 and 48 faults) and stopped at 13, on M2 and M3 beside
+the new cells, where the pass cap of four (``DRT_ARGS``) ended it. Fill
+placed 180,941 decap and 41,499 fill cells.
+
+=====================  ==============  ==============  ==============
+Figure                 Clock tree      ECO input       Final
+=====================  ==============  ==============  ==============
+Setup WNS SS           -86.0 ps        -62.4 ps        -16.3 ps
+Setup TNS SS           -17,398 ps      -6,799 ps       -291 ps
+Setup WNS FF           +46.9 ps        +131.2 ps       +154.9 ps
+Hold WNS SS            -15.8 ps        -7.4 ps         +20.8 ps
+Hold WNS TT                                            +1.1 ps
+Hold WNS FF            -60.2 ps        -23.5 ps        -17.0 ps
+Mean clock arrival SS  562.2 ps        509.5 ps        515.6 ps
+Router faults                          0               13
+=====================  ==============  ==============  ==============
+
+The clock-tree figures are on the signal wire scaled by 1.3, the others on
+OpenRCX parasitics of the routed database. The worst setup paths at the
+end start at ``rsv_ready`` (500 ps of input budget) and fan out to the
+resolve egress's 128-bit ``spare_data`` and ``out_data`` enables (-16.3 ps
+at SS); the one hold miss is the same port into ``out_data[128]`` at FF.
