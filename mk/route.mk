@@ -40,12 +40,13 @@ CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform CLOCK_NET_LENGTH=80 SIGNAL_WIRE_SCAL
 # by up to 43 ps on scan inputs and slew at 31 pins, so its ECO repairs slew,
 # setup and hold on the extracted parasitics, and puts a buffer in front of
 # each hold miss that the repair leaves. Buffer removal is left out, as in
-# the slice.
+# the slice. Its route, capped at four passes, left 13 faults beside the new
+# cells and two shorts at sign-off, so it may take eight.
 GRT_SETTINGS_dtu_top := GRT_ARGS="-resistance_aware" GRT_REPAIR=""
 DRT_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
 ECO_SETTINGS_dtu_top := ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffer_removal" \
                         ECO_DESIGN="-slew_margin 10 -cap_margin 10" \
-                        ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 DRT_ARGS="-droute_end_iter 4"
+                        ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 DRT_ARGS="-droute_end_iter 8"
 
 # The slice's last ECO repaired quad_valid to busy to +4.3 ps on estimates
 # for its resized cells, and the rerouted block read -1.1 ps at sign-off, so

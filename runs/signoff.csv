@@ -104,16 +104,16 @@ dtu_top,bench_unloaded_latency_slice2,14
 dtu_top,bench_unloaded_latency_slice3,15
 dtu_top,bench_workload_end_ns,6485.1
 dtu_top,bench_workload_start_ns,2614
-dtu_top,cell_area_um2,5686.16
+dtu_top,cell_area_um2,5765.3
 dtu_top,core_area_um2,125874
 dtu_top,die_area_um2,127548
 dtu_top,excepted_endpoints,3848
 dtu_top,exceptions,16
-dtu_top,hold_slack_ns,-0.046456
+dtu_top,hold_slack_ns,-0.017312
 dtu_top,max_delays_ns,0.9
 dtu_top,period_ns,0.909
-dtu_top,power_mw,144.407
-dtu_top,setup_slack_ns,-0.081207
+dtu_top,power_mw,144.624
+dtu_top,setup_slack_ns,-0.016405
 dtu_top,synth_cells,36710
 dtu_top,timed_endpoints,27865
-dtu_top,wire_length_um,496334
+dtu_top,wire_length_um,502928

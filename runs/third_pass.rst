@@ -143,3 +143,45 @@ OpenRCX parasitics of the routed database. The worst setup paths at the
 end start at ``rsv_ready`` (500 ps of input budget) and fan out to the
 resolve egress's 128-bit ``spare_data`` and ``out_data`` enables (-16.3 ps
 at SS); the one hold miss is the same port into ``out_data[128]`` at FF.
+
+4  Top sign-off, first run
+--------------------------
+
+``signoff run signoff/dtu_top.toml -j 14 --record`` on the GDS above gave
+SIGNOFF FAIL: 23 checks passed, among them drc (264 of 1,320 windows),
+crossings, macros, gatesim (24 of 24), bench, coverage, mutants, levels
+(both partitions now pass) and power (144.6 mW); ir and lvs failed, and
+slack, clocks, electrical and routing stayed open under their pending rows.
+
+=============  ==============================================================
+Check          Tool's figure
+=============  ==============================================================
+ir             passed its figure: 1.35% on VDD (9.47 mV) and 1.36% on VSS,
+               against 1.5% (2.1% and 2.0% in the second pass, with M8
+               and M9 at 25 um); it failed only because the pending row
+               ``dtu_top:ir`` had nothing left to cover, and the row is
+               removed
+lvs            2 shorts (``_32409_`` to ``net5768``, ``net4532`` to
+               ``net5725``), at the ECO's route faults
+slack          setup -16.4 ps at SS (50 endpoints, ``rsv_ready`` into the
+               resolve egress); hold -17.3 ps at FF at one endpoint
+electrical     slew over 0.32 ns at 71 pins at SS, worst 0.439 ns
+clocks         port register skew 57.3 ps at SS (46 of 760 registers), and
+               clock slew at TT up to 174.6 ps at 124 pins
+routing        11 markers on M2 and M3 at the ECO's cells
+=============  ==============================================================
+
+The port register move at the tree step made the clock check worse, not
+better: the leaves that the registers joined lie up to 40 um away, and
+their clock slew at TT reached 174.6 ps against 60 ps, while 46 port
+registers still stood more than 45.5 ps from the mean (19 in the second
+pass). A next pass should leave the registers on their leaves and balance
+the port registers' branch in the tree instead; the move was not taken out
+in this pass, since the top's tree, route and ECO take 1 hour 30 minutes
+and the results here would then no longer follow from the committed
+scripts.
+
+On the routed hand-off files (``make checks CHECKS_FROM=route``): SLVT
+share PASS (highest 18.13%); flat timing FAIL, func setup -6.7 ps at SS and
+hold -19.8 ps at FF, shift mode met (setup +218.3 ps at SS, hold +3.9 ps at
+FF).
