@@ -18,15 +18,15 @@ west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
 **Status: not signed off.** The RTL is frozen (see the specification,
-section 1). `dtu_setup` and `dtu_slice` are signed off (SIGNOFF PASS, recorded
-in `runs/signoff.csv`). `dtu_top` is routed to GDS on the routed partitions'
-views and passes lvs, crossings, macros, gatesim, bench, coverage and mutants
-in its sign-off run, but misses timing (setup -81.2 ps at SS over 930
-endpoints, hold -43.0 ps at FF, removal on `rst_n` in shift mode), the port
-register skew (67.9 ps against 45.5 ps), slew at 31 pins, IR drop (2.1%
-against 1.5%) and routing (17 router markers at partition and sensor pins),
-as `runs/top_route.rst` gives. Every open item is listed in
-`signoff/pending`.
+section 1). `dtu_setup` and `dtu_slice` are signed off (SIGNOFF PASS on a
+clean rebuild, recorded in `runs/signoff.csv`). `dtu_top` is routed to GDS on
+the routed partitions' views and passes drc, ir, crossings, macros, gatesim,
+bench, coverage, mutants and levels in its sign-off run, but misses timing on
+the `rsv_ready` input (setup -16.4 ps at SS, hold -17.3 ps at FF), the port
+register skew (57.3 ps against 45.5 ps) and clock slew at moved port
+registers, slew at 71 pins, and routing (11 router markers and 2 LVS shorts
+left by the ECO's capped route), as `runs/third_pass.rst` gives. Every open
+item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,22 +43,22 @@ typical-only and carry 10% of OCV.
 | Hold, every mode and corner, dtu_setup | met | +5.2 ps (FF) | sign-off of dtu_setup, clean rebuild |
 | Setup, every mode and corner, dtu_slice | met | +7.5 ps (func SS) | sign-off of dtu_slice, clean rebuild with two ECO rounds (`runs/third_pass.rst`, section 2) |
 | Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, clean rebuild |
-| Setup, dtu_top | met | **-81.2 ps** func SS (930 endpoints), outputs **-14.2 ps** | sign-off of dtu_top, second pass (`runs/top_route.rst`, section 8) |
-| Hold, dtu_top | met | **-36.1 ps** SS, **-40.6 ps** TT, **-43.0 ps** FF (scan inputs); removal on `rst_n` **-46.5 ps** (shift FF) | sign-off of dtu_top |
-| Flat timing of the hierarchy | met | **-81.2 ps** setup (func SS), **-55.3 ps** hold (func FF) | `make flat-timing` on the routed netlists |
+| Setup, dtu_top | met | **-16.4 ps** func SS (50 endpoints, `rsv_ready`) | sign-off of dtu_top, third pass (`runs/third_pass.rst`, section 4) |
+| Hold, dtu_top | met | **-17.3 ps** FF, one endpoint (`rsv_ready` to `out_data[128]`) | sign-off of dtu_top, third pass |
+| Flat timing of the hierarchy | met | **-6.7 ps** setup (func SS), **-19.8 ps** hold (func FF); shift met | `make flat-timing CHECKS_FROM=route`, third pass |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, clean rebuild |
-| DRC and LVS, top | clean | DRC 0 markers (264 of 1,320 windows; 104,384 markers in 19 rules that stock blocks break are not judged); LVS pass; **17** router markers (`routing`) | sign-off of dtu_top |
+| DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS **2 shorts**; **11** router markers (`routing`), all from the ECO's capped route | sign-off of dtu_top, third pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.89 mV) | sign-off runs of both partitions, clean rebuild |
-| SLVT share of cells per level | at most 32% | 18.4% slice, 15.1% setup, 15.8% top (routed) | `make vt-share` |
-| Standard-cell idle power over full load | at most 15% | 12.2% (12.87 mW idle over 105.66 mW workload, standard cells at TT, routed netlists) | `make idle-power` |
-| Static IR drop, top | at most 1.5% | **2.1%** VDD, **2.0%** VSS, worst inside slice 0 | sign-off of dtu_top |
-| IR drop at the sensor's supply pins | at most 1% | 0.82% per rail | `make sensor-ir` on the top's sign-off voltage files |
-| Sensor code to req skew at the synchronizer | at most 200 ps | 179.8 ps (worst of SS, TT, FF) | `make sensor-skew` |
-| Scan shift through every chain | every chain | 4 of 4 setup, 4 of 4 slice, 24 of 24 top (routed netlists) | `make scan-shift` |
+| SLVT share of cells per level | at most 32% | highest 18.13% (routed, third pass) | `make vt-share CHECKS_FROM=route` |
+| Standard-cell idle power over full load | at most 15% | 12.2% (12.87 mW idle over 105.66 mW workload, standard cells at TT, routed netlists of the second pass; not yet run on the third) | `make idle-power` |
+| Static IR drop, top | at most 1.5% | 1.35% VDD (9.47 mV), 1.36% VSS, with M8 and M9 at a 10 um pitch | sign-off of dtu_top, third pass |
+| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make sensor-ir` on the top's sign-off voltage files, third pass |
+| Sensor code to req skew at the synchronizer | at most 200 ps | 175.8 ps (worst of SS, TT, FF) | `make sensor-skew CHECKS_FROM=route`, third pass |
+| Scan shift through every chain | every chain | 4 of 4 setup, 4 of 4 slice, 24 of 24 top (routed netlists of the second pass; not yet run on the third) | `make scan-shift` |
 | No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state` |
 | Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.56 mW setup, 30.34 mW slice, 144.4 mW top (SS-annotated workload at TT) | sign-off runs |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.57 mW setup, 30.39 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, third pass |
 
 The levels came out much larger than planned. Synthesis gives 40,055 cells per
 slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
