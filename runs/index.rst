@@ -43,6 +43,12 @@ routing.
    dtu_top, 7, clock tree (wire scaled by 1.3), "36,716", -110.7, "-19,561", -54.7 (FF), , , 233.3 x 539.5, `top route`_
    dtu_top, 8, global route (resistance-aware), "36,716", -114.9, "-19,311", -23.8 (FF), 0, , 233.3 x 539.5, `top route`_
    dtu_top, 9, sign-off (GDS after five routing passes), "36,716", -81.2, "-22,950", -43.0 (FF), 0, 17, 233.3 x 539.5, `top route`_
+   dtu_setup, 7, sign-off (clean rebuild), "14,507", +2.8, 0.0, +5.2, 0, 0, 54.4 x 90.7, `third pass`_
+   dtu_slice, 9, sign-off (clean rebuild; one ECO round), "40,055", -9.8, -509, +10.0, 0, 0, 118.6 x 118.8, `third pass`_
+   dtu_slice, 10, sign-off (two ECO rounds), "40,055", +7.5, 0.0, +10.0, 0, 0, 118.6 x 118.8, `third pass`_
+   dtu_top, 10, clock tree, "36,716", -86.0, "-17,398", -60.2 (FF), , , 233.3 x 539.5, `third pass`_
+   dtu_top, 11, detailed route (ECO input), "36,716", -62.4, "-6,799", -23.5 (FF), 0, 0, 233.3 x 539.5, `third pass`_
+   dtu_top, 12, sign-off (ECO route capped at four passes), "36,716", -16.4, -297, -17.3 (FF), 0, 11, 233.3 x 539.5, `third pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -55,6 +61,7 @@ check of run 3 of each partition.
 .. _partition clock and route: partition_clock_route.rst
 .. _partition route: partition_route.rst
 .. _top route: top_route.rst
+.. _third pass: third_pass.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.
