@@ -50,7 +50,7 @@ typical-only and carry 10% of OCV.
 | DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS **2 shorts**; **11** router markers (`routing`), all from the ECO's capped route | sign-off of dtu_top, third pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.89 mV) | sign-off runs of both partitions, clean rebuild |
 | SLVT share of cells per level | at most 32% | highest 18.13% (routed, third pass) | `make vt-share CHECKS_FROM=route` |
-| Standard-cell idle power over full load | at most 15% | 12.2% (12.87 mW idle over 105.66 mW workload, standard cells at TT, routed netlists of the second pass; not yet run on the third) | `make idle-power` |
+| Standard-cell idle power over full load | at most 15% | 12.1% (12.80 mW idle over 105.78 mW workload, standard cells at TT, routed netlists of the third pass, first top run) | `make idle-power CHECKS_FROM=route` |
 | Static IR drop, top | at most 1.5% | 1.35% VDD (9.47 mV), 1.36% VSS, with M8 and M9 at a 10 um pitch | sign-off of dtu_top, third pass |
 | IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make sensor-ir` on the top's sign-off voltage files, third pass |
 | Sensor code to req skew at the synchronizer | at most 200 ps | 175.8 ps (worst of SS, TT, FF) | `make sensor-skew CHECKS_FROM=route`, third pass |
