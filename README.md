@@ -54,7 +54,7 @@ typical-only and carry 10% of OCV.
 | Static IR drop, top | at most 1.5% | 1.35% VDD (9.47 mV), 1.36% VSS, with M8 and M9 at a 10 um pitch | sign-off of dtu_top, third pass |
 | IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make sensor-ir` on the top's sign-off voltage files, third pass |
 | Sensor code to req skew at the synchronizer | at most 200 ps | 175.8 ps (worst of SS, TT, FF) | `make sensor-skew CHECKS_FROM=route`, third pass |
-| Scan shift through every chain | every chain | 4 of 4 setup, 4 of 4 slice, 24 of 24 top (routed netlists of the second pass; not yet run on the third) | `make scan-shift` |
+| Scan shift through every chain | every chain | 4 of 4 setup, 4 of 4 slice, 24 of 24 top (routed netlists of the third pass) | `make scan-shift` |
 | No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state` |
 | Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
