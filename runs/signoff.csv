@@ -116,4 +116,4 @@ dtu_top,power_mw,144.624
 dtu_top,setup_slack_ns,-0.016405
 dtu_top,synth_cells,36710
 dtu_top,timed_endpoints,27865
-dtu_top,wire_length_um,502928
+dtu_top,wire_length_um,502929

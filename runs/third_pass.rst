@@ -185,3 +185,29 @@ On the routed hand-off files (``make checks CHECKS_FROM=route``): SLVT
 share PASS (highest 18.13%); flat timing FAIL, func setup -6.7 ps at SS and
 hold -19.8 ps at FF, shift mode met (setup +218.3 ps at SS, hold +3.9 ps at
 FF).
+
+5  ECO route of eight passes and the second top sign-off run
+------------------------------------------------------------
+
+The top's ECO was run again with its route allowed eight passes
+(``ECO_SETTINGS_dtu_top``). The repair came out the same (it is
+deterministic at pinned threads); the route went 18,352, 1,747, 1,198, 48,
+13, 13, 2 and 2 faults in 55 minutes, and the flow's timing did not move
+(setup -16.3 ps at SS, hold -17.0 ps at FF on OpenRCX).
+
+.. code-block:: text
+
+   violation type: Metal Spacing  bbox = (88.9380, 255.0960) - (88.9510, 255.1140) on Layer M2
+   violation type: Metal Spacing  bbox = (88.9380, 299.3400) - (88.9510, 299.3580) on Layer M2
+
+The two left are a top M2 wire of ``net4479`` against the setup
+partition's edge; a keep-out of one M2 pitch along the partitions' edges
+would remove them, and was not tried in this pass.
+
+The second sign-off run (``-j 15``) passed lvs this time (its only miss was
+the pending row ``dtu_top:lvs``, which is removed), kept the two routing
+markers open under ``dtu_top:routing``, and gave the same slack, clock and
+slew figures as the first. On the same netlists ``make scan-shift`` passed
+every chain (24 of 24 at the top, 4 of 4 in each partition). ``make
+idle-power CHECKS_FROM=route`` ran on the first ECO run's netlist and read
+12.1% (12.80 mW over 105.78 mW); it was not run again on the second.

@@ -20,13 +20,13 @@ and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 **Status: not signed off.** The RTL is frozen (see the specification,
 section 1). `dtu_setup` and `dtu_slice` are signed off (SIGNOFF PASS on a
 clean rebuild, recorded in `runs/signoff.csv`). `dtu_top` is routed to GDS on
-the routed partitions' views and passes drc, ir, crossings, macros, gatesim,
-bench, coverage, mutants and levels in its sign-off run, but misses timing on
-the `rsv_ready` input (setup -16.4 ps at SS, hold -17.3 ps at FF), the port
-register skew (57.3 ps against 45.5 ps) and clock slew at moved port
-registers, slew at 71 pins, and routing (11 router markers and 2 LVS shorts
-left by the ECO's capped route), as `runs/third_pass.rst` gives. Every open
-item is listed in `signoff/pending`.
+the routed partitions' views and passes drc, lvs, ir, crossings, macros,
+gatesim, bench, coverage, mutants and levels in its sign-off run, but misses
+timing on the `rsv_ready` input (setup -16.4 ps at SS, hold -17.3 ps at FF),
+the port register skew (57.3 ps against 45.5 ps) and clock slew at moved port
+registers, slew at 71 pins, and routing (2 M2 spacing markers at the setup
+partition's edge), as `runs/third_pass.rst` gives. Every open item is listed
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,10 +47,10 @@ typical-only and carry 10% of OCV.
 | Hold, dtu_top | met | **-17.3 ps** FF, one endpoint (`rsv_ready` to `out_data[128]`) | sign-off of dtu_top, third pass |
 | Flat timing of the hierarchy | met | **-6.7 ps** setup (func SS), **-19.8 ps** hold (func FF); shift met | `make flat-timing CHECKS_FROM=route`, third pass |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, clean rebuild |
-| DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS **2 shorts**; **11** router markers (`routing`), all from the ECO's capped route | sign-off of dtu_top, third pass |
+| DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS pass; **2** router markers (`routing`, M2 at the setup partition's edge) | second sign-off run of dtu_top, third pass (`runs/third_pass.rst`, section 5) |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.89 mV) | sign-off runs of both partitions, clean rebuild |
 | SLVT share of cells per level | at most 32% | highest 18.13% (routed, third pass) | `make vt-share CHECKS_FROM=route` |
-| Standard-cell idle power over full load | at most 15% | 12.1% (12.80 mW idle over 105.78 mW workload, standard cells at TT, routed netlists of the third pass, first top run) | `make idle-power CHECKS_FROM=route` |
+| Standard-cell idle power over full load | at most 15% | 12.1% (12.80 mW idle over 105.78 mW workload, standard cells at TT, routed netlists of the third pass, first ECO run of the top) | `make idle-power CHECKS_FROM=route` |
 | Static IR drop, top | at most 1.5% | 1.35% VDD (9.47 mV), 1.36% VSS, with M8 and M9 at a 10 um pitch | sign-off of dtu_top, third pass |
 | IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make sensor-ir` on the top's sign-off voltage files, third pass |
 | Sensor code to req skew at the synchronizer | at most 200 ps | 175.8 ps (worst of SS, TT, FF) | `make sensor-skew CHECKS_FROM=route`, third pass |
