@@ -211,3 +211,12 @@ slew figures as the first. On the same netlists ``make scan-shift`` passed
 every chain (24 of 24 at the top, 4 of 4 in each partition). ``make
 idle-power CHECKS_FROM=route`` ran on the first ECO run's netlist and read
 12.1% (12.80 mW over 105.78 mW); it was not run again on the second.
+
+A third run on the same GDS with the updated pending list gave SIGNOFF
+OPEN: 25 checks passed (lvs and drc among them), and routing, slack, clocks
+and electrical stayed open under their rows, with the figures above.
+
+.. code-block:: text
+
+   SIGNOFF OPEN dtu_top (not signed off): 25 passed; open: routing, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record

@@ -25,8 +25,9 @@ gatesim, bench, coverage, mutants and levels in its sign-off run, but misses
 timing on the `rsv_ready` input (setup -16.4 ps at SS, hold -17.3 ps at FF),
 the port register skew (57.3 ps against 45.5 ps) and clock slew at moved port
 registers, slew at 71 pins, and routing (2 M2 spacing markers at the setup
-partition's edge), as `runs/third_pass.rst` gives. Every open item is listed
-in `signoff/pending`.
+partition's edge), as `runs/third_pass.rst` gives: its last sign-off run
+reads SIGNOFF OPEN with 25 checks passed. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
