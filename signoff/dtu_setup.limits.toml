@@ -23,3 +23,7 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw.fakeram7_128x64 = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5100

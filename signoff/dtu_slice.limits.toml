@@ -23,3 +23,7 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 14400

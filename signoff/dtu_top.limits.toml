@@ -92,3 +92,7 @@ macro_mw.thermal_droop_sensor = 0.2
 [[goal]]
 figure = "bench_quads_per_cycle"
 min = 3.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 129000
