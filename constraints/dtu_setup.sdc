@@ -27,9 +27,10 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
-# Shift mode holds scan_en and test_mode on for the whole shift.
+# Shift mode holds test_mode on. scan_en is left free and timed as an input
+# of the shift clock (Partition ports below), so that the change from shift
+# to capture and back is signed off at the shift clock.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -72,12 +73,12 @@ set_output_delay {*}$outside -min 0.0          $outputs
 
 # The flow leaves scan_en and test_mode free, so that shift paths get hold
 # repair. test_mode is static and is timed from the clock edge. scan_en is
-# timed as in shift mode: six core cycles stand for the 5 ns shift period,
-# and its input delay is the shift budget plus the difference (454 ps).
+# timed as in shift mode, without an exception: there it has the 5 ns shift
+# period less its 70% budget (1,500 ps) to reach its registers, and here an
+# input delay of the core period less those 1,500 ps (-591 ps) gives it the
+# same time at the core clock. Its hold check is the same in both.
 if {$mode eq "flow"} {
-  set shift_lead [expr {6 * $period - 5000.0}]
+  set scan_en_time [expr {5000.0 - 0.70 * 5000.0}]
   set_input_delay {*}$outside -max 0.0 [get_ports test_mode]
-  set_input_delay {*}$outside -max [expr {0.70 * 5000.0 + $shift_lead}] [get_ports scan_en]
-  set_multicycle_path -setup 6 -from [get_ports scan_en]
-  set_multicycle_path -hold  5 -from [get_ports scan_en]
+  set_input_delay {*}$outside -max [expr {$period - $scan_en_time}] [get_ports scan_en]
 }

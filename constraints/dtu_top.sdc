@@ -33,9 +33,11 @@ if {$mode eq "func"} {
 if {$mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
 }
-# Shift mode holds scan_en and test_mode on, which also opens every root gate.
+# Shift mode holds test_mode on, which also opens every root gate. scan_en is
+# left free and timed as an input of the shift clock with the test ports'
+# 2.0 ns budget (Core ports below), so that the change from shift to capture
+# and back is signed off at the shift clock.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -114,18 +116,16 @@ if {$mode ne "shift"} {
   set_input_delay  {*}$core_outside -min 0.0           [get_ports {scan_en test_mode}]
 }
 
-# The flow times scan_en as in shift mode: six core cycles stand for the
-# 5 ns shift period, and its input delay is the shift budget plus the
-# difference (454 ps). This holds only for a tester that stops clk for five
-# edges after each scan_en change (make formal, scan enable), a rule that
-# the specification does not state.
+# The flow times scan_en as in shift mode, without a multicycle: there it
+# has the 5 ns shift period less its 2.0 ns budget (3,000 ps) to reach its
+# registers, and here an input delay of the core period less those 3,000 ps
+# (-2,091 ps) gives it the same time at the core clock. Its hold check is the
+# same in both.
 if {$mode eq "flow"} {
-  set shift_lead [expr {6 * $core_period - 5000.0}]
-  set_input_delay {*}$core_outside -max [expr {2000.0 + $shift_lead}] [get_ports scan_en]
-  set_multicycle_path -setup 6 -from [get_ports scan_en] -to [all_registers -clock clk]
-  set_multicycle_path -hold  5 -from [get_ports scan_en] -to [all_registers -clock clk]
-  # The flow times scan_en against clk only. The hclk chain shifts in shift
-  # mode, where both clocks share one period and sign-off times it.
+  set scan_en_time [expr {5000.0 - 2000.0}]
+  set_input_delay {*}$core_outside -max [expr {$core_period - $scan_en_time}] [get_ports scan_en]
+  # The flow times scan_en against clk only. The hclk chain's registers are
+  # timed from it in shift mode, where both clocks share one period.
   set_false_path -from [get_ports scan_en] -to [all_registers -clock hclk]
 }
 

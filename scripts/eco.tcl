@@ -110,7 +110,10 @@ puts "eco: $stacks rail via stacks added"
 # rest of the routed block.
 set repair_args [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) \
   : "-setup -hold -setup_margin 2 -hold_margin 4 -repair_tns 100 -max_passes 10000"}]
-set repair [expr {[llength $repair_args] && [worst_slack] < 0.0}]
+# ECO_TRIGGER (ps) repairs a level whose worst slack is under it, so that a
+# partition can keep the margin that flat timing takes off its hold.
+set trigger [expr {[info exists ::env(ECO_TRIGGER)] ? $::env(ECO_TRIGGER) : 0.0}]
+set repair [expr {[llength $repair_args] && [worst_slack] < $trigger}]
 set level_eco $::env(SCRIPTS_DIR)/${level}_eco.tcl
 # ECO_LEVEL_EDITS=0 leaves the level's own edits out, for a second round on
 # a database that has them already.
