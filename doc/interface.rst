@@ -462,17 +462,20 @@ Port              Dir     Width  Description
 
 The handshake is unclocked and four-phase: ``req`` rises with a code held,
 ``ack`` rises, ``req`` falls, ``ack`` falls. ``req`` passes a two-flop
-synchronizer on the ungated ``clk``, and ``ack`` is a register that follows
-the synchronized ``req``. Counting the first ``clk`` edge that samples ``req``
-high as edge 1, the synchronized ``req`` rises at edge 2, and ``code`` is
-captured and ``ack`` rises at edge 3. Counted in the same way from the first
-edge that samples ``req`` low, ``ack`` falls at edge 3, one ``clk`` cycle after
-the synchronized ``req`` falls. A code is captured only at an edge where the synchronized
-``req`` is high and ``ack`` is low. During a core reset ``ack`` follows the
-synchronized ``req`` without capturing, so a ``req`` still high when the reset
-ends is already acknowledged, and the next capture waits for ``req`` to fall
-and rise again. The skew between ``code`` and ``req`` at the synchronizer must
-be at most 200 ps.
+synchronizer on the ungated ``clk``, a ``captured`` flop follows the
+synchronized ``req``, and ``ack`` is a register that follows ``captured``.
+Counting the first ``clk`` edge that samples ``req`` high as edge 1, the
+synchronized ``req`` rises at edge 2, ``code`` is captured at edge 3 and
+``ack`` rises at edge 4. Counted in the same way from the first edge that
+samples ``req`` low, ``ack`` falls at edge 4, two ``clk`` cycles after the
+synchronized ``req`` falls. A code is captured only at an edge where the
+synchronized ``req`` is high and ``captured`` and ``ack`` are low, so no code
+is captured at the edge that raises ``ack`` or while ``ack`` is high, and
+``code`` may change as soon as the sensor sees ``ack``. During a core reset
+``captured`` and ``ack`` follow the synchronized ``req`` without capturing, so
+a ``req`` still high when the reset ends is already acknowledged, and the
+next capture waits for ``req`` to fall and rise again. The skew between
+``code`` and ``req`` at the synchronizer must be at most 200 ps.
 
 7.2  Threshold flag
 ~~~~~~~~~~~~~~~~~~~

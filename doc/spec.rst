@@ -738,13 +738,16 @@ Status crosses from ``clk`` to ``hclk`` as repeated four-phase snapshots, so a
 register read returns a whole snapshot that lags the core by at most the time
 given in section 5.4.
 
-The sensor ``req`` passes a two-flop synchronizer on the ungated ``clk``, and
-``ack`` is a register that follows the synchronized ``req``, also during a
-core reset. A code is captured when the synchronized ``req`` is high while
-``ack`` is still low, so a ``req`` that is still high when a core reset ends has
-already been acknowledged, and a code that the sensor no longer holds is never
-taken. The edge-by-edge timing is given in the Lakebed-DTU Interface, section
-7.1.
+The sensor ``req`` passes a two-flop synchronizer on the ungated ``clk``. A
+``captured`` flop follows the synchronized ``req``, and ``ack`` is a register
+that follows ``captured``, so ``ack`` rises one cycle after the capture edge.
+Both follow the request also during a core reset. A code is captured when the
+synchronized ``req`` is high while ``captured`` and ``ack`` are still low. A
+``req`` that is still high when a core reset ends has therefore already been
+acknowledged, a code that the sensor no longer holds is never taken, and the
+capture enable is low whenever ``ack`` is high and in the cycle at whose edge
+``ack`` rises, so the sensor's answer to ``ack`` never races the capture. The
+edge-by-edge timing is given in the Lakebed-DTU Interface, section 7.1.
 
 6.4  Scan
 ~~~~~~~~~

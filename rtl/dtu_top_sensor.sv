@@ -18,6 +18,7 @@ module dtu_top_sensor (
 );
 
   logic req_sync;
+  logic captured;
   logic capture;
 
   // ---------------------------------------------------------------- request
@@ -27,14 +28,16 @@ module dtu_top_sensor (
     .q   (req_sync)
   );
 
-  // The acknowledge follows the synchronized request, also during core reset. A
-  // request still high when the reset ends is then already acknowledged, so the
-  // next capture waits for the sensor to drop it and offer a fresh code.
+  // The acknowledge follows the synchronized request one cycle late, also
+  // during core reset, so the code is taken at the edge before ack rises and the
+  // sensor's answer to ack never races the capture. A request still high when
+  // the reset ends is already acknowledged and waits for a fresh code.
   always_ff @(posedge clk) begin
-    sensor_ack <= req_sync;
+    captured   <= req_sync;
+    sensor_ack <= captured;
   end
 
-  assign capture = req_sync & !sensor_ack;
+  assign capture = req_sync & !captured & !sensor_ack;
 
   // ---------------------------------------------------------------- reading
   always_ff @(posedge clk) begin
