@@ -53,14 +53,16 @@ module sensor_handshake (
   logic       ack_last;
   logic       rst_last;
   logic [7:0] count_last;
+  logic       capture_last;
+  logic       took_reading_last     = 1'b0;
   logic [9:0] offered_code;
   logic       request_captured      = 1'b0;
   logic       acknowledged_in_reset = 1'b0;
   logic       request_start;
-  logic       captured;
+  logic       took_reading;
 
   assign request_start = (phase == HOLD) & (phase_last != HOLD);
-  assign captured      = (cycles != 3'd0) & rst_last & (reading_count != count_last);
+  assign took_reading  = (cycles != 3'd0) & rst_last & (reading_count != count_last);
 
   always_ff @(posedge clk) begin
     if (cycles != 3'd7) begin
@@ -76,21 +78,24 @@ module sensor_handshake (
     ack_last           <= sensor_ack;
     rst_last           <= rst_core_n;
     count_last         <= reading_count;
-    if ((cycles >= 3'd4) && !rst_last && !ack_last && sensor_ack) begin
+    capture_last       <= dut.capture;
+    took_reading_last  <= took_reading;
+    if ((cycles >= 3'd5) && !rst_last && !ack_last && sensor_ack) begin
       acknowledged_in_reset <= 1'b1;
     end
     if (request_start) begin
       offered_code     <= code;
       request_captured <= 1'b0;
-    end else if (captured) begin
+    end else if (took_reading) begin
       request_captured <= 1'b1;
     end
   end
 
   // ---------------------------------------------------------------- power-up
-  // The synchronizer and acknowledge flops have no reset and may show a false
-  // ack at power-up. The sensor must keep req low for the first three edges,
-  // while they fill from req, and the core reset covers the first two edges.
+  // The synchronizer, captured and acknowledge flops have no reset and may show
+  // a false ack for the first four edges. The sensor keeps req low for the first
+  // three edges and raises it only on a low ack, and the core reset covers the
+  // first two edges.
   always_comb begin
     if (cycles < 3'd3) begin
       assume (phase == IDLE);
@@ -141,18 +146,35 @@ module sensor_handshake (
 
   // ---------------------------------------------------------------- capture edge
   // A capture at the previous edge shows here as a new reading count. The code
-  // must not have moved in the cycle before that edge, and may move in the
-  // cycle after it only as the sensor's answer to the ack that the same edge
-  // raised. That answer crosses the ack flop, the sensor and the code route,
-  // which is the one loop that the hold exception leaves to the layout.
+  // must not have moved in the cycle before that edge nor in the cycle after
+  // it, and ack rises one edge after the capture.
   always_comb begin
-    if (captured) begin
-      assert (phase_last == HOLD);
-      assert (code_before == code_last);
-      assert (!ack_last && sensor_ack);
-      assert (code == code_last || (phase_last == HOLD && !ack_last && sensor_ack));
-      assert (reading_code == offered_code);
-      assert (!request_captured);
+    if (took_reading) begin
+      capture_in_hold:          assert (phase_last == HOLD);
+      code_settled_at_capture:  assert (code_before == code_last);
+      code_held_after_capture:  assert (code == code_last);
+      ack_low_at_capture:       assert (!ack_last && !sensor_ack);
+      reading_is_offered_code:  assert (reading_code == offered_code);
+      one_capture_per_request:  assert (!request_captured);
+    end
+    if (took_reading_last) begin
+      ack_after_capture:        assert (sensor_ack);
+    end
+  end
+
+  // ---------------------------------------------------------------- capture enable
+  // The code pins' hold exception also covers the loop from the ack flop
+  // through the sensor back to the capture register. That loop needs no hold
+  // check while the capture enable is low in every cycle with ack high and in
+  // the cycle whose closing edge raises ack. The check starts at the third
+  // edge: before it, power-up values may raise capture, but the core reset
+  // loads zero into the capture register.
+  always_comb begin
+    if (cycles >= 3'd2) begin
+      ack_masks_capture: assert (!(dut.capture && sensor_ack));
+    end
+    if (cycles >= 3'd3 && !ack_last && sensor_ack) begin
+      ack_edge_masks_capture: assert (!capture_last);
     end
   end
 
@@ -160,7 +182,7 @@ module sensor_handshake (
   // ack changes only while the sensor waits for that change, so the sensor
   // never samples it near an edge.
   always_comb begin
-    if (cycles >= 3'd4) begin
+    if (cycles >= 3'd5) begin
       if (!ack_last && sensor_ack) begin
         assert (phase_last == HOLD);
       end
@@ -174,8 +196,8 @@ module sensor_handshake (
   // A capture, and a capture after a request that a core reset acknowledged
   // without taking its code.
   always_comb begin
-    cover (captured);
-    cover (captured && acknowledged_in_reset);
+    cover (took_reading);
+    cover (took_reading && acknowledged_in_reset);
   end
 
 endmodule

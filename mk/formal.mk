@@ -35,22 +35,37 @@ formal:
 # Bad inputs
 # ============================================================================
 # Each case changes one line of a copy of the RTL (or the tester rule) and
-# must give a counterexample of its proof. A case whose change does not apply,
-# or whose run ends in an error instead of a failed assertion, fails.
+# must give a counterexample of its proof, at the named assertion where one is
+# given. A case whose change does not apply, or whose run ends in an error
+# instead of that failed assertion, fails.
 #   capture_after_ack     capture no longer waits for ack to be low
+#   capture_at_ack_edge   capture still enabled in the cycle that raises ack
+#   ack_at_capture_edge   ack raised at the capture edge, the old race
 #   ack_low_in_reset      ack dropped during core reset (the old handshake)
 #   error_kept_in_reset   the first ERROR cycle survives hresetn
 #   ready_not_forced      ahb_hreadyout loses its path from hresetn
 #   tester_four_edges     the tester clocks the fifth edge after a change
-FORMAL_BAD := capture_after_ack ack_low_in_reset error_kept_in_reset ready_not_forced tester_four_edges
+FORMAL_BAD := capture_after_ack capture_at_ack_edge ack_at_capture_edge ack_low_in_reset error_kept_in_reset ready_not_forced tester_four_edges
 
 formal_proof_capture_after_ack    := sensor_handshake
 formal_file_capture_after_ack     := dtu_top_sensor.sv
-formal_change_capture_after_ack   := s/assign capture = req_sync & !sensor_ack;/assign capture = req_sync;/
+formal_change_capture_after_ack   := s/assign capture = req_sync & !captured & !sensor_ack;/assign capture = req_sync;/
+formal_expect_capture_after_ack   := ack_masks_capture
+
+formal_proof_capture_at_ack_edge  := sensor_handshake
+formal_file_capture_at_ack_edge   := dtu_top_sensor.sv
+formal_change_capture_at_ack_edge := s/assign capture = req_sync & !captured & !sensor_ack;/assign capture = req_sync \& !sensor_ack;/
+formal_expect_capture_at_ack_edge := ack_edge_masks_capture
+
+formal_proof_ack_at_capture_edge  := sensor_handshake
+formal_file_ack_at_capture_edge   := dtu_top_sensor.sv
+formal_change_ack_at_capture_edge := s/sensor_ack <= captured;/sensor_ack <= req_sync;/
+formal_expect_ack_at_capture_edge := ack_edge_masks_capture
 
 formal_proof_ack_low_in_reset     := sensor_handshake
 formal_file_ack_low_in_reset      := dtu_top_sensor.sv
-formal_change_ack_low_in_reset    := s/sensor_ack <= req_sync;/sensor_ack <= req_sync \& rst_core_n;/
+formal_change_ack_low_in_reset    := s/sensor_ack <= captured;/sensor_ack <= captured \& rst_core_n;/
+formal_expect_ack_low_in_reset    := ack_after_capture
 
 formal_proof_error_kept_in_reset  := bus_reset
 formal_file_error_kept_in_reset   := dtu_top_ahb.sv
@@ -77,8 +92,8 @@ formal_bad_case = \
     $(FORMAL_SBY) -d $(FORMAL_DIR)/bad_$(1) formal/$(formal_proof_$(1)).sby bad > $$log 2>&1 || status=$$?; \
   fi; \
   result=$$(head -c 4 $(FORMAL_DIR)/bad_$(1)/status 2> /dev/null); \
-  if [ $$status -eq 2 ] && [ "$$result" = "FAIL" ] && grep -q "failed assertion" $$log; then \
-    echo "$(1): counterexample as expected, $$(grep -m 1 -o 'failed assertion .*' $$log | sed 's/.* at //')"; \
+  if [ $$status -eq 2 ] && [ "$$result" = "FAIL" ] && grep -q "failed assertion .*$(formal_expect_$(1))" $$log; then \
+    echo "$(1): counterexample as expected, $$(grep -m 1 -o 'failed assertion .*$(formal_expect_$(1)).*' $$log | sed -e 's/failed assertion [^ ]*_witness_[^ ]* at //' -e 's/failed assertion [^ ]*\.//')"; \
   else \
     echo "$(1): no counterexample (sby status $$status, $${result:-no result})"; \
     tail -n 3 $$log; \
