@@ -182,9 +182,11 @@ set_false_path -hold -from [get_ports hresetn] -to [all_registers -clock hclk]
 set_max_delay 900.0 -ignore_clock_latency -through [get_pins {u_sensor/req u_sensor/code[*]}]
 
 # No hold relation exists for the unclocked sensor outputs. A code is
-# captured only at the edge that raises ack, from a code held since before
-# req rose (make formal, sensor handshake). The loop from the ack register
-# through the sensor back to the capture register is not timed.
+# captured one edge before ack rises, from a code held since before req rose
+# and until after the capture edge. The loop from the ack register through
+# the sensor back to the capture register needs no hold check, because the
+# capture enable is low in every cycle with ack high and in the cycle whose
+# edge raises ack (make formal, sensor handshake).
 set_false_path -hold -through [get_pins {u_sensor/req u_sensor/code[*]}]
 
 # The sensor samples ack without a clock, so its path is bounded.
