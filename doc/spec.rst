@@ -639,9 +639,14 @@ Clock     Mode func  Mode shift  Entry                  Logic
 ``hclk``  2.0 ns     5.0 ns      north edge             AHB-Lite slave and registers
 ========  =========  ==========  =====================  ==================================
 
-In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and each chain stays in
-one clock domain. Clock uncertainty is 25 ps for setup and 8 ps for hold, and
-sign-off adds 5% OCV.
+In mode ``shift``, ``test_mode`` is 1 and each chain stays in one clock
+domain. The tester launches every change of ``scan_en`` on the shift clock, at
+most 2.0 ns after a shift clock edge, so the change from shift to capture and
+back is timed at the shift clock. At the top ``scan_en`` has the test ports'
+2.0 ns budget (section 8.2), and at a partition it arrives at 70% of the 5 ns
+shift period (section 8.1). The build times ``scan_en`` at ``clk`` with the
+same time to its flops and no multicycle. Clock uncertainty is 25 ps for setup
+and 8 ps for hold, and sign-off adds 5% OCV.
 
 6.2  Clock gating and wake-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -772,6 +777,11 @@ Total                      24
 
 In RTL the top's own four ``scan_out`` bits are tied 0. A scan shift
 simulation through every chain checks the stitched netlist.
+
+``scan_en`` is 1 while the chains shift and 0 for a capture. It is not held
+constant in mode ``shift``: each change comes from the tester at most 2.0 ns
+after a shift clock edge and is timed as an input of the shift clock (section
+6.1), so no exception applies to it.
 
 -------------------------
 7  Throughput and Latency
