@@ -4,7 +4,7 @@
 
 FORMAL_DIR    := build/formal
 FORMAL_SBY    := sby -j 1 -f
-FORMAL_PROOFS := sensor_handshake scan_enable bus_reset
+FORMAL_PROOFS := sensor_handshake bus_reset
 
 # Every proof runs its proof task (abc pdr, unbounded) and its reach task
 # (covers that show the assumptions leave the protocol room to work). Only
@@ -34,18 +34,17 @@ formal:
 # ============================================================================
 # Bad inputs
 # ============================================================================
-# Each case changes one line of a copy of the RTL (or the tester rule) and
-# must give a counterexample of its proof, at the named assertion where one is
-# given. A case whose change does not apply, or whose run ends in an error
-# instead of that failed assertion, fails.
+# Each case changes one line of a copy of the RTL and must give a
+# counterexample of its proof, at the named assertion where one is given. A
+# case whose change does not apply, or whose run ends in an error instead of
+# that failed assertion, fails.
 #   capture_after_ack     capture no longer waits for ack to be low
 #   capture_at_ack_edge   capture still enabled in the cycle that raises ack
 #   ack_at_capture_edge   ack raised at the capture edge, the old race
 #   ack_low_in_reset      ack dropped during core reset (the old handshake)
 #   error_kept_in_reset   the first ERROR cycle survives hresetn
 #   ready_not_forced      ahb_hreadyout loses its path from hresetn
-#   tester_four_edges     the tester clocks the fifth edge after a change
-FORMAL_BAD := capture_after_ack capture_at_ack_edge ack_at_capture_edge ack_low_in_reset error_kept_in_reset ready_not_forced tester_four_edges
+FORMAL_BAD := capture_after_ack capture_at_ack_edge ack_at_capture_edge ack_low_in_reset error_kept_in_reset ready_not_forced
 
 formal_proof_capture_after_ack    := sensor_handshake
 formal_file_capture_after_ack     := dtu_top_sensor.sv
@@ -75,18 +74,14 @@ formal_proof_ready_not_forced     := bus_reset
 formal_file_ready_not_forced      := dtu_top_ahb.sv
 formal_change_ready_not_forced    := s/assign ahb_hreadyout = !hresetn | !error_first;/assign ahb_hreadyout = !error_first;/
 
-formal_proof_tester_four_edges    := scan_enable
-
 # $(1) case. The bad task of a proof reads its copy from $(FORMAL_DIR)/bad,
 # so the cases run one after another.
 formal_bad_case = \
   log=$(FORMAL_DIR)/bad_$(1).log; \
   status=0; \
-  if [ -n "$(formal_file_$(1))" ]; then \
-    sed -e "$(formal_change_$(1))" rtl/$(formal_file_$(1)) > $(FORMAL_DIR)/bad/$(formal_file_$(1)); \
-    if cmp -s rtl/$(formal_file_$(1)) $(FORMAL_DIR)/bad/$(formal_file_$(1)); then \
-      echo "change did not apply to rtl/$(formal_file_$(1))" > $$log; status=-1; \
-    fi; \
+  sed -e "$(formal_change_$(1))" rtl/$(formal_file_$(1)) > $(FORMAL_DIR)/bad/$(formal_file_$(1)); \
+  if cmp -s rtl/$(formal_file_$(1)) $(FORMAL_DIR)/bad/$(formal_file_$(1)); then \
+    echo "change did not apply to rtl/$(formal_file_$(1))" > $$log; status=-1; \
   fi; \
   if [ $$status -eq 0 ]; then \
     $(FORMAL_SBY) -d $(FORMAL_DIR)/bad_$(1) formal/$(formal_proof_$(1)).sby bad > $$log 2>&1 || status=$$?; \

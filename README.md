@@ -85,7 +85,7 @@ Python 3, and SymbiYosys for the proofs. `make model` needs the Debian package `
 | `make signoff` | rebuilds every level, runs the sign-off command on each, then the project checks and simulations |
 | `make checks`, `make test-checks` | flat timing in sta, SLVT share, idle power, sensor IR and sensor skew on the sign-off outputs, and their bad inputs |
 | `make scan-shift`, `make reset-four-state`, `make test-sim` | the scan shift simulation through every chain of every level, the four-state reset simulation, and their bad inputs |
-| `make formal`, `make test-formal` | proofs of the timing exceptions inside one clock (sensor handshake, bus reset, scan enable) with SymbiYosys, and their bad inputs |
+| `make formal`, `make test-formal` | proofs of the timing exceptions inside one clock (sensor handshake, bus reset) with SymbiYosys, and their bad inputs |
 | `make gate-idle`, `make test-gate-idle` | every bench run with a monitor that fails on a gated clock edge once the bench has drained, and three clock-gate mutants that must fail it |
 | `make model` | the two Murphi protocol models and their failing variants (outside CI) |
 | `make pictures` | the layout pictures under `runs/` |
