@@ -915,11 +915,25 @@ Slice, quad handshake to ``cov_valid``           7 cycles, 8 for a boundary quad
 Top, slice ``cov_valid`` to port ``cov_valid``   2 cycles                            3 cycles
 ===============================================  ==================================  =================
 
-The far slices take one more top register stage on each side (section 8.1).
-The testbench run latency, with single quads into each slice, plain and
-boundary, measured a worst unloaded latency of 15 cycles on slices 0 and 3, for
-plain and boundary quads alike, and 14 cycles on slices 1 and 2. The testbench
-asserts the limit for every slice, with and without split.
+The far slices take one more top register stage on each side (section 8.1),
+and their entry stage also hides the cycle in which the slice wakes. A quad's
+latency is the sum of the shares and one more edge, at which the port takes
+the result. It is listed below for each slice and quad kind.
+
+=============  ==============  ============================  ==============
+Quad           Slices 1 and 2  Slices 1 and 2, slice waking  Slices 0 and 3
+=============  ==============  ============================  ==============
+Plain          12 cycles       13 cycles                     14 cycles
+Boundary       13 cycles       14 cycles                     15 cycles
+=============  ==============  ============================  ==============
+
+The worst case is a boundary quad to slice 0 or 3. The testbench run latency
+checks the exact latency of single quads into every slice, plain and boundary,
+with the slice waking, and of plain quads into awake slices. It also compares
+the worst unloaded latency that it measures for each slice and quad kind with
+the largest entry of the table for that slice and kind, and asserts the limit
+of 16 cycles for every quad. The boundary entry of an awake near slice follows
+from the shares and is not measured on its own.
 
 7.6  Buffers and port ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -84,6 +84,7 @@ CTRL_IDLE_WINDOW  = 0x1D
 CTRL_RESULT_RUN   = 0x1E
 CTRL_TEST_MODE    = 0x1F
 CTRL_RESULT_TIME  = 0x20
+CTRL_LATENCY_SPEC = 0x21
 
 READ_ERROR    = 1 << 2
 READ_AT_MOST  = 1 << 3
@@ -671,6 +672,12 @@ def build_latency():
     case.ctrl_entry(CTRL_LATENCY, address=1)
     layout = layout_vertical_seam
     beats = 0
+
+    # worst unloaded latency of each slice and quad kind
+    for slice_number in range(4):
+        for boundary in (0, 1):
+            case.ctrl_entry(CTRL_LATENCY_SPEC, flags=boundary, aux=slice_number,
+                            data=unloaded_latency(slice_number, boundary, waking=True))
 
     # single quads into each slice, plain and boundary
     for split in (0, 1):

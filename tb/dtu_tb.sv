@@ -65,6 +65,7 @@ module dtu_tb;
   localparam logic [7:0] CTRL_RESULT_RUN   = 8'h1E;
   localparam logic [7:0] CTRL_TEST_MODE    = 8'h1F;
   localparam logic [7:0] CTRL_RESULT_TIME  = 8'h20;
+  localparam logic [7:0] CTRL_LATENCY_SPEC = 8'h21;
   localparam real        QUADS_PER_CYCLE_MIN = 3.2;
 
   localparam logic [1:0] KIND_QUAD      = 2'd0;
@@ -213,6 +214,8 @@ module dtu_tb;
   int unsigned     latency_max;
   int unsigned     latency_max_split;
   int unsigned     latency_slice [4];
+  int unsigned     latency_kind  [4][2];
+  int unsigned     latency_spec  [4][2];
 
   // runs of results of a lane that must come in consecutive cycles
   int unsigned     run_first  [4][$];
@@ -372,7 +375,11 @@ module dtu_tb;
     stat_bin       = 0;
     prim_bin       = 0;
     prim_in_bin    = 0;
-    for (int slice = 0; slice < 4; slice++) latency_slice[slice] = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      latency_slice[slice] = 0;
+      latency_kind[slice]  = '{0, 0};
+      latency_spec[slice]  = '{0, 0};
+    end
     for (int bin = 0; bin < MAX_BINS; bin++) begin
       bin_quads[bin]    = 0;
       result_count[bin] = 0;
@@ -550,9 +557,9 @@ module dtu_tb;
       if (!accepted[63] && !result[0] && latency_check) begin
         if (latency > latency_max) latency_max = latency;
         if (accepted[62] && latency > latency_max_split) latency_max_split = latency;
-        if (latency > latency_slice[slice_of(result[6:1], result[11:7])]) begin
-          latency_slice[slice_of(result[6:1], result[11:7])] = latency;
-        end
+        owner = slice_of(result[6:1], result[11:7]);
+        if (latency > latency_slice[owner]) latency_slice[owner] = latency;
+        if (latency > latency_kind[owner][accepted[62]]) latency_kind[owner][accepted[62]] = latency;
         if (latency_log) begin
           $display("BENCH latency lane %0d quad (%0d, %0d) split %0d: %0d cycles", lane, result[6:1],
                    result[11:7], accepted[62], latency);
@@ -1175,6 +1182,8 @@ module dtu_tb;
           timed_latency[aux[1:0]].push_back(data);
         end
 
+        CTRL_LATENCY_SPEC: latency_spec[aux[1:0]][flags[0]] = data;
+
         CTRL_REPORT: report_workload(data, address);
 
         CTRL_IDLE_WINDOW: begin
@@ -1213,6 +1222,22 @@ module dtu_tb;
       $display("FIGURE unloaded_latency_max_boundary %0d", latency_max_split);
       for (int slice = 0; slice < 4; slice++) begin
         $display("FIGURE unloaded_latency_slice%0d %0d", slice, latency_slice[slice]);
+        $display("FIGURE unloaded_latency_slice%0d_plain %0d", slice, latency_kind[slice][0]);
+        $display("FIGURE unloaded_latency_slice%0d_boundary %0d", slice, latency_kind[slice][1]);
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        string quad;
+        quad = "plain";
+        if (kind == 1) quad = "boundary";
+        if (latency_spec[slice][kind] == 0) continue;
+        if (latency_kind[slice][kind] == 0) begin
+          fail($sformatf("slice %0d: no unloaded %s quad measured", slice, quad));
+        end else if (latency_kind[slice][kind] != latency_spec[slice][kind]) begin
+          fail($sformatf("slice %0d: worst unloaded latency of a %s quad %0d cycles, specified %0d",
+                         slice, quad, latency_kind[slice][kind], latency_spec[slice][kind]));
+        end
       end
     end
     if (failures != 0) $display("BENCH FAIL %0d errors", failures);
