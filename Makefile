@@ -84,7 +84,8 @@ cache-range:
 CI_FUNCTION := bench-dtu_top bench-dtu_setup bench-dtu_slice \
                coverage-dtu_top coverage-dtu_setup coverage-dtu_slice \
                mutants-dtu_top mutants-dtu_setup mutants-dtu_slice cache-range \
-               reset-four-state test-sim-reset formal test-formal gate-idle test-gate-idle
+               reset-four-state test-sim-reset formal test-formal gate-idle test-gate-idle \
+               bench-cases test-bench
 CI_FLOW     := ci-flow early test-flow
 
 .PHONY: ci ci-stream

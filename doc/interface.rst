@@ -18,7 +18,8 @@ its data unchanged, until the item is taken. It places no rule on its inputs,
 so a source may change or withdraw an item that has not been taken. Ready and
 valid outputs do not depend combinationally on inputs, with two exceptions.
 Every core port's ready and valid are forced low from the edge at which
-``rst_n`` falls, and ``ahb_hreadyout`` is forced high while ``hresetn`` is low.
+``rst_n`` falls, and ``ahb_hreadyout`` and ``ahb_hresp`` are forced to ready
+and OKAY while ``hresetn`` is low (section 3.5).
 Reserved bits are ignored on input and driven 0 on output. Bit ranges are
 written ``[msb:lsb]``.
 
@@ -174,9 +175,31 @@ ERROR for its size.
 A read that follows a write to the same register returns the written value. An
 unmapped offset gets the two-cycle ERROR response (``ahb_hreadyout`` low and
 ``ahb_hresp`` high, then both high), reads return 0 and writes are ignored. A
-write to a read-only register is ignored with OKAY. While ``hresetn`` is low
-``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the first address
-phase after ``hresetn`` rises is served normally.
+write to a read-only register is ignored with OKAY.
+
+From the fall of ``hresetn``, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
+OKAY, so every ``hclk`` edge at which ``hresetn`` is low, and the first edge
+after it rises, sees the slave ready with OKAY. A response under way when
+``hresetn`` falls is abandoned, an ERROR response included, and the first
+address phase after ``hresetn`` rises is served normally. The present RTL
+drives ``ahb_hresp`` from its two ERROR flops alone, which clear only at the
+first edge with ``hresetn`` low, so it misses the rule at that edge when
+``hresetn`` falls inside an ERROR response (Lakebed-DTU Design Review, V-1).
+The edges around the reset are listed below.
+
+===================================  ==========================  ==================================
+``hresetn`` falls in                 Edges with ``hresetn`` low  Present RTL at the first such edge
+                                     and the first after them
+===================================  ==========================  ==================================
+An idle or OKAY cycle                ready, OKAY                 ready, OKAY
+The first cycle of an ERROR          ready, OKAY                 ready, ERROR: a one-cycle ERROR,
+response                                                         which AHB-Lite does not allow
+The second cycle of an ERROR         ready, OKAY                 ready, ERROR: the response ends
+response                                                         at an edge in reset
+===================================  ==========================  ==================================
+
+At every later edge in reset and at the first edge after the release, the
+present RTL shows ready and OKAY.
 
 ---------------
 4  Word Formats
@@ -622,9 +645,10 @@ The ports behave as follows around a reset of each domain.
 |                        | the AHB registers has been applied, after which a beat or primitive in |
 |                        | the first open cycle is taken normally.                                |
 +------------------------+------------------------------------------------------------------------+
-| ``hresetn`` low        | ``ahb_hreadyout`` is high, registers return to their defaults,         |
-|                        | accesses have no effect. The core keeps running on its active          |
-|                        | configuration and its ports are not affected.                          |
+| ``hresetn`` low        | ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY (section 3.5),        |
+|                        | registers return to their defaults, accesses have no effect. The core  |
+|                        | keeps running on its active configuration and its ports are not        |
+|                        | affected.                                                              |
 +------------------------+------------------------------------------------------------------------+
 | ``hresetn`` released   | The first address phase is served. STATUS.TRANSFER_BUSY reads 1 for 7  |
 |                        | ``hclk`` cycles while the handshake settles. The core loads nothing    |
@@ -708,8 +732,11 @@ must accept every order listed.
 |                                | register values from before the reset. The defaults are never  |
 |                                | sent by an AHB reset alone.                                    |
 +--------------------------------+----------------------------------------------------------------+
-| AHB access while ``hresetn``   | No effect, ``ahb_hreadyout`` high.                             |
+| AHB access while ``hresetn``   | No effect, ``ahb_hreadyout`` high, OKAY.                       |
 | is low                         |                                                                |
++--------------------------------+----------------------------------------------------------------+
+| ``hresetn`` falling inside an  | The response is abandoned. Every edge with ``hresetn`` low     |
+| ERROR response                 | sees ready and OKAY (section 3.5).                             |
 +--------------------------------+----------------------------------------------------------------+
 | Beat offered in the cycle      | Not taken.                                                     |
 | ``rst_n`` falls                |                                                                |

@@ -690,7 +690,9 @@ after two ``clk`` edges. Every core port's ready and valid are gated by it
 combinationally, so no transfer is accepted from the edge at which ``rst_n``
 falls. ``hresetn`` is asserted asynchronously and released synchronously to
 ``hclk``, so the AHB slave uses it directly and is out of reset for the first
-address phase after release. Every other flop uses synchronous reset, because
+address phase after release. From the fall of ``hresetn`` the slave answers
+ready and OKAY, and a response under way is abandoned (Lakebed-DTU Interface,
+section 3.5). Every other flop uses synchronous reset, because
 the ASAP7 scan flops have none. The partitions receive the synchronized core
 reset on ``rst_n`` and register it once, so they enter and leave reset one
 cycle after the top. The effect of a reset of each domain alone is listed
@@ -711,8 +713,8 @@ below.
 |                  | configuration has been applied. The core | open.                                    |
 |                  | raises ``need_config``.                  |                                          |
 +------------------+------------------------------------------+------------------------------------------+
-| AHB reset alone  | Keeps running on its active              | Registers return to their defaults and   |
-|                  | configuration and loads nothing, except  | ``ahb_hreadyout`` is high while          |
+| AHB reset alone  | Keeps running on its active              | Registers return to their defaults, and  |
+|                  | configuration and loads nothing, except  | the slave answers ready and OKAY while   |
 |                  | when it reaches a bin boundary in the    | ``hresetn`` is low. No transfer starts   |
 |                  | few cycles (about three) before it sees  | in the 7 ``hclk`` cycles after           |
 |                  | a transfer request fall. It then applies | ``hresetn`` rises, while the handshake   |
@@ -1335,6 +1337,10 @@ named, with the run that produced each.
 | quads_per_cycle``)                 | cycle                  |                                      |
 +------------------------------------+------------------------+--------------------------------------+
 | Unloaded latency                   | at most 16 cycles      | testbench assertion (section 7.5)    |
++------------------------------------+------------------------+--------------------------------------+
+| AHB response around ``hresetn``    | ready and OKAY at      | testbench reset rule in every run,   |
+|                                    | every edge in reset    | bench case bus_reset                 |
+|                                    | (Interface, 3.5)       | (``make bench-cases``)               |
 +------------------------------------+------------------------+--------------------------------------+
 | Utilization, channels, keep-outs,  | section 9              | floorplan check script               |
 | pin sides, macro orientation,      |                        |                                      |

@@ -124,3 +124,19 @@ gate-idle: $(SIM_GATES)
 # Three clock gate mutants, each a sed on a copy of rtl/, must fail it.
 test-gate-idle: $(SIM_GATES)
 	@$(SIM_ENV) sim/gate_idle_mutants.sh $(GATE_IDLE_DIR)/test
+
+# ============================================================================
+# Bench cases outside the sign-off runs
+# ============================================================================
+# The sign-off bench holds its twelve runs, so further cases of the top bench
+# run here. bus_reset drops hresetn inside ERROR responses. test-bench runs the
+# sign-off case ahb_reset on a copy of the RTL that shows ERROR in reset.
+BENCH_CASES     := bus_reset
+BENCH_CASES_DIR ?= build/bench-cases
+
+.PHONY: bench-cases test-bench
+bench-cases: $(SIM_GATES)
+	@$(SIM_ENV) sim/bench_cases.sh rtl $(BENCH_CASES_DIR)/design $(BENCH_CASES)
+
+test-bench: $(SIM_GATES)
+	@$(SIM_ENV) SIM_DIR=$(SIM_DIR) tests/sim/bench_bad.sh

@@ -92,6 +92,7 @@ READ_AT_LEAST = 1 << 4
 WRITE_ERROR   = 1 << 6
 RESET_PROBE   = 1 << 0
 RESET_AT_ONCE = 1 << 1
+BUS_ERROR_WRITE = 1 << 2
 
 SIZE_BYTE, SIZE_HALF, SIZE_WORD = 0, 1, 2
 
@@ -856,6 +857,27 @@ def build_ahb_reset():
     case.wait_prim(marks[0] + 2)
     case.program(second)
     return case.finish_with_counters()
+
+
+# hresetn falls in either cycle of an ERROR response, to a read and to a write,
+# and the first address phase after each release is served. Every edge with
+# hresetn low and the first edge after it must show ready and OKAY.
+def build_bus_reset():
+    config = alternate_config(7)
+    case = Case("bus_reset", config, 29)
+    case.read(REG_ID, ID_VALUE)
+    for error_cycle in (1, 2):
+        for write, address in ((False, 0x018), (True, 0x100)):
+            case.write(REG_CLEAR_DEPTH, 0x2468_ACE0 + error_cycle)
+            case.ctrl_entry(CTRL_AHB_ASSERT, error_cycle | (BUS_ERROR_WRITE if write else 0),
+                            address=address)
+            case.wait_hclk(3)
+            case.ctrl_entry(CTRL_AHB_RELEASE)
+            case.read(REG_CLEAR_DEPTH, 0xFFFFFFFF)
+            case.read(address, 0, error=True)
+    case.write(REG_PM_THRESHOLD, 0x155)
+    case.read(REG_PM_THRESHOLD, 0x155, 0x3FF)
+    return case.finish()
 
 
 def build_sensor():
@@ -1878,7 +1900,7 @@ EIGHT_PLANE_GAP = 20
 
 BUILDERS = [build_workload, build_latency, build_core_reset, build_ahb_reset, build_sensor,
             build_registers, build_idle, build_resolve, build_depth, build_backpressure,
-            build_protocol, build_tag_wrap]
+            build_protocol, build_tag_wrap, build_bus_reset]
 
 
 def main():

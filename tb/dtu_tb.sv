@@ -603,8 +603,20 @@ module dtu_tb;
   end
 
   // ---------------------------------------------------------------- AHB reset rule
+  // Every edge with hresetn low, and the first edge after the release, sees
+  // ahb_hreadyout high and OKAY, whatever response was under way.
+  bit hresetn_low_before;
+  initial hresetn_low_before = 1'b0;
+
   always @(posedge hclk) begin
-    if (checks_armed && !hresetn && ahb_hreadyout !== 1'b1) fail("ahb_hreadyout low during hresetn");
+    string moment;
+    moment = "with hresetn low";
+    if (hresetn) moment = "right after the hresetn release";
+    if (checks_armed && (!hresetn || hresetn_low_before)) begin
+      if (ahb_hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout %b at an hclk edge %s", ahb_hreadyout, moment));
+      if (ahb_hresp !== 1'b0) fail($sformatf("ahb_hresp %b (ERROR) at an hclk edge %s", ahb_hresp, moment));
+    end
+    hresetn_low_before = !hresetn;
   end
 
   // ---------------------------------------------------------------- sensor watchdog
@@ -883,6 +895,26 @@ module dtu_tb;
     progress_cycle = cycle;
   endtask
 
+  // Address phase to an unmapped offset, left in the first cycle of its ERROR
+  // response so that hresetn can fall inside the response.
+  task automatic ahb_error_start(input logic [11:0] address, input bit write);
+    @(negedge hclk);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'd2;
+    @(negedge hclk);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = next_random();
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1) begin
+      fail($sformatf("no ERROR response at %03h to reset in (hreadyout %b hresp %b)", address,
+                     ahb_hreadyout, ahb_hresp));
+    end
+    progress_cycle = cycle;
+  endtask
+
   // Back-to-back transfers taken from the control entries after a pipeline entry:
   // each address phase overlaps the data phase of the transfer before it.
   task automatic ahb_drive_address(input logic [127:0] entry);
@@ -1127,7 +1159,8 @@ module dtu_tb;
         end
 
         CTRL_AHB_ASSERT: begin
-          @(negedge hclk);
+          if (flags[1:0] != 2'd0) ahb_error_start(address[11:0], flags[2]);
+          if (flags[1:0] != 2'd1) @(negedge hclk);
           #0.3;
           hresetn = 1'b0;
         end

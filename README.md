@@ -26,8 +26,11 @@ timing on the `rsv_ready` input (setup -16.4 ps at SS, hold -17.3 ps at FF),
 the port register skew (57.3 ps against 45.5 ps) and clock slew at moved port
 registers, slew at 71 pins, and routing (2 M2 spacing markers at the setup
 partition's edge), as `runs/third_pass.rst` gives: its last sign-off run
-reads SIGNOFF OPEN with 25 checks passed. Every open item is listed in
-`signoff/pending`.
+reads SIGNOFF OPEN with 25 checks passed. The RTL also misses the bus reset
+rule of the interface (section 3.5): when `hresetn` falls inside an ERROR
+response, `ahb_hresp` still shows ERROR at the first `hclk` edge in reset,
+which `make bench-cases` shows (design review V-1). Every open item is listed
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -79,13 +82,14 @@ Python 3, and SymbiYosys for the proofs. `make model` needs the Debian package `
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: installs what it uses and runs `make ci` |
-| `make ci` | lock, design, testbench and coverage of every level, mutants of every level, the cache-size elaboration check, the four-state reset simulation, the proofs and the gate-idle simulation, each with its bad inputs, in parallel with the slice through global placement with its flow checks, early sign-off of every level and the flow checks' bad inputs |
+| `make ci` | lock, design, testbench and coverage of every level, mutants of every level, the cache-size elaboration check, the four-state reset simulation, the proofs, the gate-idle simulation and the bench cases, each with its bad inputs, in parallel with the slice through global placement with its flow checks, early sign-off of every level and the flow checks' bad inputs |
 | `make` | every level to GDS with its hand-off views under `build/route/<level>/`: GDS, netlist, SPEF and SDC, and for the partitions the LEF abstract and Liberty at SS, TT and FF |
 | `make dtu_slice-grt`, `make dtu_top-route`, ... | one level to a given stage (`cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`) |
 | `make signoff` | rebuilds every level, runs the sign-off command on each, then the project checks and simulations |
 | `make checks`, `make test-checks` | flat timing in sta, SLVT share, idle power, sensor IR and sensor skew on the sign-off outputs, and their bad inputs |
 | `make scan-shift`, `make reset-four-state`, `make test-sim` | the scan shift simulation through every chain of every level, the four-state reset simulation, and their bad inputs |
 | `make formal`, `make test-formal` | proofs of the timing exceptions inside one clock (sensor handshake, bus reset, scan enable) with SymbiYosys, and their bad inputs |
+| `make bench-cases`, `make test-bench` | the top bench on cases beyond the sign-off runs' twelve (`bus_reset`), and the sign-off case `ahb_reset` on RTL that shows ERROR in reset, which must fail |
 | `make gate-idle`, `make test-gate-idle` | every bench run with a monitor that fails on a gated clock edge once the bench has drained, and three clock-gate mutants that must fail it |
 | `make model` | the two Murphi protocol models and their failing variants (outside CI) |
 | `make pictures` | the layout pictures under `runs/` |
