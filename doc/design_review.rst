@@ -12,12 +12,14 @@ Lakebed-DTU Design Review
 -----------
 
 The architecture plan was reviewed before design work against the requirements
-alone, by working concrete cases through it. Every finding came with a case
-that fails, and the plan was changed for each one. A second reading of the
-changed plan gave findings R2-1 to R2-6, writing the specification gave R2-7
-and R2-8, and the first testbench runs of the integrated design gave R2-9. The
-findings are listed below with the test or run that covers each. Section
-numbers refer to the Lakebed-DTU Specification.
+alone, by working concrete cases through it. A second reading of the changed
+plan gave findings R2-1 to R2-6, writing the specification gave R2-7 and R2-8,
+and the first testbench runs of the integrated design gave R2-9. Each of these
+came with a case that fails, and the plan was changed for each one. Checking
+the frozen RTL against the specification gave V-1 and V-2, for which the
+specification was settled and the RTL left as it is. The findings are listed
+below with the test or run that covers each. Section numbers refer to the
+Lakebed-DTU Specification.
 
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
 | ID     | Failing case                             | Severity | Fix                                | Covered by                 |
@@ -177,6 +179,23 @@ numbers refer to the Lakebed-DTU Specification.
 |        | bin, which setup could not send because  |          | sets retire on a bin end (section  | for another slice on lane  |
 |        | the primitive port stays closed until    |          | 4.4).                              | 1).                        |
 |        | the bin resolves. The bin deadlocked.    |          |                                    |                            |
++--------+------------------------------------------+----------+------------------------------------+----------------------------+
+| V-1    | hresetn fell 0.3 ns after the falling    | serious  | None in the frozen RTL, which      | Bench case bus_reset (make |
+|        | edge of hclk in the first cycle of an    |          | needs ahb_hresp forced OKAY by     | bench-cases), which fails  |
+|        | ERROR response to an unmapped offset.    |          | hresetn as ahb_hreadyout is. The   | on the present RTL. The    |
+|        | ahb_hreadyout rose at once, but          |          | Interface states the required      | bench's reset rule in      |
+|        | ahb_hresp stayed 1 until the first edge  |          | response (section 3.5) and the     | every run, shown to fail   |
+|        | with hresetn low, which sampled          |          | present one beside it.             | by make test-bench.        |
+|        | HREADYOUT high with ERROR: a one-cycle   |          |                                    |                            |
+|        | ERROR. In the second cycle of the        |          |                                    |                            |
+|        | response that edge also sampled ERROR.   |          |                                    |                            |
++--------+------------------------------------------+----------+------------------------------------+----------------------------+
+| V-2    | Section 7.5 gave 15 cycles of unloaded   | minor    | The specification lists the        | Testbench case latency:    |
+|        | latency for plain and boundary quads     |          | latency for each slice and quad    | exact latency per quad,    |
+|        | alike in slices 0 and 3. The latency run |          | kind (section 7.5). The RTL is     | and the worst of each      |
+|        | measures 14 for a plain quad and 15 for  |          | unchanged.                         | slice and kind against the |
+|        | a boundary quad there, and 13 and 14 in  |          |                                    | table.                     |
+|        | slices 1 and 2 as they wake.             |          |                                    |                            |
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
 
 ------------------------------
