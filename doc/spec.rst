@@ -695,7 +695,9 @@ after two ``clk`` edges. Every core port's ready and valid are gated by it
 combinationally, so no transfer is accepted from the edge at which ``rst_n``
 falls. ``hresetn`` is asserted asynchronously and released synchronously to
 ``hclk``, so the AHB slave uses it directly and is out of reset for the first
-address phase after release. Every other flop uses synchronous reset, because
+address phase after release. From the fall of ``hresetn`` the slave answers
+ready and OKAY, and a response under way is abandoned (Lakebed-DTU Interface,
+section 3.5). Every other flop uses synchronous reset, because
 the ASAP7 scan flops have none. The partitions receive the synchronized core
 reset on ``rst_n`` and register it once, so they enter and leave reset one
 cycle after the top. The effect of a reset of each domain alone is listed
@@ -716,8 +718,8 @@ below.
 |                  | configuration has been applied. The core | open.                                    |
 |                  | raises ``need_config``.                  |                                          |
 +------------------+------------------------------------------+------------------------------------------+
-| AHB reset alone  | Keeps running on its active              | Registers return to their defaults and   |
-|                  | configuration and loads nothing, except  | ``ahb_hreadyout`` is high while          |
+| AHB reset alone  | Keeps running on its active              | Registers return to their defaults, and  |
+|                  | configuration and loads nothing, except  | the slave answers ready and OKAY while   |
 |                  | when it reaches a bin boundary in the    | ``hresetn`` is low. No transfer starts   |
 |                  | few cycles (about three) before it sees  | in the 7 ``hclk`` cycles after           |
 |                  | a transfer request fall. It then applies | ``hresetn`` rises, while the handshake   |
@@ -928,11 +930,25 @@ Slice, quad handshake to ``cov_valid``           7 cycles, 8 for a boundary quad
 Top, slice ``cov_valid`` to port ``cov_valid``   2 cycles                            3 cycles
 ===============================================  ==================================  =================
 
-The far slices take one more top register stage on each side (section 8.1).
-The testbench run latency, with single quads into each slice, plain and
-boundary, measured a worst unloaded latency of 15 cycles on slices 0 and 3, for
-plain and boundary quads alike, and 14 cycles on slices 1 and 2. The testbench
-asserts the limit for every slice, with and without split.
+The far slices take one more top register stage on each side (section 8.1),
+and their entry stage also hides the cycle in which the slice wakes. A quad's
+latency is the sum of the shares and one more edge, at which the port takes
+the result. It is listed below for each slice and quad kind.
+
+=============  ==============  ============================  ==============
+Quad           Slices 1 and 2  Slices 1 and 2, slice waking  Slices 0 and 3
+=============  ==============  ============================  ==============
+Plain          12 cycles       13 cycles                     14 cycles
+Boundary       13 cycles       14 cycles                     15 cycles
+=============  ==============  ============================  ==============
+
+The worst case is a boundary quad to slice 0 or 3. The testbench run latency
+checks the exact latency of single quads into every slice, plain and boundary,
+with the slice waking, and of plain quads into awake slices. It also compares
+the worst unloaded latency that it measures for each slice and quad kind with
+the largest entry of the table for that slice and kind, and asserts the limit
+of 16 cycles for every quad. The boundary entry of an awake near slice follows
+from the shares and is not measured on its own.
 
 7.6  Buffers and port ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1334,6 +1350,10 @@ named, with the run that produced each.
 | quads_per_cycle``)                 | cycle                  |                                      |
 +------------------------------------+------------------------+--------------------------------------+
 | Unloaded latency                   | at most 16 cycles      | testbench assertion (section 7.5)    |
++------------------------------------+------------------------+--------------------------------------+
+| AHB response around ``hresetn``    | ready and OKAY at      | testbench reset rule in every run,   |
+|                                    | every edge in reset    | bench case bus_reset                 |
+|                                    | (Interface, 3.5)       | (``make bench-cases``)               |
 +------------------------------------+------------------------+--------------------------------------+
 | Utilization, channels, keep-outs,  | section 9              | floorplan check script               |
 | pin sides, macro orientation,      |                        |                                      |
