@@ -136,6 +136,9 @@ PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
                 $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_128x64.lef \
                 views/thermal_droop_sensor.lef \
                 build/flow/dtu_slice/abstract/dtu_slice.lef build/flow/dtu_setup/abstract/dtu_setup.lef
+# The pictures leave out power, fill, decap and tap cells: partitions in blue,
+# macros in orange with their names, the sensor halo in red, standard cell
+# outlines in green and signal routing up to M7 in grey.
 PICTURE_SIZE_dtu_slice := 500 500
 PICTURE_SIZE_dtu_setup := 330 540
 PICTURE_SIZE_dtu_top   := 300 690
