@@ -120,7 +120,9 @@ module dtu_top_ahb
   // HREADYOUT comes straight from the reset pin as well, because the flops clear
   // only on an hclk edge.
   assign ahb_hreadyout = !hresetn | !error_first;
-  assign ahb_hresp     = error_first | error_second;
+  // The response flops clear only at the first hclk edge in reset, so hresetn
+  // forces OKAY at once, as it forces ready (bench case bus_reset).
+  assign ahb_hresp     = hresetn & (error_first | error_second);
 
   // ---------------------------------------------------------------- register writes
   function automatic logic [31:0] merge_lanes(

@@ -39,3 +39,27 @@ foreach x_low [lrange $xs 0 end-1] x_high [lrange $xs 1 end] {
   }
 }
 puts "keep-outs: $count M7 obstructions outside the partitions"
+
+# ============================================================================
+# Partition edges
+# ============================================================================
+# A top M2 wire ending at a partition's edge broke the spacing to the
+# partition's own M2 in the merged layout, which its abstract does not show.
+# Top M2 and M3 keep one pitch off every partition edge.
+set ring_count 0
+foreach layer_name {M2 M3} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set pitch [$layer getPitch]
+  foreach box $partitions {
+    set x_low  [expr {[$box xMin] - $pitch}]
+    set y_low  [expr {[$box yMin] - $pitch}]
+    set x_high [expr {[$box xMax] + $pitch}]
+    set y_high [expr {[$box yMax] + $pitch}]
+    odb::dbObstruction_create $block $layer $x_low $y_low [$box xMin] $y_high
+    odb::dbObstruction_create $block $layer [$box xMax] $y_low $x_high $y_high
+    odb::dbObstruction_create $block $layer $x_low $y_low $x_high [$box yMin]
+    odb::dbObstruction_create $block $layer $x_low [$box yMax] $x_high $y_high
+    incr ring_count 4
+  }
+}
+puts "keep-outs: $ring_count M2 and M3 obstructions along the partition edges"
