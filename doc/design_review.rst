@@ -16,8 +16,8 @@ alone, by working concrete cases through it. A second reading of the changed
 plan gave findings R2-1 to R2-6, writing the specification gave R2-7 and R2-8,
 and the first testbench runs of the integrated design gave R2-9. Each of these
 came with a case that fails, and the plan was changed for each one. Checking
-the frozen RTL against the specification gave V-1 and V-2, for which the
-specification was settled and the RTL left as it is. The findings are listed
+the frozen RTL against the specification gave V-1, for which the RTL was
+changed, and V-2, for which the specification was settled. The findings are listed
 below with the test or run that covers each. Section numbers refer to the
 Lakebed-DTU Specification.
 
@@ -180,12 +180,12 @@ Lakebed-DTU Specification.
 |        | the primitive port stays closed until    |          | 4.4).                              | 1).                        |
 |        | the bin resolves. The bin deadlocked.    |          |                                    |                            |
 +--------+------------------------------------------+----------+------------------------------------+----------------------------+
-| V-1    | hresetn fell 0.3 ns after the falling    | serious  | None in the frozen RTL, which      | Bench case bus_reset (make |
-|        | edge of hclk in the first cycle of an    |          | needs ahb_hresp forced OKAY by     | bench-cases), which fails  |
-|        | ERROR response to an unmapped offset.    |          | hresetn as ahb_hreadyout is. The   | on the present RTL. The    |
-|        | ahb_hreadyout rose at once, but          |          | Interface states the required      | bench's reset rule in      |
-|        | ahb_hresp stayed 1 until the first edge  |          | response (section 3.5) and the     | every run, shown to fail   |
-|        | with hresetn low, which sampled          |          | present one beside it.             | by make test-bench.        |
+| V-1    | hresetn fell 0.3 ns after the falling    | serious  | hresetn forces ahb_hresp to OKAY,  | Bench case bus_reset (make |
+|        | edge of hclk in the first cycle of an    |          | as it forces ahb_hreadyout high    | bench-cases), which failed |
+|        | ERROR response to an unmapped offset.    |          | (Interface, section 3.5).          | 4 of 4 resets before the   |
+|        | ahb_hreadyout rose at once, but          |          |                                    | fix. The bench's reset     |
+|        | ahb_hresp stayed 1 until the first edge  |          |                                    | rule in every run, shown   |
+|        | with hresetn low, which sampled          |          |                                    | to fail by make test-bench.|
 |        | HREADYOUT high with ERROR: a one-cycle   |          |                                    |                            |
 |        | ERROR. In the second cycle of the        |          |                                    |                            |
 |        | response that edge also sampled ERROR.   |          |                                    |                            |

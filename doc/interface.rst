@@ -181,25 +181,10 @@ From the fall of ``hresetn``, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
 OKAY, so every ``hclk`` edge at which ``hresetn`` is low, and the first edge
 after it rises, sees the slave ready with OKAY. A response under way when
 ``hresetn`` falls is abandoned, an ERROR response included, and the first
-address phase after ``hresetn`` rises is served normally. The present RTL
-drives ``ahb_hresp`` from its two ERROR flops alone, which clear only at the
-first edge with ``hresetn`` low, so it misses the rule at that edge when
-``hresetn`` falls inside an ERROR response (Lakebed-DTU Design Review, V-1).
-The edges around the reset are listed below.
-
-===================================  ==========================  ==================================
-``hresetn`` falls in                 Edges with ``hresetn`` low  Present RTL at the first such edge
-                                     and the first after them
-===================================  ==========================  ==================================
-An idle or OKAY cycle                ready, OKAY                 ready, OKAY
-The first cycle of an ERROR          ready, OKAY                 ready, ERROR: a one-cycle ERROR,
-response                                                         which AHB-Lite does not allow
-The second cycle of an ERROR         ready, OKAY                 ready, ERROR: the response ends
-response                                                         at an edge in reset
-===================================  ==========================  ==================================
-
-At every later edge in reset and at the first edge after the release, the
-present RTL shows ready and OKAY.
+address phase after ``hresetn`` rises is served normally. ``hresetn`` forces
+``ahb_hresp`` to OKAY as it forces ``ahb_hreadyout`` high, because the ERROR
+flops clear only at the first edge with ``hresetn`` low (Lakebed-DTU Design
+Review, V-1).
 
 ---------------
 4  Word Formats

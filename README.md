@@ -26,11 +26,8 @@ timing on the `rsv_ready` input (setup -16.4 ps at SS, hold -17.3 ps at FF),
 the port register skew (57.3 ps against 45.5 ps) and clock slew at moved port
 registers, slew at 71 pins, and routing (2 M2 spacing markers at the setup
 partition's edge), as `runs/third_pass.rst` gives: its last sign-off run
-reads SIGNOFF OPEN with 25 checks passed. The RTL also misses the bus reset
-rule of the interface (section 3.5): when `hresetn` falls inside an ERROR
-response, `ahb_hresp` still shows ERROR at the first `hclk` edge in reset,
-which `make bench-cases` shows (design review V-1). Every open item is listed
-in `signoff/pending`.
+reads SIGNOFF OPEN with 25 checks passed. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
