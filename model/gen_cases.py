@@ -94,6 +94,8 @@ RESET_AT_ONCE = 1 << 1
 
 SIZE_BYTE, SIZE_HALF, SIZE_WORD = 0, 1, 2
 
+RSV_RANDOM, RSV_TOGGLE, RSV_EDGES, RSV_STRETCH = 0, 1, 2, 3
+
 FULL = 0xF
 
 
@@ -266,6 +268,11 @@ class Case:
             self.write(REG_ORIGIN + 4 * region, config.origin_word(region))
         if apply:
             self.write(REG_CONTROL, 1)
+
+    def rsv_ready(self, mode=RSV_RANDOM, percent=100, low=0, high=0):
+        """rsv_ready pattern: high with the given chance, toggling, low for the first
+        low cycles of a bin's first and last words, or repeating low and high runs."""
+        self.ctrl_entry(CTRL_RSV_READY, mode, 0, low if mode != RSV_RANDOM else percent, high)
 
     def wait_clk(self, cycles):
         self.ctrl_entry(CTRL_WAIT_CLK, address=cycles)
@@ -1185,7 +1192,23 @@ def build_resolve():
     case.beat([None, lane_word(KIND_PRIM_END, end_tag=tags[1]), None, None])
     case.rast_bin_end(3)
     case.wait_bins(3)
-    case.ctrl_entry(CTRL_RSV_READY, address=100)
+    case.rsv_ready(percent=100)
+
+    # Bins 4 to 7 cover the whole bin with one sloped plane, so that no two
+    # words match, and stall the stream in the ways a random ready misses.
+    patterns = [dict(mode=RSV_EDGES, low=1), dict(mode=RSV_TOGGLE),
+                dict(mode=RSV_STRETCH, low=200, high=24), dict(mode=RSV_EDGES, low=6)]
+    for bin_index, pattern in enumerate(patterns, 4):
+        words = draw(case, layout, third, block_cells(0, 0, 64, 32), model.FUNC_ALWAYS, 1,
+                     depth=0.5, slope=2e-4)
+        token = case.token()
+        case.prim_bin_end()
+        case.beats(words)
+        case.rast_wait_token(token)
+        case.rast_bin_end(bin_index % 4)
+        case.wait_bins(bin_index)
+        case.rsv_ready(**pattern)
+        case.post_token(token)
     return case.finish_with_counters()
 
 

@@ -67,6 +67,11 @@ module dtu_tb;
   localparam logic [7:0] CTRL_RESULT_TIME  = 8'h20;
   localparam real        QUADS_PER_CYCLE_MIN = 3.2;
 
+  localparam logic [1:0] RSV_RANDOM  = 2'd0;
+  localparam logic [1:0] RSV_TOGGLE  = 2'd1;
+  localparam logic [1:0] RSV_EDGES   = 2'd2;
+  localparam logic [1:0] RSV_STRETCH = 2'd3;
+
   localparam logic [1:0] KIND_QUAD      = 2'd0;
   localparam logic [1:0] KIND_PRIM_END  = 2'd1;
   localparam logic [1:0] KIND_BIN_END   = 2'd2;
@@ -171,6 +176,8 @@ module dtu_tb;
   int unsigned  rsv_head;
   int unsigned  rsv_repeat;
   int unsigned  rsv_word_index;
+  bit           rsv_stalled;
+  logic [128:0] rsv_stalled_word;
 
   string        test_name;
   int unsigned  seed;
@@ -201,6 +208,10 @@ module dtu_tb;
   // stream and ready settings
   int unsigned     cov_ready_pct;
   int unsigned     rsv_ready_pct;
+  logic [1:0]      rsv_ready_mode;
+  int unsigned     rsv_low_cycles;
+  int unsigned     rsv_high_cycles;
+  int unsigned     rsv_phase_cycles;
   int unsigned     gap_pct;
   bit              latency_check;
   bit              latency_log;
@@ -367,6 +378,7 @@ module dtu_tb;
     rsv_head       = 0;
     rsv_repeat     = 0;
     rsv_word_index = 0;
+    rsv_stalled    = 1'b0;
     latency_max    = 0;
     latency_max_split = 0;
     stat_bin       = 0;
@@ -565,6 +577,17 @@ module dtu_tb;
     end
 
     // ------------------------------------------------------------ resolve
+    if (rst_n && checks_armed && rsv_stalled) begin
+      if (!rsv_valid) begin
+        fail($sformatf("rsv_valid withdrawn at word %0d while not taken", rsv_word_index));
+      end else if ({rsv_last, rsv_data} !== rsv_stalled_word) begin
+        fail($sformatf("resolve word %0d changed while not taken: %0d %032h, then %0d %032h",
+                       rsv_word_index, rsv_stalled_word[128], rsv_stalled_word[127:0], rsv_last, rsv_data));
+      end
+    end
+    rsv_stalled      = rst_n && rsv_valid && !rsv_ready;
+    rsv_stalled_word = {rsv_last, rsv_data};
+
     if (rst_n && checks_armed && rsv_valid && rsv_ready) begin
       progress_cycle = cycle;
       if (rsv_head >= rsv_count || rsv_mem[rsv_head][143:140] != 4'd0) begin
@@ -783,18 +806,47 @@ module dtu_tb;
   // Result ready
   // ==========================================================================
   initial begin
-    cov_ready_pct = 100;
-    rsv_ready_pct = 100;
-    gap_pct       = 0;
-    cov_ready     = 4'hF;
-    rsv_ready     = 1'b1;
+    cov_ready_pct    = 100;
+    rsv_ready_pct    = 100;
+    rsv_ready_mode   = RSV_RANDOM;
+    rsv_low_cycles   = 0;
+    rsv_high_cycles  = 0;
+    rsv_phase_cycles = 0;
+    gap_pct          = 0;
+    cov_ready        = 4'hF;
+    rsv_ready        = 1'b1;
   end
+
+  function automatic bit rsv_edge_offered();
+    return rsv_valid && (rsv_word_index == 0 || rsv_word_index == BIN_WORDS - 1);
+  endfunction
 
   always @(negedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       cov_ready[lane] = (cov_ready_pct >= 100) ? 1'b1 : chance(cov_ready_pct);
     end
-    rsv_ready = (rsv_ready_pct >= 100) ? 1'b1 : chance(rsv_ready_pct);
+
+    // resolve ready pattern
+    case (rsv_ready_mode)
+      RSV_TOGGLE: rsv_ready = ~rsv_ready;
+      RSV_EDGES: begin
+        if (!rsv_edge_offered()) begin
+          rsv_phase_cycles = 0;
+          rsv_ready        = 1'b1;
+        end else if (rsv_phase_cycles < rsv_low_cycles) begin
+          rsv_phase_cycles = rsv_phase_cycles + 1;
+          rsv_ready        = 1'b0;
+        end else begin
+          rsv_ready = 1'b1;
+        end
+      end
+      RSV_STRETCH: begin
+        rsv_ready        = rsv_phase_cycles >= rsv_low_cycles;
+        rsv_phase_cycles = rsv_phase_cycles + 1;
+        if (rsv_phase_cycles >= rsv_low_cycles + rsv_high_cycles) rsv_phase_cycles = 0;
+      end
+      default: rsv_ready = (rsv_ready_pct >= 100) ? 1'b1 : chance(rsv_ready_pct);
+    endcase
   end
 
   // ==========================================================================
@@ -1149,7 +1201,13 @@ module dtu_tb;
         end
 
         CTRL_COV_READY: cov_ready_pct = address;
-        CTRL_RSV_READY: rsv_ready_pct = address;
+        CTRL_RSV_READY: begin
+          rsv_ready_mode   = flags[1:0];
+          rsv_ready_pct    = address;
+          rsv_low_cycles   = address;
+          rsv_high_cycles  = data;
+          rsv_phase_cycles = 0;
+        end
         CTRL_GAPS:      gap_pct       = address;
         CTRL_LATENCY:   latency_check = address[0];
 
