@@ -65,6 +65,7 @@
       "rtl/dtu_top_control.sv",
       "rtl/dtu_top_crossbar.sv",
       "rtl/dtu_top_crossbar_queue.sv",
+      "rtl/dtu_top_egress.sv",
       "rtl/dtu_top_gating.sv",
       "rtl/dtu_top_ingress.sv",
       "rtl/dtu_top_merge.sv",

@@ -125,6 +125,12 @@ branches over all testbench runs, checked in CI. A later change to the RTL
 needs a reason from a layout or sign-off report, a review finding or a failing
 test, and is recorded with that reason.
 
+One such change replaced the resolve egress stage with a two-entry queue whose
+read pointer selects the port word, so that ``rsv_ready`` loads only the
+pointer and two flags. The top's sign-off timing had shown that its 500 ps of
+external delay leaves no time to fan out to the data registers at SS and no room
+for hold delay at FF. The ports behave as before, cycle for cycle.
+
 ------------------
 2  Storage Mapping
 ------------------
@@ -936,6 +942,7 @@ Crossbar queue, per slice           12 entries (4 banks of 3), then a head regis
 Coverage lane order queue           32 entries and a head register, per lane
 Top result stage, per slice         2 entries
 Far resolve relay                   1 entry
+Resolve egress queue                2 entries
 Slice input queue                   4 entries and the port register
 Slice plane cache                   ``PLANE_CACHE_ENTRIES`` = 8
 Slice write buffer                  5 entries per bank

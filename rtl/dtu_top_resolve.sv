@@ -36,7 +36,7 @@ module dtu_top_resolve (
   // ------------------------------------------------------------ slice ports
   // A far slice gets one register beside it. Its single entry gives half rate,
   // which is enough because raster order visits each slice once in four words.
-  // A near slice feeds the egress register directly.
+  // A near slice feeds the egress queue directly.
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice
     if (s == 0 || s == SLICES - 1) begin : gen_far
       logic                  relay_valid;
@@ -94,8 +94,12 @@ module dtu_top_resolve (
   assign egress_data = {head_data[owner][QUAD_WORD_BITS] & (&position),
                         head_data[owner][QUAD_WORD_BITS-1:0]};
 
-  // ------------------------------------------------------------ egress register
-  dtu_top_stage #(
+  // ------------------------------------------------------------ egress queue
+  // rsv_ready steers only the read pointer, which selects the port word from
+  // the two entries, and the two flags. Its 500 ps of external delay leaves no
+  // time to fan out to the data registers at SS, nor room for hold delay at FF,
+  // as the top's sign-off timing showed.
+  dtu_top_egress #(
     .WIDTH (ENTRY_BITS)
   ) u_egress (
     .clk       (clk),
