@@ -60,7 +60,7 @@ floorplan_inputs = $(FLOW_DIR)/$(1)/synth.v $(LOAD_SCRIPTS) scripts/floorplan.tc
 gpl_inputs       = $(FLOW_DIR)/$(1)/floorplan.odb $(LOAD_SCRIPTS) scripts/global_place.tcl \
                    scripts/scan_stitch.tcl scripts/scan_trace.tcl constraints/$(1).sdc
 place_inputs     = $(FLOW_DIR)/$(1)/gpl.odb $(LOAD_SCRIPTS) scripts/place.tcl \
-                   scripts/report.tcl constraints/$(1).sdc
+                   scripts/report.tcl constraints/$(1).sdc $(FLOW_DIR)/$(1)/place.settings
 abstract_inputs  = $(FLOW_DIR)/$(1)/place.odb $(LOAD_SCRIPTS) scripts/abstract.tcl \
                    constraints/$(1).sdc
 
@@ -72,12 +72,19 @@ define write_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-# Runs one openroad stage of a level, with its log under the level's folder.
+# The top's repair at placement runs on the signal wire scaled as for its
+# tree (mk/route.mk), so that its long nets are buffered for their detours
+# round the partitions: the third routed top had 71 pins over the slew limit
+# at SS, on nets that cross the setup partition from weak drivers.
+PLACE_SETTINGS_dtu_top := SIGNAL_WIRE_SCALE=1.3
+
+# Runs one openroad stage of a level, with its log under the level's folder:
+# $(1) level, $(2) script, $(3) database in, $(4) more settings.
 define run_stage
 	@mkdir -p $(FLOW_DIR)/$(1)/logs
 	@echo "flow: $(1) $(2)"
 	@LEVEL=$(1) STAGE_DIR=$(FLOW_DIR)/$(1) SCRIPTS_DIR=scripts THREADS=$(FLOW_THREADS) \
-	  DESIGN_IN=$(3) SDC=constraints/$(1).sdc MACRO_LEFS="$(LEFS_$(1))" MACRO_LIBS="$(LIBS_$(1))" \
+	  DESIGN_IN=$(3) SDC=constraints/$(1).sdc MACRO_LEFS="$(LEFS_$(1))" MACRO_LIBS="$(LIBS_$(1))" $(4) \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) scripts/$(2).tcl \
 	  > $(FLOW_DIR)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/$(1)/logs/$(2).log; exit 1; }
@@ -117,10 +124,11 @@ $(FLOW_DIR)/$(1)/gpl.odb: $(FLOW_DIR)/$(1)/gpl.hash
 	$$(call run_stage,$(1),global_place,$(FLOW_DIR)/$(1)/floorplan.odb)
 
 $(FLOW_DIR)/$(1)/place.hash: $(FLOW_DIR)/$(1)/gpl.odb FORCE
+	$$(call write_settings,$(FLOW_DIR)/$(1)/place.settings,$(PLACE_SETTINGS_$(1)))
 	$$(call write_hash,$$(call place_inputs,$(1)))
 
 $(FLOW_DIR)/$(1)/place.odb: $(FLOW_DIR)/$(1)/place.hash
-	$$(call run_stage,$(1),place,$(FLOW_DIR)/$(1)/gpl.odb)
+	$$(call run_stage,$(1),place,$(FLOW_DIR)/$(1)/gpl.odb,$(PLACE_SETTINGS_$(1)))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-check-floorplan
 $(1)-synth:     $(FLOW_DIR)/$(1)/synth.v

@@ -26,15 +26,25 @@ $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_setup_$(c) := $(LIBS_dtu_setup
 $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_top_$(c) := $(SENSOR_LIB_$(c)) \
   $(FINAL_VIEWS_dtu_setup)/dtu_setup_$(c).lib $(FINAL_VIEWS_dtu_slice)/dtu_slice_$(c).lib))
 
-# The top's clock tree is timed on the platform's clock wire, its long clock
-# nets are buffered, and its repair after the tree runs on a signal wire
-# scaled for the detours round the partitions (scripts/cts.tcl). With a
-# scale of 1.2 the repair reached -69 ps where global route then read
-# -101 ps, so the scale is 1.3.
-CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform CLOCK_NET_LENGTH=80 SIGNAL_WIRE_SCALE=1.3
+# The top's clock tree is timed on the platform's clock wire, and its repair
+# after the tree runs on a signal wire scaled for the detours round the
+# partitions (scripts/load.tcl). With a scale of 1.2 the repair reached
+# -69 ps where global route then read -101 ps, so the scale is 1.3. The
+# tree builder's clusters may hold up to 90% of a region's sinks in place
+# of 60%: at 60% it hung clusters on the east edge from branches at the west
+# edge, up to 230 um away, and the ungated registers spread from 532 to
+# 694 ps at SS (530 to 611 ps at 90%). Buffering every clock net longer
+# than 80 um after the tree put the merge branch 87 ps ahead of the ungated
+# registers, so only the partitions' gated nets are buffered
+# (scripts/dtu_top_clock.tcl).
+CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform SIGNAL_WIRE_SCALE=1.3 CTS_ARGS="-clustering_unbalance_ratio 0.9"
 
-# The top is not repaired at global route, where neither its setup repair
-# nor its electrical repair ended a pass in 10 to 20 minutes. Its detailed
+# The top gets no timing repair at global route, where its setup repair did
+# not end a pass in 10 to 20 minutes (nor did the electrical repair of the
+# second pass). Its electrical repair there is tried again, now that its
+# placement is repaired on the scaled wire: the third pass's 71 slew misses
+# were on nets across the setup partition, whose ECO buffers were sized on
+# estimates for their new wires. Its detailed
 # routing stops after four passes, where the count of violations had stopped
 # falling. The routed top without repair missed setup by 81 ps at SS, hold
 # by up to 43 ps on scan inputs and slew at 31 pins, so its ECO repairs slew,
@@ -42,10 +52,10 @@ CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform CLOCK_NET_LENGTH=80 SIGNAL_WIRE_SCAL
 # each hold miss that the repair leaves. Buffer removal is left out, as in
 # the slice. Its route, capped at four passes, left 13 faults beside the new
 # cells and two shorts at sign-off, so it may take eight.
-GRT_SETTINGS_dtu_top := GRT_ARGS="-resistance_aware" GRT_REPAIR=""
+GRT_SETTINGS_dtu_top := GRT_ARGS="-resistance_aware" GRT_REPAIR="" GRT_DESIGN="-slew_margin 20 -cap_margin 20"
 DRT_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
 ECO_SETTINGS_dtu_top := ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffer_removal" \
-                        ECO_DESIGN="-slew_margin 10 -cap_margin 10" \
+                        ECO_DESIGN="-slew_margin 20 -cap_margin 20" \
                         ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 DRT_ARGS="-droute_end_iter 8"
 
 # The slice's last ECO repaired quad_valid to busy to +4.3 ps on estimates
@@ -204,6 +214,25 @@ $(1)-gds:    $(ROUTE_DIR)/$(1)/final.gds
 endef
 
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
+
+# ============================================================================
+# Top clock tree report
+# ============================================================================
+# The top's tree is judged before routing: port register skew, clock pin
+# slew and mean arrival at SS, TT and FF, one corner a session.
+CLOCK_REPORT := $(ROUTE_DIR)/dtu_top/reports/cts_clock_arrival.txt
+
+$(CLOCK_REPORT): $(ROUTE_DIR)/dtu_top/cts.odb scripts/clock_report.tcl scripts/port_registers.tcl
+	$(call route_stage,dtu_top,clock_report,$(ROUTE_DIR)/dtu_top/cts.odb,SS,REPORT_STAGE=cts_SS)
+	$(call route_stage,dtu_top,clock_report,$(ROUTE_DIR)/dtu_top/cts.odb,TT,REPORT_STAGE=cts_TT)
+	$(call route_stage,dtu_top,clock_report,$(ROUTE_DIR)/dtu_top/cts.odb,FF,REPORT_STAGE=cts_FF)
+	@cat $(ROUTE_DIR)/dtu_top/reports/cts_SS_clock_arrival.txt $(ROUTE_DIR)/dtu_top/reports/cts_TT_clock_arrival.txt \
+	  $(ROUTE_DIR)/dtu_top/reports/cts_FF_clock_arrival.txt > $@
+
+$(ROUTE_DIR)/dtu_top/grt.hash: $(CLOCK_REPORT)
+
+.PHONY: dtu_top-clock-report
+dtu_top-clock-report: $(CLOCK_REPORT)
 
 # ============================================================================
 # Partition views from the routed databases

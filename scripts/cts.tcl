@@ -29,9 +29,11 @@ foreach inst [$block getInsts] {
 }
 
 # Clock tree
+# CTS_ARGS adds level arguments to the tree builder.
 set clock_buffer BUFx12_ASAP7_75t_L
+set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$tree_args
 
 # Memories on register leaves
 foreach pin $memory_clocks {
@@ -77,21 +79,12 @@ detailed_placement
 # Port budgets on the built tree
 # Nets of an ideal clock get no parasitics, so the clock is propagated ahead
 # of the estimate that the mean arrival is measured on.
-# SIGNAL_WIRE_SCALE scales the signal wire for repair. The top's long nets
-# detour round the partitions, and its placement estimate read +5.6 ps where
-# the extracted route read -198 ps on the same database; with the wire scaled
-# by 1.25 the estimate read -152 ps.
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SIGNAL_WIRE_SCALE)]} {
-  set scale $::env(SIGNAL_WIRE_SCALE)
-  set_wire_rc -signal -resistance [expr {3.23151e-02 * $scale}] -capacitance [expr {1.73323e-01 * $scale}]
-}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Slew and load on the scaled wire, since such a level gets no electrical
-# repair at global route.
+# Slew and load on the scaled wire (SIGNAL_WIRE_SCALE, scripts/load.tcl).
 if {[info exists ::env(SIGNAL_WIRE_SCALE)]} {
   repair_design -slew_margin 20 -cap_margin 20
 }

@@ -38,10 +38,16 @@ source $::env(SCRIPTS_DIR)/route_report.tcl
 # skips the repair.
 set repair_args [expr {[info exists ::env(GRT_REPAIR)] ? $::env(GRT_REPAIR) \
   : "-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000"}]
-foreach round [expr {[llength $repair_args] ? {1 2} : {}}] {
+# GRT_DESIGN gives a level without timing repair here one round of
+# electrical repair, with its own margins.
+set design_args [expr {[info exists ::env(GRT_DESIGN)] ? $::env(GRT_DESIGN) : "-slew_margin 20 -cap_margin 20"}]
+set rounds [expr {[llength $repair_args] ? {1 2} : ([info exists ::env(GRT_DESIGN)] ? {1} : {})}]
+foreach round $rounds {
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing {*}$repair_args
+  repair_design {*}$design_args
+  if {[llength $repair_args]} {
+    repair_timing {*}$repair_args
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_$round.rpt
   estimate_parasitics -global_routing

@@ -74,3 +74,12 @@ if {[info exists ::env(SPEF)]} {
 
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+
+# SIGNAL_WIRE_SCALE scales the platform's signal wire for the estimates of a
+# level whose long nets detour. The top's placement estimate read +5.6 ps
+# where the extracted route read -198 ps on the same database; with the wire
+# scaled by 1.25 the estimate read -152 ps.
+if {[info exists ::env(SIGNAL_WIRE_SCALE)]} {
+  set scale $::env(SIGNAL_WIRE_SCALE)
+  set_wire_rc -signal -resistance [expr {3.23151e-02 * $scale}] -capacitance [expr {1.73323e-01 * $scale}]
+}
