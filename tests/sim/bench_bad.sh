@@ -2,13 +2,14 @@
 # ============================================================================
 # bench_bad.sh  -  bench reset rule on RTL with HRESP high in reset
 # ============================================================================
-# ahb_hresp gains a term that is high while hresetn is low, so the sign-off
-# run ahb_reset must fail on the bench's AHB reset rule and on nothing else.
+# ahb_hresp loses its gate by hresetn and gains a term that is high while
+# hresetn is low, so the sign-off run ahb_reset must fail on the bench's AHB
+# reset rule and on nothing else.
 set -uo pipefail
 
 run_dir=${SIM_DIR:-build/sim}/tests/bench
 file=dtu_top_ahb.sv
-expression='s/^\(  assign ahb_hresp *= error_first | error_second\);/\1 | !hresetn;/'
+expression='s/^\(  assign ahb_hresp *= \)hresetn & (error_first | error_second);/\1error_first | error_second | !hresetn;/'
 
 rm -rf "$run_dir"
 mkdir -p "$run_dir"
