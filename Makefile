@@ -78,9 +78,7 @@ cache-range:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Two streams run side by side: the function checks on signoff's cores and
-# the flow checks on the flow's threads. Each step leaves its log in
-# build/ci, and the summary line counts the steps.
+# Each step leaves its log in build/ci, and the summary line counts the steps.
 CI_FUNCTION := bench-dtu_top bench-dtu_setup bench-dtu_slice \
                coverage-dtu_top coverage-dtu_setup coverage-dtu_slice \
                mutants-dtu_top mutants-dtu_setup mutants-dtu_slice cache-range \
@@ -88,12 +86,38 @@ CI_FUNCTION := bench-dtu_top bench-dtu_setup bench-dtu_slice \
                bench-cases test-bench
 CI_FLOW     := ci-flow early test-flow
 
+# Four streams run side by side on the 15 cores, each its steps in turn,
+# with its cores as SIGNOFF_CORES, FLOW_THREADS and SIM_THREADS. The flow
+# steps share the slice's databases, so they keep one stream; it is the
+# longest, about eight minutes of mostly single-threaded stages. early comes
+# first and runs its levels side by side, so that the setup and top
+# synthesis overlap the slice's placement. mutants-dtu_top, some 31
+# core-minutes of proofs and runs, has a stream of its own.
+CI_STREAMS           := flow mutants levels simulations
+CI_STEPS_flow        := early ci-flow test-flow
+CI_CORES_flow        := 3
+CI_STEPS_mutants     := mutants-dtu_top
+CI_CORES_mutants     := 7
+CI_STEPS_levels      := mutants-dtu_slice mutants-dtu_setup coverage-dtu_slice coverage-dtu_setup \
+                        coverage-dtu_top
+CI_CORES_levels      := 3
+CI_STEPS_simulations := test-gate-idle bench-dtu_slice bench-dtu_top bench-dtu_setup test-bench gate-idle \
+                        bench-cases formal test-formal test-sim-reset reset-four-state cache-range
+CI_CORES_simulations := 2
+CI_FLAGS_early       := -j 3
+
+CI_STEPS     := $(foreach stream,$(CI_STREAMS),$(CI_STEPS_$(stream)))
+CI_SCHEDULED := $(sort $(CI_STEPS)) $(words $(CI_STEPS))
+CI_LISTED    := $(sort $(CI_FUNCTION) $(CI_FLOW)) $(words $(CI_FUNCTION) $(CI_FLOW))
+
 .PHONY: ci ci-stream
 ci:
+	@[ "$(CI_SCHEDULED)" = "$(CI_LISTED)" ] \
+	  || { echo "ci: the streams must hold every step of CI_FUNCTION and CI_FLOW once"; exit 1; }
 	@rm -rf build/ci
 	@mkdir -p build/ci
-	@$(MAKE) --no-print-directory ci-stream CI_STEPS="$(CI_FUNCTION)" & \
-	 $(MAKE) --no-print-directory ci-stream CI_STEPS="$(CI_FLOW)" & \
+	@$(foreach stream,$(CI_STREAMS),\
+	  $(MAKE) --no-print-directory ci-stream CI_STREAM=$(stream) &) \
 	 wait
 	@cat build/ci/*.result
 	@passed=$$(grep -c " passed$$" build/ci/*.result | awk -F: '{s += $$2} END {print s}'); \
@@ -101,17 +125,20 @@ ci:
 	 echo "ci: $$passed passed, $$failed failed"; \
 	 [ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_FUNCTION) $(CI_FLOW)) ]
 
+# $(1) step, run with its stream's cores
+ci_step = \
+  echo "ci: $(1) started"; \
+  if $(MAKE) --no-print-directory $(1) $(CI_FLAGS_$(1)) SIGNOFF_CORES=$(CI_CORES_$(CI_STREAM)) \
+       FLOW_THREADS=$(CI_CORES_$(CI_STREAM)) SIM_THREADS=$(CI_CORES_$(CI_STREAM)) > build/ci/$(1).log 2>&1; then \
+    echo "$(1) passed" > build/ci/$(1).result; \
+  else \
+    echo "$(1) failed" > build/ci/$(1).result; \
+    tail -n 30 build/ci/$(1).log; \
+  fi; \
+  echo "ci: $$(cat build/ci/$(1).result)";
+
 ci-stream:
-	@for step in $(CI_STEPS); do \
-	  echo "ci: $$step started"; \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	    echo "$$step passed" > build/ci/$$step.result; \
-	  else \
-	    echo "$$step failed" > build/ci/$$step.result; \
-	    tail -n 30 build/ci/$$step.log; \
-	  fi; \
-	  echo "ci: $$(cat build/ci/$$step.result)"; \
-	done
+	@$(foreach step,$(CI_STEPS_$(CI_STREAM)),$(call ci_step,$(step)))
 
 # ============================================================================
 # Sign-off

@@ -42,9 +42,11 @@ $(SIM_CELLS): sim/liberty_models.py $(SIM_CELL_LIBS) $(SIM_CELL_LEFS)
 
 SIM_SEQ_LIBS := $(foreach lib,$(SIM_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
 
+# CI streams may build the gate models side by side, so each writes its own
+# file and renames it into place.
 $(SIM_GATES): sim/liberty_models.py $(SIM_SEQ_LIBS)
 	@mkdir -p $(@D)
-	@python3 sim/liberty_models.py --cells 'ICG.*' --out $@ $(SIM_SEQ_LIBS)
+	@python3 sim/liberty_models.py --cells 'ICG.*' --out $@.$$$$ $(SIM_SEQ_LIBS) && mv $@.$$$$ $@
 
 # ============================================================================
 # Netlists of earlier stages
