@@ -91,12 +91,14 @@ Python 3, and SymbiYosys for the proofs. `make model` needs the Debian package `
 | `make model` | the two Murphi protocol models and their failing variants (outside CI) |
 | `make pictures` | the layout pictures under `runs/` |
 
-`bash .ci/run` from a clean clone (commit d78ddf9), with an empty HOME,
-SIGNOFF_CORES=2 and FLOW_THREADS=2 beside the top's detailed routing, passed
-all 19 steps in 33.5 minutes; it was not run with its default cores. Each flow stage is redone only when
-the content of its inputs changes. All
-output goes to `build/`, which is best made a link to a folder under
-`/var/cache`.
+`bash .ci/run` from a clean clone (commit 8e65943), with an empty HOME and its
+default cores, passed all 21 steps in 10.1 minutes (605 s) on the 15 cores,
+beside place-and-route runs that held the one-minute load average at 11.3
+before it; during the run the load averaged 18.8 and reached 25.3. The flow
+stream ended last, mutants-dtu_top after 7.8 minutes and the other two streams
+after 5.5 and 5.9. Each flow stage is redone only when the content of its
+inputs changes. All output goes to `build/`, which is best made a link to a
+folder under `/var/cache`.
 
 ## Repository
 
