@@ -105,6 +105,7 @@ GDS_EMPTY     := fakeram.*|thermal_droop_sensor
 ROUTE_SCRIPTS := $(LOAD_SCRIPTS) scripts/route_report.tcl
 
 cts_inputs    = $(FLOW_DIR)/$(1)/place.odb $(ROUTE_SCRIPTS) scripts/cts.tcl $(wildcard scripts/$(1)_clock.tcl) \
+                $(if $(filter dtu_top,$(1)),scripts/port_registers.tcl) \
                 constraints/$(1).sdc $(call route_libs,$(1)) $(ROUTE_DIR)/$(1)/cts.settings
 grt_inputs    = $(ROUTE_DIR)/$(1)/cts.odb $(ROUTE_SCRIPTS) scripts/global_route.tcl \
                 $(ROUTE_DIR)/$(1)/grt.settings

@@ -43,35 +43,75 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # The tree builder balances the branches behind the merge and resolve gates
 # against the ungated registers on its own delay estimate, which left the
-# merge branch 38 ps ahead of them at SS. Each gated branch that is more than half a
-# buffer ahead of the ungated registers' mean gets clock buffers at its
-# gate's clock pin.
-proc branch_mean_arrival {pattern} {
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {[string match $pattern [get_full_name [get_nets -of_objects $pin]]]} {
-      set arrival [get_property $pin arrival_max_rise]
-      if {[string is double -strict $arrival]} {
-        lappend arrivals $arrival
-      }
-    }
-  }
-  if {![llength $arrivals]} {
-    error "top clock: no register clocked from $pattern"
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-# Timing in the session that built the tree read the merge branch 11 ps
-# ahead where a fresh session on the saved tree read 38 ps. Legalising and
-# estimating again first read 32 ps.
+# merge branch 38 ps ahead of them at SS. Sign-off holds the port registers
+# within 5% of the period (45.5 ps) of the mean arrival of all registers, so
+# each gate gets the number of clock buffers at its clock pin, none to three,
+# that brings the port registers nearest the mean, the mean moving with the
+# delayed branches. Timing in the session that built the tree read the merge
+# branch 11 ps ahead where a fresh session on the saved tree read 38 ps;
+# legalising and estimating again first read 32 ps.
+source $::env(SCRIPTS_DIR)/port_registers.tcl
 detailed_placement
 estimate_parasitics -placement
-set target [branch_mean_arrival *clk_regs*]
+
+set port_pins [dict create]
+foreach name [port_register_pins] {
+  dict set port_pins $name 1
+}
+set gates {u_gate_merge merge_clk u_gate_resolve resolve_clk}
+set arrival_sum 0.0
+set register_count 0
+set branch_count [dict create]
+set port_arrivals [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    continue
+  }
+  set branch ungated
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  foreach {gate pattern} $gates {
+    if {[string match *$pattern* $net_name]} {
+      set branch $gate
+    }
+  }
+  set arrival_sum [expr {$arrival_sum + $arrival}]
+  incr register_count
+  dict incr branch_count $branch
+  if {[dict exists $port_pins [get_full_name $pin]]} {
+    dict lappend port_arrivals $branch $arrival
+  }
+}
+
 set buffer_delay 25.0
-foreach {gate pattern} {u_gate_merge *merge_clk* u_gate_resolve *resolve_clk*} {
-  set lead [expr {$target - [branch_mean_arrival $pattern]}]
-  set count [expr {max(0, int(round($lead / $buffer_delay)))}]
+set best_skew Inf
+foreach merge_count {0 1 2 3} {
+  foreach resolve_count {0 1 2 3} {
+    set delays [dict create ungated 0.0 u_gate_merge [expr {$merge_count * $buffer_delay}] \
+      u_gate_resolve [expr {$resolve_count * $buffer_delay}]]
+    set mean $arrival_sum
+    dict for {branch count} $branch_count {
+      set mean [expr {$mean + $count * [dict get $delays $branch]}]
+    }
+    set mean [expr {$mean / $register_count}]
+    set skew 0.0
+    dict for {branch arrivals} $port_arrivals {
+      foreach arrival $arrivals {
+        set skew [expr {max($skew, abs($arrival + [dict get $delays $branch] - $mean))}]
+      }
+    }
+    if {$skew < $best_skew - 0.5} {
+      set best_skew $skew
+      set best_counts [dict create u_gate_merge $merge_count u_gate_resolve $resolve_count]
+    }
+  }
+}
+
+foreach {gate pattern} $gates {
+  set count [dict get $best_counts $gate]
   set icg [$block findInst $gate.u_gate.u_icg]
   lassign [$icg getLocation] icg_x icg_y
   for {set index 0} {$index < $count} {incr index} {
@@ -79,7 +119,8 @@ foreach {gate pattern} {u_gate_merge *merge_clk* u_gate_resolve *resolve_clk*} {
       -location [list [expr {$icg_x / 1000.0}] [expr {$icg_y / 1000.0}]] \
       -buffer_name ${gate}_delay_$index -net_name ${gate}_delay_$index
   }
-  puts [format "top clock: %s %.1f ps ahead of %.1f ps, %d buffers" $gate $lead $target $count]
+  puts [format "top clock: %s %d buffers" $gate $count]
 }
+puts [format "top clock: port register skew %.1f ps expected at SS" $best_skew]
 
 unset_propagated_clock [all_clocks]
