@@ -18,6 +18,7 @@ module dtu_tb;
   localparam int BIN_WORDS     = 2048;
   localparam int MAX_BINS      = 16;
   localparam int LATENCY_LIMIT = 16;
+  localparam int RSV_SPAN_MAX  = BIN_WORDS + BIN_WORDS / 128 - 1;
   localparam int STALL_LIMIT   = 20000;
   localparam int CYCLE_LIMIT   = 400000;
   localparam int FAIL_LIMIT    = 8;
@@ -193,6 +194,10 @@ module dtu_tb;
   bit              checks_armed;
   bit              finished;
   bit              tokens [256];
+
+  // resolve stream under a steady ready
+  longint unsigned rsv_first_cycle;
+  bit              rsv_ready_held;
 
   // segment counters, cleared at every core reset
   int unsigned     segment_beats;
@@ -379,6 +384,7 @@ module dtu_tb;
     rsv_repeat     = 0;
     rsv_word_index = 0;
     rsv_stalled    = 1'b0;
+    rsv_ready_held = 1'b0;
     latency_max    = 0;
     latency_max_split = 0;
     stat_bin       = 0;
@@ -587,6 +593,7 @@ module dtu_tb;
     end
     rsv_stalled      = rst_n && rsv_valid && !rsv_ready;
     rsv_stalled_word = {rsv_last, rsv_data};
+    if (!rsv_ready) rsv_ready_held = 1'b0;
 
     if (rst_n && checks_armed && rsv_valid && rsv_ready) begin
       progress_cycle = cycle;
@@ -602,6 +609,18 @@ module dtu_tb;
         if (rsv_last !== (rsv_word_index == BIN_WORDS - 1)) begin
           fail($sformatf("rsv_last %0d at word %0d", rsv_last, rsv_word_index));
         end
+
+        // The slices leave one idle cycle where the raster reaches the next
+        // pair of rows, so a bin under a steady ready takes 15 cycles more.
+        if (rsv_word_index == 0) begin
+          rsv_first_cycle = cycle;
+          rsv_ready_held  = 1'b1;
+        end
+        if (rsv_word_index == BIN_WORDS - 1 && rsv_ready_held && cycle - rsv_first_cycle + 1 > RSV_SPAN_MAX) begin
+          fail($sformatf("bin %0d streamed in %0d cycles with rsv_ready high, limit %0d",
+                         segment_bins, cycle - rsv_first_cycle + 1, RSV_SPAN_MAX));
+        end
+
         rsv_repeat    = rsv_repeat + 1;
         segment_words = segment_words + 1;
         if (rsv_repeat > entry[139:128]) begin
