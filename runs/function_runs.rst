@@ -186,3 +186,44 @@ the protocol room to work). All six runs passed in about 22 s.
 
 ``make test-formal`` changes one line of a copy of the RTL (or of the tester
 rule) for each of five bad inputs, and each gave its counterexample.
+
+6  Resolve egress queue
+-----------------------
+
+The top's sign-off timing failed on ``rsv_ready``, whose 500 ps of external
+delay fed the load enables of both data registers of the resolve egress
+stage. The stage became a two-entry queue (``dtu_top_egress``) whose read
+pointer selects ``rsv_data`` and ``rsv_last``, so ``rsv_ready`` now reaches
+the read pointer and the ``occupied`` and ``full`` flags only. A SymbiYosys
+miter of the queue against ``dtu_top_stage`` proved ``in_ready``,
+``out_valid`` and, while valid, ``out_data`` equal in every cycle after reset,
+and the same miter failed with the select inverted.
+
+The ``resolve`` run gained four bins whose 2,048 words all differ, streamed
+with ``rsv_ready`` low in the first cycle of a bin's first and last words,
+toggling every cycle, low for 200 cycles in every 224, and low for the first
+six cycles of the first and last words. The bench now fails a stalled word
+that drops ``rsv_valid`` or changes, and a bin streamed under a steady
+``rsv_ready`` that takes more than 2,063 cycles (2,048 words and one idle
+cycle from the slices at every second row). The old stage passed the new
+bench, and both designs gave the same cycle count in each of the twelve runs.
+
+==========================  ===================  ===================
+Figure                      Stage (before)       Queue (after)
+==========================  ===================  ===================
+Bench runs passed           12 of 12             12 of 12
+Cycles, run ``resolve``     15,036               44,636 (new bins)
+Lines covered               1,265 of 1,265       1,280 of 1,280
+Branches covered            462 of 462           466 of 466
+Mutants, all (bar 26/30)    27 caught            27 caught
+Mutants, control (bar 14)   20 caught            20 caught
+Survivors                   12, 22, 29           12, 22, 29
+==========================  ===================  ===================
+
+The figures before are from the top's sign-off run of the third pass. The
+three survivors are the clock-gate mutations of section 4, which ``make
+test-gate-idle`` still catches, and ``make gate-idle`` passed all 12 runs.
+Hand-made mutations of the queue, applied to copies of the RTL, failed the
+bench: a stuck write pointer and a select from the write side failed only the
+new stalled-word check, and a queue that takes a word only when empty failed
+only the new rate check.
