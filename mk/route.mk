@@ -84,8 +84,13 @@ ECO_SETTINGS_dtu_setup := ECO_FULL_REROUTE=1 ECO_TRIGGER=10 \
 # sign-off gave the same), so a second round sizes on the rerouted
 # database's parasitics and routes only the nets that it touched: +7.3 ps
 # at SS and +10.0 ps of hold at FF on a trial of it.
-ECO2_SETTINGS_dtu_slice := ECO_LEVEL_EDITS=0 \
-  ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal"
+# In the fourth pass that round left -5.1 ps at SS on 11 endpoints at
+# sign-off, and 28 pins of one 110-pin net over the slew limit at FF alone
+# (0.342 ns, from a BUFx24 that the timing repair had sized up). The second
+# round now repairs slew and load with a 10% margin first, runs whenever any
+# slack is under 10 ps, and sizes to a setup margin of 15 ps.
+ECO2_SETTINGS_dtu_slice := ECO_LEVEL_EDITS=0 ECO_TRIGGER=10 ECO_DESIGN="-slew_margin 10 -cap_margin 10" \
+  ECO_REPAIR="-setup -hold -setup_margin 15 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal"
 
 route_libs = $(sort $(foreach c,$(VIEW_CORNERS),$(ROUTE_LIBS_$(1)_$(c))))
 route_env  = $(foreach c,$(VIEW_CORNERS),MACRO_LIBS_$(c)="$(ROUTE_LIBS_$(1)_$(c))")

@@ -21,23 +21,31 @@ dtu_setup,bench_slice3_quads_per_cycle,0.8848
 dtu_setup,bench_unloaded_latency_max,15
 dtu_setup,bench_unloaded_latency_max_boundary,15
 dtu_setup,bench_unloaded_latency_slice0,15
+dtu_setup,bench_unloaded_latency_slice0_boundary,15
+dtu_setup,bench_unloaded_latency_slice0_plain,14
 dtu_setup,bench_unloaded_latency_slice1,14
+dtu_setup,bench_unloaded_latency_slice1_boundary,14
+dtu_setup,bench_unloaded_latency_slice1_plain,13
 dtu_setup,bench_unloaded_latency_slice2,14
+dtu_setup,bench_unloaded_latency_slice2_boundary,14
+dtu_setup,bench_unloaded_latency_slice2_plain,13
 dtu_setup,bench_unloaded_latency_slice3,15
+dtu_setup,bench_unloaded_latency_slice3_boundary,15
+dtu_setup,bench_unloaded_latency_slice3_plain,14
 dtu_setup,bench_workload_end_ns,6485.1
 dtu_setup,bench_workload_start_ns,2614
-dtu_setup,cell_area_um2,2384.69
+dtu_setup,cell_area_um2,2405.18
 dtu_setup,core_area_um2,4938.07
 dtu_setup,die_area_um2,4996.86
 dtu_setup,excepted_endpoints,0
-dtu_setup,exceptions,4
-dtu_setup,hold_slack_ns,0.005162
+dtu_setup,exceptions,3
+dtu_setup,hold_slack_ns,0.009215
 dtu_setup,period_ns,0.909
-dtu_setup,power_mw,6.56969
-dtu_setup,setup_slack_ns,0.002783
+dtu_setup,power_mw,6.57653
+dtu_setup,setup_slack_ns,0.010542
 dtu_setup,synth_cells,14507
-dtu_setup,timed_endpoints,9456
-dtu_setup,wire_length_um,87818.6
+dtu_setup,timed_endpoints,11676
+dtu_setup,wire_length_um,89604.3
 dtu_slice,bench_boundary_fraction,0.1
 dtu_slice,bench_cycles,9441
 dtu_slice,bench_idle_end_ns,5473.6
@@ -60,23 +68,31 @@ dtu_slice,bench_slice3_quads_per_cycle,0.8848
 dtu_slice,bench_unloaded_latency_max,15
 dtu_slice,bench_unloaded_latency_max_boundary,15
 dtu_slice,bench_unloaded_latency_slice0,15
+dtu_slice,bench_unloaded_latency_slice0_boundary,15
+dtu_slice,bench_unloaded_latency_slice0_plain,14
 dtu_slice,bench_unloaded_latency_slice1,14
+dtu_slice,bench_unloaded_latency_slice1_boundary,14
+dtu_slice,bench_unloaded_latency_slice1_plain,13
 dtu_slice,bench_unloaded_latency_slice2,14
+dtu_slice,bench_unloaded_latency_slice2_boundary,14
+dtu_slice,bench_unloaded_latency_slice2_plain,13
 dtu_slice,bench_unloaded_latency_slice3,15
+dtu_slice,bench_unloaded_latency_slice3_boundary,15
+dtu_slice,bench_unloaded_latency_slice3_plain,14
 dtu_slice,bench_workload_end_ns,6485.1
 dtu_slice,bench_workload_start_ns,2614
-dtu_slice,cell_area_um2,5980.18
+dtu_slice,cell_area_um2,5985.64
 dtu_slice,core_area_um2,14087.8
 dtu_slice,die_area_um2,14215.8
 dtu_slice,excepted_endpoints,0
-dtu_slice,exceptions,4
-dtu_slice,hold_slack_ns,0.010003
+dtu_slice,exceptions,3
+dtu_slice,hold_slack_ns,0.010014
 dtu_slice,period_ns,0.909
-dtu_slice,power_mw,30.3935
-dtu_slice,setup_slack_ns,0.007451
+dtu_slice,power_mw,30.3593
+dtu_slice,setup_slack_ns,-0.005057
 dtu_slice,synth_cells,40055
-dtu_slice,timed_endpoints,26272
-dtu_slice,wire_length_um,252877
+dtu_slice,timed_endpoints,32616
+dtu_slice,wire_length_um,253062
 dtu_top,bench_boundary_fraction,0.1
 dtu_top,bench_cycles,9441
 dtu_top,bench_idle_end_ns,5473.6

@@ -1,0 +1,46 @@
+..
+   ============================================================================
+   fourth_pass.rst  -  fourth pass of every level
+   ============================================================================
+
+=================
+Fourth Pass
+=================
+
+Every level was built again from the committed files (``make
+dtu_setup-views dtu_setup-gds``, ``make dtu_slice-views dtu_slice-gds``,
+then ``make dtu_top-gds``), with the thread counts pinned (setup 4, slice 8,
+top 8). The changes below went in before this pass; each names the fault of
+the third pass that it answers.
+
+1  Changes
+----------
+
+=============================================  ============================================
+Change                                         Fault it answers
+=============================================  ============================================
+Resolve egress as a two-entry queue            setup -16.4 ps (SS) and hold -17.3 ps (FF)
+(``rtl/dtu_top_egress.sv``): ``rsv_ready``     on ``rsv_ready`` into the enables of the
+steers the read pointer and two flags          258 egress data registers
+Sensor code captured one cycle before ack      the hold false path through the code pins
+rises (``rtl/dtu_top_sensor.sv``), proven      also hid a real race from the ack register
+by make formal (sensor handshake)              back to the capture register
+``ahb_hresp`` forced OKAY by ``hresetn``       bench case ``bus_reset``: ERROR at the
+                                               first edge in reset, 4 of 4 resets
+``scan_en`` timed in shift mode at the shift   the change from shift to capture was timed
+clock, held by no case analysis; the flow      by no sign-off mode; the flow's six-cycle
+times it by an input delay, without a          multicycle held only for an unstated
+multicycle                                     tester rule
+Port-register leaf moves taken out; tree       port register skew 57.3 ps, clock slew up
+builder clusters up to 90% of a region;        to 174.6 ps at TT on moved leaves
+partition gated nets buffered every 70 um;
+gate buffers chosen for the least port
+register skew (``scripts/dtu_top_clock.tcl``)
+Top placement repaired on the scaled signal    71 slew misses at SS on nets that cross the
+wire; one electrical repair at global route;   setup partition from weak drivers
+ECO slew margin 20%
+Top M2 and M3 one pitch off every partition    2 M2 spacing markers at the setup
+edge (``scripts/dtu_top_keepouts.tcl``)        partition's edge
+Setup partition ECO triggered below 10 ps,     +5.2 ps of hold at FF, which flat timing
+hold margin 12 ps                              reads a few ps worse
+=============================================  ============================================
