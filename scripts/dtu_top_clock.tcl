@@ -39,6 +39,82 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Leaf buffers
+# ============================================================================
+# The tree builder hangs some leaf clusters on last-level branches up to
+# 100 um away, and their registers came 50 to 65 ps after the mean at SS:
+# the leaf buffer at the west edge of the primitive registers was driven
+# from 78 um away, 143 ps after its branch, where a near one takes 33 ps.
+# A leaf buffer more than 30 um from its driver is moved to the input of
+# the last-level branch of its own root that is nearest by the wire from
+# that branch's own driver to the leaf, when that is at least 10 um
+# shorter, and that branch has taken fewer than three such leaves. Moved
+# onto one branch without a limit, ten leaves made it the latest of all.
+# The registers stay on their short leaf.
+proc last_branch_root {name} {
+  if {[regexp {^clknet_[0-9]+_[0-9]+__leaf_(.+)$} $name -> root]} {
+    return $root
+  }
+  return ""
+}
+proc driver_location {net} {
+  return [[[$net getFirstOutput] getInst] getLocation]
+}
+set branches {}
+foreach net [$block getNets] {
+  set root [last_branch_root [$net getName]]
+  if {$root eq "" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set branch_buffer [[$net getFirstOutput] getInst]
+  lassign [$branch_buffer getLocation] branch_x branch_y
+  lassign [driver_location [[$branch_buffer findITerm A] getNet]] parent_x parent_y
+  set feed [expr {abs($parent_x - $branch_x) + abs($parent_y - $branch_y)}]
+  lappend branches [list $net $root $branch_x $branch_y $feed]
+}
+set moved_leaves 0
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  if {[last_branch_root [$net getName]] ne $root} {
+    continue
+  }
+  lassign [$inst getLocation] leaf_x leaf_y
+  lassign [driver_location $net] driver_x driver_y
+  set distance [expr {abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)}]
+  if {$distance <= 30000} {
+    continue
+  }
+  set best $net
+  set best_length Inf
+  foreach branch $branches {
+    lassign $branch branch_net branch_root branch_x branch_y feed
+    set length [expr {$feed + abs($branch_x - $leaf_x) + abs($branch_y - $leaf_y)}]
+    if {$branch_net eq $net} {
+      set current_length $length
+    }
+    set full [expr {[dict exists $taken [$branch_net getName]] && [dict get $taken [$branch_net getName]] >= 3}]
+    if {$branch_root eq $root && !$full && $length < $best_length} {
+      set best $branch_net
+      set best_length $length
+    }
+  }
+  if {$best ne $net && $best_length < $current_length - 10000} {
+    $input disconnect
+    $input connect $best
+    dict incr taken [$best getName]
+    incr moved_leaves
+    puts [format "top clock: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] \
+      [expr {$current_length / 1000.0}] [$best getName] [expr {$best_length / 1000.0}]]
+  }
+}
+puts "top clock: $moved_leaves leaf buffers moved to nearer branches"
+
+# ============================================================================
 # Gated branches
 # ============================================================================
 # The tree builder balances the branches behind the merge and resolve gates
