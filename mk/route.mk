@@ -72,7 +72,7 @@ ECO_SETTINGS_dtu_top := ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10
 # full from the global routes after their ECO (about 20 minutes for the
 # slice on 8 threads).
 ECO_SETTINGS_dtu_slice := ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
-                          ECO_FULL_REROUTE=1
+                          ECO_DESIGN="-slew_margin 10 -cap_margin 10" ECO_FULL_REROUTE=1
 # The setup partition closed with +5.2 ps of hold at FF, and flat timing
 # reads hold inside a partition 4 to 6 ps worse than the partition alone, so
 # its ECO repairs whenever any slack is under 10 ps, to a hold margin of
@@ -86,10 +86,12 @@ ECO_SETTINGS_dtu_setup := ECO_FULL_REROUTE=1 ECO_TRIGGER=10 \
 # at SS and +10.0 ps of hold at FF on a trial of it.
 # In the fourth pass that round left -5.1 ps at SS on 11 endpoints at
 # sign-off, and 28 pins of one 110-pin net over the slew limit at FF alone
-# (0.342 ns, from a BUFx24 that the timing repair had sized up). The second
-# round now repairs slew and load with a 10% margin first, runs whenever any
-# slack is under 10 ps, and sizes to a setup margin of 15 ps.
-ECO2_SETTINGS_dtu_slice := ECO_LEVEL_EDITS=0 ECO_TRIGGER=10 ECO_DESIGN="-slew_margin 10 -cap_margin 10" \
+# (0.342 ns, from a BUFx24 that the timing repair had sized up). Slew and load
+# repair in this round split that net with a buffer whose 82 loads then read
+# 268 ps of slew and -76.6 ps on the incremental route, so that repair moved
+# to the first round, which routes again in full. The second round runs
+# whenever any slack is under 10 ps and sizes to a setup margin of 15 ps.
+ECO2_SETTINGS_dtu_slice := ECO_LEVEL_EDITS=0 ECO_TRIGGER=10 \
   ECO_REPAIR="-setup -hold -setup_margin 15 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal"
 
 route_libs = $(sort $(foreach c,$(VIEW_CORNERS),$(ROUTE_LIBS_$(1)_$(c))))
