@@ -41,10 +41,14 @@ CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform SIGNAL_WIRE_SCALE=1.3 CTS_ARGS="-clu
 
 # The top gets no timing repair at global route, where its setup repair did
 # not end a pass in 10 to 20 minutes (nor did the electrical repair of the
-# second pass). Its electrical repair there is tried again, now that its
-# placement is repaired on the scaled wire: the third pass's 71 slew misses
-# were on nets across the setup partition, whose ECO buffers were sized on
-# estimates for their new wires. Its detailed
+# second pass). Its electrical repair there, tried again in the fourth pass
+# once the placement was repaired on the scaled wire, found 35 to 38 slew
+# misses and ended in two minutes, but the incremental route after it
+# stopped on one of its new nets (GRT-0183, heap underflow in the maze
+# router) on the second tree of that pass, so the ECO repairs them with a
+# 20% margin. The third pass's 71 slew misses were on nets across the setup
+# partition, whose ECO buffers were sized on estimates for their new wires.
+# Its detailed
 # routing stops after four passes, where the count of violations had stopped
 # falling. The routed top without repair missed setup by 81 ps at SS, hold
 # by up to 43 ps on scan inputs and slew at 31 pins, so its ECO repairs slew,
@@ -52,7 +56,7 @@ CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform SIGNAL_WIRE_SCALE=1.3 CTS_ARGS="-clu
 # each hold miss that the repair leaves. Buffer removal is left out, as in
 # the slice. Its route, capped at four passes, left 13 faults beside the new
 # cells and two shorts at sign-off, so it may take eight.
-GRT_SETTINGS_dtu_top := GRT_ARGS="-resistance_aware" GRT_REPAIR="" GRT_DESIGN="-slew_margin 20 -cap_margin 20"
+GRT_SETTINGS_dtu_top := GRT_ARGS="-resistance_aware" GRT_REPAIR=""
 DRT_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
 ECO_SETTINGS_dtu_top := ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffer_removal" \
                         ECO_DESIGN="-slew_margin 20 -cap_margin 20" \

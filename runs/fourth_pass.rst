@@ -44,3 +44,33 @@ edge (``scripts/dtu_top_keepouts.tcl``)        partition's edge
 Setup partition ECO triggered below 10 ps,     +5.2 ps of hold at FF, which flat timing
 hold margin 12 ps                              reads a few ps worse
 =============================================  ============================================
+
+2  Partitions
+-------------
+
+The setup partition's placement and tree came out as in the third pass. Its
+ECO now runs whenever a slack is under 10 ps; it sized two cells for setup
+and added 281 hold buffers (hold repaired to 12 ps at FF on the extracted
+parasitics), and every signal net was routed again. Sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu_setup: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... die_area_um2=4996.9 ... power_mw=6.5765 period_ns=0.909 setup_slack_ns=0.010542 hold_slack_ns=0.009215
+
+The slice, placed anew on the flow's new ``scan_en`` timing, failed its first
+sign-off after the two ECO rounds of the third pass:
+
+.. code-block:: text
+
+   slack setup/func/SS -0.005057 ns (at least 0), _73127_/QN to u_tile_state.tile_minimum[23][6]$_DFFE_PP_/D;
+         11 of 12964 endpoints miss, by 0.01771 ns in all
+   electrical slew/func/FF 28 pins over; worst _68465_/B 0.3418 ns (at most 0.32)
+
+All 28 slew pins are loads of one 110-pin net from a BUFx24 (SLVT) that the
+timing repair had sized up; only the fast corner reads them over the limit.
+A slew and load repair in the second round split the net, and its new buffer
+drove 82 loads at 268 ps of slew on the incremental route, so the route
+report read -76.6 ps at SS. The repair moved to the first round, whose
+signal nets are all routed again after it, and the second round sizes to a
+setup margin of 15 ps whenever a slack is under 10 ps.
