@@ -72,7 +72,7 @@ ECO_SETTINGS_dtu_top := ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10
 # full from the global routes after their ECO (about 20 minutes for the
 # slice on 8 threads).
 ECO_SETTINGS_dtu_slice := ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
-                          ECO_DESIGN="-slew_margin 10 -cap_margin 10" ECO_FULL_REROUTE=1
+                          ECO_FULL_REROUTE=1
 # The setup partition closed with +5.2 ps of hold at FF, and flat timing
 # reads hold inside a partition 4 to 6 ps worse than the partition alone, so
 # its ECO repairs whenever any slack is under 10 ps, to a hold margin of
