@@ -73,4 +73,31 @@ A slew and load repair in the second round split the net, and its new buffer
 drove 82 loads at 268 ps of slew on the incremental route, so the route
 report read -76.6 ps at SS. The repair moved to the first round, whose
 signal nets are all routed again after it, and the second round sizes to a
-setup margin of 15 ps whenever a slack is under 10 ps.
+setup margin of 15 ps whenever a slack is under 10 ps. That run passed
+electrical but read -20.9 ps at SS (385 endpoints): the repair had split the
+same net the same way.
+
+The slice's ECO now splits every net of more than 96 loads into groups of at
+most 24 by halving along the wider side, each group driven by a BUFx12f at
+its centre (``scripts/dtu_slice_eco.tcl``), ahead of the repair. Two nets
+were split (109 loads into 8 groups, 98 loads into 6). The route report read
++4.4 ps at SS and +10.0 ps of hold at FF, and sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=5989.3 ... power_mw=30.363 ... setup_slack_ns=0.004606 hold_slack_ns=0.009969
+
+Its LEF abstract is byte-identical to that of the failing run, and its
+clock-tree path differs by under 0.3 ps at SS and FF. The top's tree and
+routing below were built on the failing run's views, which came first; the
+top's sign-off reads the passing slice's views and GDS.
+
+====================  ==========  ==========  ===========  ===========
+Slice run             Setup (SS)  Hold (FF)   Slew pins    Verdict
+====================  ==========  ==========  ===========  ===========
+Third pass            +7.5 ps     +10.0 ps    0            PASS
+Fourth, first         -5.1 ps     +10.0 ps    28 (FF)      FAIL
+Fourth, slew repair   -20.9 ps    +10.1 ps    0            FAIL
+Fourth, net split     +4.6 ps     +10.0 ps    0            PASS
+====================  ==========  ==========  ===========  ===========
