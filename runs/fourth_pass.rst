@@ -101,3 +101,64 @@ Fourth, first         -5.1 ps     +10.0 ps    28 (FF)      FAIL
 Fourth, slew repair   -20.9 ps    +10.1 ps    0            FAIL
 Fourth, net split     +4.6 ps     +10.0 ps    0            PASS
 ====================  ==========  ==========  ===========  ===========
+
+3  Top Clock Tree
+-----------------
+
+The third pass's port-register moves are gone. Trials of the tree builder
+on the third pass's placement and on this one, with the tree alone and
+reported at SS in a fresh session (``scripts/clock_report.tcl``), gave:
+
+==========================================  ==============  ==================
+Tree                                        Ungated (SS)    Port registers
+                                                            over 45.5 ps (SS)
+==========================================  ==============  ==================
+Stock clusters (60%), clock nets over       532 to 694 ps   119 of 756
+80 um buffered (third pass without moves)
+Clusters up to 90%, nets buffered           530 to 611 ps   292 of 756
+Clusters up to 90%, no net buffering        581 to 662 ps   26 of 756
+Same, root gates placed at the partition    613 to 762 ps   178 of 756
+clock pins before the tree
+Same, insertion delay of macros off         435 to 726 ps   734 of 756
+(``-no_insertion_delay``)
+Clusters up to 90%, this placement          559 to 683 ps   79 of 757
+==========================================  ==============  ==================
+
+The builder's own latency balancing (its insertion-delay default) stays on:
+without it the gated branches came 130 ps after the ungated registers.
+Moving the root gates beside the partitions' clock pins before the tree
+spread the macro tree and the registers with it, so the partitions' gated
+nets are buffered after the tree instead (one buffer each 70 um, slice pin
+slew 65 to 78 ps at TT against 137 to 190 ps unbuffered). On this placement
+the late registers hung on leaf buffers up to 116 um from their last-level
+branch; 19 of those leaf buffers moved to the nearest well-fed branch, and
+the gate buffer counts were chosen for the least port register skew (none
+at either gate). The tree stage's report (``reports/cts_clock_arrival.txt``):
+
+.. code-block:: text
+
+   SS     clk      port skew 38.9 ps at u_resolve.u_egress.full$_SDFF_PN0_/CLK, 0 of 757 port registers over 5%
+   SS     clock pin slew worst 47.4 ps at u_resolve.gen_slice[0].gen_far.relay_data[123]$_DFFE_PP_/CLK, 0 register pins over 60 ps
+   TT     clk      port skew 36.8 ps at u_resolve.u_egress.full$_SDFF_PN0_/CLK, 0 of 757 port registers over 5%
+   TT     clock pin slew worst 38.2 ps at u_resolve.gen_slice[0].gen_far.relay_data[123]$_DFFE_PP_/CLK, 0 register pins over 60 ps
+   FF     clk      port skew 37.5 ps at u_prim.held_data[102]$_DFFE_PP_/CLK, 0 of 757 port registers over 5%
+   FF     clock pin slew worst 34.2 ps at u_resolve.gen_slice[0].gen_far.relay_data[123]$_DFFE_PP_/CLK, 0 register pins over 60 ps
+
+The mean arrival at SS is 608 ps at the top's registers; the slices' clock
+pins arrive at 386 to 462 ps and their views add 169 to 203 ps, so the
+slices' registers sit at 555 to 665 ps around it.
+
+4  Top Placement and Route
+--------------------------
+
+Placement repaired on the signal wire scaled by 1.3 read -99.0 ps at SS on
+ideal clocks (48,590 cells, 53.7%), mostly slice outputs through long
+wires to the gate enables. After the tree and its repair the top read
+-81.7 ps at SS (the func-mode scan ports to ``u_slice3``) and -0.7 ps of hold
+at FF. Electrical repair at global route found 35 to 38 slew misses in two
+runs and ended in two minutes, but on the second tree the incremental route
+after it stopped with GRT-0183 (heap underflow) on one of its new nets, so
+the final run routes without it and leaves the repair to the ECO. Global
+route read -34.9 ps at SS and -16.8 ps of hold at FF. The ECO repaired 130
+slew misses (63 buffers in 125 nets), setup to -2.9 ps on its estimate and
+hold with 199 buffers, and routed 1,211 nets again.

@@ -18,16 +18,15 @@ west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
 **Status: not signed off.** The RTL is frozen (see the specification,
-section 1). `dtu_setup` and `dtu_slice` are signed off (SIGNOFF PASS on a
-clean rebuild, recorded in `runs/signoff.csv`). `dtu_top` is routed to GDS on
-the routed partitions' views and passes drc, lvs, ir, crossings, macros,
-gatesim, bench, coverage, mutants and levels in its sign-off run, but misses
-timing on the `rsv_ready` input (setup -16.4 ps at SS, hold -17.3 ps at FF),
-the port register skew (57.3 ps against 45.5 ps) and clock slew at moved port
-registers, slew at 71 pins, and routing (2 M2 spacing markers at the setup
-partition's edge), as `runs/third_pass.rst` gives: its last sign-off run
-reads SIGNOFF OPEN with 25 checks passed. Every open item is listed in
-`signoff/pending`.
+section 1), with three changes that each have a failing report or test as
+their reason: the resolve egress queue, the sensor capture one cycle before
+ack, and `ahb_hresp` forced OKAY in reset. In the fourth pass
+(`runs/fourth_pass.rst`) `dtu_setup` and `dtu_slice` are signed off (SIGNOFF
+PASS, recorded in `runs/signoff.csv`). `dtu_top` was rebuilt from its tree
+stage on the fourth pass's first slice views; the slice's passing run has the
+same LEF abstract and a clock-tree path within 0.3 ps, but `make` rebuilds
+the top from its tree stage on it. The top's sign-off result is given in
+`runs/fourth_pass.rst`, and every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
