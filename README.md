@@ -38,17 +38,17 @@ typical-only and carry 10% of OCV.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` (`runs/function_runs.rst`) |
-| Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3) | testbench runs `latency` and `idle` |
-| Setup, every mode and corner, dtu_setup | met | +2.8 ps (func SS) | sign-off of dtu_setup, clean rebuild (`runs/third_pass.rst`, section 2) |
-| Hold, every mode and corner, dtu_setup | met | +5.2 ps (FF) | sign-off of dtu_setup, clean rebuild |
-| Setup, every mode and corner, dtu_slice | met | +7.5 ps (func SS) | sign-off of dtu_slice, clean rebuild with two ECO rounds (`runs/third_pass.rst`, section 2) |
-| Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, clean rebuild |
+| Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3); plain 14 there, 13 and 14 in slices 1 and 2, each as the specification's table | testbench runs `latency` and `idle` |
+| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS) | sign-off of dtu_setup, fourth pass (`runs/fourth_pass.rst`, section 2) |
+| Hold, every mode and corner, dtu_setup | met | +9.2 ps (FF) | sign-off of dtu_setup, fourth pass |
+| Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS) | sign-off of dtu_slice, fourth pass with the high-fanout split (`runs/fourth_pass.rst`, section 2) |
+| Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, fourth pass |
 | Setup, dtu_top | met | **-16.4 ps** func SS (50 endpoints, `rsv_ready`) | sign-off of dtu_top, third pass (`runs/third_pass.rst`, section 4) |
 | Hold, dtu_top | met | **-17.3 ps** FF, one endpoint (`rsv_ready` to `out_data[128]`) | sign-off of dtu_top, third pass |
 | Flat timing of the hierarchy | met | **-6.7 ps** setup (func SS), **-19.8 ps** hold (func FF); shift met | `make flat-timing CHECKS_FROM=route`, third pass |
-| DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, clean rebuild |
+| DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, fourth pass |
 | DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS pass; **2** router markers (`routing`, M2 at the setup partition's edge) | second sign-off run of dtu_top, third pass (`runs/third_pass.rst`, section 5) |
-| Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.89 mV) | sign-off runs of both partitions, clean rebuild |
+| Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
 | SLVT share of cells per level | at most 32% | highest 18.13% (routed, third pass) | `make vt-share CHECKS_FROM=route` |
 | Standard-cell idle power over full load | at most 15% | 12.1% (12.80 mW idle over 105.78 mW workload, standard cells at TT, routed netlists of the third pass, first ECO run of the top) | `make idle-power CHECKS_FROM=route` |
 | Static IR drop, top | at most 1.5% | 1.35% VDD (9.47 mV), 1.36% VSS, with M8 and M9 at a 10 um pitch | sign-off of dtu_top, third pass |
