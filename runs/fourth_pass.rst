@@ -162,3 +162,29 @@ the final run routes without it and leaves the repair to the ECO. Global
 route read -34.9 ps at SS and -16.8 ps of hold at FF. The ECO repaired 130
 slew misses (63 buffers in 125 nets), setup to -2.9 ps on its estimate and
 hold with 199 buffers, and routed 1,211 nets again.
+
+The ECO's route stopped in its third pass on a pin without an access point
+(DRT-1231, ``u_crossbar.gen_slice[0].u_queue.entry[1][90]``), and its
+retry, which takes the wires of that pin's net off too, started again at
+19,684 violations with its passes taking over 15 minutes each. The record
+closes here, with that route still running: the fourth pass's top has not
+reached ``final.odb``, so it has no sign-off run, and the third pass's top
+results no longer describe the frozen RTL.
+
+5  What Was Run
+---------------
+
+============================================  ==========================================
+Run                                           Result
+============================================  ==========================================
+``signoff run`` dtu_setup                     SIGNOFF PASS, 28 checks
+``signoff run`` dtu_slice (net split)         SIGNOFF PASS, 28 checks (29 in its first
+                                              run without ``--record``)
+``make scan-shift-dtu_setup``,                4 of 4 chains each, routed netlists
+``scan-shift-dtu_slice``
+Top tree report (SS, TT, FF)                  0 of 757 port registers over 45.5 ps,
+                                              clock pin slew at most 47.4 ps
+Top ECO route                                 running at the close (DRT-1231 retry)
+Top sign-off, flat timing, top scan shift,    not run on the fourth pass
+idle power, SLVT share, sensor IR and skew
+============================================  ==========================================
