@@ -49,6 +49,13 @@ routing.
    dtu_top, 10, clock tree, "36,716", -86.0, "-17,398", -60.2 (FF), , , 233.3 x 539.5, `third pass`_
    dtu_top, 11, detailed route (ECO input), "36,716", -62.4, "-6,799", -23.5 (FF), 0, 0, 233.3 x 539.5, `third pass`_
    dtu_top, 12, sign-off (ECO route capped at four passes), "36,716", -16.4, -297, -17.3 (FF), 0, 11, 233.3 x 539.5, `third pass`_
+   dtu_setup, 8, sign-off (fourth pass), "14,507", +10.5, 0.0, +9.2, 0, 0, 54.4 x 90.7, `fourth pass`_
+   dtu_slice, 11, sign-off (fourth pass), "40,055", -5.1, n/r, +10.0, 0, 0, 118.6 x 118.8, `fourth pass`_
+   dtu_slice, 12, sign-off (slew repair in the second ECO round), "40,055", -20.9, n/r, +10.1, 0, 0, 118.6 x 118.8, `fourth pass`_
+   dtu_slice, 13, sign-off (high-fanout split), "40,055", +4.6, 0.0, +10.0, 0, 0, 118.6 x 118.8, `fourth pass`_
+   dtu_top, 13, placement (new RTL), "36,645", -99.0, "-3,205", +39.6, , , 233.3 x 539.5, `fourth pass`_
+   dtu_top, 14, clock tree, "36,645", -81.7, -758, -0.7 (FF), , , 233.3 x 539.5, `fourth pass`_
+   dtu_top, 15, global route, "36,645", -34.9, -606, -16.8 (FF), 0, , 233.3 x 539.5, `fourth pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -62,6 +69,7 @@ check of run 3 of each partition.
 .. _partition route: partition_route.rst
 .. _top route: top_route.rst
 .. _third pass: third_pass.rst
+.. _fourth pass: fourth_pass.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.

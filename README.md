@@ -12,7 +12,7 @@ four depth slices (`dtu_slice`) and a thermal and supply-droop sensor macro.
 <img src="runs/dtu_slice_routed.png" alt="Routed depth slice" width="250">
 <img src="runs/dtu_setup_routed.png" alt="Routed setup partition" width="110">
 
-*Routed top level (235.5 x 541.6 um): the four slices stacked on the east side,
+*Routed top level of the third pass (235.5 x 541.6 um): the four slices stacked on the east side,
 the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
@@ -22,11 +22,15 @@ section 1), with three changes that each have a failing report or test as
 their reason: the resolve egress queue, the sensor capture one cycle before
 ack, and `ahb_hresp` forced OKAY in reset. In the fourth pass
 (`runs/fourth_pass.rst`) `dtu_setup` and `dtu_slice` are signed off (SIGNOFF
-PASS, recorded in `runs/signoff.csv`). `dtu_top` was rebuilt from its tree
-stage on the fourth pass's first slice views; the slice's passing run has the
+PASS, recorded in `runs/signoff.csv`). `dtu_top` on the frozen RTL is
+placed and its tree built (port register skew 37 to 39 ps against 45.5 ps
+and clock pin slew at most 47 ps at the tree stage), but its routed ECO had
+not finished, so it has no sign-off run in this pass; its rows in the table
+below are those of the third pass, on the old resolve egress. The top was
+built on the fourth pass's first slice views; the slice's passing run has the
 same LEF abstract and a clock-tree path within 0.3 ps, but `make` rebuilds
-the top from its tree stage on it. The top's sign-off result is given in
-`runs/fourth_pass.rst`, and every open item is listed in `signoff/pending`.
+the top from its tree stage on it. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and results
 
