@@ -139,6 +139,8 @@ endef
 
 # Runs one openroad stage of a level, with its log under the level's folder:
 # $(1) level, $(2) script, $(3) database in, $(4) corners, $(5) more settings.
+# An error in the log fails the stage, except DRT-1231, after which the ECO
+# routes again and fails by itself when its retries run out.
 define route_stage
 	@mkdir -p $(ROUTE_DIR)/$(1)/logs
 	@echo "route: $(1) $(2)"
@@ -148,7 +150,7 @@ define route_stage
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/$(2).tcl \
 	  > $(ROUTE_DIR)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(ROUTE_DIR)/$(1)/logs/$(2).log; exit 1; }
-	@! grep -E "^(Error|\[ERROR)" $(ROUTE_DIR)/$(1)/logs/$(2).log
+	@! grep -E "^(Error|\[ERROR)" $(ROUTE_DIR)/$(1)/logs/$(2).log | grep -v "DRT-1231"
 endef
 
 # ============================================================================
