@@ -164,12 +164,32 @@ slew misses (63 buffers in 125 nets), setup to -2.9 ps on its estimate and
 hold with 199 buffers, and routed 1,211 nets again.
 
 The ECO's route stopped in its third pass on a pin without an access point
-(DRT-1231, ``u_crossbar.gen_slice[0].u_queue.entry[1][90]``), and its
-retry, which takes the wires of that pin's net off too, started again at
-19,684 violations with its passes taking over 15 minutes each. The record
-closes here, with that route still running: the fourth pass's top has not
-reached ``final.odb``, so it has no sign-off run, and the third pass's top
-results no longer describe the frozen RTL.
+(DRT-1231, ``u_crossbar.gen_slice[0].u_queue.entry[1][90]``). Its retry,
+which takes the wires of that pin's net off too, started again at 19,684
+violations and stopped after its eighth pass at 1,221, of which 642 are
+end-of-line keep-out faults on M2. Nearly all lie at x < 60 um and y = 200
+to 400 um, in the dense top logic west of and above the setup partition,
+not along the partition edges. The stage then failed only on the retry's
+DRT-1231 line in its log, which the stage check no longer counts; the
+finish and GDS stages ran on that database (``make -o
+build/route/dtu_top/eco.odb build/route/dtu_top/final.gds``), because by
+then the slice's passing views had replaced the ones the top's tree was
+built on, and ``make`` would have rebuilt the top from its tree stage.
+
+The route report of the finished top (OpenRCX parasitics, 276,222 cells
+with the partitions):
+
+.. code-block:: text
+
+   setup_wns_ps_SS  -26.9   prim_data[108] -> u_prim.port_open   (TNS -63.4 ps)
+                    -26.0   prim_valid -> u_prim.ready_q
+                     -6.9   rsv_ready -> u_resolve.u_egress.read_pointer
+   hold_wns_ps_FF   -28.2   u_prim.ready_q -> u_broadcast.plane_data[82]  (TNS -31.1 ps)
+
+``rsv_ready`` now misses by 6.9 ps at one register, against 16.4 ps at 50
+in the third pass. The primitive port's registers ``port_open`` and
+``ready_q`` were placed at x = 91 um, east of the setup partition, so their
+inputs from the west edge cross it.
 
 5  What Was Run
 ---------------
@@ -184,7 +204,8 @@ Run                                           Result
 ``scan-shift-dtu_slice``
 Top tree report (SS, TT, FF)                  0 of 757 port registers over 45.5 ps,
                                               clock pin slew at most 47.4 ps
-Top ECO route                                 running at the close (DRT-1231 retry)
-Top sign-off, flat timing, top scan shift,    not run on the fourth pass
-idle power, SLVT share, sensor IR and skew
+Top ECO route                                 1,221 router violations after the retry
+Top sign-off                                  see section 6
+Flat timing, top scan shift, idle power,      not run on the fourth pass
+SLVT share, sensor IR and skew
 ============================================  ==========================================
