@@ -209,3 +209,33 @@ Top sign-off                                  see section 6
 Flat timing, top scan shift, idle power,      not run on the fourth pass
 SLVT share, sensor IR and skew
 ============================================  ==========================================
+
+6  Top Sign-off
+---------------
+
+``signoff run signoff/dtu_top.toml -j 14 --record`` on the finished top
+(the passing slice's views and GDS); the checks read before the close:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -0.025732 ns, prim_data[108] to u_prim.port_open; 4 of 13643 endpoints
+                      hold/func/FF -0.028215 ns, u_prim.ready_q to u_broadcast.plane_data[82]/SI; 2 endpoints
+   OPEN  clocks       port_skew/func/SS/clk 0.059029 ns (at most 0.04545), stat_bin_resolved; 1 of 760 port registers
+   OPEN  electrical   slew/func/SS: 48 pins over; worst output7623/A 0.3867 ns (at most 0.32)
+   FAIL  ir           drop/VSS 2.2036 % (at most 1.5), at clkbuf_5_17__f_clk_regs (31.914, 284.04)
+   FAIL  routing      nothing fails under the pending row dtu_top:routing: remove the row
+   PASS  lock, size, placement, structure, bench, design, equiv, coverage, grid, parasitics, crossings,
+         corners, rtl, macros, power, gatesim, mutants, exceptions, constrained, sdc
+
+The routing check passes on its own; the row ``dtu_top:routing`` is removed.
+Clock pin slew now passes at TT, and port skew misses at one register, which
+the tree stage's port walk did not count (it reaches ``rsv_ready`` through
+the bin counter). IR drop on VSS rose to 2.2% in the dense logic west of the
+setup partition, where the router's faults lie too. DRC and LVS were still
+running at the close.
+
+``make flat-timing CHECKS_FROM=route`` on the same files read func setup
+-37.2 ps at SS (``u_reset_sync`` to ``prim_ready``), hold -33.6 ps at SS
+(``rast_quad`` inputs to ``u_ingress.lane_word``) and -33.0 ps at FF (the
+setup partition's queue outputs to ``u_broadcast.plane_data``); no path
+inside a partition is among the worst.

@@ -23,10 +23,12 @@ their reason: the resolve egress queue, the sensor capture one cycle before
 ack, and `ahb_hresp` forced OKAY in reset. In the fourth pass
 (`runs/fourth_pass.rst`) `dtu_setup` and `dtu_slice` are signed off (SIGNOFF
 PASS, recorded in `runs/signoff.csv`). `dtu_top` on the frozen RTL is
-placed and its tree built (port register skew 37 to 39 ps against 45.5 ps
+routed, with its tree built (port register skew 37 to 39 ps against 45.5 ps
 and clock pin slew at most 47 ps at the tree stage), but its routed ECO had
-not finished, so it has no sign-off run in this pass; its rows in the table
-below are those of the third pass, on the old resolve egress. The top was
+finished with 1,221 router faults, and its sign-off (`runs/fourth_pass.rst`,
+section 6) reads slack, port skew at one register, slew at 48 pins and IR
+drop open; rows of the table that this pass did not measure are the third
+pass's. The top was
 built on the fourth pass's first slice views; the slice's passing run has the
 same LEF abstract and a clock-tree path within 0.3 ps, but `make` rebuilds
 the top from its tree stage on it. Every open item is listed in
@@ -47,15 +49,15 @@ typical-only and carry 10% of OCV.
 | Hold, every mode and corner, dtu_setup | met | +9.2 ps (FF) | sign-off of dtu_setup, fourth pass |
 | Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS) | sign-off of dtu_slice, fourth pass with the high-fanout split (`runs/fourth_pass.rst`, section 2) |
 | Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, fourth pass |
-| Setup, dtu_top | met | **-16.4 ps** func SS (50 endpoints, `rsv_ready`) | sign-off of dtu_top, third pass (`runs/third_pass.rst`, section 4) |
-| Hold, dtu_top | met | **-17.3 ps** FF, one endpoint (`rsv_ready` to `out_data[128]`) | sign-off of dtu_top, third pass |
-| Flat timing of the hierarchy | met | **-6.7 ps** setup (func SS), **-19.8 ps** hold (func FF); shift met | `make flat-timing CHECKS_FROM=route`, third pass |
+| Setup, dtu_top | met | **-25.7 ps** func SS (4 endpoints, primitive port and `rsv_ready`) | sign-off of dtu_top, fourth pass, finished on its ECO database (`runs/fourth_pass.rst`, section 6) |
+| Hold, dtu_top | met | **-28.2 ps** FF, two endpoints (`u_prim.ready_q` to `u_broadcast`) | sign-off of dtu_top, fourth pass |
+| Flat timing of the hierarchy | met | **-37.2 ps** setup (func SS), **-33.6 ps** hold (func SS); shift setup met, hold -28.2 ps | `make flat-timing CHECKS_FROM=route`, fourth pass |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, fourth pass |
 | DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS pass; **2** router markers (`routing`, M2 at the setup partition's edge) | second sign-off run of dtu_top, third pass (`runs/third_pass.rst`, section 5) |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
 | SLVT share of cells per level | at most 32% | highest 18.13% (routed, third pass) | `make vt-share CHECKS_FROM=route` |
 | Standard-cell idle power over full load | at most 15% | 12.1% (12.80 mW idle over 105.78 mW workload, standard cells at TT, routed netlists of the third pass, first ECO run of the top) | `make idle-power CHECKS_FROM=route` |
-| Static IR drop, top | at most 1.5% | 1.35% VDD (9.47 mV), 1.36% VSS, with M8 and M9 at a 10 um pitch | sign-off of dtu_top, third pass |
+| Static IR drop, top | at most 1.5% | **2.20%** VSS (15.4 mV, west of setup); 1.35% VDD and 1.36% VSS in the third pass | sign-off of dtu_top, fourth pass |
 | IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make sensor-ir` on the top's sign-off voltage files, third pass |
 | Sensor code to req skew at the synchronizer | at most 200 ps | 175.8 ps (worst of SS, TT, FF) | `make sensor-skew CHECKS_FROM=route`, third pass |
 | Scan shift through every chain | every chain | 4 of 4 setup, 4 of 4 slice, 24 of 24 top (routed netlists of the third pass) | `make scan-shift` |
