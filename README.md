@@ -23,12 +23,11 @@ their reason: the resolve egress queue, the sensor capture one cycle before
 ack, and `ahb_hresp` forced OKAY in reset. In the fourth pass
 (`runs/fourth_pass.rst`) `dtu_setup` and `dtu_slice` are signed off (SIGNOFF
 PASS, recorded in `runs/signoff.csv`). `dtu_top` on the frozen RTL is
-routed, with its tree built (port register skew 37 to 39 ps against 45.5 ps
-and clock pin slew at most 47 ps at the tree stage), but its routed ECO had
-finished with 1,221 router faults, and its sign-off (`runs/fourth_pass.rst`,
-section 6) reads slack, port skew at one register, slew at 48 pins and IR
-drop open; rows of the table that this pass did not measure are the third
-pass's. The top was
+routed (its tree stage read port register skew 37 to 39 ps against 45.5 ps
+and clock pin slew at most 47 ps), but its ECO route ended with 1,221 router
+faults, and its sign-off (`runs/fourth_pass.rst`, section 6) reads slack,
+port skew at one register, slew at 48 pins and IR drop open; rows of the
+table that this pass did not measure are the third pass's. The top was
 built on the fourth pass's first slice views; the slice's passing run has the
 same LEF abstract and a clock-tree path within 0.3 ps, but `make` rebuilds
 the top from its tree stage on it. Every open item is listed in
