@@ -224,6 +224,7 @@ SLVT share, sensor IR and skew
    OPEN  electrical   slew/func/SS: 48 pins over; worst output7623/A 0.3867 ns (at most 0.32)
    FAIL  ir           drop/VSS 2.2036 % (at most 1.5), at clkbuf_5_17__f_clk_regs (31.914, 284.04)
    FAIL  routing      nothing fails under the pending row dtu_top:routing: remove the row
+   PASS  lvs          7 of 7 items
    PASS  lock, size, placement, structure, bench, design, equiv, coverage, grid, parasitics, crossings,
          corners, rtl, macros, power, gatesim, mutants, exceptions, constrained, sdc
 
@@ -231,8 +232,8 @@ The routing check passes on its own; the row ``dtu_top:routing`` is removed.
 Clock pin slew now passes at TT, and port skew misses at one register, which
 the tree stage's port walk did not count (it reaches ``rsv_ready`` through
 the bin counter). IR drop on VSS rose to 2.2% in the dense logic west of the
-setup partition, where the router's faults lie too. DRC and LVS were still
-running at the close.
+setup partition, where the router's faults lie too. LVS passes; DRC was
+still running at the close.
 
 ``make flat-timing CHECKS_FROM=route`` on the same files read func setup
 -37.2 ps at SS (``u_reset_sync`` to ``prim_ready``), hold -33.6 ps at SS
