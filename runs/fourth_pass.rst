@@ -205,7 +205,7 @@ Run                                           Result
 Top tree report (SS, TT, FF)                  0 of 757 port registers over 45.5 ps,
                                               clock pin slew at most 47.4 ps
 Top ECO route                                 1,221 router violations after the retry
-Top sign-off                                  see section 6
+Top sign-off                                  SIGNOFF FAIL, 24 checks passed (section 6)
 Flat timing, top scan shift, idle power,      not run on the fourth pass
 SLVT share, sensor IR and skew
 ============================================  ==========================================
@@ -225,6 +225,7 @@ SLVT share, sensor IR and skew
    FAIL  ir           drop/VSS 2.2036 % (at most 1.5), at clkbuf_5_17__f_clk_regs (31.914, 284.04)
    FAIL  routing      nothing fails under the pending row dtu_top:routing: remove the row
    PASS  lvs          7 of 7 items
+   PASS  drc          3 of 3 items (264 of 1,320 windows)
    PASS  lock, size, placement, structure, bench, design, equiv, coverage, grid, parasitics, crossings,
          corners, rtl, macros, power, gatesim, mutants, exceptions, constrained, sdc
 
@@ -232,8 +233,16 @@ The routing check passes on its own; the row ``dtu_top:routing`` is removed.
 Clock pin slew now passes at TT, and port skew misses at one register, which
 the tree stage's port walk did not count (it reaches ``rsv_ready`` through
 the bin counter). IR drop on VSS rose to 2.2% in the dense logic west of the
-setup partition, where the router's faults lie too. LVS passes; DRC was
-still running at the close.
+setup partition, where the router's faults lie too. LVS and DRC pass
+(DRC on 264 of the die's 1,320 windows). The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dtu_top (not signed off): 24 passed; failed: routing, ir; open: slack, clocks, electrical
+   figures: ... synth_cells=36639 die_area_um2=1.2755e+05 ... power_mw=144.9 ... setup_slack_ns=-0.025732 hold_slack_ns=-0.028215
+
+The routing failure is only the pending row that had nothing left to cover,
+now removed; ir has its row ``dtu_top:ir`` since.
 
 ``make flat-timing CHECKS_FROM=route`` on the same files read func setup
 -37.2 ps at SS (``u_reset_sync`` to ``prim_ready``), hold -33.6 ps at SS

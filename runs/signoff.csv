@@ -115,21 +115,29 @@ dtu_top,bench_slice3_quads_per_cycle,0.8848
 dtu_top,bench_unloaded_latency_max,15
 dtu_top,bench_unloaded_latency_max_boundary,15
 dtu_top,bench_unloaded_latency_slice0,15
+dtu_top,bench_unloaded_latency_slice0_boundary,15
+dtu_top,bench_unloaded_latency_slice0_plain,14
 dtu_top,bench_unloaded_latency_slice1,14
+dtu_top,bench_unloaded_latency_slice1_boundary,14
+dtu_top,bench_unloaded_latency_slice1_plain,13
 dtu_top,bench_unloaded_latency_slice2,14
+dtu_top,bench_unloaded_latency_slice2_boundary,14
+dtu_top,bench_unloaded_latency_slice2_plain,13
 dtu_top,bench_unloaded_latency_slice3,15
+dtu_top,bench_unloaded_latency_slice3_boundary,15
+dtu_top,bench_unloaded_latency_slice3_plain,14
 dtu_top,bench_workload_end_ns,6485.1
 dtu_top,bench_workload_start_ns,2614
-dtu_top,cell_area_um2,5765.3
+dtu_top,cell_area_um2,5726.28
 dtu_top,core_area_um2,125874
 dtu_top,die_area_um2,127548
 dtu_top,excepted_endpoints,3848
-dtu_top,exceptions,16
-dtu_top,hold_slack_ns,-0.017312
+dtu_top,exceptions,15
+dtu_top,hold_slack_ns,-0.028215
 dtu_top,max_delays_ns,0.9
 dtu_top,period_ns,0.909
-dtu_top,power_mw,144.624
-dtu_top,setup_slack_ns,-0.016405
-dtu_top,synth_cells,36710
-dtu_top,timed_endpoints,27865
-dtu_top,wire_length_um,502929
+dtu_top,power_mw,144.896
+dtu_top,setup_slack_ns,-0.025732
+dtu_top,synth_cells,36639
+dtu_top,timed_endpoints,34048
+dtu_top,wire_length_um,497683

@@ -25,8 +25,9 @@ ack, and `ahb_hresp` forced OKAY in reset. In the fourth pass
 PASS, recorded in `runs/signoff.csv`). `dtu_top` on the frozen RTL is
 routed (its tree stage read port register skew 37 to 39 ps against 45.5 ps
 and clock pin slew at most 47 ps), but its ECO route ended with 1,221 router
-faults, and its sign-off (`runs/fourth_pass.rst`, section 6) reads slack,
-port skew at one register, slew at 48 pins and IR drop open; rows of the
+faults, and its sign-off (`runs/fourth_pass.rst`, section 6) passes 24 checks,
+DRC and LVS among them, and reads slack, port skew at one register, slew at
+48 pins and IR drop open; rows of the
 table that this pass did not measure are the third pass's. The top was
 built on the fourth pass's first slice views; the slice's passing run has the
 same LEF abstract and a clock-tree path within 0.3 ps, but `make` rebuilds
@@ -52,7 +53,7 @@ typical-only and carry 10% of OCV.
 | Hold, dtu_top | met | **-28.2 ps** FF, two endpoints (`u_prim.ready_q` to `u_broadcast`) | sign-off of dtu_top, fourth pass |
 | Flat timing of the hierarchy | met | **-37.2 ps** setup (func SS), **-33.6 ps** hold (func SS); shift setup met, hold -28.2 ps | `make flat-timing CHECKS_FROM=route`, fourth pass |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, fourth pass |
-| DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS pass; **2** router markers (`routing`, M2 at the setup partition's edge) | second sign-off run of dtu_top, third pass (`runs/third_pass.rst`, section 5) |
+| DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS pass; routing check passes (the ECO route's own report had 1,221 faults west of setup) | sign-off of dtu_top, fourth pass (`runs/fourth_pass.rst`, section 6) |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
 | SLVT share of cells per level | at most 32% | highest 18.13% (routed, third pass) | `make vt-share CHECKS_FROM=route` |
 | Standard-cell idle power over full load | at most 15% | 12.1% (12.80 mW idle over 105.78 mW workload, standard cells at TT, routed netlists of the third pass, first ECO run of the top) | `make idle-power CHECKS_FROM=route` |
@@ -63,7 +64,7 @@ typical-only and carry 10% of OCV.
 | No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state` |
 | Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.57 mW setup, 30.39 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, third pass |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.9 mW top (SS-annotated workload at TT) | sign-off runs, fourth pass |
 
 The levels came out much larger than planned. Synthesis gives 40,055 cells per
 slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
