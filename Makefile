@@ -144,7 +144,8 @@ ci-stream:
 # Sign-off
 # ============================================================================
 # The project's own checks follow: flat timing, SLVT share, idle power,
-# sensor IR and skew on the sign-off outputs, and the simulations.
+# sensor IR, flat IR and sensor skew on the sign-off outputs, and the
+# simulations.
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-$(level))
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
 	$(MAKE) --no-print-directory checks scan-shift reset-four-state

@@ -44,10 +44,18 @@ CHECK_MODELS     = --model views/fakeram_256x128.sv --model views/fakeram7_128x6
 CHECK_IR_DIR    ?= $(CHECKS_SIGNOFF)/dtu_top/ir
 CHECK_SUPPLY_LIB = $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
+# Voltage files by level and rail, and the partition instances of the top
+check_ir_file    = $(if $(filter dtu_top,$(1)),$(CHECK_IR_DIR),$(CHECKS_SIGNOFF)/$(1)/ir)/$(2).voltage.csv
+CHECK_PARTITIONS ?= u_setup=dtu_setup u_slice0=dtu_slice u_slice1=dtu_slice u_slice2=dtu_slice u_slice3=dtu_slice
+CHECK_FLAT_IR    = $(foreach partition,$(CHECK_PARTITIONS),--partition $(partition)) --sensor $(CHECK_SENSOR) \
+                   --liberty $(CHECK_SUPPLY_LIB) --limit-pct 2.5
+check_ir_files   = $(foreach level,$(1),--vdd-file $(level)=$(call check_ir_file,$(level),VDD) \
+                   --vss-file $(level)=$(call check_ir_file,$(level),VSS))
+
 # ============================================================================
 # Checks
 # ============================================================================
-.PHONY: flat-timing vt-share idle-power sensor-ir sensor-skew checks
+.PHONY: flat-timing vt-share idle-power sensor-ir flat-ir sensor-skew checks
 
 flat-timing:
 	python3 $(CHECK_SCRIPTS)/flat_timing.py $(CHECK_FLAT) --sensor $(CHECK_SENSOR) \
@@ -66,6 +74,10 @@ sensor-ir:
 	  --ground-file $(CHECK_IR_DIR)/VSS.voltage.csv --instance $(CHECK_SENSOR) \
 	  --liberty $(CHECK_SUPPLY_LIB) --limit-pct 1 --out $(CHECKS_DIR)/sensor_ir
 
+flat-ir:
+	python3 $(CHECK_SCRIPTS)/flat_ir.py $(call check_ir_files,$(CHECK_LEVELS)) $(CHECK_FLAT_IR) \
+	  --out $(CHECKS_DIR)/flat_ir
+
 # The functional sessions of flat-timing list the sensor's arrivals too, and
 # stand in for this check's own sessions while their inputs are unchanged.
 sensor-skew:
@@ -74,7 +86,7 @@ sensor-skew:
 	  --out $(CHECKS_DIR)/sensor_skew
 
 # Every check runs, and the summary counts them.
-CHECK_TARGETS := vt-share sensor-ir flat-timing sensor-skew idle-power
+CHECK_TARGETS := vt-share sensor-ir flat-ir flat-timing sensor-skew idle-power
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -94,8 +106,8 @@ checks:
 CHECK_TESTS := $(CHECKS_DIR)/tests
 BAD_INPUTS  := python3 tests/checks/bad_inputs.py
 
-.PHONY: test-checks test-flat-timing test-vt-share test-idle-power test-sensor-ir test-sensor-skew
-test-checks: test-vt-share test-sensor-ir test-sensor-skew test-flat-timing test-idle-power
+.PHONY: test-checks test-flat-timing test-vt-share test-idle-power test-sensor-ir test-flat-ir test-sensor-skew
+test-checks: test-vt-share test-sensor-ir test-flat-ir test-sensor-skew test-flat-timing test-idle-power
 
 # Expects the check's FAIL verdict in the log: $(1) check, $(2) log, $(3)
 # what was broken, $(4) the start of the verdict.
@@ -157,6 +169,21 @@ test-sensor-ir:
 	  --liberty $(CHECK_SUPPLY_LIB) --limit-pct 1 --out $(CHECK_TESTS)/sensor_ir \
 	  > $(CHECK_TESTS)/sensor_ir_missing.log 2>&1 || true
 	$(call expect_failure,sensor-ir,$(CHECK_TESTS)/sensor_ir_missing.log,the voltage file without the sensor,cannot run)
+
+# The slice's own ground rises by 10 mV, which takes every slice over
+# 2.5%, and a top power file lacks the rows of u_slice2.
+test-flat-ir:
+	@mkdir -p $(CHECK_TESTS)
+	@$(BAD_INPUTS) offset --volts 0.010 $(call check_ir_file,dtu_slice,VSS) $(CHECK_TESTS)/slice_VSS_raised.voltage.csv
+	@python3 $(CHECK_SCRIPTS)/flat_ir.py $(call check_ir_files,dtu_top dtu_setup) \
+	  --vdd-file dtu_slice=$(call check_ir_file,dtu_slice,VDD) --vss-file dtu_slice=$(CHECK_TESTS)/slice_VSS_raised.voltage.csv \
+	  $(CHECK_FLAT_IR) --out $(CHECK_TESTS)/flat_ir > $(CHECK_TESTS)/flat_ir.log 2>&1 || true
+	$(call expect_failure,flat-ir,$(CHECK_TESTS)/flat_ir.log,the 10 mV rise inside the slice,worst drop)
+	@$(BAD_INPUTS) without --instance u_slice2 $(call check_ir_file,dtu_top,VDD) $(CHECK_TESTS)/top_VDD_without.voltage.csv
+	@python3 $(CHECK_SCRIPTS)/flat_ir.py $(call check_ir_files,dtu_setup dtu_slice) \
+	  --vdd-file dtu_top=$(CHECK_TESTS)/top_VDD_without.voltage.csv --vss-file dtu_top=$(call check_ir_file,dtu_top,VSS) \
+	  $(CHECK_FLAT_IR) --out $(CHECK_TESTS)/flat_ir > $(CHECK_TESTS)/flat_ir_missing.log 2>&1 || true
+	$(call expect_failure,flat-ir,$(CHECK_TESTS)/flat_ir_missing.log,the top file without u_slice2,cannot run)
 
 # A 1 ps limit, which any routed handshake exceeds.
 test-sensor-skew:

@@ -6,6 +6,7 @@
 import argparse
 import csv
 import gzip
+import math
 import re
 from pathlib import Path
 
@@ -25,24 +26,36 @@ def nominal_volts(liberty):
     return float(match.group(1))
 
 
-def pin_voltages(path, instance):
-    """[(terminal, volts)] of the instance's rows in a voltage file of analyze_power_grid."""
+def voltage_rows(path):
+    """{instance: [(terminal, volts)]} of every row in a voltage file of analyze_power_grid."""
     with open(common.existing(path, "voltage file"), newline="") as stream:
-        reader = csv.DictReader(stream)
-        if not reader.fieldnames or not COLUMNS <= {name.strip() for name in reader.fieldnames}:
+        reader = csv.reader(stream)
+        names = [name.strip() for name in next(reader, [])]
+        if not COLUMNS <= set(names):
             raise common.CannotRun(f"{path} has no columns {', '.join(sorted(COLUMNS))}")
-        found = []
+        instance, terminal, voltage = (names.index(name) for name in ("Instance", "Terminal", "Voltage"))
+        found = {}
         for number, row in enumerate(reader, 2):
-            row = {key.strip(): (value or "").strip() for key, value in row.items() if key}
-            if row["Instance"].replace("\\", "") != instance:
-                continue
             try:
-                found.append((row["Terminal"], float(row["Voltage"])))
+                volts = float(row[voltage]) if len(row) == len(names) and row[instance].strip() else math.nan
             except ValueError:
-                raise common.CannotRun(f"{path} line {number}: voltage '{row['Voltage']}' is not a number")
+                volts = math.nan
+            if not math.isfinite(volts):
+                raise common.CannotRun(f"{path} line {number} cannot be read: {','.join(row)[:80]}")
+            found.setdefault(row[instance].strip().replace("\\", ""), []).append((row[terminal].strip(), volts))
     if not found:
-        raise common.CannotRun(f"{path} has no row for {instance}")
+        raise common.CannotRun(f"{path} has no rows")
     return found
+
+
+def instance_voltages(rows, path, instance):
+    if instance not in rows:
+        raise common.CannotRun(f"{path} has no row for {instance}")
+    return rows[instance]
+
+
+def pin_voltages(path, instance):
+    return instance_voltages(voltage_rows(path), path, instance)
 
 
 def main():

@@ -38,6 +38,19 @@ def droop(options):
         writer.writerows(rows)
 
 
+def offset(options):
+    with open(options.source, newline="") as stream:
+        reader = csv.DictReader(stream)
+        fields = reader.fieldnames
+        rows = list(reader)
+    for row in rows:
+        row["Voltage"] = f"{float(row['Voltage']) + options.volts:.6f}"
+    with open(options.out, "w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=fields)
+        writer.writeheader()
+        writer.writerows(rows)
+
+
 def without(options):
     with open(options.source, newline="") as stream:
         reader = csv.DictReader(stream)
@@ -59,6 +72,8 @@ def main():
     command = commands.add_parser("droop", help="one instance's rows of a voltage file at another voltage")
     command.add_argument("--instance", default="u_sensor")
     command.add_argument("--volts", type=float, required=True)
+    command = commands.add_parser("offset", help="every row of a voltage file moved by a fixed voltage")
+    command.add_argument("--volts", type=float, required=True)
     command = commands.add_parser("without", help="a voltage file without one instance's rows")
     command.add_argument("--instance", default="u_sensor")
     for command in commands.choices.values():
@@ -66,7 +81,7 @@ def main():
         command.add_argument("out")
     options = parser.parse_args()
     Path(options.out).parent.mkdir(parents=True, exist_ok=True)
-    {"truncate": truncate, "slvt": slvt, "droop": droop, "without": without}[options.command](options)
+    {"truncate": truncate, "slvt": slvt, "droop": droop, "offset": offset, "without": without}[options.command](options)
 
 
 if __name__ == "__main__":

@@ -88,13 +88,22 @@ Python 3, and SymbiYosys for the proofs. `make model` needs the Debian package `
 | `make` | every level to GDS with its hand-off views under `build/route/<level>/`: GDS, netlist, SPEF and SDC, and for the partitions the LEF abstract and Liberty at SS, TT and FF |
 | `make dtu_slice-grt`, `make dtu_top-route`, ... | one level to a given stage (`cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`) |
 | `make signoff` | rebuilds every level, runs the sign-off command on each, then the project checks and simulations |
-| `make checks`, `make test-checks` | flat timing in sta, SLVT share, idle power, sensor IR and sensor skew on the sign-off outputs, and their bad inputs |
+| `make checks`, `make test-checks` | flat timing in sta, SLVT share, idle power, sensor IR, flat IR and sensor skew on the sign-off outputs, and their bad inputs |
 | `make scan-shift`, `make reset-four-state`, `make test-sim` | the scan shift simulation through every chain of every level, the four-state reset simulation, and their bad inputs |
 | `make formal`, `make test-formal` | proofs of the timing exceptions inside one clock (sensor handshake, bus reset) with SymbiYosys, and their bad inputs |
 | `make bench-cases`, `make test-bench` | the top bench on cases beyond the sign-off runs' twelve (`bus_reset`), and the sign-off case `ahb_reset` on RTL that shows ERROR in reset, which must fail |
 | `make gate-idle`, `make test-gate-idle` | every bench run with a monitor that fails on a gated clock edge once the bench has drained, and three clock-gate mutants that must fail it |
 | `make model` | the two Murphi protocol models and their failing variants (outside CI) |
 | `make pictures` | the layout pictures under `runs/` |
+
+`make flat-ir` holds the static IR drop of the whole hierarchy to the
+specification's 2.5% per rail. It reads the sign-off voltage files of every
+level and adds the worst drop inside each partition to the top's drop at that
+partition's supply pins. The top's own cells are held to the same limit, and
+the drop at the sensor's supply pins is listed beside them and judged by
+`make sensor-ir`. On the fourth pass's sign-off runs the check passes with
+2.20% on VSS in the top's own cells, and the partitions reach 1.76% at
+`u_slice0` on both rails.
 
 `bash .ci/run` from a clean clone (commit 8e65943), with an empty HOME and its
 default cores, passed all 21 steps in 10.1 minutes (605 s) on the 15 cores,
