@@ -54,11 +54,12 @@ LOAD_SCRIPTS := scripts/load.tcl
 
 synth_inputs     = $(RTL_$(1)) flow/common.mk flow/$(1).mk scripts/strip_parameters.py
 floorplan_inputs = $(FLOW_DIR)/$(1)/synth.v $(LOAD_SCRIPTS) scripts/floorplan.tcl \
-                   scripts/$(1)_outline.tcl scripts/$(1)_pins.tcl scripts/pins.tcl \
+                   scripts/$(1)_outline.tcl scripts/$(1)_pins.tcl scripts/pins.tcl $(wildcard scripts/$(1)_anchors.tcl) \
                    scripts/scan_swap.tcl $(PDN_$(1)) $(wildcard scripts/$(1)_keepouts.tcl) \
                    constraints/$(1).sdc $(LEFS_$(1)) $(LIBS_$(1))
 gpl_inputs       = $(FLOW_DIR)/$(1)/floorplan.odb $(LOAD_SCRIPTS) scripts/global_place.tcl \
-                   scripts/scan_stitch.tcl scripts/scan_trace.tcl constraints/$(1).sdc
+                   scripts/scan_stitch.tcl scripts/scan_trace.tcl constraints/$(1).sdc \
+                   $(if $(GPL_SETTINGS_$(1)),$(FLOW_DIR)/$(1)/gpl.settings)
 place_inputs     = $(FLOW_DIR)/$(1)/gpl.odb $(LOAD_SCRIPTS) scripts/place.tcl \
                    scripts/report.tcl constraints/$(1).sdc $(FLOW_DIR)/$(1)/place.settings
 abstract_inputs  = $(FLOW_DIR)/$(1)/place.odb $(LOAD_SCRIPTS) scripts/abstract.tcl \
@@ -77,6 +78,11 @@ endef
 # round the partitions: the third routed top had 71 pins over the slew limit
 # at SS, on nets that cross the setup partition from weak drivers.
 PLACE_SETTINGS_dtu_top := SIGNAL_WIRE_SCALE=1.3
+
+# The top's logic is placed at half density. At 0.62 it packed west of and
+# above the setup partition, where the fourth pass's ECO route ended with
+# 1,221 router faults (642 M2 end-of-line keep-outs) among its new buffers.
+GPL_SETTINGS_dtu_top := PLACE_DENSITY=0.50
 
 # Runs one openroad stage of a level, with its log under the level's folder:
 # $(1) level, $(2) script, $(3) database in, $(4) more settings.
@@ -118,10 +124,11 @@ $(FLOW_DIR)/$(1)/floorplan.odb: $(FLOW_DIR)/$(1)/floorplan.hash
 	$$(call run_stage,$(1),floorplan,$(FLOW_DIR)/$(1)/synth.v)
 
 $(FLOW_DIR)/$(1)/gpl.hash: $(FLOW_DIR)/$(1)/floorplan.odb FORCE
+	$$(if $(GPL_SETTINGS_$(1)),$$(call write_settings,$(FLOW_DIR)/$(1)/gpl.settings,$(GPL_SETTINGS_$(1))))
 	$$(call write_hash,$$(call gpl_inputs,$(1)))
 
 $(FLOW_DIR)/$(1)/gpl.odb: $(FLOW_DIR)/$(1)/gpl.hash
-	$$(call run_stage,$(1),global_place,$(FLOW_DIR)/$(1)/floorplan.odb)
+	$$(call run_stage,$(1),global_place,$(FLOW_DIR)/$(1)/floorplan.odb,$(GPL_SETTINGS_$(1)))
 
 $(FLOW_DIR)/$(1)/place.hash: $(FLOW_DIR)/$(1)/gpl.odb FORCE
 	$$(call write_settings,$(FLOW_DIR)/$(1)/place.settings,$(PLACE_SETTINGS_$(1)))

@@ -55,12 +55,23 @@ CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform SIGNAL_WIRE_SCALE=1.3 CTS_ARGS="-clu
 # setup and hold on the extracted parasitics, and puts a buffer in front of
 # each hold miss that the repair leaves. Buffer removal is left out, as in
 # the slice. Its route, capped at four passes, left 13 faults beside the new
-# cells and two shorts at sign-off, so it may take eight.
+# cells and two shorts at sign-off, so it may take eight. On the fourth pass
+# the route over the kept wires stopped on DRT-1231 and then held at 1,221
+# faults from its fifth pass on, among the new buffers west of the setup
+# partition, where the first route had left 6. The ECO therefore routes
+# every signal net again from its global route, as the partitions' ECOs do.
 GRT_SETTINGS_dtu_top := GRT_ARGS="-resistance_aware" GRT_REPAIR=""
 DRT_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
 ECO_SETTINGS_dtu_top := ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffer_removal" \
                         ECO_DESIGN="-slew_margin 20 -cap_margin 20" \
-                        ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 DRT_ARGS="-droute_end_iter 8"
+                        ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 DRT_ARGS="-droute_end_iter 8" \
+                        ECO_FULL_REROUTE=1
+# A second round repairs what the full reroute leaves, on its extracted
+# parasitics, and routes only the nets that it touches.
+ECO2_SETTINGS_dtu_top := ECO_TRIGGER=10 \
+                         ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffer_removal" \
+                         ECO_DESIGN="-slew_margin 20 -cap_margin 20" \
+                         ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 DRT_ARGS="-droute_end_iter 8"
 
 # The slice's last ECO repaired quad_valid to busy to +4.3 ps on estimates
 # for its resized cells, and the rerouted block read -1.1 ps at sign-off, so

@@ -34,7 +34,13 @@ place_edge_pins left M6 [lane_ports {2 3}] [expr {$middle + 60.0}] [expr {$heigh
 # East: coverage and resolve
 # ============================================================================
 place_edge_pins right M4 [port_names any {cov_*}] [expr {$middle - 60.0}] [expr {$middle - 2.0}]
-place_edge_pins right M4 [port_names any {rsv_*}] [expr {$middle + 2.0}] [expr {$middle + 60.0}]
+# The resolve handshake comes first, at the sensor channel, beside the egress
+# registers: rsv_ready placed at the far end of the bus missed setup by 5.7 ps
+# at SS at the egress read pointer, 50 um away (fourth pass).
+set resolve_handshake {rsv_ready rsv_valid rsv_last}
+place_edge_pins right M4 [concat $resolve_handshake \
+  [lmap name [port_names any {rsv_*}] {expr {$name in $resolve_handshake ? [continue] : $name}}]] \
+  [expr {$middle + 2.0}] [expr {$middle + 60.0}]
 
 # ============================================================================
 # North: bus, power manager flag, hclk and hresetn

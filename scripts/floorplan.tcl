@@ -74,6 +74,13 @@ if {[file exists $::env(SCRIPTS_DIR)/${level}_keepouts.tcl]} {
 # ============================================================================
 source $::env(SCRIPTS_DIR)/scan_swap.tcl
 
+# ============================================================================
+# Port registers placed at their pins, where a level lists them
+# ============================================================================
+if {[file exists $::env(SCRIPTS_DIR)/${level}_anchors.tcl]} {
+  source $::env(SCRIPTS_DIR)/${level}_anchors.tcl
+}
+
 global_connect
 report_design_area
 write_db $stage_dir/floorplan.odb
