@@ -13,6 +13,7 @@ include mk/route.mk
 include mk/sim.mk
 include mk/checks.mk
 include mk/formal.mk
+include mk/handoff.mk
 
 # ============================================================================
 # Implementation

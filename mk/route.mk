@@ -196,7 +196,7 @@ $(ROUTE_DIR)/$(1)/eco.odb: $(ROUTE_DIR)/$(1)/eco.hash
 $(ROUTE_DIR)/$(1)/finish.hash: $(ROUTE_DIR)/$(1)/eco.odb FORCE
 	$$(call write_hash,$$(call finish_inputs,$(1)))
 
-$(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.def $(ROUTE_DIR)/$(1)/final.spef &: $(ROUTE_DIR)/$(1)/finish.hash
+$(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.def $(ROUTE_DIR)/$(1)/final.spef $(ROUTE_DIR)/$(1)/final.v &: $(ROUTE_DIR)/$(1)/finish.hash
 	$$(call route_stage,$(1),finish,$(ROUTE_DIR)/$(1)/eco.odb,$(REPORT_CORNERS))
 
 $(ROUTE_DIR)/$(1)/gds.hash: $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) FORCE

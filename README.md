@@ -86,6 +86,7 @@ Python 3, and SymbiYosys for the proofs. `make model` needs the Debian package `
 | `bash .ci/run` | the test command of CI: installs what it uses and runs `make ci` |
 | `make ci` | lock, design, testbench and coverage of every level, mutants of every level, the cache-size elaboration check, the four-state reset simulation, the proofs, the gate-idle simulation and the bench cases, each with its bad inputs, and the slice through global placement with its flow checks, early sign-off of every level and the flow checks' bad inputs, in four streams side by side |
 | `make` | every level to GDS with its hand-off views under `build/route/<level>/`: GDS, netlist, SPEF and SDC, and for the partitions the LEF abstract and Liberty at SS, TT and FF |
+| `make handoff` | the hand-off views of every level and of the sensor, by level and kind under `build/handoff/`: GDS, netlist, SPEF, SDC of each sign-off mode, LEF and Liberty at SS, TT and FF, and a manifest with the size and SHA-256 of every file |
 | `make dtu_slice-grt`, `make dtu_top-route`, ... | one level to a given stage (`cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`) |
 | `make signoff` | rebuilds every level, runs the sign-off command on each, then the project checks and simulations |
 | `make checks`, `make test-checks` | flat timing in sta, SLVT share, idle power, sensor IR and sensor skew on the sign-off outputs, and their bad inputs |
