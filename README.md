@@ -118,5 +118,5 @@ folder under `/var/cache`.
 | `sim/` | the gate-level scan shift and reset simulations and the gate-idle monitor |
 | `constraints/`, `flow/`, `scripts/`, `mk/` | constraints by level and mode, synthesis settings and the project's own flow stages |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | the specification, the interface and the design review |
+| `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the run table, the run records and the layout pictures |
