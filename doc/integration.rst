@@ -339,7 +339,7 @@ level writes one SPEF per corner, and in the fourth pass its three files
 were byte-identical and equal to the routed SPEF but for the date line.
 
 Each partition's Liberty view is written from its routed database on its
-extracted parasitics, one corner per session, from the partition's SDC in
+extracted parasitics, one corner per openroad run, from the partition's SDC in
 its view mode, which sets no driving cell. Its clock pin carries the
 partition's clock-tree path (section 4.1).
 

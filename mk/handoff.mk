@@ -19,7 +19,7 @@ HANDOFF_COMMIT   = $(shell git describe --always --dirty 2> /dev/null)
 # The level's SDC is read in each sign-off mode on the routed database with
 # its parasitics at every corner, and written out with its clocks and port
 # budgets resolved, so that it needs neither DTU_MODE nor the sign-off
-# command's helpers. One session a mode.
+# command's own Tcl procedures. One openroad run a mode.
 $(foreach c,$(HANDOFF_CORNERS),$(eval HANDOFF_LIBS_dtu_slice_$(c) := $(LIBS_dtu_slice)))
 $(foreach c,$(HANDOFF_CORNERS),$(eval HANDOFF_LIBS_dtu_setup_$(c) := $(LIBS_dtu_setup)))
 $(foreach c,$(HANDOFF_CORNERS),$(eval HANDOFF_LIBS_dtu_top_$(c) := $(SENSOR_LIB_$(c)) \
@@ -27,7 +27,7 @@ $(foreach c,$(HANDOFF_CORNERS),$(eval HANDOFF_LIBS_dtu_top_$(c) := $(SENSOR_LIB_
 
 handoff_libs = $(sort $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(1)_$(c))))
 
-# A constraint that matches nothing fails the session. The kit's corners
+# A constraint that matches nothing fails the run. The kit's corners
 # differ in a few arcs (STA-1111), which is no fault of the constraints.
 # $(1) level, $(2) mode
 define mode_sdc_rules

@@ -5,7 +5,7 @@
 # The routed database is read with its parasitics at SS, TT and FF, so the
 # port budgets count from the register nearest the mean clock arrival at
 # every corner, and the written file needs neither the mode variable nor the
-# sign-off command's helpers.
+# sign-off command's own Tcl procedures.
 if {![info exists ::env(SPEF)]} {
   error "mode sdc: no SPEF given, so the clock arrival is not that of the routed tree"
 }
