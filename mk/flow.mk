@@ -79,10 +79,11 @@ endef
 # at SS, on nets that cross the setup partition from weak drivers.
 PLACE_SETTINGS_dtu_top := SIGNAL_WIRE_SCALE=1.3
 
-# The top's logic is placed at half density. At 0.62 it packed west of and
-# above the setup partition, where the fourth pass's ECO route ended with
-# 1,221 router faults (642 M2 end-of-line keep-outs) among its new buffers.
-GPL_SETTINGS_dtu_top := PLACE_DENSITY=0.50
+# The top's logic stays at the default density of 0.62. At 0.50 its
+# registers spread along the whole west edge, the tree's leaf arrivals there
+# came 75 ps after the mean at SS, and the lane to crossbar paths read -88 ps
+# on 1,218 endpoints before repair (fifth pass).
+GPL_SETTINGS_dtu_top :=
 
 # Runs one openroad stage of a level, with its log under the level's folder:
 # $(1) level, $(2) script, $(3) database in, $(4) more settings.

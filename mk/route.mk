@@ -36,8 +36,17 @@ $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_top_$(c) := $(SENSOR_LIB_$(c))
 # 694 ps at SS (530 to 611 ps at 90%). Buffering every clock net longer
 # than 80 um after the tree put the merge branch 87 ps ahead of the ungated
 # registers, so only the partitions' gated nets are buffered
-# (scripts/dtu_top_clock.tcl).
-CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform SIGNAL_WIRE_SCALE=1.3 CTS_ARGS="-clustering_unbalance_ratio 0.9"
+# (scripts/dtu_top_clock.tcl). On the fifth pass's placement, with the
+# primitive and resolve port registers at their pins, the 90% clusters left
+# the lane registers at the west edge 75 ps after the mean, and the lane to
+# crossbar paths read -173 ns of TNS before repair. Trees built on that
+# placement (each in 40 s) gave, before repair:
+#   clusters of up to 90%:            -143 ps, TNS -173 ns, port skew 75 ps
+#   stock clusters:                   -129 ps, TNS  -98 ns, 63 ps
+#   stock, at most 12 sinks a leaf:   -123 ps, TNS  -59 ns, 58 ps
+#   stock, at most 8 or 16:           -213 or -133 ps, -185 or -153 ns
+# so the top's leaves hold at most 12 sinks.
+CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform SIGNAL_WIRE_SCALE=1.3 CTS_ARGS="-sink_clustering_size 12"
 
 # The top gets no timing repair at global route, where its setup repair did
 # not end a pass in 10 to 20 minutes (nor did the electrical repair of the

@@ -115,6 +115,195 @@ foreach inst [$block getInsts] {
 puts "top clock: $moved_leaves leaf buffers moved to nearer branches"
 
 # ============================================================================
+# Crowded branches
+# ============================================================================
+# The tree builder hung up to 36 leaf buffers on one last-level branch, and
+# on the fifth pass's placement a branch at the setup partition's south-west
+# corner drove 27 of them over 45 um (67 fF): its farthest leaf arrived
+# 160 ps after the branch, and a lane register to crossbar path read
+# -160 ps at SS. The leaves of a branch with more than branch_leaf_limit are
+# split by halving along the longer side of their bounding box, and every
+# group but the one nearest the branch buffer gets a copy of that buffer at
+# its centre, driven from the same parent net, so that no level is added.
+set branch_leaf_limit 10
+proc leaf_groups {leaves limit} {
+  if {[llength $leaves] <= $limit} {
+    return [list $leaves]
+  }
+  set xs [lmap leaf $leaves {lindex [$leaf getLocation] 0}]
+  set ys [lmap leaf $leaves {lindex [$leaf getLocation] 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$wide ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+  }} $axis] $leaves]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [leaf_groups [lrange $sorted $half end] $limit]]
+}
+set split_count 0
+set copy_count 0
+foreach net [$block getNets] {
+  if {[last_branch_root [$net getName]] eq "" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set branch_buffer [[$net getFirstOutput] getInst]
+  set leaves {}
+  foreach term [$net getITerms] {
+    if {[string match clkbuf_leaf_* [[$term getInst] getName]]} {
+      lappend leaves [$term getInst]
+    }
+  }
+  if {[llength $leaves] <= $branch_leaf_limit} {
+    continue
+  }
+  lassign [$branch_buffer getLocation] branch_x branch_y
+  set groups {}
+  set nearest_index 0
+  set nearest_distance Inf
+  foreach group [leaf_groups $leaves $branch_leaf_limit] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap leaf $group {lindex [$leaf getLocation] 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap leaf $group {lindex [$leaf getLocation] 1}]] / double([llength $group]))}]
+    set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest_index [llength $groups]
+    }
+    lappend groups [list $x $y $group]
+  }
+  set parent [[$branch_buffer findITerm A] getNet]
+  set index 0
+  foreach entry $groups {
+    lassign $entry x y group
+    if {$index != $nearest_index} {
+      set name [$branch_buffer getName]_split_$index
+      set copy [odb::dbInst_create $block [$branch_buffer getMaster] $name]
+      set copy_net [odb::dbNet_create $block [$net getName]_split_$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm Y] connect $copy_net
+      foreach leaf $group {
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copy_count
+    }
+    incr index
+  }
+  incr split_count
+  puts [format "top clock: %s split, %d leaves in %d groups" [$net getName] [llength $leaves] [llength $groups]]
+}
+puts "top clock: $split_count crowded branches split with $copy_count buffer copies"
+
+# ============================================================================
+# Far registers
+# ============================================================================
+# The tree builder clustered one egress register of the resolve branch with
+# the slice 0 relay registers, 140 um away, and the clock net repair put a
+# buffer on that wire: the register came 200 ps after the mean at SS, and
+# the gate buffer counts, chosen for the least port register skew, followed
+# it. A register more than far_register_limit from the leaf buffer that
+# clocks it (through any repair buffers) moves to the nearest leaf net of the
+# same root. A repair buffer left without loads is removed.
+set far_register_limit 40000
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
+    dict lappend leaf_nets $root [list [[$inst findITerm Y] getNet] {*}[$inst getLocation]]
+  }
+}
+proc clock_sinks {net} {
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend sinks $term
+    } elseif {[string match wire* [$inst getName]]} {
+      foreach sink [clock_sinks [[$inst findITerm Y] getNet]] {
+        lappend sinks $sink
+      }
+    }
+  }
+  return $sinks
+}
+set far_count 0
+dict for {root entries} $leaf_nets {
+  foreach entry $entries {
+    lassign $entry net leaf_x leaf_y
+    foreach term [clock_sinks $net] {
+      lassign [[$term getInst] getLocation] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= $far_register_limit} {
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach other $entries {
+        lassign $other other_net other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance - 10000} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set old_net [$term getNet]
+      $term disconnect
+      $term connect $best
+      incr far_count
+      puts [format "top clock: %s from %.1f um to %.1f um of its leaf" [[$term getInst] getName] \
+        [expr {$distance / 1000.0}] [expr {$best_distance / 1000.0}]]
+      set driver [[$old_net getFirstOutput] getInst]
+      if {[llength [$old_net getITerms]] == 1 && [string match wire* [$driver getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+}
+# Registers that the builder hung on a last-level branch net itself, among
+# its leaf buffers, go to the nearest leaf of that root: once leaf buffers
+# moved off that branch, such a register (sensor_ack) read 155 ps of clock
+# slew at SS at the end of its long net.
+foreach net [$block getNets] {
+  set root [last_branch_root [$net getName]]
+  if {$root eq "" || ![dict exists $leaf_nets $root]} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$term getInst] getLocation] x y
+    set best ""
+    set best_distance Inf
+    foreach entry [dict get $leaf_nets $root] {
+      lassign $entry leaf_net leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    $term disconnect
+    $term connect $best
+    incr far_count
+    puts [format "top clock: %s from a branch net to a leaf %.1f um away" [[$term getInst] getName] \
+      [expr {$best_distance / 1000.0}]]
+  }
+}
+puts "top clock: $far_count far registers moved to their nearest leaf"
+
+# ============================================================================
 # Gated branches
 # ============================================================================
 # The tree builder balances the branches behind the merge and resolve gates
@@ -198,5 +387,95 @@ foreach {gate pattern} $gates {
   puts [format "top clock: %s %d buffers" $gate $count]
 }
 puts [format "top clock: port register skew %.1f ps expected at SS" $best_skew]
+
+# ============================================================================
+# Port registers off the mean
+# ============================================================================
+# Once the gate buffers are in, a port register more than 35 ps from the
+# mean arrival moves to the leaf net of its root within 30 um whose registers arrive
+# nearest the mean, where that gains at least 10 ps. A leaf takes at most
+# four such registers, so that its slew stays low. On the fifth pass the
+# lane registers at the west edge came up to 41 ps after the mean at SS,
+# with leaves 50 ps earlier within 30 um. Hanging a register on its leaf
+# buffer's input instead, where no such leaf was near, gave it 138 ps of
+# clock slew at the end of the leaf's long feed.
+# A register keeps the root of its own branch, gated or not.
+proc branch_root {net} {
+  for {set level 0} {$level < 6} {incr level} {
+    if {[regexp {^clknet_.*_(clk_regs|merge_clk|resolve_clk)(_split_[0-9]+)?$} [$net getName] -> root]} {
+      return $root
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match wire* [[$driver getInst] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+detailed_placement
+estimate_parasitics -placement
+set arrival_sum 0.0
+set register_count 0
+set leaf_arrival [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {[[$db_pin getInst] isBlock]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    continue
+  }
+  set arrival_sum [expr {$arrival_sum + $arrival}]
+  incr register_count
+  dict set leaf_arrival [[$db_pin getNet] getName] $arrival
+}
+set mean [expr {$arrival_sum / $register_count}]
+set moved_ports 0
+set port_taken [dict create]
+foreach name [dict keys $port_pins] {
+  set pin [get_pins $name]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival - $mean) <= 35.0} {
+    continue
+  }
+  set term [sta::sta_to_db_pin $pin]
+  set root [branch_root [$term getNet]]
+  if {$root eq ""} {
+    continue
+  }
+  lassign [[$term getInst] getLocation] x y
+  set best ""
+  set best_offset [expr {abs($arrival - $mean) - 10.0}]
+  dict for {net_name net_arrival} $leaf_arrival {
+    set offset [expr {abs($net_arrival - $mean)}]
+    if {$offset >= $best_offset || ([dict exists $port_taken $net_name] && [dict get $port_taken $net_name] >= 4)} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]
+        || [branch_root $net] ne $root} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > 30000} {
+      continue
+    }
+    set best $net
+    set best_offset $offset
+  }
+  if {$best eq ""} {
+    continue
+  }
+  $term disconnect
+  $term connect $best
+  dict incr port_taken [$best getName]
+  incr moved_ports
+  puts [format "top clock: %s from %+.1f ps to about %+.1f ps of the mean" $name \
+    [expr {$arrival - $mean}] [expr {[dict get $leaf_arrival [$best getName]] - $mean}]]
+}
+puts "top clock: $moved_ports port registers moved to leaves nearer the mean"
 
 unset_propagated_clock [all_clocks]
