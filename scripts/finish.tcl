@@ -42,6 +42,23 @@ foreach vt {L R SL} {
     lappend fill_masters ${cell}_ASAP7_75t_$vt
   }
 }
+# Placement blockages that lie on rows alone (the top's row ends) take fill
+# too, or the n-wells beyond them reach no tap. One round a macro stays.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set on_macro 0
+  foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$inst_box xMin] < [$box xMax] && [$inst_box xMax] > [$box xMin]
+        && [$inst_box yMin] < [$box yMax] && [$inst_box yMax] > [$box yMin]} {
+      set on_macro 1
+      break
+    }
+  }
+  if {!$on_macro} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $fill_masters
 check_placement -verbose
 global_connect
