@@ -27,7 +27,7 @@ Specification. The block is not signed off (section 11).
 2  Outline and Layers
 ----------------------
 
-The routed top of the fourth pass has a die of 235.494 x 541.620 um
+The routed top of the fifth pass has a die of 235.494 x 541.620 um
 (127,548 um2), read from the DIEAREA of its routed DEF, with the core inset
 by 1.08 um on every side. Its hard instances sit as listed below, all in R0,
 with the origin at the south-west corner of the die.
@@ -78,7 +78,10 @@ South  M5     ``test_mode``                                  1     x 225.516
 
 The rasterizer pins are placed lane by lane, each lane's ``rast_valid`` and
 ``rast_ready`` bits first and then its word, so lane 0 lies furthest south
-and lane 3 furthest north. Every top port is registered next to its pin.
+and lane 3 furthest north. On the east edge the resolve handshake
+(``rsv_ready``, ``rsv_valid``, ``rsv_last``) comes first, at the south end of
+the ``rsv_*`` span beside the egress registers, and ``rsv_data`` follows in
+bit order. Every top port is registered next to its pin.
 The external delays that the block allows are those of the Lakebed-DTU
 Specification, section 8.2, with a BUFx2 driver on every input and a load
 of 4 fF on every output.
@@ -109,22 +112,24 @@ reference of every port delay, and gives the clock no source latency. The
 chip should therefore clock the registers that face the block at the same
 latency from its clock source as the block's own mean arrival from its
 clock pin, since any difference comes out of one side of each port budget.
-The sign-off of ``dtu_top`` in the fourth pass, on the finished top with
-its extracted parasitics, gave the mean arrivals below.
+The route report of the finished top of the fifth pass, on its extracted
+parasitics, gave the mean ``clk`` arrivals below; the ``hclk`` figures are
+those of the fourth pass's sign-off, whose ``hclk`` tree was built the same
+way.
 
 ======  ========  =========
 Corner  ``clk``   ``hclk``
 ======  ========  =========
-SS      585.8 ps  265.4 ps
-TT      441.6 ps  202.1 ps
-FF      360.9 ps  166.4 ps
+SS      598.1 ps  265.4 ps
+TT      451.7 ps  202.1 ps
+FF      369.4 ps  166.4 ps
 ======  ========  =========
 
-At SS the clock-tree stage of the same pass placed the ungated ``clk``
-registers between 559.8 and 682.8 ps. Every port register must lie within
-5% of the period of the mean. For ``clk`` this held at SS, TT and FF on the
-tree stage (port register skew 38.9 ps at most against 45.5 ps), but the
-sign-off reads 59.0 ps at one register (section 11).
+At SS the clock-tree stage of the fifth pass placed the ungated ``clk``
+registers between 576.7 and 676.1 ps. Every port register must lie within
+5% of the period of the mean. The sign-off of the fifth pass reads 52.7 ps
+at SS (20 registers over 45.5 ps), 49.0 ps at TT and 46.0 ps at FF
+(section 11).
 
 The partitions' Liberty views carry the delay from their clock pin to their
 registers as a clock-tree path. In the routed views of the fourth pass it
@@ -241,9 +246,9 @@ x = 5.08 + 50i um and y = 29.28 + 50j um, with i from 0 to 4 and j from 0
 to 10. The points follow the floorplan and are written again when the outline
 moves.
 
-The sign-off of ``dtu_top`` in the fourth pass gave 144.9 mW on the
-workload run at TT, 128.4 mW of it in the partitions, memories and sensor,
-or about 207 mA at 0.70 V. The memories are counted at fixed powers of 3 mW
+The sign-off of ``dtu_top`` in the fifth pass gave 144.3 mW on the
+workload run at TT, or about 206 mA at 0.70 V. Of the fourth pass's
+144.9 mW, 128.4 mW was in the partitions, memories and sensor. The memories are counted at fixed powers of 3 mW
 for each ``fakeram_256x128``, 1 mW for each ``fakeram7_128x64`` and 0.2 mW
 for the sensor.
 
@@ -258,8 +263,8 @@ Level                        Limit  Measured                          Run
 ===========================  =====  ================================  ====================================
 Inside ``dtu_setup``         1.0%   0.26% (1.79 mV)                   sign-off of dtu_setup, fourth pass
 Inside ``dtu_slice``         1.0%   0.41% (2.87 mV)                   sign-off of dtu_slice, fourth pass
-Top grid                     1.5%   **2.20%** VSS (15.4 mV), 1.47%    sign-off of dtu_top, fourth pass
-                                    VDD (10.3 mV)
+Top grid                     1.5%   1.36% VSS (9.52 mV), 1.35% VDD    sign-off of dtu_top, fifth pass
+                                    (9.46 mV)
 At the sensor's supply pins  1.0%   0.44%, worst rail                 ``make sensor-ir``, third pass
 ===========================  =====  ================================  ====================================
 
@@ -382,60 +387,40 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is not signed off. The sign-off of ``dtu_top`` in the fourth pass,
-on the top finished on its ECO database, ended in SIGNOFF FAIL with 24 checks
-passed, DRC and LVS among them. Its routing failure was only a pending row
-that had nothing left to cover, which has since been removed, and its other
-failure is the IR drop below. ``dtu_setup`` and ``dtu_slice`` are signed off
-(SIGNOFF PASS, fourth pass). The open items are listed below, each with
-the run that measured it.
+The block is not signed off. The sign-off of ``dtu_top`` in the fifth pass
+ended in SIGNOFF OPEN with slack, clocks and electrical open and 26 checks
+passed, DRC, LVS, routing and static IR drop among them. ``dtu_setup`` and ``dtu_slice`` are signed off
+(SIGNOFF PASS, fourth pass). The open items are listed below, each with the
+run that measured it.
 
 +---------------------+---------------------------------------------------------+----------------------------------+
 | Item                | Figure                                                  | Run                              |
 +=====================+=========================================================+==================================+
-| Top setup           | -25.7 ps at SS in func mode at 4 of 13,643 endpoints,   | sign-off of dtu_top, fourth pass |
-|                     | ``prim_data`` and ``prim_valid`` to ``u_prim.port_open``|                                  |
-|                     | and ``ready_q``, and ``rsv_ready`` to the egress read   |                                  |
-|                     | pointer                                                 |                                  |
+| Top setup           | -133.0 ps at SS in func mode at 20 of 13,643 endpoints, | sign-off of dtu_top, fifth pass  |
+|                     | on paths from ``u_prim.pending``, which the floorplan   |                                  |
+|                     | holds at the primitive pins away from its loads         |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
-| Top hold            | -28.2 ps at FF in both modes at 2 endpoints,            | sign-off of dtu_top, fourth pass |
-|                     | ``u_prim.ready_q`` to the SI pin of                     |                                  |
-|                     | ``u_broadcast.plane_data[82]``, -21.9 ps at TT,         |                                  |
-|                     | -7.1 ps at SS                                           |                                  |
+| Port register skew  | 52.7 ps at SS (20 of 760 registers), 49.0 ps at TT and  | sign-off of dtu_top, fifth pass  |
+|                     | 46.0 ps at FF against 45.5 ps                           |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
-| Port register skew  | 59.0 ps at SS, 53.8 ps at TT and 50.1 ps at FF against  | sign-off of dtu_top, fourth pass |
-|                     | 45.5 ps, at 1 of 760 port registers                     |                                  |
-|                     | (``stat_bin_resolved``)                                 |                                  |
+| Slew                | over 0.32 ns at 22 pins at SS, 18 at TT and 13 at FF,   | sign-off of dtu_top, fifth pass  |
+|                     | worst 0.476 ns at the ``scan_out[11]`` output buffer    |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
-| Slew                | over 0.32 ns at 48 pins at SS, 22 at TT and 14 at FF,   | sign-off of dtu_top, fourth pass |
-|                     | worst 0.387 ns at ``output7623/A``                      |                                  |
-+---------------------+---------------------------------------------------------+----------------------------------+
-| Static IR drop      | 2.20% on VSS (15.4 mV) against 1.5%, in the dense top   | sign-off of dtu_top, fourth pass |
-|                     | logic west of the setup partition at 31.9, 284.0 um     |                                  |
-+---------------------+---------------------------------------------------------+----------------------------------+
-| Flat timing         | func setup -37.2 ps at SS (``u_reset_sync`` to          | ``make flat-timing               |
-|                     | ``prim_ready``), hold -33.6 ps at SS (``rast_quad``     | CHECKS_FROM=route``, fourth pass |
-|                     | inputs to ``u_ingress.lane_word``) and -33.0 ps at FF,  |                                  |
-|                     | shift hold -28.2 ps at FF                               |                                  |
+| Flat timing         | func setup -133.0 ps at SS (as above); func hold        | ``make flat-timing               |
+|                     | -82.4 ps at SS and -62.0 ps at FF from the              | CHECKS_FROM=route``, fifth pass  |
+|                     | ``rsv_data`` registers of ``u_slice0`` to the top's     |                                  |
+|                     | relay registers, which the top's sign-off on the        |                                  |
+|                     | slice's Liberty view reads at +24.6 ps; shift met       |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
 
 The known limitations beyond these items are as follows.
 
-* The ECO route of the top ended with 1,221 router faults after its retry,
-  nearly all west of and above the setup partition, while the sign-off's
-  routing check reads none. The DRC of the top covered 264 of the die's
-  1,320 windows.
-* The top was built on the fourth pass's first slice views, from a slice run
-  that failed its sign-off. The passing slice has the same LEF abstract and a
-  clock-tree path within 0.3 ps, and the top's sign-off read the passing
-  slice's views and GDS. The top's finish and GDS stages ran on its ECO
-  database with that database taken as up to date, and ``make`` in that
-  build folder rebuilds the top from its tree stage. The fourth pass's top is
-  therefore collected only with ``HANDOFF_FROM`` naming its route folder,
-  which ``make handoff`` reads without rebuilding anything.
-* The top scan shift simulation, idle power, SLVT share, sensor IR and sensor
-  skew were not run on the fourth pass. Their figures are those of the third
-  pass.
+* The partitions' Liberty views give a clock-to-output about 55 to 65 ps
+  later than the flat path at the slice 0 resolve outputs, so hold at the
+  partition boundaries must be judged by flat timing.
+* The DRC of the top covers a sample of the die's 1,320 windows.
+* The idle power and four-state reset simulations were not run on the fifth
+  pass's netlists. The top's scan shift passed 24 of 24 chains on them.
 * No abstract or timing model of ``dtu_top`` is built. The chip integrates
   the block from its GDS, netlist, SPEF and SDC.
 * The SPEF of every level stands for one RC corner (section 9), and the memory

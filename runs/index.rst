@@ -56,6 +56,14 @@ routing.
    dtu_top, 13, placement (new RTL), "36,645", -99.0, "-3,205", +39.6, , , 233.3 x 539.5, `fourth pass`_
    dtu_top, 14, clock tree, "36,645", -81.7, -758, -0.7 (FF), , , 233.3 x 539.5, `fourth pass`_
    dtu_top, 15, global route, "36,645", -34.9, -606, -16.8 (FF), 0, , 233.3 x 539.5, `fourth pass`_
+   dtu_top, 16, sign-off (finished on the ECO database), "36,639", -25.7, n/r, -28.2 (FF), 0, "1,221 (ECO route)", 233.3 x 539.5, `fourth pass`_
+   dtu_top, 17, placement (port registers at pins; density 0.50), "36,639", -122.2, -293.2, +9.7, , , 233.3 x 539.5, `fifth pass`_
+   dtu_top, 18, clock tree (stopped in its repair), "36,639", -160.4 before repair, "-120,985", n/r, , , 233.3 x 539.5, `fifth pass`_
+   dtu_top, 19, placement (density 0.62), "36,639", -128.9, -326.5, +14.3, , , 233.3 x 539.5, `fifth pass`_
+   dtu_top, 20, clock tree (leaves of at most 12 sinks), "36,639", -77.1, -590.9, -8.6 (FF), , , 233.3 x 539.5, `fifth pass`_
+   dtu_top, 21, global route, "36,639", -106.3, -874.2, -32.9 (FF), 0, , 233.3 x 539.5, `fifth pass`_
+   dtu_top, 22, detailed route (ECO input), "36,639", -85.6, -420.3, -58.9 (FF), 0, 8, 233.3 x 539.5, `fifth pass`_
+   dtu_top, 23, sign-off (two ECO rounds), "36,639", -133.0, -369.7, +8.7, 0, 0, 233.3 x 539.5, `fifth pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -70,6 +78,7 @@ check of run 3 of each partition.
 .. _top route: top_route.rst
 .. _third pass: third_pass.rst
 .. _fourth pass: fourth_pass.rst
+.. _fifth pass: fifth_pass.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.
