@@ -69,18 +69,23 @@ CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform SIGNAL_WIRE_SCALE=1.3 CTS_ARGS="-sin
 # faults from its fifth pass on, among the new buffers west of the setup
 # partition, where the first route had left 6. The ECO therefore routes
 # every signal net again from its global route, as the partitions' ECOs do.
+# The repair buffers a net on its own wire estimate, not on the extracted
+# one: on the fifth pass it found 107 slew misses and buffered 10 nets, and
+# output7944/A kept 0.476 ns at sign-off. Repair on the routed fifth pass
+# with the signal wire at 1.0 added 4 buffers to 100 such nets, at 1.6 it
+# added 81, so the ECO estimates with the wire scaled by 1.6.
 GRT_SETTINGS_dtu_top := GRT_ARGS="-resistance_aware" GRT_REPAIR=""
 DRT_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
-ECO_SETTINGS_dtu_top := ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffer_removal" \
+ECO_SETTINGS_dtu_top := SIGNAL_WIRE_SCALE=1.6 ECO_PORT_SKEW=38 ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffer_removal" \
                         ECO_DESIGN="-slew_margin 20 -cap_margin 20" \
                         ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 DRT_ARGS="-droute_end_iter 8" \
                         ECO_FULL_REROUTE=1
-# A second round repairs what the full reroute leaves, on its extracted
-# parasitics, and routes only the nets that it touches.
-ECO2_SETTINGS_dtu_top := ECO_TRIGGER=10 \
-                         ECO_REPAIR="-setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffer_removal" \
-                         ECO_DESIGN="-slew_margin 20 -cap_margin 20" \
-                         ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 DRT_ARGS="-droute_end_iter 8"
+# A second round repaired what the full reroute left on the fifth pass, on
+# its extraction, and routed only the nets that it touched (231). On the
+# sixth pass that round moved 14 port registers and buffered 65 nets, routed
+# 1,318 nets again, and its route rose from 446 faults after its first pass
+# to 5,937 after its second; it was stopped, and the top keeps one round.
+ECO2_SETTINGS_dtu_top :=
 
 # The slice's last ECO repaired quad_valid to busy to +4.3 ps on estimates
 # for its resized cells, and the rerouted block read -1.1 ps at sign-off, so
@@ -143,6 +148,7 @@ grt_inputs    = $(ROUTE_DIR)/$(1)/cts.odb $(ROUTE_SCRIPTS) scripts/global_route.
 drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.tcl scripts/grid_vias.tcl \
                 $(ROUTE_DIR)/$(1)/route.settings
 eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/extract.tcl scripts/eco.tcl $(wildcard scripts/$(1)_eco.tcl) \
+                $(if $(filter dtu_top,$(1)),scripts/port_registers.tcl) \
                 scripts/grid_vias.tcl $(ROUTE_DIR)/$(1)/eco.settings
 finish_inputs = $(ROUTE_DIR)/$(1)/eco.odb $(ROUTE_SCRIPTS) scripts/finish.tcl
 gds_inputs    = $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1))

@@ -14,13 +14,16 @@
 #   -5.7 ps;
 #   stat_bin_resolved (fed by rsv_ready) at the west end of the sensor
 #   channel, on a leaf 59 ps after the mean port register arrival.
+# u_prim.pending was anchored on the fifth pass too, and its loads lie east
+# of the setup partition: the path out and back over two wire buffers (205
+# and 157 ps of slew) set the worst setup slack, -133.0 ps at SS. It is
+# free again.
 
 # Each entry: register, port, distance from the die edge (um), offset along
 # the edge (um).
 set anchors {
   {u_prim.port_open$_SDFF_PN0_                  prim_valid 6.0  0.0}
   {u_prim.ready_q$_SDFF_PN0_                    prim_valid 6.0  1.08}
-  {u_prim.pending$_SDFF_PN0_                    prim_valid 8.0  0.0}
   {u_resolve.u_egress.read_pointer$_SDFF_PN0_   rsv_ready  6.0  0.0}
   {stat_bin_resolved$_SDFF_PN0_                 rsv_ready  8.0  1.08}
 }

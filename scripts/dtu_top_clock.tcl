@@ -478,4 +478,86 @@ foreach name [dict keys $port_pins] {
 }
 puts "top clock: $moved_ports port registers moved to leaves nearer the mean"
 
+# ============================================================================
+# Partition insertion
+# ============================================================================
+# The tree builder skips the one-sink nets from the partition gates to the
+# partitions' clock pins, and the balancing leaves the partitions' registers
+# early: on the fifth pass the slice 0 registers were clocked at 442 ps at
+# SS in flat timing, against 649 ps at the top's resolve registers that
+# capture them, and the slice-to-top paths missed hold by 82.4 ps there.
+# Each partition's clock pin gets the clock buffers that bring its
+# registers, the pin arrival plus the mean of the minimum and maximum
+# clock-tree paths of its SS timing view, nearest the mean arrival of the
+# top's registers. The SDC counts every partition's port budgets from that
+# mean too.
+proc view_insertion {master} {
+  foreach name {MACRO_LIBS_SS MACRO_LIBS} {
+    if {![info exists ::env($name)]} {
+      continue
+    }
+    foreach view $::env($name) {
+      if {[file tail $view] ne "${master}_SS.lib"} {
+        continue
+      }
+      set file [open $view]
+      set text [read $file]
+      close $file
+      set paths {}
+      foreach kind {min max} {
+        if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+              $text -> value]} {
+          error "top clock: no $kind clock-tree path in $view"
+        }
+        lappend paths $value
+      }
+      return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+    }
+  }
+  error "top clock: no SS timing view of $master"
+}
+
+detailed_placement
+estimate_parasitics -placement
+set arrival_sum 0.0
+set register_count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    incr register_count
+  }
+}
+set top_mean [expr {$arrival_sum / $register_count}]
+set insertion_step 22.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {dtu_slice dtu_setup}} {
+    continue
+  }
+  set name [$inst getName]
+  set insertion [view_insertion $master]
+  set pin [get_pins $name/clk]
+  set count 0
+  while {1} {
+    set arrival [get_property $pin arrival_max_rise]
+    set gap [expr {$top_mean - $arrival - $insertion}]
+    if {$gap < $insertion_step / 2 || $count >= 12} {
+      break
+    }
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pin \
+      -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+      -buffer_name ${name}_insertion_$count -net_name ${name}_insertion_$count
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "top clock: %s registers at about %.1f ps, %d buffers, top mean %.1f ps at SS" \
+    $name [expr {$arrival + $insertion}] $count $top_mean]
+}
+
 unset_propagated_clock [all_clocks]
