@@ -27,7 +27,7 @@ Specification. The block is not signed off (section 11).
 2  Outline and Layers
 ----------------------
 
-The routed top of the fifth pass has a die of 235.494 x 541.620 um
+The routed top of the sixth pass has a die of 235.494 x 541.620 um
 (127,548 um2), read from the DIEAREA of its routed DEF, with the core inset
 by 1.08 um on every side. Its hard instances sit as listed below, all in R0,
 with the origin at the south-west corner of the die.
@@ -112,7 +112,7 @@ reference of every port delay, and gives the clock no source latency. The
 chip should therefore clock the registers that face the block at the same
 latency from its clock source as the block's own mean arrival from its
 clock pin, since any difference comes out of one side of each port budget.
-The route report of the finished top of the fifth pass, on its extracted
+The sign-off of the finished top of the sixth pass, on its extracted
 parasitics, gave the mean ``clk`` arrivals below; the ``hclk`` figures are
 those of the fourth pass's sign-off, whose ``hclk`` tree was built the same
 way.
@@ -120,16 +120,20 @@ way.
 ======  ========  =========
 Corner  ``clk``   ``hclk``
 ======  ========  =========
-SS      598.1 ps  265.4 ps
-TT      451.7 ps  202.1 ps
-FF      369.4 ps  166.4 ps
+SS      595.9 ps  265.4 ps
+TT      449.9 ps  202.1 ps
+FF      368.0 ps  166.4 ps
 ======  ========  =========
 
-At SS the clock-tree stage of the fifth pass placed the ungated ``clk``
-registers between 576.7 and 676.1 ps. Every port register must lie within
-5% of the period of the mean. The sign-off of the fifth pass reads 52.7 ps
-at SS (20 registers over 45.5 ps), 49.0 ps at TT and 46.0 ps at FF
-(section 11).
+Every port register must lie within 5% of the period of the mean. The
+sign-off of the sixth pass reads 63.2 ps at SS (39 registers over 45.5 ps),
+56.0 ps at TT and 54.0 ps at FF (section 11).
+
+Inside the block, each partition's clock pin has clock buffers that bring
+its registers (the pin's arrival plus the mean of its view's clock-tree
+paths) to the mean arrival of the top's registers at SS, within half a
+buffer, so that the budgets of both sides of each partition port count
+from about the same edge.
 
 The partitions' Liberty views carry the delay from their clock pin to their
 registers as a clock-tree path. In the routed views of the fourth pass it
@@ -387,40 +391,43 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is not signed off. The sign-off of ``dtu_top`` in the fifth pass
-ended in SIGNOFF OPEN with slack, clocks and electrical open and 26 checks
-passed, DRC, LVS, routing and static IR drop among them. ``dtu_setup`` and ``dtu_slice`` are signed off
-(SIGNOFF PASS, fourth pass). The open items are listed below, each with the
-run that measured it.
+The block is not signed off. The sign-off of ``dtu_top`` in the sixth pass
+ended in SIGNOFF OPEN with slack, clocks and electrical open, and DRC, LVS,
+routing and static IR drop among the checks passed. ``dtu_setup`` and
+``dtu_slice`` are signed off (SIGNOFF PASS, fourth pass). The open items are
+listed below, each with the run that measured it.
 
 +---------------------+---------------------------------------------------------+----------------------------------+
 | Item                | Figure                                                  | Run                              |
 +=====================+=========================================================+==================================+
-| Top setup           | -133.0 ps at SS in func mode at 20 of 13,643 endpoints, | sign-off of dtu_top, fifth pass  |
-|                     | on paths from ``u_prim.pending``, which the floorplan   |                                  |
-|                     | holds at the primitive pins away from its loads         |                                  |
+| Top setup           | -51.2 ps at SS in func mode at 117 of 13,643 endpoints, | sign-off of dtu_top, sixth pass  |
+|                     | worst from ``u_prim.pending``; output setup -61.0 ps    |                                  |
+|                     | from ``u_slice2`` to ``scan_out[14]``                   |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
-| Port register skew  | 52.7 ps at SS (20 of 760 registers), 49.0 ps at TT and  | sign-off of dtu_top, fifth pass  |
-|                     | 46.0 ps at FF against 45.5 ps                           |                                  |
+| Top hold            | -6.7 ps at FF at 5 scan inputs, -1.2 ps at TT at 1      | sign-off of dtu_top, sixth pass  |
 +---------------------+---------------------------------------------------------+----------------------------------+
-| Slew                | over 0.32 ns at 22 pins at SS, 18 at TT and 13 at FF,   | sign-off of dtu_top, fifth pass  |
-|                     | worst 0.476 ns at the ``scan_out[11]`` output buffer    |                                  |
+| Port register skew  | 63.2 ps at SS (39 of 760 registers), 56.0 ps at TT and  | sign-off of dtu_top, sixth pass  |
+|                     | 54.0 ps at FF against 45.5 ps                           |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
-| Flat timing         | func setup -133.0 ps at SS (as above); func hold        | ``make flat-timing               |
-|                     | -82.4 ps at SS and -62.0 ps at FF from the              | CHECKS_FROM=route``, fifth pass  |
-|                     | ``rsv_data`` registers of ``u_slice0`` to the top's     |                                  |
-|                     | relay registers, which the top's sign-off on the        |                                  |
-|                     | slice's Liberty view reads at +24.6 ps; shift met       |                                  |
+| Slew                | over 0.32 ns at 25 pins at SS, 6 at TT and 5 at FF,     | sign-off of dtu_top, sixth pass  |
+|                     | worst 0.520 ns                                          |                                  |
++---------------------+---------------------------------------------------------+----------------------------------+
+| Flat timing         | func setup -51.2 ps at SS (as above); func hold         | ``make flat-timing               |
+|                     | -16.4 ps at SS and -18.4 ps at FF, worst from the       | CHECKS_FROM=route``, sixth pass  |
+|                     | ``rast_quad`` inputs to the ingress lane registers;     |                                  |
+|                     | shift hold -6.7 ps at FF                                |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
 
 The known limitations beyond these items are as follows.
 
-* The partitions' Liberty views give a clock-to-output about 55 to 65 ps
-  later than the flat path at the slice 0 resolve outputs, so hold at the
-  partition boundaries must be judged by flat timing.
+* The partitions' Liberty views carry one clock-to-output arc a pin, from
+  the longest path: at FF the slice's view gave 194.6 ps from its clock pin
+  to ``rsv_data[94]`` at the top where flat timing took 149.3 ps (fifth
+  pass), so hold at the partition boundaries must be judged by flat timing.
 * The DRC of the top covers a sample of the die's 1,320 windows.
-* The idle power and four-state reset simulations were not run on the fifth
-  pass's netlists. The top's scan shift passed 24 of 24 chains on them.
+* The idle power simulation was not run on the sixth pass's netlists. The
+  top's scan shift passed 24 of 24 chains on them, and the four-state reset
+  simulation passed on the RTL.
 * No abstract or timing model of ``dtu_top`` is built. The chip integrates
   the block from its GDS, netlist, SPEF and SDC.
 * The SPEF of every level stands for one RC corner (section 9), and the memory

@@ -64,6 +64,10 @@ routing.
    dtu_top, 21, global route, "36,639", -106.3, -874.2, -32.9 (FF), 0, , 233.3 x 539.5, `fifth pass`_
    dtu_top, 22, detailed route (ECO input), "36,639", -85.6, -420.3, -58.9 (FF), 0, 8, 233.3 x 539.5, `fifth pass`_
    dtu_top, 23, sign-off (two ECO rounds), "36,639", -133.0, -369.7, +8.7, 0, 0, 233.3 x 539.5, `fifth pass`_
+   dtu_top, 24, clock tree (partition clock pins buffered to the mean), "36,639", -106.8, "-33,540.7", +7.3 (FF), , , 233.3 x 539.5, `sixth pass`_
+   dtu_top, 25, global route, "36,639", -44.4, -658.2, -30.9 (FF), 0, , 233.3 x 539.5, `sixth pass`_
+   dtu_top, 26, ECO second round (stopped: 446 then 5937 faults), "36,639", , , , , "5,937", 233.3 x 539.5, `sixth pass`_
+   dtu_top, 27, sign-off (one ECO round), "36,639", -51.2, "-1,525", -6.7 (FF), 0, 0, 233.3 x 539.5, `sixth pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -79,6 +83,7 @@ check of run 3 of each partition.
 .. _third pass: third_pass.rst
 .. _fourth pass: fourth_pass.rst
 .. _fifth pass: fifth_pass.rst
+.. _sixth pass: sixth_pass.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.
