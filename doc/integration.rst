@@ -250,8 +250,8 @@ x = 5.08 + 50i um and y = 29.28 + 50j um, with i from 0 to 4 and j from 0
 to 10. The points follow the floorplan and are written again when the outline
 moves.
 
-The sign-off of ``dtu_top`` in the fifth pass gave 144.3 mW on the
-workload run at TT, or about 206 mA at 0.70 V. Of the fourth pass's
+The sign-off of ``dtu_top`` in the sixth pass gave 144.6 mW on the
+workload run at TT, or about 207 mA at 0.70 V. Of the fourth pass's
 144.9 mW, 128.4 mW was in the partitions, memories and sensor. The memories are counted at fixed powers of 3 mW
 for each ``fakeram_256x128``, 1 mW for each ``fakeram7_128x64`` and 0.2 mW
 for the sensor.
@@ -267,7 +267,7 @@ Level                        Limit  Measured                          Run
 ===========================  =====  ================================  ====================================
 Inside ``dtu_setup``         1.0%   0.26% (1.79 mV)                   sign-off of dtu_setup, fourth pass
 Inside ``dtu_slice``         1.0%   0.41% (2.87 mV)                   sign-off of dtu_slice, fourth pass
-Top grid                     1.5%   1.36% VSS (9.52 mV), 1.35% VDD    sign-off of dtu_top, fifth pass
+Top grid                     1.5%   1.36% VSS (9.53 mV), 1.35% VDD    sign-off of dtu_top, sixth pass
                                     (9.46 mV)
 At the sensor's supply pins  1.0%   0.44%, worst rail                 ``make sensor-ir``, third pass
 ===========================  =====  ================================  ====================================

@@ -153,6 +153,12 @@ from ``ready_q`` and ``port_open`` at the pins.
    fail port_skew/func/FF/clk: 0.054016 ns (at most 0.04545), u_ingress.lane_word[32]$_DFFE_PP_/CLK at 0.422, mean 0.368; 37 of 760 port registers over
    fail slew/func/SS: 25 pins over; worst wire8124/A 0.5203 ns (at most 0.32), output7877/A 0.5036 ns (at most 0.32)
    PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed (264 of 1,320 windows)
+   PASS  ir           drop/VSS 1.3607 %, drop/VDD 1.3516 % (at most 1.5)
+   SIGNOFF OPEN dtu_top (not signed off): 26 passed; open: slack, clocks, electrical
+
+Power on the workload at TT: 144.6 mW (fifth pass 144.3 mW).
 
 ======================  ============================  ==================================
 Check                   Fifth pass                    Sixth pass
@@ -204,6 +210,8 @@ egress registers, -39.8 ps).
 Check                          Figure                              Verdict
 =============================  ==================================  ========
 ``make flat-timing``           see above                           FAIL
+``make flat-ir``               1.76% at ``u_slice0`` (VSS)         PASS
+``make sensor-ir``             0.44% worst rail                    PASS
 ``make sensor-skew``           145.1 ps over SS, TT and FF         PASS
                                (fifth pass 116.6 ps)
 ``make vt-share``              18.04% highest                      PASS
