@@ -104,15 +104,16 @@ specification's 2.5% per rail. It reads the sign-off voltage files of every
 level and adds the worst drop inside each partition to the top's drop at that
 partition's supply pins. The top's own cells are held to the same limit, and
 the drop at the sensor's supply pins is listed beside them and judged by
-`make sensor-ir`. On the fifth pass's sign-off files the check passes with
-1.76% at `u_slice0` on VSS, where the top's own cells reach 0.75%.
+`make sensor-ir`. On the sixth pass's sign-off files the check passes with
+1.76% at `u_slice0` on VSS.
 
 `bash .ci/run` from a clean clone (commit 8e65943), with an empty HOME and its
 default cores, passed all 21 steps in 10.1 minutes (605 s) on the 15 cores,
 beside place-and-route runs that held the one-minute load average at 11.3
 before it; during the run the load averaged 18.8 and reached 25.3. The flow
 stream ended last, mutants-dtu_top after 7.8 minutes and the other two streams
-after 5.5 and 5.9. Each flow stage is redone only when the content of its
+after 5.5 and 5.9. On commit 36600eb it passed again, 21 of 21 steps in
+13.6 minutes, held to 7 cores (`taskset`) beside the top's ECO on 8. Each flow stage is redone only when the content of its
 inputs changes. All output goes to `build/`, which is best made a link to a
 folder under `/var/cache`.
 
