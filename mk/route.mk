@@ -8,6 +8,13 @@
 # The top is placed and built on the routed partitions' views.
 
 ROUTE_THREADS  ?= 4
+# Threads of each level's stages from the tree on, pinned so that a rebuild
+# repeats its routes: the slice and the setup partition run side by side on
+# 9 and 5 of the 15 cores, and the top, which runs alone, on 10, leaving
+# room for the checks beside it. ROUTE_THREADS on the command line sets all.
+ROUTE_THREADS_dtu_slice := $(if $(filter command line,$(origin ROUTE_THREADS)),$(ROUTE_THREADS),9)
+ROUTE_THREADS_dtu_setup := $(if $(filter command line,$(origin ROUTE_THREADS)),$(ROUTE_THREADS),5)
+ROUTE_THREADS_dtu_top   := $(if $(filter command line,$(origin ROUTE_THREADS)),$(ROUTE_THREADS),10)
 ROUTE_LEVELS   := dtu_slice dtu_setup dtu_top
 REPAIR_CORNERS := SS FF
 REPORT_CORNERS := SS TT FF
@@ -170,10 +177,10 @@ endef
 define route_stage
 	@mkdir -p $(ROUTE_DIR)/$(1)/logs
 	@echo "route: $(1) $(2)"
-	@LEVEL=$(1) STAGE_DIR=$(ROUTE_DIR)/$(1) SCRIPTS_DIR=scripts THREADS=$(ROUTE_THREADS) \
+	@LEVEL=$(1) STAGE_DIR=$(ROUTE_DIR)/$(1) SCRIPTS_DIR=scripts THREADS=$(ROUTE_THREADS_$(1)) \
 	  DESIGN_IN=$(3) SDC=constraints/$(1).sdc CORNERS="$(4)" MACRO_LIBS="$(ROUTE_LIBS_$(1)_SS)" \
 	  $(call route_env,$(1)) $(5) \
-	  openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/$(2).tcl \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS_$(1)) scripts/$(2).tcl \
 	  > $(ROUTE_DIR)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(ROUTE_DIR)/$(1)/logs/$(2).log; exit 1; }
 	@! grep -E "^(Error|\[ERROR)" $(ROUTE_DIR)/$(1)/logs/$(2).log | grep -v "DRT-1231"
@@ -287,10 +294,10 @@ $(FINAL_VIEWS_$(1))/$(1).lef $(foreach c,$(VIEW_CORNERS),$(FINAL_VIEWS_$(1))/$(1
 	@mkdir -p $(FINAL_VIEWS_$(1)) $(ROUTE_DIR)/$(1)/logs
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "route: $(1) views $$$$corner"; \
-	  LEVEL=$(1) STAGE_DIR=$(ROUTE_DIR)/$(1) SCRIPTS_DIR=scripts THREADS=$(ROUTE_THREADS) CORNER=$$$$corner \
+	  LEVEL=$(1) STAGE_DIR=$(ROUTE_DIR)/$(1) SCRIPTS_DIR=scripts THREADS=$(ROUTE_THREADS_$(1)) CORNER=$$$$corner \
 	    DESIGN_IN=$(ROUTE_DIR)/$(1)/final.odb SPEF=$(ROUTE_DIR)/$(1)/final.spef \
 	    SDC=constraints/$(1).sdc DTU_MODE=view MACRO_LIBS="$(LIBS_$(1))" ABSTRACT_DIR=$(FINAL_VIEWS_$(1)) \
-	    openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/abstract.tcl \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS_$(1)) scripts/abstract.tcl \
 	    > $(ROUTE_DIR)/$(1)/logs/views_$$$$corner.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/$(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
