@@ -479,6 +479,126 @@ foreach name [dict keys $port_pins] {
 puts "top clock: $moved_ports port registers moved to leaves nearer the mean"
 
 # ============================================================================
+# Late port leaves
+# ============================================================================
+# On the sixth pass 26 ingress lane registers at the west edge stayed 57 to
+# 77 ps after the mean at SS after the moves above, with no earlier leaf
+# within 30 um: every leaf there hangs on late branches. The leaf buffer of
+# a port register still more than 35 ps after the mean moves from its branch
+# net up to the input net of that branch's buffer, or of the next one up,
+# by the buffer delays read before any move, as far as that brings its
+# latest port register nearest the mean and no register more than 35 ps
+# before it; a net takes at most three such leaves. The moves are timed
+# again together, and a move that did not bring its registers at least 5 ps
+# nearer the mean is undone.
+proc port_offset {names mean} {
+  set worst 0.0
+  foreach name $names {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set worst [expr {max($worst, abs($arrival - $mean))}]
+    }
+  }
+  return $worst
+}
+detailed_placement
+estimate_parasitics -placement
+set arrival_sum 0.0
+set register_count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    incr register_count
+  }
+}
+set mean [expr {$arrival_sum / $register_count}]
+set late_leaves [dict create]
+foreach name [dict keys $port_pins] {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival - $mean <= 35.0} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  dict lappend late_leaves [[$driver getInst] getName] $name
+}
+proc pin_arrival {inst pin} {
+  return [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+}
+set planned {}
+set raised_taken [dict create]
+dict for {leaf names} $late_leaves {
+  set input [[$block findInst $leaf] findITerm A]
+  set latest -Inf
+  set earliest Inf
+  foreach name $names {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    set latest [expr {max($latest, $arrival - $mean)}]
+    set earliest [expr {min($earliest, $arrival - $mean)}]
+  }
+  set net [$input getNet]
+  set gain 0.0
+  set best ""
+  for {set level 1} {$level <= 2} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set branch [$driver getInst]
+    if {![string match clkbuf_* [$branch getName]] || ![string match BUF* [[$branch getMaster] getName]]} {
+      break
+    }
+    set gain [expr {$gain + [pin_arrival $branch Y] - [pin_arrival $branch A]}]
+    set net [[$branch findITerm A] getNet]
+    if {$net eq "NULL" || ([dict exists $raised_taken [$net getName]] && [dict get $raised_taken [$net getName]] >= 3)} {
+      break
+    }
+    if {$earliest - $gain < -35.0 || abs($latest - $gain) > abs($latest) - 5.0} {
+      break
+    }
+    set best $net
+    set best_gain $gain
+  }
+  if {$best ne ""} {
+    dict incr raised_taken [$best getName]
+    lappend planned [list $leaf $input [$input getNet] $best $names [port_offset $names $mean] $best_gain]
+  }
+}
+foreach move $planned {
+  lassign $move leaf input from to
+  $input disconnect
+  $input connect $to
+}
+estimate_parasitics -placement
+set raised_leaves 0
+set undone 0
+foreach move $planned {
+  lassign $move leaf input from to names before gain
+  set after [port_offset $names $mean]
+  if {$after > $before - 5.0} {
+    $input disconnect
+    $input connect $from
+    incr undone
+    set verdict undone
+  } else {
+    incr raised_leaves
+    set verdict kept
+  }
+  puts [format "top clock: %s from %s to %s (%.1f ps of buffers), its port registers %.1f to %.1f ps off the mean, %s" \
+    $leaf [$from getName] [$to getName] $gain $before $after $verdict]
+}
+if {$undone} {
+  estimate_parasitics -placement
+}
+puts "top clock: [dict size $late_leaves] late port leaves, $raised_leaves moved nearer the root, $undone moves undone"
+
+# ============================================================================
 # Partition insertion
 # ============================================================================
 # The tree builder skips the one-sink nets from the partition gates to the

@@ -1,6 +1,6 @@
 # ============================================================================
-# dtu_top_eco.tcl  -  legalisation over macros, and port registers on the
-#                     extracted tree
+# dtu_top_eco.tcl  -  legalisation over macros, and hold margin at the
+#                     partition outputs
 # ============================================================================
 # Sourced by eco.tcl before the repair. The repair buffers long nets along
 # their Steiner routes, some of which cross a partition: on the sixth pass
@@ -52,98 +52,44 @@ proc detailed_placement {args} {
 }
 
 # ============================================================================
-# Port registers on the extracted tree
+# Hold margin at the partition outputs
 # ============================================================================
-# ECO_PORT_SKEW (ps): a port register of clk further than this from the mean
-# arrival of the top's registers at SS, on the extracted parasitics, moves to
-# the clock leaf of its own root within 25 um whose registers arrive nearest
-# the mean, where that gains at least 8 ps; a leaf takes at most three. The
-# tree stage places the same moves on placement estimates, and sign-off then
-# read registers up to 52.7 ps from the mean on the fifth pass. On that
-# pass's routed database, at 38 ps, each of the 20 registers over had such a
-# leaf (u_ingress.lane_valid[0] from +55.1 to about -0.5 ps).
-if {[info exists ::env(ECO_PORT_SKEW)]} {
-  source $::env(SCRIPTS_DIR)/port_registers.tcl
-  proc eco_branch_root {net} {
-    for {set level 0} {$level < 6} {incr level} {
-      if {[regexp {^clknet_.*_(clk_regs|merge_clk|resolve_clk)(_split_[0-9]+)?$} [$net getName] -> root]} {
-        return $root
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match wire* [[$driver getInst] getName]]} {
-        return ""
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
+# A partition's timing view holds one clock-to-output arc a pin, written from
+# its longest path: on the fifth pass the top's sign-off read 194.6 ps from
+# the slice clock pin to rsv_data[94] at FF where flat timing took 149.3 ps,
+# and flat timing of the sixth pass read -15.5 ps of hold at FF from a slice
+# 1 output to the merge branch where the top read none. ECO_BOUNDARY_HOLD
+# (ps) is added as hold uncertainty at the clock pin of each top register
+# with a hold path from a partition's clock pin, at a loaded corner, of less
+# slack than that, so that the repair leaves room for the shorter paths
+# inside the partition. Only this session's timing changes; the SDC does
+# not.
+if {[info exists ::env(ECO_BOUNDARY_HOLD)]} {
+  set boundary_margin $::env(ECO_BOUNDARY_HOLD)
+  set partition_clocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {dtu_slice dtu_setup}} {
+      lappend partition_clocks [sta::find_pin [$inst getName]/clk]
     }
-    return ""
   }
-  set limit $::env(ECO_PORT_SKEW)
-  set arrival_sum 0.0
-  set register_count 0
-  set leaf_sum [dict create]
-  set leaf_count [dict create]
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {[[$db_pin getInst] isBlock]} {
-      continue
+  set ends [find_timing_paths -from $partition_clocks -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $boundary_margin]
+  # The end instances are read out before any timing query, which would
+  # free the paths.
+  set clock_pins [dict create]
+  foreach end $ends {
+    set end_inst [[sta::sta_to_db_pin [$end pin]] getInst]
+    if {![$end_inst isBlock] && [$end_inst findITerm CLK] ne "NULL"} {
+      dict set clock_pins [$end_inst getName]/CLK 1
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      continue
-    }
-    set arrival_sum [expr {$arrival_sum + $arrival}]
-    incr register_count
-    set net_name [[$db_pin getNet] getName]
-    dict set leaf_sum $net_name [expr {[dict exists $leaf_sum $net_name] ? [dict get $leaf_sum $net_name] + $arrival : $arrival}]
-    dict incr leaf_count $net_name
   }
-  set mean [expr {$arrival_sum / $register_count}]
-  set moved 0
-  set taken [dict create]
-  foreach name [port_register_pins] {
-    set pin [get_pins $name]
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival - $mean) <= $limit} {
-      continue
+  foreach name [dict keys $clock_pins] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "eco: no pin $name"
     }
-    set term [sta::sta_to_db_pin $pin]
-    set root [eco_branch_root [$term getNet]]
-    if {$root eq ""} {
-      continue
-    }
-    lassign [[$term getInst] getLocation] x y
-    set best ""
-    set best_offset [expr {abs($arrival - $mean) - 8.0}]
-    dict for {net_name sum} $leaf_sum {
-      set net_arrival [expr {$sum / [dict get $leaf_count $net_name]}]
-      set offset [expr {abs($net_arrival - $mean)}]
-      if {$offset >= $best_offset || ([dict exists $taken $net_name] && [dict get $taken $net_name] >= 3)} {
-        continue
-      }
-      set net [$block findNet $net_name]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]
-          || [eco_branch_root $net] ne $root} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      if {abs($driver_x - $x) + abs($driver_y - $y) > 25000} {
-        continue
-      }
-      set best $net
-      set best_offset $offset
-      set best_arrival $net_arrival
-    }
-    if {$best eq ""} {
-      puts [format "eco: %s %+.1f ps from the mean, no nearer leaf" $name [expr {$arrival - $mean}]]
-      continue
-    }
-    $term disconnect
-    $term connect $best
-    dict incr taken [$best getName]
-    incr moved
-    puts [format "eco: %s from %+.1f ps to about %+.1f ps of the mean, on %s" $name \
-      [expr {$arrival - $mean}] [expr {$best_arrival - $mean}] [$best getName]]
+    set_clock_uncertainty -hold $boundary_margin $pin
   }
-  puts "eco: $moved port registers moved to leaves nearer the mean"
+  puts [format "eco: %d registers with hold paths from a partition under %.0f ps get that much hold margin" \
+    [dict size $clock_pins] $boundary_margin]
 }

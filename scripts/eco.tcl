@@ -186,12 +186,24 @@ if {$repair || $edits} {
   # starts again from the global routes. An ECO's route over the kept wires
   # stopped with DRT-1231 on pins that the repair did not touch, in both
   # partitions.
+  # ECO_KEEP_CLOCK keeps the wires of the clock nets that the repair did not
+  # touch: the top's port registers were placed on the extracted tree of the
+  # routed database, and after a full reroute they read up to 63 ps from the
+  # mean where the ECO's extraction had read 1 ps (sixth pass).
   if {[info exists ::env(ECO_FULL_REROUTE)] && $::env(ECO_FULL_REROUTE)} {
+    set keep_clock [expr {[info exists ::env(ECO_KEEP_CLOCK)] && $::env(ECO_KEEP_CLOCK)}]
+    set kept 0
     foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        dict set touched [$net getName] $net
+      if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
       }
+      if {$keep_clock && [$net getSigType] eq "CLOCK"} {
+        incr kept
+        continue
+      }
+      dict set touched [$net getName] $net
     }
+    puts "eco: $kept clock nets keep their wires"
   }
   dict for {name net} $touched {
     set wire [$net getWire]
