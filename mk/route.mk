@@ -86,7 +86,8 @@ CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform SIGNAL_WIRE_SCALE=1.3 CTS_ARGS="-sin
 # it (u_prim.held_data); the same reroute took back 46 ps of the repair's
 # setup gain on u_prim.pending and left hold -6.7 ps at FF where the repair
 # had left 10 ps. The seventh pass therefore moves no port register in the
-# ECO (the tree stage raises late port leaves instead), keeps the wires of
+# ECO, swaps the leaf buffers of port registers more than 40 ps late for
+# SLVT (ECO_PORT_LEAF_VT, scripts/dtu_top_eco.tcl), keeps the wires of
 # the clock nets that the repair leaves untouched (ECO_KEEP_CLOCK), repairs
 # setup to 15 ps and hold to 15 ps, and gives the registers with a hold path
 # from a partition under 30 ps that much more hold margin
@@ -98,7 +99,7 @@ DRT_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
 ECO_SETTINGS_dtu_top := SIGNAL_WIRE_SCALE=1.6 ECO_REPAIR="-setup -hold -setup_margin 15 -hold_margin 15 -repair_tns 100 -max_passes 10000 -skip_buffer_removal" \
                         ECO_DESIGN="-slew_margin 20 -cap_margin 20" ECO_BOUNDARY_HOLD=30 \
                         ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=15 DRT_ARGS="-droute_end_iter 8" \
-                        ECO_FULL_REROUTE=1 ECO_KEEP_CLOCK=1
+                        ECO_FULL_REROUTE=1 ECO_KEEP_CLOCK=1 ECO_PORT_LEAF_VT=40
 # A second round repaired what the full reroute left on the fifth pass, on
 # its extraction, and routed only the nets that it touched (231). On the
 # sixth pass that round moved 14 port registers and buffered 65 nets, routed
@@ -167,6 +168,7 @@ grt_inputs    = $(ROUTE_DIR)/$(1)/cts.odb $(ROUTE_SCRIPTS) scripts/global_route.
 drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.tcl scripts/grid_vias.tcl \
                 $(ROUTE_DIR)/$(1)/route.settings
 eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/extract.tcl scripts/eco.tcl $(wildcard scripts/$(1)_eco.tcl) \
+                $(if $(filter dtu_top,$(1)),scripts/port_registers.tcl) \
                 scripts/grid_vias.tcl $(ROUTE_DIR)/$(1)/eco.settings
 finish_inputs = $(ROUTE_DIR)/$(1)/eco.odb $(ROUTE_SCRIPTS) scripts/finish.tcl
 gds_inputs    = $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1))

@@ -83,13 +83,95 @@ if {[info exists ::env(ECO_BOUNDARY_HOLD)]} {
       dict set clock_pins [$end_inst getName]/CLK 1
     }
   }
+  # An uncertainty on a pin stands in for the clock's at that pin, so the
+  # pin gets the SDC's setup uncertainty and its hold uncertainty plus the
+  # margin.
+  set file [open $::env(SDC)]
+  set sdc_text [read $file]
+  close $file
+  foreach side {setup hold} {
+    if {![regexp "set_clock_uncertainty -$side +(\[0-9.\]+)" $sdc_text -> sdc_uncertainty($side)]} {
+      error "eco: no $side uncertainty in $::env(SDC)"
+    }
+  }
   foreach name [dict keys $clock_pins] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} {
       error "eco: no pin $name"
     }
-    set_clock_uncertainty -hold $boundary_margin $pin
+    set_clock_uncertainty -setup $sdc_uncertainty(setup) $pin
+    set_clock_uncertainty -hold [expr {$sdc_uncertainty(hold) + $boundary_margin}] $pin
   }
   puts [format "eco: %d registers with hold paths from a partition under %.0f ps get that much hold margin" \
     [dict size $clock_pins] $boundary_margin]
+}
+
+# ============================================================================
+# Leaf buffers of late port registers
+# ============================================================================
+# The ingress lane registers at the west edge hang on leaves that come about
+# 54 ps after the mean arrival at SS (sixth and seventh passes, tree stage),
+# and no earlier leaf lies within 25 um of them. ECO_PORT_LEAF_VT (ps): the
+# leaf buffer of each port register of clk more than that after the mean of
+# the top's registers, at SS on the extracted parasitics, is swapped in place
+# for its SLVT twin, of the same outline and pins, and that of each one more
+# than that before the mean for its RVT twin. On the seventh pass's tree
+# (placement estimates) nine such leaves at 40 ps took the port skew at SS
+# from 53.8 ps (26 registers over 45.5 ps) to 44.6 ps (none over).
+if {[info exists ::env(ECO_PORT_LEAF_VT)]} {
+  source $::env(SCRIPTS_DIR)/port_registers.tcl
+  proc eco_port_offsets {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+      if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    set mean [expr {$sum / $count}]
+    set offsets [dict create]
+    foreach name [port_register_pins] {
+      set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        dict set offsets $name [expr {$arrival - $mean}]
+      }
+    }
+    return $offsets
+  }
+  proc eco_offset_range {offsets} {
+    set values [dict values $offsets]
+    return [format "%+.1f to %+.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  set offsets [eco_port_offsets]
+  set leaves [dict create]
+  dict for {name offset} $offsets {
+    if {abs($offset) <= $::env(ECO_PORT_LEAF_VT)} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin [sta::find_pin $name]] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set leaves [[$driver getInst] getName] [list [$driver getInst] [expr {$offset > 0 ? "SL" : "R"}]]
+    }
+  }
+  set swapped 0
+  dict for {name entry} $leaves {
+    lassign $entry inst flavour
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUF.*_ASAP7_75t_L$} $master]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster [regsub {_75t_L$} $master _75t_$flavour]]
+    if {$twin eq "NULL"} {
+      error "eco: no twin of $master"
+    }
+    $inst swapMaster $twin
+    incr swapped
+    puts "eco: $name $master to [$twin getName]"
+  }
+  puts "eco: port registers of clk from [eco_offset_range $offsets] of the mean at SS before, $swapped leaf buffers swapped, [eco_offset_range [eco_port_offsets]] after"
 }
