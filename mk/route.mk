@@ -170,7 +170,10 @@ drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.t
 eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/extract.tcl scripts/eco.tcl $(wildcard scripts/$(1)_eco.tcl) \
                 $(if $(filter dtu_top,$(1)),scripts/port_registers.tcl) \
                 scripts/grid_vias.tcl $(ROUTE_DIR)/$(1)/eco.settings
-finish_inputs = $(ROUTE_DIR)/$(1)/eco.odb $(ROUTE_SCRIPTS) scripts/finish.tcl
+# The top finishes from its last ECO round (eco2.odb, below), the
+# partitions from their ECO.
+finish_in     = $(ROUTE_DIR)/$(1)/$(if $(filter dtu_top,$(1)),eco2,eco).odb
+finish_inputs = $(call finish_in,$(1)) $(ROUTE_SCRIPTS) scripts/finish.tcl
 gds_inputs    = $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1))
 views_inputs  = $(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.spef $(LOAD_SCRIPTS) \
                 scripts/abstract.tcl constraints/$(1).sdc
@@ -239,11 +242,11 @@ $(ROUTE_DIR)/$(1)/eco.odb: $(ROUTE_DIR)/$(1)/eco.hash
 	$(if $(ECO2_SETTINGS_$(1)),$$(call route_stage,$(1),extract,$(ROUTE_DIR)/$(1)/eco.odb,SS,SPEF_OUT=$(ROUTE_DIR)/$(1)/eco2_in.spef))
 	$(if $(ECO2_SETTINGS_$(1)),$$(call route_stage,$(1),eco,$(ROUTE_DIR)/$(1)/eco.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/$(1)/eco2_in.spef $(ECO2_SETTINGS_$(1))))
 
-$(ROUTE_DIR)/$(1)/finish.hash: $(ROUTE_DIR)/$(1)/eco.odb FORCE
+$(ROUTE_DIR)/$(1)/finish.hash: $(call finish_in,$(1)) FORCE
 	$$(call write_hash,$$(call finish_inputs,$(1)))
 
 $(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.def $(ROUTE_DIR)/$(1)/final.spef $(ROUTE_DIR)/$(1)/final.v &: $(ROUTE_DIR)/$(1)/finish.hash
-	$$(call route_stage,$(1),finish,$(ROUTE_DIR)/$(1)/eco.odb,$(REPORT_CORNERS))
+	$$(call route_stage,$(1),finish,$(call finish_in,$(1)),$(REPORT_CORNERS))
 
 $(ROUTE_DIR)/$(1)/gds.hash: $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) FORCE
 	$$(call write_hash,$$(call gds_inputs,$(1)))
@@ -274,6 +277,35 @@ $(1)-gds:    $(ROUTE_DIR)/$(1)/final.gds
 endef
 
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
+
+# ============================================================================
+# Top ECO, last round
+# ============================================================================
+# The top's first ECO round routes every signal net again, which moved
+# setup, hold and slew after its repair on the sixth pass. A last round,
+# with a stage and database of its own (eco2.odb), repairs what that route
+# left on its extraction by sizing for setup, buffers for slew and a buffer
+# in front of each hold miss, and routes only the nets that it touched.
+TOP_ECO2_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_DESIGN="-slew_margin 10 -cap_margin 10" \
+  ECO_REPAIR="-setup -setup_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
+  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=5 DRT_ARGS="-droute_end_iter 8"
+
+$(ROUTE_DIR)/dtu_top/eco2.hash: $(ROUTE_DIR)/dtu_top/eco.odb FORCE
+	$(call write_settings,$(ROUTE_DIR)/dtu_top/eco2.settings,$(TOP_ECO2_SETTINGS))
+	$(call write_hash,$(call eco_inputs,dtu_top) $(ROUTE_DIR)/dtu_top/eco.odb $(ROUTE_DIR)/dtu_top/eco2.settings)
+
+$(ROUTE_DIR)/dtu_top/eco2.odb: $(ROUTE_DIR)/dtu_top/eco2.hash
+	@mkdir -p $(ROUTE_DIR)/dtu_top/eco2
+	@cp $(ROUTE_DIR)/dtu_top/logs/eco.log $(ROUTE_DIR)/dtu_top/logs/eco1.log
+	$(call route_stage,dtu_top,extract,$(ROUTE_DIR)/dtu_top/eco.odb,SS,SPEF_OUT=$(ROUTE_DIR)/dtu_top/eco2_in.spef)
+	@cp $(ROUTE_DIR)/dtu_top/logs/extract.log $(ROUTE_DIR)/dtu_top/logs/eco2_extract.log
+	$(call route_stage,dtu_top,eco,$(ROUTE_DIR)/dtu_top/eco.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/dtu_top/eco2_in.spef STAGE_DIR=$(ROUTE_DIR)/dtu_top/eco2 $(TOP_ECO2_SETTINGS))
+	@mv $(ROUTE_DIR)/dtu_top/logs/eco.log $(ROUTE_DIR)/dtu_top/logs/eco2.log
+	@cp $(ROUTE_DIR)/dtu_top/logs/eco1.log $(ROUTE_DIR)/dtu_top/logs/eco.log
+	@mv $(ROUTE_DIR)/dtu_top/eco2/eco.odb $@
+
+.PHONY: dtu_top-eco2
+dtu_top-eco2: $(ROUTE_DIR)/dtu_top/eco2.odb
 
 # ============================================================================
 # Top clock tree report
