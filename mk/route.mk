@@ -284,11 +284,14 @@ $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 # The top's first ECO round routes every signal net again, which moved
 # setup, hold and slew after its repair on the sixth pass. A last round,
 # with a stage and database of its own (eco2.odb), repairs what that route
-# left on its extraction by sizing for setup, buffers for slew and a buffer
-# in front of each hold miss, and routes only the nets that it touched.
+# left on its extraction by sizing for setup and buffers for slew, and
+# routes only the nets that it touched. Its hold buffers in front of the
+# misses stopped it: eco.tcl names them eco_hold_N, which the first round
+# had used (dbInst_create gave NULL), and the first round had left hold at
+# +3.7 ps at FF, so this round leaves hold alone.
 TOP_ECO2_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_DESIGN="-slew_margin 10 -cap_margin 10" \
   ECO_REPAIR="-setup -setup_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
-  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=5 DRT_ARGS="-droute_end_iter 8"
+  DRT_ARGS="-droute_end_iter 8"
 
 $(ROUTE_DIR)/dtu_top/eco2.hash: $(ROUTE_DIR)/dtu_top/eco.odb FORCE
 	$(call write_settings,$(ROUTE_DIR)/dtu_top/eco2.settings,$(TOP_ECO2_SETTINGS))
