@@ -295,16 +295,13 @@ TOP_ECO2_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_DESIGN="-slew_margin 10 -cap_marg
 
 $(ROUTE_DIR)/dtu_top/eco2.hash: $(ROUTE_DIR)/dtu_top/eco.odb FORCE
 	$(call write_settings,$(ROUTE_DIR)/dtu_top/eco2.settings,$(TOP_ECO2_SETTINGS))
-	$(call write_hash,$(call eco_inputs,dtu_top) $(ROUTE_DIR)/dtu_top/eco.odb $(ROUTE_DIR)/dtu_top/eco2.settings)
+	$(call write_hash,$(call eco_inputs,dtu_top) scripts/eco2.tcl $(ROUTE_DIR)/dtu_top/eco.odb $(ROUTE_DIR)/dtu_top/eco2.settings)
 
 $(ROUTE_DIR)/dtu_top/eco2.odb: $(ROUTE_DIR)/dtu_top/eco2.hash
 	@mkdir -p $(ROUTE_DIR)/dtu_top/eco2
-	@cp $(ROUTE_DIR)/dtu_top/logs/eco.log $(ROUTE_DIR)/dtu_top/logs/eco1.log
 	$(call route_stage,dtu_top,extract,$(ROUTE_DIR)/dtu_top/eco.odb,SS,SPEF_OUT=$(ROUTE_DIR)/dtu_top/eco2_in.spef)
 	@cp $(ROUTE_DIR)/dtu_top/logs/extract.log $(ROUTE_DIR)/dtu_top/logs/eco2_extract.log
-	$(call route_stage,dtu_top,eco,$(ROUTE_DIR)/dtu_top/eco.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/dtu_top/eco2_in.spef STAGE_DIR=$(ROUTE_DIR)/dtu_top/eco2 $(TOP_ECO2_SETTINGS))
-	@mv $(ROUTE_DIR)/dtu_top/logs/eco.log $(ROUTE_DIR)/dtu_top/logs/eco2.log
-	@cp $(ROUTE_DIR)/dtu_top/logs/eco1.log $(ROUTE_DIR)/dtu_top/logs/eco.log
+	$(call route_stage,dtu_top,eco2,$(ROUTE_DIR)/dtu_top/eco.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/dtu_top/eco2_in.spef STAGE_DIR=$(ROUTE_DIR)/dtu_top/eco2 $(TOP_ECO2_SETTINGS))
 	@mv $(ROUTE_DIR)/dtu_top/eco2/eco.odb $@
 
 .PHONY: dtu_top-eco2
