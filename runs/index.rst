@@ -50,9 +50,11 @@ routing.
    dtu_top, 11, detailed route (ECO input), "36,716", -62.4, "-6,799", -23.5 (FF), 0, 0, 233.3 x 539.5, `third pass`_
    dtu_top, 12, sign-off (ECO route capped at four passes), "36,716", -16.4, -297, -17.3 (FF), 0, 11, 233.3 x 539.5, `third pass`_
    dtu_setup, 8, sign-off (fourth pass), "14,507", +10.5, 0.0, +9.2, 0, 0, 54.4 x 90.7, `fourth pass`_
+   dtu_setup, 9, sign-off (rebuilt from committed files), "14,507", +10.5, 0.0, +9.2, 0, 0, 54.4 x 90.7, `seventh pass`_
    dtu_slice, 11, sign-off (fourth pass), "40,055", -5.1, n/r, +10.0, 0, 0, 118.6 x 118.8, `fourth pass`_
    dtu_slice, 12, sign-off (slew repair in the second ECO round), "40,055", -20.9, n/r, +10.1, 0, 0, 118.6 x 118.8, `fourth pass`_
    dtu_slice, 13, sign-off (high-fanout split), "40,055", +4.6, 0.0, +10.0, 0, 0, 118.6 x 118.8, `fourth pass`_
+   dtu_slice, 14, sign-off (rebuilt from committed files), "40,055", +4.6, 0.0, +10.0, 0, 0, 118.6 x 118.8, `seventh pass`_
    dtu_top, 13, placement (new RTL), "36,645", -99.0, "-3,205", +39.6, , , 233.3 x 539.5, `fourth pass`_
    dtu_top, 14, clock tree, "36,645", -81.7, -758, -0.7 (FF), , , 233.3 x 539.5, `fourth pass`_
    dtu_top, 15, global route, "36,645", -34.9, -606, -16.8 (FF), 0, , 233.3 x 539.5, `fourth pass`_
@@ -68,6 +70,9 @@ routing.
    dtu_top, 25, global route, "36,639", -44.4, -658.2, -30.9 (FF), 0, , 233.3 x 539.5, `sixth pass`_
    dtu_top, 26, ECO second round (stopped: 446 then 5937 faults), "36,639", , , , , "5,937", 233.3 x 539.5, `sixth pass`_
    dtu_top, 27, sign-off (one ECO round), "36,639", -51.2, "-1,525", -6.7 (FF), 0, 0, 233.3 x 539.5, `sixth pass`_
+   dtu_top, 28, clock tree (late-leaf raising; taken out), "36,639", , , , , , 233.3 x 539.5, `seventh pass`_
+   dtu_top, 29, ECO first round (clock wires kept; flow mode), "36,639", -67.3, "-2,024.7", +3.7 (FF), 0, 0, 233.3 x 539.5, `seventh pass`_
+   dtu_top, 30, sign-off (last ECO round, touched nets only), "36,639", -46.9, "-2,280", +3.7, 0, 0, 233.3 x 539.5, `seventh pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -84,6 +89,7 @@ check of run 3 of each partition.
 .. _fourth pass: fourth_pass.rst
 .. _fifth pass: fifth_pass.rst
 .. _sixth pass: sixth_pass.rst
+.. _seventh pass: seventh_pass.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.

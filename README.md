@@ -12,7 +12,7 @@ four depth slices (`dtu_slice`) and a thermal and supply-droop sensor macro.
 <img src="runs/dtu_slice_routed.png" alt="Routed depth slice" width="250">
 <img src="runs/dtu_setup_routed.png" alt="Routed setup partition" width="110">
 
-*Routed top level of the sixth pass (235.5 x 541.6 um): the four slices stacked on the east side,
+*Routed top level of the seventh pass (235.5 x 541.6 um): the four slices stacked on the east side,
 the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
@@ -20,18 +20,16 @@ and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 **Status: not signed off.** The RTL is frozen (see the specification,
 section 1), with three changes that each have a failing report or test as
 their reason: the resolve egress queue, the sensor capture one cycle before
-ack, and `ahb_hresp` forced OKAY in reset. `dtu_setup` and `dtu_slice` are
-signed off (SIGNOFF PASS in the fourth pass, `runs/fourth_pass.rst`).
-`dtu_top` was built again in the sixth pass (`runs/sixth_pass.rst`, commit
-36600eb): the partitions' clock pins are now buffered to the top's mean
-arrival, which removed the flat hold misses at the slice 0 boundary (-82.4
-ps in the fifth pass), and setup improved from -133.0 to -51.2 ps at SS.
-Its sign-off still reads three classes open: setup (-51.2 ps at 117
-endpoints, `u_prim.pending` first) and hold (-6.7 ps at FF at 5 scan
-inputs); port register skew 63.2 ps at SS (39 registers over 45.5 ps);
-slew over 0.32 ns at 25 pins. Rows of the table that this pass did not
-measure are an earlier pass's. Every open item is listed
-in `signoff/pending`.
+ack, and `ahb_hresp` forced OKAY in reset. In the seventh pass
+(`runs/seventh_pass.rst`, commit 6a50758, whose scripts built every stage) every
+level was rebuilt from committed files in an empty build folder.
+`dtu_setup` and `dtu_slice` give SIGNOFF PASS, with the figures of their
+fourth pass to the last digit. `dtu_top` reads SIGNOFF OPEN, 26 checks
+passed, three classes open: setup (-46.9 ps at SS, 197 endpoints; hold now
+met at every corner), port register skew (69.3 ps at SS, 106 of 760
+registers over 45.5 ps) and slew (14 pins over 0.32 ns at SS). Rows of the
+table that this pass did not measure are an earlier pass's. Every open
+item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -44,21 +42,21 @@ typical-only and carry 10% of OCV.
 |---|---|---|---|
 | Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` (`runs/function_runs.rst`) |
 | Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3); plain 14 there, 13 and 14 in slices 1 and 2, each as the specification's table | testbench runs `latency` and `idle` |
-| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS) | sign-off of dtu_setup, fourth pass (`runs/fourth_pass.rst`, section 2) |
-| Hold, every mode and corner, dtu_setup | met | +9.2 ps (FF) | sign-off of dtu_setup, fourth pass |
-| Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS) | sign-off of dtu_slice, fourth pass with the high-fanout split (`runs/fourth_pass.rst`, section 2) |
-| Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, fourth pass |
-| Setup, dtu_top | met | **-51.2 ps** func SS (117 endpoints, `u_prim.pending` first); output setup **-61.0 ps** (`scan_out[14]`) | sign-off of dtu_top, sixth pass (`runs/sixth_pass.rst`, section 5) |
-| Hold, dtu_top | met | **-6.7 ps** FF (5 scan inputs), -1.2 ps TT | sign-off of dtu_top, sixth pass |
-| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | **63.2 ps** SS (39 of 760 registers), 56.0 ps TT, 54.0 ps FF | sign-off of dtu_top, sixth pass |
-| Slew, dtu_top | at most 0.32 ns | **25 pins** over at SS, worst 0.520 ns (`wire8124/A`) | sign-off of dtu_top, sixth pass |
+| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS) | sign-off of dtu_setup, seventh pass rebuild (`runs/seventh_pass.rst`, section 1; same as the fourth pass) |
+| Hold, every mode and corner, dtu_setup | met | +9.2 ps (FF) | sign-off of dtu_setup, seventh pass rebuild |
+| Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS) | sign-off of dtu_slice, seventh pass rebuild (same as the fourth pass) |
+| Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, seventh pass rebuild |
+| Setup, dtu_top | met | **-46.9 ps** func SS (197 endpoints, slice 1 gate enable to the resolve egress first); output setup met | sign-off of dtu_top, seventh pass (`runs/seventh_pass.rst`, section 5) |
+| Hold, dtu_top | met | +3.7 ps (FF) | sign-off of dtu_top, seventh pass |
+| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | **69.3 ps** SS (106 of 760 registers), 57.9 ps TT, 52.4 ps FF | sign-off of dtu_top, seventh pass |
+| Slew, dtu_top | at most 0.32 ns | **14 pins** over at SS, worst 0.434 ns (`wire14538/A`) | sign-off of dtu_top, seventh pass |
 | Flat timing of the hierarchy | met | **-51.2 ps** setup (func SS, `u_prim.pending`), **-18.4 ps** hold (func FF, input ports to the ingress registers; the slice 0 boundary's -82.4 ps of the fifth pass is gone); shift hold -6.7 ps FF | `make flat-timing CHECKS_FROM=route`, sixth pass (`runs/sixth_pass.rst`, section 6) |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, fourth pass |
-| DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS pass; routing check passes, ECO route 0 faults | sign-off of dtu_top, sixth pass (`runs/sixth_pass.rst`, section 5) |
+| DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS pass; routing check passes, ECO routes 0 faults | sign-off of dtu_top, seventh pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
 | SLVT share of cells per level | at most 32% | highest 18.04% | `make vt-share CHECKS_FROM=route`, sixth pass |
 | Standard-cell idle power over full load | at most 15% | 12.1% (12.80 mW idle over 105.78 mW workload, standard cells at TT, routed netlists of the third pass, first ECO run of the top) | `make idle-power CHECKS_FROM=route` |
-| Static IR drop, top | at most 1.5% | 1.36% VSS, 1.35% VDD (9.5 mV, at the slices' supply points) | sign-off of dtu_top, sixth pass |
+| Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, seventh pass |
 | Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS: 1.36% at its pins and 0.40% inside) | `make flat-ir`, sixth pass |
 | IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make sensor-ir` on the top's sign-off voltage files, sixth pass |
 | Sensor code to req skew at the synchronizer | at most 200 ps | 145.1 ps (worst of SS, TT, FF) | `make sensor-skew CHECKS_FROM=route`, sixth pass |
@@ -66,7 +64,7 @@ typical-only and carry 10% of OCV.
 | No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state` |
 | Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, fourth pass (partitions) and sixth pass (top) |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, seventh pass |
 
 The levels came out much larger than planned. Synthesis gives 40,055 cells per
 slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
