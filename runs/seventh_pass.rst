@@ -211,3 +211,42 @@ pass's moves put 96 registers nearer the mean and left 39 over (worst 63.2
 ps, on moved registers), this pass's SLVT leaves left 106 over (worst 69.3
 ps, the unmoved lane registers). Neither way reaches 45.5 ps; the lane
 registers at the west edge need an earlier branch from the tree builder.
+
+6  Project Checks
+-----------------
+
+``make scan-shift reset-four-state`` on the routed netlists (2 threads)
+and ``make checks CHECKS_THREADS=6`` on the sign-off runs' netlists and
+parasitics of all three levels:
+
+.. code-block:: text
+
+   flat-timing: mode    corner   setup WNS    setup TNS   hold WNS     hold TNS
+   flat-timing: func    SS         -0.0469      -2.2874    -0.0108      -0.0339
+   flat-timing: func    FF          0.1347       0.0000    -0.0207      -0.4166
+   flat-timing: shift   SS          0.1740       0.0000     0.0130       0.0000
+   flat-timing: shift   FF          0.4311       0.0000     0.0034       0.0000
+
+The worst flat hold misses are the slice 1 result registers to the merge
+branch (``u_slice1/u_result.cov_data[22]`` to
+``u_merge.gen_slice[1].u_entry.spare_data[22]``, -20.7 ps at FF; three
+more of that bus at -15 to -16 ps) and the input ports ``rast_quad`` to the
+ingress lane registers (-14.9 ps at FF, -10.8 ps at SS), whose clock comes
+late at the west edge (section 5). The top's own timing gave every hold
+path from a partition more than 30 ps (section 3), so the view's error on
+the slice 1 result bus exceeds 50 ps there. Shift mode now passes flat
+(sixth pass -6.7 ps at FF).
+
+=============================  ==================================  ========
+Check                          Figure                              Verdict
+=============================  ==================================  ========
+``make flat-timing``           see above                           FAIL
+``make flat-ir``               1.76% at ``u_slice0`` (VSS)         PASS
+``make sensor-ir``             0.44% worst rail                    PASS
+``make sensor-skew``           140.7 ps over SS, TT and FF         PASS
+``make vt-share``              18.04% highest (top 16.92%)         PASS
+``make scan-shift``            slice 4 of 4 chains (1,842          PASS
+                               cycles), setup 4 of 4 (811), top
+                               24 of 24 (2,043)
+``make reset-four-state``      38 signals known from cycle 8       PASS
+=============================  ==================================  ========

@@ -50,18 +50,18 @@ typical-only and carry 10% of OCV.
 | Hold, dtu_top | met | +3.7 ps (FF) | sign-off of dtu_top, seventh pass |
 | Port register skew, dtu_top | at most 45.5 ps (5% of the period) | **69.3 ps** SS (106 of 760 registers), 57.9 ps TT, 52.4 ps FF | sign-off of dtu_top, seventh pass |
 | Slew, dtu_top | at most 0.32 ns | **14 pins** over at SS, worst 0.434 ns (`wire14538/A`) | sign-off of dtu_top, seventh pass |
-| Flat timing of the hierarchy | met | **-51.2 ps** setup (func SS, `u_prim.pending`), **-18.4 ps** hold (func FF, input ports to the ingress registers; the slice 0 boundary's -82.4 ps of the fifth pass is gone); shift hold -6.7 ps FF | `make flat-timing CHECKS_FROM=route`, sixth pass (`runs/sixth_pass.rst`, section 6) |
+| Flat timing of the hierarchy | met | **-46.9 ps** setup (func SS), **-20.7 ps** hold (func FF, slice 1 result bus to the merge branch; input ports to the ingress registers -14.9 ps); shift mode met | `make checks`, seventh pass (`runs/seventh_pass.rst`, section 6) |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, fourth pass |
 | DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS pass; routing check passes, ECO routes 0 faults | sign-off of dtu_top, seventh pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
-| SLVT share of cells per level | at most 32% | highest 18.04% | `make vt-share CHECKS_FROM=route`, sixth pass |
+| SLVT share of cells per level | at most 32% | highest 18.04% (slice; top 16.92%) | `make checks` (vt-share), seventh pass |
 | Standard-cell idle power over full load | at most 15% | 12.1% (12.80 mW idle over 105.78 mW workload, standard cells at TT, routed netlists of the third pass, first ECO run of the top) | `make idle-power CHECKS_FROM=route` |
 | Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, seventh pass |
-| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS: 1.36% at its pins and 0.40% inside) | `make flat-ir`, sixth pass |
-| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make sensor-ir` on the top's sign-off voltage files, sixth pass |
-| Sensor code to req skew at the synchronizer | at most 200 ps | 145.1 ps (worst of SS, TT, FF) | `make sensor-skew CHECKS_FROM=route`, sixth pass |
-| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles, routed netlists of the sixth pass); 4 of 4 setup, 4 of 4 slice (third pass) | `make scan-shift-dtu_top`, `make scan-shift` |
-| No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state` |
+| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), seventh pass |
+| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), seventh pass |
+| Sensor code to req skew at the synchronizer | at most 200 ps | 140.7 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), seventh pass |
+| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, routed netlists of the seventh pass | `make scan-shift` |
+| No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state`, seventh pass |
 | Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
 | Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, seventh pass |
@@ -102,7 +102,7 @@ specification's 2.5% per rail. It reads the sign-off voltage files of every
 level and adds the worst drop inside each partition to the top's drop at that
 partition's supply pins. The top's own cells are held to the same limit, and
 the drop at the sensor's supply pins is listed beside them and judged by
-`make sensor-ir`. On the sixth pass's sign-off files the check passes with
+`make sensor-ir`. On the seventh pass's sign-off files the check passes with
 1.76% at `u_slice0` on VSS.
 
 `bash .ci/run` from a clean clone (commit 8e65943), with an empty HOME and its
