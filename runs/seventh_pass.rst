@@ -249,4 +249,18 @@ Check                          Figure                              Verdict
                                cycles), setup 4 of 4 (811), top
                                24 of 24 (2,043)
 ``make reset-four-state``      38 signals known from cycle 8       PASS
+``make idle-power``            11.83% (12.52 mW idle over          PASS
+                               105.83 mW workload, TT)
 =============================  ==================================  ========
+
+7  What Was Run and What Was Not
+--------------------------------
+
+CI (``bash .ci/run`` in a clean clone of commit d5b9195, empty HOME, its
+default cores, beside the idle-power check) passed 21 of 21 steps in 8.0
+minutes (479 s); on commit b9c5705, held to 13 cores beside the top's tree
+stage, 21 of 21 in 9.5 minutes. Not run: ``make signoff`` as one command
+from a clean checkout (the levels were built by the make calls named at the
+top, on the commits listed in the history, and the sign-off runs and checks
+were started by hand on the finished files); ``make handoff`` on these
+files; ``signoff run --release`` (the top is not signed off).

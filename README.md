@@ -55,7 +55,7 @@ typical-only and carry 10% of OCV.
 | DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS pass; routing check passes, ECO routes 0 faults | sign-off of dtu_top, seventh pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
 | SLVT share of cells per level | at most 32% | highest 18.04% (slice; top 16.92%) | `make checks` (vt-share), seventh pass |
-| Standard-cell idle power over full load | at most 15% | 12.1% (12.80 mW idle over 105.78 mW workload, standard cells at TT, routed netlists of the third pass, first ECO run of the top) | `make idle-power CHECKS_FROM=route` |
+| Standard-cell idle power over full load | at most 15% | 11.83% (12.52 mW idle over 105.83 mW workload, standard cells at TT) | `make checks` (idle-power), seventh pass |
 | Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, seventh pass |
 | Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), seventh pass |
 | IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), seventh pass |
@@ -105,13 +105,11 @@ the drop at the sensor's supply pins is listed beside them and judged by
 `make sensor-ir`. On the seventh pass's sign-off files the check passes with
 1.76% at `u_slice0` on VSS.
 
-`bash .ci/run` from a clean clone (commit 8e65943), with an empty HOME and its
-default cores, passed all 21 steps in 10.1 minutes (605 s) on the 15 cores,
-beside place-and-route runs that held the one-minute load average at 11.3
-before it; during the run the load averaged 18.8 and reached 25.3. The flow
-stream ended last, mutants-dtu_top after 7.8 minutes and the other two streams
-after 5.5 and 5.9. On commit 36600eb it passed again, 21 of 21 steps in
-13.6 minutes, held to 7 cores (`taskset`) beside the top's ECO on 8. Each flow stage is redone only when the content of its
+`bash .ci/run` from a clean clone (commit d5b9195), with an empty HOME and its
+default cores, passed all 21 steps in 8.0 minutes (479 s) on the 15 cores,
+beside the idle-power check of the seventh pass. Earlier: 10.1 minutes on
+commit 8e65943, and 13.6 minutes on commit 36600eb held to 7 cores
+(`taskset`). Each flow stage is redone only when the content of its
 inputs changes. All output goes to `build/`, which is best made a link to a
 folder under `/var/cache`.
 
