@@ -310,8 +310,10 @@ merged by the chip (section 9).
 level and kind, building every level first where needed, and writes a
 manifest. The manifest, ``manifest.tsv`` at the folder's root, lists every
 file with its size in bytes, its SHA-256 and its contents. It fails on a file
-that is missing and on one that is not a hand-off view. The layout of the
-folder is listed below.
+that is missing and on one that is not a hand-off view. On the seventh
+pass's routed files (commit c171749, ``HANDOFF_THREADS=4``) it wrote the
+mode constraints of every level and collected 29 files in 4.5 minutes. The
+layout of the folder is listed below.
 
 =========================  =======================================  ==========================================
 Level                      Files                                    Contents

@@ -262,5 +262,7 @@ minutes (479 s); on commit b9c5705, held to 13 cores beside the top's tree
 stage, 21 of 21 in 9.5 minutes. Not run: ``make signoff`` as one command
 from a clean checkout (the levels were built by the make calls named at the
 top, on the commits listed in the history, and the sign-off runs and checks
-were started by hand on the finished files); ``make handoff`` on these
-files; ``signoff run --release`` (the top is not signed off).
+were started by hand on the finished files); ``signoff run --release``
+(the top is not signed off). ``make handoff HANDOFF_THREADS=4`` on these
+files (commit c171749) collected 29 files with their manifest in 4.5
+minutes.
