@@ -73,6 +73,16 @@ the die grew from about 200 x 440 um to 235.5 x 541.6 um. The locked sign-off
 limits set size ceilings of 44,000, 40,000 and 24,000 cells, twice each
 level's first estimate, and the size check passes at every level.
 
+## Release
+
+Release 1.0 is not made: `signoff run --release` needs every level to pass
+with nothing open, and `dtu_top` still reads SIGNOFF OPEN (slack, clocks,
+electrical; see the status above and `signoff/pending`), with flat timing
+failing on the same setup path and on hold at the slice 1 result bus and the
+`rast_quad` inputs. The latest files are those of the seventh pass (scripts
+of commit 6a50758; records in `runs/seventh_pass.rst`); `make handoff`
+collects their views.
+
 ## Build and test
 
 The project needs the installed `signoff` command, which is its sign-off:
