@@ -28,6 +28,10 @@ SENSOR_LIB_SS := $(VIEW_DIR)/thermal_droop_sensor_ss.lib
 SENSOR_LIB_TT := $(VIEW_DIR)/thermal_droop_sensor_tt.lib
 SENSOR_LIB_FF := $(VIEW_DIR)/thermal_droop_sensor_ff.lib
 
+# The partitions' shortest clock-to-output delays at the repair corners
+# (scripts/boundary_arcs.tcl), for the top's hold repair in its ECO.
+BOUNDARY_ARCS := $(foreach level,dtu_slice dtu_setup,$(foreach c,$(REPAIR_CORNERS),$(ROUTE_DIR)/$(level)/boundary/$(level)_$(c).tsv))
+
 $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_slice_$(c) := $(LIBS_dtu_slice)))
 $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_setup_$(c) := $(LIBS_dtu_setup)))
 $(foreach c,$(VIEW_CORNERS),$(eval ROUTE_LIBS_dtu_top_$(c) := $(SENSOR_LIB_$(c)) \
@@ -94,10 +98,19 @@ CTS_SETTINGS_dtu_top := CLOCK_WIRE=platform SIGNAL_WIRE_SCALE=1.3 CTS_ARGS="-sin
 # (ECO_BOUNDARY_HOLD), for the partition views' longest-path arcs: flat
 # timing of the sixth pass read -15.5 ps at FF from a slice 1 output where
 # the top read none.
+# That margin found no register on the seventh pass, where flat timing read
+# -20.7 ps there, so the eighth pass times hold in the ECO on each
+# partition output's shortest path (ECO_BOUNDARY_ARCS, from
+# scripts/boundary_arcs.tcl; the slice's cov_data[22] reads 185 ps at FF
+# against the view's 205 ps) and keeps the 30 ps margin on top. It also
+# raises the register tree's late west branch one level (ECO_LATE_BRANCH):
+# its nets detour round the setup partition, and its 106 port registers
+# read +48.5 to +72.6 ps of the mean on the seventh pass's extraction.
 GRT_SETTINGS_dtu_top := GRT_ARGS="-resistance_aware" GRT_REPAIR=""
 DRT_SETTINGS_dtu_top := DRT_ARGS="-droute_end_iter 4"
 ECO_SETTINGS_dtu_top := SIGNAL_WIRE_SCALE=1.6 ECO_REPAIR="-setup -hold -setup_margin 15 -hold_margin 15 -repair_tns 100 -max_passes 10000 -skip_buffer_removal" \
                         ECO_DESIGN="-slew_margin 20 -cap_margin 20" ECO_BOUNDARY_HOLD=30 \
+                        ECO_BOUNDARY_ARCS="$(BOUNDARY_ARCS)" ECO_LATE_BRANCH=40 \
                         ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=15 DRT_ARGS="-droute_end_iter 8" \
                         ECO_FULL_REROUTE=1 ECO_KEEP_CLOCK=1 ECO_PORT_LEAF_VT=40
 # A second round repaired what the full reroute left on the fifth pass, on
@@ -168,13 +181,15 @@ grt_inputs    = $(ROUTE_DIR)/$(1)/cts.odb $(ROUTE_SCRIPTS) scripts/global_route.
 drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.tcl scripts/grid_vias.tcl \
                 $(ROUTE_DIR)/$(1)/route.settings
 eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/extract.tcl scripts/eco.tcl $(wildcard scripts/$(1)_eco.tcl) \
-                $(if $(filter dtu_top,$(1)),scripts/port_registers.tcl) \
+                $(if $(filter dtu_top,$(1)),scripts/port_registers.tcl $(BOUNDARY_ARCS)) \
                 scripts/grid_vias.tcl $(ROUTE_DIR)/$(1)/eco.settings
 # The top finishes from its last ECO round (eco2.odb, below), the
 # partitions from their ECO.
 finish_in     = $(ROUTE_DIR)/$(1)/$(if $(filter dtu_top,$(1)),eco2,eco).odb
 finish_inputs = $(call finish_in,$(1)) $(ROUTE_SCRIPTS) scripts/finish.tcl
 gds_inputs    = $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1))
+boundary_inputs = $(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.spef $(LOAD_SCRIPTS) \
+                scripts/boundary_arcs.tcl constraints/$(1).sdc
 views_inputs  = $(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.spef $(LOAD_SCRIPTS) \
                 scripts/abstract.tcl constraints/$(1).sdc
 
@@ -230,7 +245,7 @@ $(ROUTE_DIR)/$(1)/route.odb: $(ROUTE_DIR)/$(1)/route.hash
 # The routed database's last timing misses are repaired by ECO, at SS and FF.
 # A level with ECO2_SETTINGS gets a second round on the first round's
 # extracted database (the first round's logs are kept as eco1*.log).
-$(ROUTE_DIR)/$(1)/eco.hash: $(ROUTE_DIR)/$(1)/route.odb FORCE
+$(ROUTE_DIR)/$(1)/eco.hash: $(ROUTE_DIR)/$(1)/route.odb $(if $(filter dtu_top,$(1)),$(BOUNDARY_ARCS)) FORCE
 	$$(call write_settings,$(ROUTE_DIR)/$(1)/eco.settings,$(ECO_SETTINGS_$(1)) | $(ECO2_SETTINGS_$(1)))
 	$$(call write_hash,$$(call eco_inputs,$(1)))
 
@@ -285,12 +300,18 @@ $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 # setup, hold and slew after its repair on the sixth pass. A last round,
 # with a stage and database of its own (eco2.odb), repairs what that route
 # left on its extraction by sizing for setup and buffers for slew, and
-# routes only the nets that it touched. Its hold buffers in front of the
-# misses stopped it: eco.tcl names them eco_hold_N, which the first round
-# had used (dbInst_create gave NULL), and the first round had left hold at
-# +3.7 ps at FF, so this round leaves hold alone.
+# routes only the nets that it touched. On the seventh pass its hold buffers
+# stopped it (eco.tcl's names eco_hold_N clashed with the first round's), so
+# it left hold alone; its setup sizing then took hold from the slice 1
+# result bus to the merge branch to -20.7 ps at FF in flat timing, where the
+# top's sign-off, on the view's longest arc, read it met. With the first
+# round's hold buffers renamed (scripts/dtu_top_eco.tcl), this round
+# repairs hold again, on the partitions' shortest arcs and with the same
+# 30 ps margin at the partition outputs as the first round.
 TOP_ECO2_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_DESIGN="-slew_margin 10 -cap_margin 10" \
-  ECO_REPAIR="-setup -setup_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
+  ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
+  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 \
+  ECO_BOUNDARY_ARCS="$(BOUNDARY_ARCS)" ECO_BOUNDARY_HOLD=30 \
   DRT_ARGS="-droute_end_iter 8"
 
 $(ROUTE_DIR)/dtu_top/eco2.hash: $(ROUTE_DIR)/dtu_top/eco.odb FORCE
@@ -352,6 +373,30 @@ $(1)-views: $(FINAL_VIEWS_$(1))/$(1).lef
 endef
 
 $(foreach level,dtu_slice dtu_setup,$(eval $(call view_rules,$(level))))
+
+# ============================================================================
+# Shortest clock-to-output delays of the partitions
+# ============================================================================
+# One session a corner, like the views, from the SDC's view mode.
+define boundary_rules
+$(ROUTE_DIR)/$(1)/boundary.hash: $(ROUTE_DIR)/$(1)/final.odb FORCE
+	$$(call write_hash,$$(call boundary_inputs,$(1)))
+
+$(foreach c,$(REPAIR_CORNERS),$(ROUTE_DIR)/$(1)/boundary/$(1)_$(c).tsv) &: $(ROUTE_DIR)/$(1)/boundary.hash
+	@mkdir -p $(ROUTE_DIR)/$(1)/boundary $(ROUTE_DIR)/$(1)/logs
+	@for corner in $(REPAIR_CORNERS); do \
+	  echo "route: $(1) boundary $$$$corner"; \
+	  LEVEL=$(1) STAGE_DIR=$(ROUTE_DIR)/$(1)/boundary SCRIPTS_DIR=scripts THREADS=$(ROUTE_THREADS_$(1)) CORNER=$$$$corner \
+	    DESIGN_IN=$(ROUTE_DIR)/$(1)/final.odb SPEF=$(ROUTE_DIR)/$(1)/final.spef \
+	    SDC=constraints/$(1).sdc DTU_MODE=view MACRO_LIBS="$(LIBS_$(1))" \
+	    BOUNDARY_OUT=$(ROUTE_DIR)/$(1)/boundary/$(1)_$$$$corner.tsv \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS_$(1)) scripts/boundary_arcs.tcl \
+	    > $(ROUTE_DIR)/$(1)/logs/boundary_$$$$corner.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/$(1)/logs/boundary_$$$$corner.log; exit 1; }; \
+	done
+endef
+
+$(foreach level,dtu_slice dtu_setup,$(eval $(call boundary_rules,$(level))))
 
 # ============================================================================
 # Level groups
