@@ -308,7 +308,7 @@ $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 # round's hold buffers renamed (scripts/dtu_top_eco.tcl), this round
 # repairs hold again, on the partitions' shortest arcs and with the same
 # 30 ps margin at the partition outputs as the first round.
-TOP_ECO2_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_DESIGN="-slew_margin 10 -cap_margin 10" \
+TOP_ECO2_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_DESIGN="-slew_margin 20 -cap_margin 20" \
   ECO_REPAIR="-setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
   ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 \
   ECO_BOUNDARY_ARCS="$(BOUNDARY_ARCS)" ECO_BOUNDARY_HOLD=30 \

@@ -14,34 +14,56 @@
 # legalisation, a cell that overlaps a macro is moved 1 um outside that
 # macro's outline, and the legaliser may move a cell up to 2,000 sites and
 # 400 rows (the stock reach is 500 and 100).
-# A buffer goes to the side of the macro nearest the driver of its input, so
-# that it drives the crossing; any other cell to the nearest side. Moved to
-# the nearest side, a BUFx2 of the seventh pass's last round was left
-# driving 96 ps of wire with 215 ps of slew on the worst setup path, and
-# its input net read 0.434 ns of slew at sign-off (wire14538/A), with the
-# driver on the far side. Once legalised, each moved buffer is sized up in
-# its own flavour until the slew at its loads, on placement estimates, is
-# within eco_moved_slew of the Liberty limit, and the cells are legalised
-# again.
+# A buffer goes to the macro's north or south side, any other cell to the
+# nearest side. The top may cross a partition only on M7, which runs north
+# and south, so a net across a partition from east to west goes round its
+# north or south end: such a buffer goes to the end nearer to it, where the
+# route turns, and splits the detour; one on a net from north to south goes
+# to the end on its input's driver's side and drives the crossing on M7.
+# Moved to the nearest side, a BUFx2 of the seventh pass's last round was
+# left driving 96 ps of wire with 215 ps of slew on the worst setup path;
+# moved to the side of its driver, a BUFx2 of the eighth pass's first try
+# (wire14238, west of the setup partition) drove the whole detour round it,
+# with 372 ps of slew at its load and -57.4 ps of setup. Once legalised,
+# each moved buffer is sized up in its own flavour until the slew at its
+# loads, on placement estimates, is within eco_moved_slew of the Liberty
+# limit, and the cells are legalised again.
 set eco_moved_slew 0.8
-set eco_moved {}
 if {[info commands dtu_stock_detailed_placement] eq ""} {
   rename detailed_placement dtu_stock_detailed_placement
 }
-proc eco_input_driver {inst} {
-  set master [$inst getMaster]
-  if {![string match BUF* [$master getName]]} {
-    return ""
+# The input driver's location and the centre of the loads of a buffer, or
+# an empty list for another cell.
+proc eco_buffer_ends {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return {}
   }
   set input [$inst findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-    return ""
+  set output [$inst findITerm Y]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
   }
   set driver [[$input getNet] getFirstOutput]
   if {$driver eq "NULL"} {
-    return ""
+    return {}
   }
-  return [$driver getAvgXY]
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach term [[$output getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    lassign [$term getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list $driver_x $driver_y [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 proc detailed_placement {args} {
   set block [ord::get_db_block]
@@ -66,35 +88,40 @@ proc detailed_placement {args} {
       set height [expr {[$box yMax] - [$box yMin]}]
       set x [$box xMin]
       set y [$box yMin]
-      set options [list \
-        [list [expr {[$macro xMin] - $width - 1000}] $y] \
-        [list [expr {[$macro xMax] + 1000}] $y] \
-        [list $x [expr {[$macro yMin] - $height - 1000}]] \
-        [list $x [expr {[$macro yMax] + 1000}]]]
-      set driver [eco_input_driver $inst]
-      if {$driver ne ""} {
-        lassign $driver - to_x to_y
+      set west  [list [expr {[$macro xMin] - $width - 1000}] $y]
+      set east  [list [expr {[$macro xMax] + 1000}] $y]
+      set south [list $x [expr {[$macro yMin] - $height - 1000}]]
+      set north [list $x [expr {[$macro yMax] + 1000}]]
+      set ends [eco_buffer_ends $inst]
+      if {[llength $ends]} {
+        lassign $ends driver_x driver_y load_x load_y
+        set middle_y [expr {([$macro yMin] + [$macro yMax]) / 2.0}]
+        if {abs($load_x - $driver_x) >= abs($load_y - $driver_y)} {
+          set to_north [expr {$y + $height / 2.0 >= $middle_y}]
+          set side [expr {$to_north ? "north end, across" : "south end, across"}]
+        } else {
+          set to_north [expr {$driver_y >= $middle_y}]
+          set side [expr {$to_north ? "north side, along" : "south side, along"}]
+        }
+        set best [expr {$to_north ? $north : $south}]
+        lappend moved_buffers [$inst getName]
       } else {
-        set to_x $x
-        set to_y $y
-      }
-      set best ""
-      set best_distance Inf
-      foreach option $options {
-        lassign $option option_x option_y
-        set distance [expr {abs($option_x - $to_x) + abs($option_y - $to_y)}]
-        if {$distance < $best_distance} {
-          set best $option
-          set best_distance $distance
+        set side nearest
+        set best ""
+        set best_distance Inf
+        foreach option [list $west $east $south $north] {
+          lassign $option option_x option_y
+          set distance [expr {abs($option_x - $x) + abs($option_y - $y)}]
+          if {$distance < $best_distance} {
+            set best $option
+            set best_distance $distance
+          }
         }
       }
       lassign $best new_x new_y
       $inst setLocation $new_x $new_y
-      if {$driver ne ""} {
-        lappend moved_buffers [$inst getName]
-      }
-      puts [format "eco: %s moved off a macro to (%.2f, %.2f)%s" [$inst getName] \
-        [expr {$new_x / 1000.0}] [expr {$new_y / 1000.0}] [expr {$driver ne "" ? ", its driver's side" : ""}]]
+      puts [format "eco: %s moved off a macro to (%.2f, %.2f), %s" [$inst getName] \
+        [expr {$new_x / 1000.0}] [expr {$new_y / 1000.0}] $side]
       break
     }
   }
