@@ -27,7 +27,7 @@ Specification. The block is not signed off (section 11).
 2  Outline and Layers
 ----------------------
 
-The routed top of the seventh pass has a die of 235.494 x 541.620 um
+The routed top of the eighth pass has a die of 235.494 x 541.620 um
 (127,548 um2), read from the DIEAREA of its routed DEF, with the core inset
 by 1.08 um on every side. Its hard instances sit as listed below, all in R0,
 with the origin at the south-west corner of the die.
@@ -112,7 +112,7 @@ reference of every port delay, and gives the clock no source latency. The
 chip should therefore clock the registers that face the block at the same
 latency from its clock source as the block's own mean arrival from its
 clock pin, since any difference comes out of one side of each port budget.
-The sign-off of the finished top of the seventh pass, on its extracted
+The sign-off of the finished top of the eighth pass, on its extracted
 parasitics, gave the mean ``clk`` arrivals below; the ``hclk`` figures are
 those of the fourth pass's sign-off, whose ``hclk`` tree was built the same
 way.
@@ -120,14 +120,14 @@ way.
 ======  ========  =========
 Corner  ``clk``   ``hclk``
 ======  ========  =========
-SS      593.9 ps  265.4 ps
-TT      448.4 ps  202.1 ps
-FF      366.7 ps  166.4 ps
+SS      591.9 ps  265.4 ps
+TT      447.1 ps  202.1 ps
+FF      365.8 ps  166.4 ps
 ======  ========  =========
 
 Every port register must lie within 5% of the period of the mean. The
-sign-off of the seventh pass reads 69.3 ps at SS (106 registers over 45.5
-ps), 57.9 ps at TT and 52.4 ps at FF (section 11).
+sign-off of the eighth pass reads 42.6 ps at SS, 39.0 ps at TT and 37.9 ps
+at FF, none of the 760 registers over 45.5 ps.
 
 Inside the block, each partition's clock pin has clock buffers that bring
 its registers (the pin's arrival plus the mean of its view's clock-tree
@@ -250,7 +250,7 @@ x = 5.08 + 50i um and y = 29.28 + 50j um, with i from 0 to 4 and j from 0
 to 10. The points follow the floorplan and are written again when the outline
 moves.
 
-The sign-off of ``dtu_top`` in the seventh pass gave 144.6 mW on the
+The sign-off of ``dtu_top`` in the eighth pass gave 144.6 mW on the
 workload run at TT, or about 207 mA at 0.70 V. Of the fourth pass's
 144.9 mW, 128.4 mW was in the partitions, memories and sensor. The memories are counted at fixed powers of 3 mW
 for each ``fakeram_256x128``, 1 mW for each ``fakeram7_128x64`` and 0.2 mW
@@ -267,7 +267,7 @@ Level                        Limit  Measured                          Run
 ===========================  =====  ================================  ====================================
 Inside ``dtu_setup``         1.0%   0.26% (1.79 mV)                   sign-off of dtu_setup, fourth pass
 Inside ``dtu_slice``         1.0%   0.41% (2.87 mV)                   sign-off of dtu_slice, fourth pass
-Top grid                     1.5%   1.36% (9.53 mV)                   sign-off of dtu_top, seventh pass
+Top grid                     1.5%   1.36% (9.53 mV)                   sign-off of dtu_top, eighth pass
                                     (9.46 mV)
 At the sensor's supply pins  1.0%   0.44%, worst rail                 ``make sensor-ir``, third pass
 ===========================  =====  ================================  ====================================
@@ -393,31 +393,25 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is not signed off. The sign-off of ``dtu_top`` in the seventh
-pass ended in SIGNOFF OPEN with slack, clocks and electrical open, and DRC,
-LVS, routing and static IR drop among the checks passed. ``dtu_setup`` and
-``dtu_slice`` are signed off (SIGNOFF PASS, rebuilt in the seventh pass
-with the fourth pass's figures). The open items are
-listed below, each with the run that measured it.
+The block is not signed off. The sign-off of ``dtu_top`` in the eighth
+pass ended in SIGNOFF OPEN with slack and electrical open, and port register
+skew, register setup, hold, DRC, LVS, routing and static IR drop among the
+checks passed. ``dtu_setup`` and ``dtu_slice`` are signed off (SIGNOFF PASS,
+rebuilt in the seventh pass with the fourth pass's figures). The open items
+are listed below, each with the run that measured it.
 
 +---------------------+---------------------------------------------------------+----------------------------------+
 | Item                | Figure                                                  | Run                              |
 +=====================+=========================================================+==================================+
-| Top setup           | -46.9 ps at SS in func mode at 197 of 13,643 endpoints, | sign-off of dtu_top, seventh pass|
-|                     | worst from the slice 1 gate enable to the resolve       |                                  |
-|                     | egress; output setup met                                |                                  |
+| Top output setup    | -35.1 ps at SS in func mode at 2 of 294 outputs,        | sign-off of dtu_top, eighth pass |
+|                     | ``scan_out[13]`` and ``scan_out[14]`` from slice 2,     |                                  |
+|                     | whose pins lie on the south edge below slice 0;         |                                  |
+|                     | register setup met (+10.5 ps)                           |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
-| Port register skew  | 69.3 ps at SS (106 of 760 registers), 57.9 ps at TT and | sign-off of dtu_top, seventh pass|
-|                     | 52.4 ps at FF against 45.5 ps                           |                                  |
+| Slew                | over 0.32 ns at 3 pins at SS, TT and FF, worst 0.379 ns | sign-off of dtu_top, eighth pass |
+|                     | at the scan output buffer ``output7874``                |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
-| Slew                | over 0.32 ns at 14 pins at SS, 2 at TT and 2 at FF,     | sign-off of dtu_top, seventh pass|
-|                     | worst 0.434 ns                                          |                                  |
-+---------------------+---------------------------------------------------------+----------------------------------+
-| Flat timing         | func setup -46.9 ps at SS (as above); func hold         | ``make checks``, seventh pass    |
-|                     | -10.8 ps at SS and -20.7 ps at FF, worst from the       |                                  |
-|                     | slice 1 result bus to the merge branch and from the     |                                  |
-|                     | ``rast_quad`` inputs to the ingress lane registers;     |                                  |
-|                     | shift mode met                                          |                                  |
+| Flat timing         | FLAT_TIMING_FIGURE                                      | ``make checks``, eighth pass     |
 +---------------------+---------------------------------------------------------+----------------------------------+
 
 The known limitations beyond these items are as follows.
@@ -427,7 +421,7 @@ The known limitations beyond these items are as follows.
   to ``rsv_data[94]`` at the top where flat timing took 149.3 ps (fifth
   pass), so hold at the partition boundaries must be judged by flat timing.
 * The DRC of the top covers a sample of the die's 1,320 windows.
-* Scan shift passed every chain of every level on the seventh pass's routed
+* Scan shift passed every chain of every level on the eighth pass's routed
   netlists, and the four-state reset simulation passed on the RTL.
 * No abstract or timing model of ``dtu_top`` is built. The chip integrates
   the block from its GDS, netlist, SPEF and SDC.

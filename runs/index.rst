@@ -73,6 +73,9 @@ routing.
    dtu_top, 28, clock tree (late-leaf raising; taken out), "36,639", , , , , , 233.3 x 539.5, `seventh pass`_
    dtu_top, 29, ECO first round (clock wires kept; flow mode), "36,639", -67.3, "-2,024.7", +3.7 (FF), 0, 0, 233.3 x 539.5, `seventh pass`_
    dtu_top, 30, sign-off (last ECO round, touched nets only), "36,639", -46.9, "-2,280", +3.7, 0, 0, 233.3 x 539.5, `seventh pass`_
+   dtu_top, 31, ECO (west branch raised; buffers to the driver's side; flow report), "36,639", -57.4, "-2,693.7", +7.2 (FF), 0, 0, 233.3 x 539.5, `eighth pass`_
+   dtu_top, 32, sign-off (buffers to the partition ends), "36,639", -35.1 (output), -40.0, +11.1, 0, 0, 233.3 x 539.5, `eighth pass`_
+   dtu_top, 33, ECO third round (taken out; flow report), "36,639", -72.4, -111.9, +10.1 (FF), 0, 0, 233.3 x 539.5, `eighth pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -90,6 +93,7 @@ check of run 3 of each partition.
 .. _fifth pass: fifth_pass.rst
 .. _sixth pass: sixth_pass.rst
 .. _seventh pass: seventh_pass.rst
+.. _eighth pass: eighth_pass.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.

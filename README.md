@@ -12,7 +12,7 @@ four depth slices (`dtu_slice`) and a thermal and supply-droop sensor macro.
 <img src="runs/dtu_slice_routed.png" alt="Routed depth slice" width="250">
 <img src="runs/dtu_setup_routed.png" alt="Routed setup partition" width="110">
 
-*Routed top level of the seventh pass (235.5 x 541.6 um): the four slices stacked on the east side,
+*Routed top level of the eighth pass (235.5 x 541.6 um): the four slices stacked on the east side,
 the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
@@ -20,16 +20,20 @@ and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 **Status: not signed off.** The RTL is frozen (see the specification,
 section 1), with three changes that each have a failing report or test as
 their reason: the resolve egress queue, the sensor capture one cycle before
-ack, and `ahb_hresp` forced OKAY in reset. In the seventh pass
-(`runs/seventh_pass.rst`, commit 6a50758, whose scripts built every stage) every
-level was rebuilt from committed files in an empty build folder.
-`dtu_setup` and `dtu_slice` give SIGNOFF PASS, with the figures of their
-fourth pass to the last digit. `dtu_top` reads SIGNOFF OPEN, 26 checks
-passed, three classes open: setup (-46.9 ps at SS, 197 endpoints; hold now
-met at every corner), port register skew (69.3 ps at SS, 106 of 760
-registers over 45.5 ps) and slew (14 pins over 0.32 ns at SS). Rows of the
-table that this pass did not measure are an earlier pass's. Every open
-item is listed in `signoff/pending`.
+ack, and `ahb_hresp` forced OKAY in reset. `dtu_setup` and `dtu_slice` give
+SIGNOFF PASS (rebuilt in the seventh pass, `runs/seventh_pass.rst`). In the
+eighth pass (`runs/eighth_pass.rst`, scripts of commit ecd7e69) the top's
+ECO rounds were built again on the seventh pass's routed top: the register
+tree's west branch, whose nets detour round the setup partition, hangs one
+level nearer the root, hold is repaired on the partitions' shortest output
+arcs, and wire buffers moved off a partition go to its north or south end.
+`dtu_top` now passes port register skew (42.6 ps at SS against 45.5 ps),
+register setup (+10.5 ps) and hold (+11.1 ps), and reads SIGNOFF OPEN with
+two classes open: output setup (-35.1 ps at SS at 2 of 294 outputs, the
+scan outputs of slice 2 whose pins lie on the south edge below slice 0) and
+slew (3 pins on those outputs' nets, worst 0.379 ns). Rows of the table
+that this pass did not measure are an earlier pass's. Every open item is
+listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -46,17 +50,17 @@ typical-only and carry 10% of OCV.
 | Hold, every mode and corner, dtu_setup | met | +9.2 ps (FF) | sign-off of dtu_setup, seventh pass rebuild |
 | Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS) | sign-off of dtu_slice, seventh pass rebuild (same as the fourth pass) |
 | Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, seventh pass rebuild |
-| Setup, dtu_top | met | **-46.9 ps** func SS (197 endpoints, slice 1 gate enable to the resolve egress first); output setup met | sign-off of dtu_top, seventh pass (`runs/seventh_pass.rst`, section 5) |
-| Hold, dtu_top | met | +3.7 ps (FF) | sign-off of dtu_top, seventh pass |
-| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | **69.3 ps** SS (106 of 760 registers), 57.9 ps TT, 52.4 ps FF | sign-off of dtu_top, seventh pass |
-| Slew, dtu_top | at most 0.32 ns | **14 pins** over at SS, worst 0.434 ns (`wire14538/A`) | sign-off of dtu_top, seventh pass |
+| Setup, dtu_top | met | registers +10.5 ps (func SS); **output -35.1 ps** func SS at 2 of 294 outputs (`scan_out[13]` from slice 2, across slice 0 to its pin on the south edge) | sign-off of dtu_top, eighth pass (`runs/eighth_pass.rst`, section 5) |
+| Hold, dtu_top | met | +11.1 ps (worst corner) | sign-off of dtu_top, eighth pass |
+| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 42.6 ps SS, 39.0 ps TT, 37.9 ps FF (none of 760 registers over) | sign-off of dtu_top, eighth pass |
+| Slew, dtu_top | at most 0.32 ns | **3 pins** over at SS, TT and FF, worst 0.379 ns (`output7874/A`, a scan output buffer on the south edge) | sign-off of dtu_top, eighth pass |
 | Flat timing of the hierarchy | met | **-46.9 ps** setup (func SS), **-20.7 ps** hold (func FF, slice 1 result bus to the merge branch; input ports to the ingress registers -14.9 ps); shift mode met | `make checks`, seventh pass (`runs/seventh_pass.rst`, section 6) |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, fourth pass |
-| DRC and LVS, top | clean | DRC pass (264 of 1,320 windows); LVS pass; routing check passes, ECO routes 0 faults | sign-off of dtu_top, seventh pass |
+| DRC and LVS, top | clean | DRC pass; LVS pass; routing check passes, ECO routes 0 faults | sign-off of dtu_top, eighth pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
 | SLVT share of cells per level | at most 32% | highest 18.04% (slice; top 16.92%) | `make checks` (vt-share), seventh pass |
 | Standard-cell idle power over full load | at most 15% | 11.83% (12.52 mW idle over 105.83 mW workload, standard cells at TT) | `make checks` (idle-power), seventh pass |
-| Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, seventh pass |
+| Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, eighth pass |
 | Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), seventh pass |
 | IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), seventh pass |
 | Sensor code to req skew at the synchronizer | at most 200 ps | 140.7 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), seventh pass |
@@ -64,7 +68,7 @@ typical-only and carry 10% of OCV.
 | No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state`, seventh pass |
 | Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, seventh pass |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, seventh pass (partitions) and eighth pass (top) |
 
 The levels came out much larger than planned. Synthesis gives 40,055 cells per
 slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
