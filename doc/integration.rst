@@ -411,7 +411,9 @@ are listed below, each with the run that measured it.
 | Slew                | over 0.32 ns at 3 pins at SS, TT and FF, worst 0.379 ns | sign-off of dtu_top, eighth pass |
 |                     | at the scan output buffer ``output7874``                |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
-| Flat timing         | FLAT_TIMING_FIGURE                                      | ``make checks``, eighth pass     |
+| Flat timing         | func hold -14.8 ps at FF at 5 endpoints from the slice  | ``make checks``, eighth pass     |
+|                     | 1 result bus to the merge branch; func setup +10.5 ps   |                                  |
+|                     | at SS; shift mode met                                   |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
 
 The known limitations beyond these items are as follows.

@@ -161,7 +161,18 @@ round):
    SIGNOFF FAIL dtu_top (not signed off): 26 passed; failed: clocks; open: slack, electrical
 
 The clocks class failed only on its pending row: port register skew now
-passes at every corner, and the run asks for the row to go. Register
+passes at every corner, and the run asks for the row to go. With that row
+removed and the slack and electrical rows brought to these figures, the
+same command on the same files (the top finished again from the second
+round after the third was taken out, to the same cell count and flow
+figures) read:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dtu_top (not signed off): 27 passed; open: slack, electrical
+
+with every figure as above (``--record`` left ``runs/signoff.csv``
+unchanged). Register
 setup is met (+10.5 ps, sixth and seventh passes -51.2 and -46.9 ps). The
 two output misses are scan outputs timed in func mode: ``scan_out[13]``
 behind ``wire14250``, a BUFx24 of the second round moved to the north side
@@ -194,3 +205,66 @@ that wire; the pins must move (to the south edge west of slice 0, or to the
 east edge beside the slice that drives them), which changes the top's
 floorplan and takes a full top rebuild. The round was taken out, and the
 top finishes from the second round.
+
+7  Project Checks
+-----------------
+
+``make scan-shift reset-four-state`` on the routed netlists and ``make
+checks CHECKS_THREADS=8`` on the sign-off run's netlists and parasitics of
+all three levels (the partitions' sign-off runs of the seventh pass):
+
+.. code-block:: text
+
+   flat-timing: mode    corner   setup WNS    setup TNS   hold WNS     hold TNS
+   flat-timing: func    SS          0.0105       0.0000    -0.0003      -0.0003
+   flat-timing: func    FF          0.1413       0.0000    -0.0148      -0.4207
+   flat-timing: shift   SS          0.2304       0.0000     0.0222       0.0000
+   flat-timing: shift   FF          0.4773       0.0000     0.0100       0.0000
+
+Flat hold still misses at FF on five registers of the slice 1 result bus to
+the merge branch (``u_slice1/u_result.cov_data[18]`` to
+``u_merge.gen_slice[1].u_entry.spare_data[18]``, -14.8 ps; seventh pass
+-20.7 ps). The ``rast_quad`` inputs to the ingress lane registers, whose
+clock is now earlier, pass. The ECO timed these paths on the slice's
+shortest output paths (``cov_data[22]`` 185 ps at FF against the view's 205
+ps) and left every hold path from a partition with at least 30 ps more than
+its hold margin, or repaired it to that, so the ECO's timing and flat timing
+still differ by more than 40 ps on this bus. Its cause was not found in
+this pass. Two differences are known: flat timing of the seventh pass
+counted 171.5 ps from the slice's clock pin to the driver of
+``cov_data[22]`` where the boundary file gives 185 ps (the file is timed
+on the routed partition's own extraction with an ideal edge at its clock
+pin, flat timing on the sign-off extraction of each level), and neither
+accounts for the rest.
+
+=============================  ==================================  ========
+Check                          Figure                              Verdict
+=============================  ==================================  ========
+``make flat-timing``           see above                           FAIL
+``make flat-ir``               1.76% at ``u_slice0`` (VSS)         PASS
+``make sensor-ir``             0.44% worst rail                    PASS
+``make sensor-skew``           144.0 ps over SS, TT and FF         PASS
+``make vt-share``              18.04% highest (top 16.91%)         PASS
+``make scan-shift``            slice 4 of 4 chains (1,842          PASS
+                               cycles), setup 4 of 4 (811), top
+                               24 of 24 (2,043)
+``make reset-four-state``      38 signals known from cycle 8       PASS
+``make idle-power``            11.83% (12.52 mW idle over          PASS
+                               105.82 mW workload, TT)
+=============================  ==================================  ========
+
+8  What Was Run and What Was Not
+--------------------------------
+
+CI (``bash .ci/run`` in a clean clone of commit 13e4147, empty HOME, its
+default cores, beside the top's sign-off run) passed 21 of 21 steps in
+12.9 minutes (772 s). ``make handoff HANDOFF_THREADS=4`` on this pass's
+files collected 29 files with their manifest. The layout picture
+``runs/dtu_top_routed.png`` was drawn again from this pass's routed top.
+Not run: ``make signoff`` as one command from a clean checkout (the
+partitions and the top up to its detailed route are the seventh pass's,
+built from committed files in an empty folder; this pass rebuilt the top's
+ECO rounds, finish and GDS with ``make dtu_top-gds`` and ran the sign-off
+and checks by hand on the finished files); ``signoff run --release`` (the
+top is not signed off); the partitions' sign-off (their files did not
+change).

@@ -54,18 +54,18 @@ typical-only and carry 10% of OCV.
 | Hold, dtu_top | met | +11.1 ps (worst corner) | sign-off of dtu_top, eighth pass |
 | Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 42.6 ps SS, 39.0 ps TT, 37.9 ps FF (none of 760 registers over) | sign-off of dtu_top, eighth pass |
 | Slew, dtu_top | at most 0.32 ns | **3 pins** over at SS, TT and FF, worst 0.379 ns (`output7874/A`, a scan output buffer on the south edge) | sign-off of dtu_top, eighth pass |
-| Flat timing of the hierarchy | met | **-46.9 ps** setup (func SS), **-20.7 ps** hold (func FF, slice 1 result bus to the merge branch; input ports to the ingress registers -14.9 ps); shift mode met | `make checks`, seventh pass (`runs/seventh_pass.rst`, section 6) |
+| Flat timing of the hierarchy | met | setup +10.5 ps (func SS); **hold -14.8 ps** (func FF, 5 endpoints of the slice 1 result bus to the merge branch; func SS -0.3 ps); shift mode met | `make checks`, eighth pass (`runs/eighth_pass.rst`, section 7) |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, fourth pass |
 | DRC and LVS, top | clean | DRC pass; LVS pass; routing check passes, ECO routes 0 faults | sign-off of dtu_top, eighth pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
-| SLVT share of cells per level | at most 32% | highest 18.04% (slice; top 16.92%) | `make checks` (vt-share), seventh pass |
-| Standard-cell idle power over full load | at most 15% | 11.83% (12.52 mW idle over 105.83 mW workload, standard cells at TT) | `make checks` (idle-power), seventh pass |
+| SLVT share of cells per level | at most 32% | highest 18.04% (slice; top 16.91%) | `make checks` (vt-share), eighth pass |
+| Standard-cell idle power over full load | at most 15% | 11.83% (12.52 mW idle over 105.82 mW workload, standard cells at TT) | `make checks` (idle-power), eighth pass |
 | Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, eighth pass |
-| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), seventh pass |
-| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), seventh pass |
-| Sensor code to req skew at the synchronizer | at most 200 ps | 140.7 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), seventh pass |
-| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, routed netlists of the seventh pass | `make scan-shift` |
-| No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state`, seventh pass |
+| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), eighth pass |
+| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), eighth pass |
+| Sensor code to req skew at the synchronizer | at most 200 ps | 144.0 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), eighth pass |
+| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, routed netlists of the eighth pass | `make scan-shift` |
+| No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state`, eighth pass |
 | Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
 | Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, seventh pass (partitions) and eighth pass (top) |
@@ -80,12 +80,13 @@ level's first estimate, and the size check passes at every level.
 ## Release
 
 Release 1.0 is not made: `signoff run --release` needs every level to pass
-with nothing open, and `dtu_top` still reads SIGNOFF OPEN (slack, clocks,
-electrical; see the status above and `signoff/pending`), with flat timing
-failing on the same setup path and on hold at the slice 1 result bus and the
-`rast_quad` inputs. The latest files are those of the seventh pass (scripts
-of commit 6a50758; records in `runs/seventh_pass.rst`); `make handoff`
-collects their views.
+with nothing open, and `dtu_top` still reads SIGNOFF OPEN (slack and
+electrical: the two scan outputs across slice 0 and their three slew pins;
+see the status above and `signoff/pending`), with flat timing failing on
+hold at the slice 1 result bus (-14.8 ps at FF). `signoff run --release`
+was not run. The latest files are those of the eighth pass (scripts of
+commit ecd7e69; records in `runs/eighth_pass.rst`); `make handoff` collected
+their views (29 files with their manifest).
 
 ## Build and test
 
@@ -116,12 +117,13 @@ specification's 2.5% per rail. It reads the sign-off voltage files of every
 level and adds the worst drop inside each partition to the top's drop at that
 partition's supply pins. The top's own cells are held to the same limit, and
 the drop at the sensor's supply pins is listed beside them and judged by
-`make sensor-ir`. On the seventh pass's sign-off files the check passes with
+`make sensor-ir`. On the eighth pass's sign-off files the check passes with
 1.76% at `u_slice0` on VSS.
 
-`bash .ci/run` from a clean clone (commit d5b9195), with an empty HOME and its
-default cores, passed all 21 steps in 8.0 minutes (479 s) on the 15 cores,
-beside the idle-power check of the seventh pass. Earlier: 10.1 minutes on
+`bash .ci/run` from a clean clone (commit 13e4147), with an empty HOME and its
+default cores, passed all 21 steps in 12.9 minutes (772 s) on the 15 cores,
+beside the top's sign-off run of the eighth pass (13 cores). On commit
+d5b9195 it took 8.0 minutes (479 s) beside the idle-power check. Earlier: 10.1 minutes on
 commit 8e65943, and 13.6 minutes on commit 36600eb held to 7 cores
 (`taskset`). Each flow stage is redone only when the content of its
 inputs changes. All output goes to `build/`, which is best made a link to a
