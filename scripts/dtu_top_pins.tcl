@@ -50,4 +50,28 @@ place_edge_pins top M5 [concat hclk hresetn [port_names any {ahb_*}] pm_flag] 8.
 # ============================================================================
 # South: scan and test
 # ============================================================================
-place_edge_pins bottom M5 [port_names any {scan_* test_mode}] 8.0 [expr {$width - 8.0}]
+# A slice takes its chains' inputs on its west edge and drives their outputs
+# from its east edge. The slices' scan outputs (scan_out[19:4]) therefore
+# come out under the east strip, which holds no partition and has room for
+# buffers all the way down; the inputs, scan_en, test_mode and the setup
+# partition's and the spare chains' outputs come out under the west column.
+# On the eighth pass the outputs were spread under slice 0: slice 2's chains
+# then crossed slice 0 on M7, where no buffer can stand, and scan_out[13] and
+# scan_out[14] missed setup by 35.1 ps at SS, with three pins over the slew
+# limit.
+set slice_scan_outs {}
+for {set bit 4} {$bit < 20} {incr bit} {
+  lappend slice_scan_outs "scan_out\[$bit\]"
+}
+set west_scan [lmap name [port_names any {scan_* test_mode}] \
+  {expr {$name in $slice_scan_outs ? [continue] : $name}}]
+set slice_west $width
+set slice_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dtu_slice"} {
+    set slice_west [expr {min($slice_west, [[$inst getBBox] xMin] / 1000.0)}]
+    set slice_east [expr {max($slice_east, [[$inst getBBox] xMax] / 1000.0)}]
+  }
+}
+place_edge_pins bottom M5 $west_scan 8.0 [expr {$slice_west - 2.0}]
+place_edge_pins bottom M5 $slice_scan_outs [expr {$slice_east + 1.0}] [expr {$width - 1.5}]
