@@ -158,4 +158,6 @@ def check_annotation(found, log):
     partial = number(found, "partially_unannotated", log)
     if unannotated != 0 or partial < 0:
         raise CannotRun(f"{unannotated:.0f} drivers with loads have no parasitics; see {log[:-len('.log')]}.annotation")
+    if partial != 0:
+        raise CannotRun(f"{partial:.0f} drivers with loads are partly annotated; see {log[:-len('.log')]}.annotation")
     return unannotated, partial

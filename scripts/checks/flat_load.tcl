@@ -43,12 +43,18 @@ foreach cell [get_cells *] {
   }
 }
 
-# Networks are reduced as they are read, as the delay calculator would
-# reduce them anyway, to save memory and time.
+# Networks are read whole and joined at the partition pins. A net that
+# crosses a partition pin has one part in the top's SPEF and one in the
+# partition's; reduced as they were read (read_spef -reduce), each driver
+# kept only the part from its own level's SPEF. On the eighth pass's files
+# the net from slice 1's cov_data[18] buffer then carried 0.96 fF in place
+# of 13.1 fF, the top's wire to the merge branch was lost, and hold there
+# read -14.8 ps at FF where the joined networks read +46.8 ps; 2,265 drivers
+# at partition pins were partly annotated, and none are now.
 proc read_parasitics {partitions} {
-  read_spef -reduce $::env(CHECK_SPEF_TOP)
+  read_spef $::env(CHECK_SPEF_TOP)
   foreach {instance master} $partitions {
-    read_spef -reduce -path $instance $::env(CHECK_SPEF_$master)
+    read_spef -path $instance $::env(CHECK_SPEF_$master)
   }
 }
 
@@ -57,6 +63,24 @@ proc read_parasitics {partitions} {
 # ============================================================================
 read_parasitics $partitions
 puts "FLAT parasitics_read [clock seconds]"
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# The SDC's port budgets need the propagated tree on its parasitics. Its
+# port loads are timed wrongly until the parasitics are read again. A power
+# session takes only the port drivers and loads, because a clock of the SDC
+# would run ungated over the gated trees.
+if {[info exists ::env(CHECK_SDC)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(CHECK_SDC)
+} else {
+  source $::env(CHECK_PORTS)
+}
+puts "FLAT constraints_read [clock seconds]"
+# The top's SPEF alone, read again here, replaced the joined networks at the
+# partition pins with its own part.
+read_parasitics $partitions
 
 # Parasitic annotation
 # A driver whose net has no load has no network in the SPEF either, so only
@@ -94,27 +118,11 @@ dict for {key count} $counts {
   puts "FLAT $key $count"
 }
 
-# A session without parasitics for a loaded driver stops here.
-if {[dict get $counts unannotated]} {
+# A session without parasitics, whole or in part, for a loaded driver stops
+# here.
+if {[dict get $counts unannotated] || [dict get $counts partially_unannotated]} {
   puts "FLAT stopped"
   exit
 }
-
-# ============================================================================
-# Constraints
-# ============================================================================
-# The SDC's port budgets need the propagated tree on its parasitics. Its
-# port loads are timed wrongly until the parasitics of the port nets are
-# read again, and those are all in the top's SPEF. A power session takes
-# only the port drivers and loads, because a clock of the SDC would run
-# ungated over the gated trees.
-if {[info exists ::env(CHECK_SDC)]} {
-  set ::clock_tree_built 1
-  read_sdc $::env(CHECK_SDC)
-} else {
-  source $::env(CHECK_PORTS)
-}
-puts "FLAT constraints_read [clock seconds]"
-read_spef -reduce $::env(CHECK_SPEF_TOP)
 
 puts "FLAT loaded [clock seconds]"

@@ -31,26 +31,28 @@ def main():
                 print(f"{CHECK}: timing mode {mode} at {corner}")
                 found = common.run_sta("flat_timing.tcl", env, log, options.threads)
                 common.check_partitions(options, log)
-                _, partial = common.check_annotation(found, log)
+                common.check_annotation(found, log)
                 rows.append((mode, corner, *(common.number(found, key, log) for key in
-                             ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns"))))
+                             ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns", "slew_violations"))))
 
         # Table
-        header = f"{'mode':<7} {'corner':<7} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12}"
-        lines = [header] + [f"{mode:<7} {corner:<7} {sw:>10.4f} {st:>12.4f} {hw:>10.4f} {ht:>12.4f}"
-                            for mode, corner, sw, st, hw, ht in rows]
+        header = (f"{'mode':<7} {'corner':<7} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12} "
+                  f"{'slew pins':>10}")
+        lines = [header] + [f"{mode:<7} {corner:<7} {sw:>10.4f} {st:>12.4f} {hw:>10.4f} {ht:>12.4f} {sv:>10.0f}"
+                            for mode, corner, sw, st, hw, ht, sv in rows]
         (options.out / "timing.txt").write_text("\n".join(lines) + "\n")
         for line in lines:
             print(f"{CHECK}: {line}")
 
-        print(f"{CHECK}: every loaded driver has parasitics; {partial:.0f} drivers at partition pins are partly "
-              "annotated, because a partition's SPEF is read under its instance and the port's inner wire stays "
-              "in that SPEF")
+        print(f"{CHECK}: every loaded driver has parasitics, and the nets at partition pins join the top's "
+              "and the partition's networks")
         worst_setup = min(row[2] for row in rows)
         worst_hold = min(row[4] for row in rows)
-        passed = worst_setup >= options.limit_ns and worst_hold >= options.limit_ns
+        slew_pins = max(row[6] for row in rows)
+        passed = worst_setup >= options.limit_ns and worst_hold >= options.limit_ns and slew_pins == 0
         return common.verdict(CHECK, passed, f"worst setup slack {worst_setup:.4f} ns, worst hold slack "
-                              f"{worst_hold:.4f} ns, limit >= {options.limit_ns:g} ns (table in {options.out / 'timing.txt'})")
+                              f"{worst_hold:.4f} ns, limit >= {options.limit_ns:g} ns; at most {slew_pins:.0f} pins "
+                              f"over their cell's slew limit, limit 0 (table in {options.out / 'timing.txt'})")
 
     common.run_check(CHECK, body)
 

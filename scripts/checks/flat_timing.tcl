@@ -14,6 +14,12 @@ foreach {check side} {setup max hold min} {
   puts [format "FLAT %s_tns_ns %.4f" $check [expr {$total * 1e9}]]
 }
 
+# Slew at every pin against its cell's limit. The partitions' timing views
+# give their input pins no limit, so only the joined networks of the flat
+# hierarchy show the slew at the first cell behind a partition pin.
+puts "FLAT slew_violations [sta::max_slew_violation_count]"
+report_check_types -max_slew -violators -digits 1 > $out.slew.txt
+
 # Paths for the record
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins} -digits 3 > $out.setup_paths.txt
