@@ -1,9 +1,24 @@
 # ============================================================================
-# dtu_top_eco.tcl  -  the top's own ECO edits: legalisation over macros, the
-#                     late west branch of the register tree, leaf flavours,
-#                     hold at the partition outputs, hold buffer names
+# dtu_top_eco.tcl  -  the top's own ECO edits: slew at partition pins,
+#                     legalisation over macros, the late west branch of the
+#                     register tree, leaf flavours, hold at the partition
+#                     outputs, hold buffer names
 # ============================================================================
 # Sourced by eco.tcl before the repair, in both rounds.
+
+# ============================================================================
+# Slew at partition pins
+# ============================================================================
+# A partition's timing view gives its input pins no slew limit, so neither
+# the repair nor the top's sign-off sees the slew at them. Flat timing of the
+# eighth pass, with the top's and the slice's networks joined at the slice
+# pins, read 1,347 ps of slew at u_slice0's plane_data[67] on the broadcast
+# net from u_broadcast, and the slice register behind it missed setup by
+# 118.8 ps at SS, where the top's sign-off read the view's setup arc met.
+# The design gets the cells' own limit (320 ps, the kit's
+# default_max_transition), which then holds at the partition pins too, so
+# that the slew repair below buffers those nets.
+set_max_transition 320 [current_design]
 
 # ============================================================================
 # Legalisation over macros
