@@ -123,6 +123,8 @@ endef
 # The slice's parasitics lose the second half of their nets, and stay
 # readable.
 UNANNOTATED := cannot run: [0-9]+ drivers with loads have no parasitics
+# The top's SDC gains a design slew limit of 5 ps, which every pin breaks.
+SLEW_PINS   := worst setup slack .* at most [1-9][0-9]* pins over
 
 test-flat-timing:
 	@mkdir -p $(CHECK_TESTS)
@@ -134,6 +136,12 @@ test-flat-timing:
 	  --threads $(CHECKS_THREADS) --modes func --corners FF --out $(CHECK_TESTS)/flat_timing \
 	  > $(CHECK_TESTS)/flat_timing.log 2>&1 || true
 	$(call expect_failure,flat-timing,$(CHECK_TESTS)/flat_timing.log,the truncated slice SPEF,$(UNANNOTATED))
+	@{ cat constraints/dtu_top.sdc; echo 'set_max_transition 5 [current_design]'; } > $(CHECK_TESTS)/tight_slew.sdc
+	@python3 $(CHECK_SCRIPTS)/flat_timing.py --top dtu_top $(CHECK_NETLISTS) $(CHECK_SPEFS) $(CHECK_MACRO_LIBS) \
+	  --sdc $(CHECK_TESTS)/tight_slew.sdc \
+	  --threads $(CHECKS_THREADS) --modes func --corners FF --out $(CHECK_TESTS)/flat_timing_slew \
+	  > $(CHECK_TESTS)/flat_timing_slew.log 2>&1 || true
+	$(call expect_failure,flat-timing,$(CHECK_TESTS)/flat_timing_slew.log,a slew limit of 5 ps on every pin,$(SLEW_PINS))
 
 # Every logic cell of the setup partition becomes SLVT.
 test-vt-share:
