@@ -44,6 +44,13 @@ set_max_transition 320 [current_design]
 # loads, on placement estimates, is within eco_moved_slew of the Liberty
 # limit, and the cells are legalised again.
 set eco_moved_slew 0.8
+# A buffer whose driver and loads all lie within eco_edge_band (dbu) of a
+# macro's west or east edge serves that edge's pins, and goes out of the
+# macro at that edge, at its own height. Moved to a partition end, the
+# buffers that the slew repair put on the broadcast nets to the slices'
+# west edge piled up at four corners (148 at one, 555 moved in all, first
+# round of the ninth pass), and their route stalled at over 300 faults.
+set eco_edge_band 10000
 if {[info commands dtu_stock_detailed_placement] eq ""} {
   rename detailed_placement dtu_stock_detailed_placement
 }
@@ -111,15 +118,25 @@ proc detailed_placement {args} {
       if {[llength $ends]} {
         lassign $ends driver_x driver_y load_x load_y
         set middle_y [expr {([$macro yMin] + [$macro yMax]) / 2.0}]
-        if {abs($load_x - $driver_x) >= abs($load_y - $driver_y)} {
+        set along_west [expr {abs($driver_x - [$macro xMin]) <= $::eco_edge_band
+          && abs($load_x - [$macro xMin]) <= $::eco_edge_band}]
+        set along_east [expr {abs($driver_x - [$macro xMax]) <= $::eco_edge_band
+          && abs($load_x - [$macro xMax]) <= $::eco_edge_band}]
+        if {$along_west || $along_east} {
+          set side [expr {$along_west ? "west edge, along" : "east edge, along"}]
+          set best [expr {$along_west ? $west : $east}]
+          lappend moved_buffers [$inst getName]
+        } elseif {abs($load_x - $driver_x) >= abs($load_y - $driver_y)} {
           set to_north [expr {$y + $height / 2.0 >= $middle_y}]
           set side [expr {$to_north ? "north end, across" : "south end, across"}]
+          set best [expr {$to_north ? $north : $south}]
+          lappend moved_buffers [$inst getName]
         } else {
           set to_north [expr {$driver_y >= $middle_y}]
           set side [expr {$to_north ? "north side, along" : "south side, along"}]
+          set best [expr {$to_north ? $north : $south}]
+          lappend moved_buffers [$inst getName]
         }
-        set best [expr {$to_north ? $north : $south}]
-        lappend moved_buffers [$inst getName]
       } else {
         set side nearest
         set best ""
