@@ -58,7 +58,8 @@ The block has 714 signal pins and no supply pins. Each pin is a rectangle
 M6. The pins are placed by the floorplan scripts on free tracks of their
 layer, spread evenly over a span of their edge. Their spans in the routed
 top of the fourth pass are listed below, as the coordinates of the first and
-last pin centre along the edge.
+last pin centre along the edge; the south edge's are those of the ninth
+pass, which moved the slices' scan outputs.
 
 =====  =====  =============================================  ====  ==================
 Edge   Layer  Ports                                          Pins  Span (um)
@@ -72,8 +73,10 @@ East   M4     ``rsv_*``                                      131   y 273.036 to 
 North  M5     ``hclk``, ``hresetn``                          2     x 9.036, 11.100
 North  M5     ``ahb_*``                                      94    x 13.644 to 224.412
 North  M5     ``pm_flag``                                    1     x 226.476
-South  M5     ``scan_in``, ``scan_out``, ``scan_en``         49    x 9.996 to 221.004
-South  M5     ``test_mode``                                  1     x 225.516
+South  M5     ``scan_en``, ``scan_in``,                      33    x 9.180 to 92.844
+              ``scan_out[3:0]``, ``scan_out[23:20]``
+South  M5     ``test_mode``                                  1     x 95.772
+South  M5     ``scan_out[19:4]``                             16    x 218.988 to 233.004
 =====  =====  =============================================  ====  ==================
 
 The rasterizer pins are placed lane by lane, each lane's ``rast_valid`` and
@@ -81,7 +84,11 @@ The rasterizer pins are placed lane by lane, each lane's ``rast_valid`` and
 and lane 3 furthest north. On the east edge the resolve handshake
 (``rsv_ready``, ``rsv_valid``, ``rsv_last``) comes first, at the south end of
 the ``rsv_*`` span beside the egress registers, and ``rsv_data`` follows in
-bit order. Every top port is registered next to its pin.
+bit order. Every functional top port is registered next to its pin. A scan
+output comes from its chain's last flop, and the slices drive theirs from
+their east edges, so ``scan_out[19:4]`` come out
+under the east strip, east of the slice column; the other scan and test
+pins lie under the west column.
 The external delays that the block allows are those of the Lakebed-DTU
 Specification, section 8.2, with a BUFx2 driver on every input and a load
 of 4 fF on every output.

@@ -183,9 +183,9 @@ drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.t
 eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/extract.tcl scripts/eco.tcl $(wildcard scripts/$(1)_eco.tcl) \
                 $(if $(filter dtu_top,$(1)),scripts/port_registers.tcl $(BOUNDARY_ARCS)) \
                 scripts/grid_vias.tcl $(ROUTE_DIR)/$(1)/eco.settings
-# The top finishes from its last ECO round (eco2.odb, below), the
+# The top finishes from its last ECO round (eco3.odb, below), the
 # partitions from their ECO.
-finish_in     = $(ROUTE_DIR)/$(1)/$(if $(filter dtu_top,$(1)),eco2,eco).odb
+finish_in     = $(ROUTE_DIR)/$(1)/$(if $(filter dtu_top,$(1)),eco3,eco).odb
 finish_inputs = $(call finish_in,$(1)) $(ROUTE_SCRIPTS) scripts/finish.tcl
 gds_inputs    = $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1))
 boundary_inputs = $(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.spef $(LOAD_SCRIPTS) \
@@ -327,6 +327,39 @@ $(ROUTE_DIR)/dtu_top/eco2.odb: $(ROUTE_DIR)/dtu_top/eco2.hash
 
 .PHONY: dtu_top-eco2
 dtu_top-eco2: $(ROUTE_DIR)/dtu_top/eco2.odb
+
+# The second round of the ninth pass left one setup miss (-7.6 ps at SS,
+# u_prim.pending to u_prim.ready_q, over three small wire buffers, one of
+# them driving 88 ps of wire) and two nets over the slew limit, each
+# routed round slice 3 through the channel west of it (340 and 333 ps at
+# their one load). A third round, on the second round's extraction, puts a
+# buffer halfway along each routed detour whose load sees more than 300 ps
+# and a clock buffer beside the one register hung on a trunk of the hclk
+# tree (scripts/dtu_top_eco3.tcl), takes the port registers of the merge
+# egress (54.0 ps from the mean at SS at sign-off) again with the leaf
+# flavours and the branch raising, repairs setup and hold by sizing only,
+# with no slew repair on estimates, and routes only the nets that it
+# touched.
+TOP_ECO3_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_DETOUR_SLEW=300 ECO_DETOUR_CELL=BUFx12f_ASAP7_75t_SL \
+  ECO_CLOCK_SLEW=70 ECO_LATE_BRANCH=40 ECO_PORT_LEAF_VT=40 \
+  ECO_REPAIR="-setup -hold -setup_margin 15 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
+  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 \
+  ECO_BOUNDARY_ARCS="$(BOUNDARY_ARCS)" ECO_BOUNDARY_HOLD=30 \
+  DRT_ARGS="-droute_end_iter 8"
+
+$(ROUTE_DIR)/dtu_top/eco3.hash: $(ROUTE_DIR)/dtu_top/eco2.odb FORCE
+	$(call write_settings,$(ROUTE_DIR)/dtu_top/eco3.settings,$(TOP_ECO3_SETTINGS))
+	$(call write_hash,$(call eco_inputs,dtu_top) scripts/eco3.tcl scripts/dtu_top_eco3.tcl $(ROUTE_DIR)/dtu_top/eco2.odb $(ROUTE_DIR)/dtu_top/eco3.settings)
+
+$(ROUTE_DIR)/dtu_top/eco3.odb: $(ROUTE_DIR)/dtu_top/eco3.hash
+	@mkdir -p $(ROUTE_DIR)/dtu_top/eco3
+	$(call route_stage,dtu_top,extract,$(ROUTE_DIR)/dtu_top/eco2.odb,SS,SPEF_OUT=$(ROUTE_DIR)/dtu_top/eco3_in.spef)
+	@cp $(ROUTE_DIR)/dtu_top/logs/extract.log $(ROUTE_DIR)/dtu_top/logs/eco3_extract.log
+	$(call route_stage,dtu_top,eco3,$(ROUTE_DIR)/dtu_top/eco2.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/dtu_top/eco3_in.spef STAGE_DIR=$(ROUTE_DIR)/dtu_top/eco3 $(TOP_ECO3_SETTINGS))
+	@mv $(ROUTE_DIR)/dtu_top/eco3/eco.odb $@
+
+.PHONY: dtu_top-eco3
+dtu_top-eco3: $(ROUTE_DIR)/dtu_top/eco3.odb
 
 # ============================================================================
 # Top clock tree report
