@@ -400,27 +400,19 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is not signed off. The sign-off of ``dtu_top`` in the eighth
-pass ended in SIGNOFF OPEN with slack and electrical open, and port register
-skew, register setup, hold, DRC, LVS, routing and static IR drop among the
-checks passed. ``dtu_setup`` and ``dtu_slice`` are signed off (SIGNOFF PASS,
-rebuilt in the seventh pass with the fourth pass's figures). The open items
-are listed below, each with the run that measured it.
+The block is not signed off. The sign-off of ``dtu_top`` in the ninth pass
+passed slack (setup +17.0 ps, hold +0.7 ps at SS), electrical, clocks, IR,
+routing and LVS. ``dtu_setup`` and ``dtu_slice`` are signed off (SIGNOFF
+PASS, rebuilt in the seventh pass with the fourth pass's figures). The
+open item is listed below, with the run that measured it.
 
 +---------------------+---------------------------------------------------------+----------------------------------+
 | Item                | Figure                                                  | Run                              |
 +=====================+=========================================================+==================================+
-| Top output setup    | -35.1 ps at SS in func mode at 2 of 294 outputs,        | sign-off of dtu_top, eighth pass |
-|                     | ``scan_out[13]`` and ``scan_out[14]`` from slice 2,     |                                  |
-|                     | whose pins lie on the south edge below slice 0;         |                                  |
-|                     | register setup met (+10.5 ps)                           |                                  |
-+---------------------+---------------------------------------------------------+----------------------------------+
-| Slew                | over 0.32 ns at 3 pins at SS, TT and FF, worst 0.379 ns | sign-off of dtu_top, eighth pass |
-|                     | at the scan output buffer ``output7874``                |                                  |
-+---------------------+---------------------------------------------------------+----------------------------------+
-| Flat timing         | func hold -14.8 ps at FF at 5 endpoints from the slice  | ``make checks``, eighth pass     |
-|                     | 1 result bus to the merge branch; func setup +10.5 ps   |                                  |
-|                     | at SS; shift mode met                                   |                                  |
+| Flat timing         | func setup -32.4 ps at SS at 3 endpoints:               | ``make checks``, ninth pass      |
+|                     | ``scan_in[19]`` and ``scan_in[16]`` to the first flops  |                                  |
+|                     | of slice 3's chains, and ``prim_data[14]``; hold met    |                                  |
+|                     | (+0.7 ps), no pin over its slew limit, shift mode met   |                                  |
 +---------------------+---------------------------------------------------------+----------------------------------+
 
 The known limitations beyond these items are as follows.
@@ -429,8 +421,14 @@ The known limitations beyond these items are as follows.
   the longest path: at FF the slice's view gave 194.6 ps from its clock pin
   to ``rsv_data[94]`` at the top where flat timing took 149.3 ps (fifth
   pass), so hold at the partition boundaries must be judged by flat timing.
+* The partitions' Liberty views give their input pins no slew limit, so
+  the top's sign-off does not judge slew at partition pins. The top's ECO
+  holds the design to the cells' limit (320 ps) there, and flat timing
+  counts the pins over their cell's limit behind each partition pin (none
+  on the ninth pass's files). An integrator that times the block from the
+  views must hold the slew at partition inputs to 320 ps itself.
 * The DRC of the top covers a sample of the die's 1,320 windows.
-* Scan shift passed every chain of every level on the eighth pass's routed
+* Scan shift passed every chain of every level on the ninth pass's routed
   netlists, and the four-state reset simulation passed on the RTL.
 * No abstract or timing model of ``dtu_top`` is built. The chip integrates
   the block from its GDS, netlist, SPEF and SDC.

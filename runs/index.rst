@@ -76,6 +76,12 @@ routing.
    dtu_top, 31, ECO (west branch raised; buffers to the driver's side; flow report), "36,639", -57.4, "-2,693.7", +7.2 (FF), 0, 0, 233.3 x 539.5, `eighth pass`_
    dtu_top, 32, sign-off (buffers to the partition ends), "36,639", -35.1 (output), -40.0, +11.1, 0, 0, 233.3 x 539.5, `eighth pass`_
    dtu_top, 33, ECO third round (taken out; flow report), "36,639", -72.4, -111.9, +10.1 (FF), 0, 0, 233.3 x 539.5, `eighth pass`_
+   dtu_top, 34, clock tree (scan outputs under the east strip), "36,639", -52.4, -328.8, +2.2 (FF), , , 233.3 x 539.5, `ninth pass`_
+   dtu_top, 35, global route, "36,639", -33.8, -641.1, -19.7, 0, , 233.3 x 539.5, `ninth pass`_
+   dtu_top, 36, detailed route (ECO input), "36,639", , , , 0, 6, 233.3 x 539.5, `ninth pass`_
+   dtu_top, 37, ECO first round (buffers piled at partition corners; stopped), "36,639", , , , , 243, 233.3 x 539.5, `ninth pass`_
+   dtu_top, 38, ECO two rounds (buffers out at the partition edge; flow report), "36,639", -7.6, -7.6, +8.8 (FF), 0, 0, 233.3 x 539.5, `ninth pass`_
+   dtu_top, 39, sign-off (two ECO rounds), "36,639", -7.6, -7.6, +8.7, 0, 0, 233.3 x 539.5, `ninth pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -94,6 +100,7 @@ check of run 3 of each partition.
 .. _sixth pass: sixth_pass.rst
 .. _seventh pass: seventh_pass.rst
 .. _eighth pass: eighth_pass.rst
+.. _ninth pass: ninth_pass.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.

@@ -209,6 +209,27 @@ is left:
 * The clock slew pin is the one register that the tree hung directly on a
   level-3 net of the hclk tree (``clkbuf_3_1_0_hclk``).
 
+Flat timing (``make flat-timing CHECKS_THREADS=4``, joined networks) on
+the files of that sign-off:
+
+.. code-block:: text
+
+   mode    corner   setup WNS    setup TNS   hold WNS     hold TNS  slew pins
+   func    SS         -0.0315      -0.0865     0.0105       0.0000          2
+   func    FF          0.1772       0.0000     0.0088       0.0000          2
+   shift   SS          0.2501       0.0000     0.0160       0.0000          2
+   shift   FF          0.5273       0.0000     0.0055       0.0000          2
+
+The slew behind partition pins is gone (the two pins left are the top's
+own, above). Hold passes. Func setup at SS misses at five endpoints: the
+worst two run from ``scan_in[19]`` and ``scan_in[16]`` on the south edge to
+the first flops of slice 3's chains (-31.5 and -28.7 ps), over four small
+wire buffers (BUFx3 and BUFx5, 50 to 78 ps of wire each) and the slice's
+three hold buffers behind its pin; the top's sign-off takes the slice
+view's setup arc at that pin and reads them met. The others are the
+``u_prim`` miss above (-7.6 ps), ``prim_data[68]`` (-7.0 ps) and
+``cov_ready[3]`` to the merge egress (-3.3 ps).
+
 7  Third Round
 --------------
 
@@ -227,3 +248,68 @@ A third round (``scripts/eco3.tcl``, ``scripts/dtu_top_eco3.tcl``, stage
   registers, with the same 40 ps bounds;
 * repairs setup and hold by sizing only (setup margin 15 ps), with no slew
   repair on estimates, and routes only the nets that it touched.
+
+The round (``make dtu_top-gds``, commit 2bc35fc) buffered the two detours
+(``eco_detour_0`` and ``eco_detour_1`` at x 97.5 um, y 476.7 and 482.7 um),
+gave ``region_origin[1][2]`` its own clock buffer (79.3 ps at SS before),
+swapped no leaf flavour and raised one more branch of the merge tree
+(``clkbuf_3_6_0_merge_clk``, port registers from +58.1 ps of the mean,
+about 35.3 ps earlier); the repair swapped 3 cells' flavour for 2 setup
+endpoints and added 21 hold buffers for 15 hold endpoints. It routed 202
+nets again: 947, 86, 66, 10, 7, 7 and 0 faults. The flow's final report
+read setup +17.8 ps and hold +0.7 ps at SS, hold +4.0 ps at FF.
+
+8  Sign-off of the Third Round, and the Project Checks
+------------------------------------------------------
+
+``signoff run signoff/dtu_top.toml -j 14 --out build/signoff/dtu_top
+--record`` on the third round's database (the pending rows of the eighth
+pass still in place):
+
+.. code-block:: text
+
+   slack       39 of 40 items passed; the one failure: nothing fails under the
+               pending rows dtu_top:slack and dtu_top:electrical (remove the rows)
+               setup +17.0 ps func SS (+121.1 TT, +162.4 FF); shift +250.1 ps
+               hold  +0.7 ps SS, +6.3 ps TT, +4.0 ps FF
+   electrical  13 of 14 items passed, the one failure as above; worst slew
+               0.281 ns at wire7776/A (SS)
+   clocks      16 of 16 items passed (port register skew, clock slew)
+   ir, routing, lvs, and every other group up to DRC: pass
+
+The two pending rows were then removed, and a second run on the same
+database (``--out build/signoff-final/dtu_top -j 8 --record``) passed
+slack (39 of 39) and electrical (13 of 13).
+
+``make checks CHECKS_THREADS=6`` on the first run's files:
+
+.. code-block:: text
+
+   mode    corner   setup WNS    setup TNS   hold WNS     hold TNS  slew pins
+   func    SS         -0.0324      -0.0593     0.0007       0.0000          0
+   func    FF          0.1755       0.0000     0.0040       0.0000          0
+   shift   SS          0.2501       0.0000     0.0164       0.0000          0
+   shift   FF          0.5273       0.0000     0.0059       0.0000          0
+
+   vt-share   highest SLVT share 18.04%, limit 32%: PASS
+   sensor-ir  worst rail drop at u_sensor 0.443%, limit 1%: PASS
+   flat-ir    worst drop 1.762% on VSS at u_slice0, limit 2.5%: PASS
+   flat-timing  FAIL (setup)
+
+Flat setup misses at three endpoints, all input paths into a partition or
+an anchored port register: ``scan_in[19]`` to
+``u_slice3/u_plane_cache.arrival_data[120]`` (-32.4 ps) and ``scan_in[16]``
+to ``u_slice3/u_plane_cache.entry_data[6][29]`` (-24.2 ps), the first flops
+of slice 3's chains, reached from the south edge over about 450 um of
+small wire buffers (BUFx3 and BUFx5, 170 to 240 ps of slew at their
+inputs) and the slice's own hold buffers behind its pin, and
+``prim_data[14]`` to ``u_prim.held_data[14]`` (-2.7 ps). The top's
+sign-off times the first two only to the slice view's setup arc at the
+pin, and the ECO repairs on the same view, so neither sees them. Not done:
+a repair of these inputs against flat timing, for example by timing the
+partitions' scan inputs in the ECO with the flat path's own delay behind
+the pin.
+
+``make scan-shift reset-four-state``: every chain of every level passes
+(24 of 24 top chains, 2,043 shift cycles; 4 of 4 setup; 4 of 4 slice), and
+the four-state reset check passes (38 signals known).

@@ -12,7 +12,7 @@ four depth slices (`dtu_slice`) and a thermal and supply-droop sensor macro.
 <img src="runs/dtu_slice_routed.png" alt="Routed depth slice" width="250">
 <img src="runs/dtu_setup_routed.png" alt="Routed setup partition" width="110">
 
-*Routed top level of the eighth pass (235.5 x 541.6 um): the four slices stacked on the east side,
+*Routed top level of the ninth pass (235.5 x 541.6 um): the four slices stacked on the east side,
 the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
@@ -22,18 +22,20 @@ section 1), with three changes that each have a failing report or test as
 their reason: the resolve egress queue, the sensor capture one cycle before
 ack, and `ahb_hresp` forced OKAY in reset. `dtu_setup` and `dtu_slice` give
 SIGNOFF PASS (rebuilt in the seventh pass, `runs/seventh_pass.rst`). In the
-eighth pass (`runs/eighth_pass.rst`, scripts of commit ecd7e69) the top's
-ECO rounds were built again on the seventh pass's routed top: the register
-tree's west branch, whose nets detour round the setup partition, hangs one
-level nearer the root, hold is repaired on the partitions' shortest output
-arcs, and wire buffers moved off a partition go to its north or south end.
-`dtu_top` now passes port register skew (42.6 ps at SS against 45.5 ps),
-register setup (+10.5 ps) and hold (+11.1 ps), and reads SIGNOFF OPEN with
-two classes open: output setup (-35.1 ps at SS at 2 of 294 outputs, the
-scan outputs of slice 2 whose pins lie on the south edge below slice 0) and
-slew (3 pins on those outputs' nets, worst 0.379 ns). Rows of the table
-that this pass did not measure are an earlier pass's. Every open item is
-listed in `signoff/pending`.
+ninth pass (`runs/ninth_pass.rst`, commit 2bc35fc) the top was rebuilt from
+its floorplan with the slices' scan outputs under the east strip, an ECO
+that holds the design to the cells' slew limit at partition pins, moves
+buffers off a partition at the edge whose pins they serve, and, in a third
+round, buffers routed detours halfway. The sign-off of `dtu_top` on that
+database passes slack (setup +17.0 ps, hold +0.7 ps at SS), electrical,
+clocks (port register skew and clock slew), IR, routing and LVS; its run
+with the pending rows removed is listed in the record with its verdict.
+The project's flat timing, now read with the top's and the partitions'
+parasitics joined at the partition pins, still fails: func setup -32.4 ps
+at SS on three input paths, two of them from `scan_in` on the south edge
+to the first flops of slice 3's chains, which the top's sign-off times
+only to the slice view's setup arc. Release 1.0 is not made. Every open
+item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -50,22 +52,22 @@ typical-only and carry 10% of OCV.
 | Hold, every mode and corner, dtu_setup | met | +9.2 ps (FF) | sign-off of dtu_setup, seventh pass rebuild |
 | Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS) | sign-off of dtu_slice, seventh pass rebuild (same as the fourth pass) |
 | Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, seventh pass rebuild |
-| Setup, dtu_top | met | registers +10.5 ps (func SS); **output -35.1 ps** func SS at 2 of 294 outputs (`scan_out[13]` from slice 2, across slice 0 to its pin on the south edge) | sign-off of dtu_top, eighth pass (`runs/eighth_pass.rst`, section 5) |
-| Hold, dtu_top | met | +11.1 ps (worst corner) | sign-off of dtu_top, eighth pass |
-| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 42.6 ps SS, 39.0 ps TT, 37.9 ps FF (none of 760 registers over) | sign-off of dtu_top, eighth pass |
-| Slew, dtu_top | at most 0.32 ns | **3 pins** over at SS, TT and FF, worst 0.379 ns (`output7874/A`, a scan output buffer on the south edge) | sign-off of dtu_top, eighth pass |
-| Flat timing of the hierarchy | met | setup +10.5 ps (func SS); **hold -14.8 ps** (func FF, 5 endpoints of the slice 1 result bus to the merge branch; func SS -0.3 ps); shift mode met | `make checks`, eighth pass (`runs/eighth_pass.rst`, section 7) |
+| Setup, dtu_top | met | +17.0 ps (func SS); shift +250.1 ps | sign-off of dtu_top, ninth pass (`runs/ninth_pass.rst`, section 8; commit 2bc35fc) |
+| Hold, dtu_top | met | +0.7 ps (SS), +6.3 ps (TT), +4.0 ps (FF) | sign-off of dtu_top, ninth pass |
+| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | met at SS, TT and FF (none of 760 registers over); the second ECO round read 54.0 ps at SS | sign-off of dtu_top, ninth pass |
+| Slew, dtu_top | at most 0.32 ns | met, worst 0.281 ns (`wire7776/A`, SS); clock slew met (at most 60 ps at TT) | sign-off of dtu_top, ninth pass |
+| Flat timing of the hierarchy | met | **setup -32.4 ps** (func SS, 3 endpoints: `scan_in[19]` and `scan_in[16]` to slice 3, `prim_data[14]`); hold +0.7 ps; no pin over its slew limit; shift mode met | `make checks`, ninth pass, networks joined at partition pins (`runs/ninth_pass.rst`, section 8) |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, fourth pass |
-| DRC and LVS, top | clean | DRC pass; LVS pass; routing check passes, ECO routes 0 faults | sign-off of dtu_top, eighth pass |
+| DRC and LVS, top | clean | DRC pass; LVS pass; routing check passes, ECO routes 0 faults | sign-off of dtu_top, ninth pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
-| SLVT share of cells per level | at most 32% | highest 18.04% (slice; top 16.91%) | `make checks` (vt-share), eighth pass |
+| SLVT share of cells per level | at most 32% | highest 18.04% (slice) | `make checks` (vt-share), ninth pass |
 | Standard-cell idle power over full load | at most 15% | 11.83% (12.52 mW idle over 105.82 mW workload, standard cells at TT) | `make checks` (idle-power), eighth pass |
-| Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, eighth pass |
-| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), eighth pass |
-| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), eighth pass |
+| Static IR drop, top | at most 1.5% | IR check passed | sign-off of dtu_top, ninth pass |
+| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), ninth pass |
+| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), ninth pass |
 | Sensor code to req skew at the synchronizer | at most 200 ps | 144.0 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), eighth pass |
-| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, routed netlists of the eighth pass | `make scan-shift` |
-| No unknown control output after reset | none | 7 of 7 top outputs known from cycle 8 | `make reset-four-state`, eighth pass |
+| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, routed netlists of the ninth pass | `make scan-shift` |
+| No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, ninth pass |
 | Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
 | Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, seventh pass (partitions) and eighth pass (top) |
@@ -80,13 +82,10 @@ level's first estimate, and the size check passes at every level.
 ## Release
 
 Release 1.0 is not made: `signoff run --release` needs every level to pass
-with nothing open, and `dtu_top` still reads SIGNOFF OPEN (slack and
-electrical: the two scan outputs across slice 0 and their three slew pins;
-see the status above and `signoff/pending`), with flat timing failing on
-hold at the slice 1 result bus (-14.8 ps at FF). `signoff run --release`
-was not run. The latest files are those of the eighth pass (scripts of
-commit ecd7e69; records in `runs/eighth_pass.rst`); `make handoff` collected
-their views (29 files with their manifest).
+with nothing open, and the project's flat timing still fails (func setup
+-32.4 ps at SS; see the status above and `signoff/pending`). `signoff run
+--release` was not run. The latest files are those of the ninth pass
+(commit 2bc35fc; records in `runs/ninth_pass.rst`).
 
 ## Build and test
 
@@ -117,12 +116,13 @@ specification's 2.5% per rail. It reads the sign-off voltage files of every
 level and adds the worst drop inside each partition to the top's drop at that
 partition's supply pins. The top's own cells are held to the same limit, and
 the drop at the sensor's supply pins is listed beside them and judged by
-`make sensor-ir`. On the eighth pass's sign-off files the check passes with
+`make sensor-ir`. On the ninth pass's sign-off files the check passes with
 1.76% at `u_slice0` on VSS.
 
-`bash .ci/run` from a clean clone (commit 13e4147), with an empty HOME and its
-default cores, passed all 21 steps in 12.9 minutes (772 s) on the 15 cores,
-beside the top's sign-off run of the eighth pass (13 cores). On commit
+`bash .ci/run` from a clean clone (commit 0240361), with an empty HOME and its
+default cores, passed all 21 steps in 10.9 minutes (654 s) on the 15 cores,
+beside the top's ECO run of the ninth pass (10 threads). On commit 13e4147
+it took 12.9 minutes (772 s) beside the top's sign-off run. On commit
 d5b9195 it took 8.0 minutes (479 s) beside the idle-power check. Earlier: 10.1 minutes on
 commit 8e65943, and 13.6 minutes on commit 36600eb held to 7 cores
 (`taskset`). Each flow stage is redone only when the content of its
