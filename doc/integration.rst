@@ -27,7 +27,7 @@ Specification. The block is not signed off (section 11).
 2  Outline and Layers
 ----------------------
 
-The routed top of the eighth pass has a die of 235.494 x 541.620 um
+The routed top of the ninth pass has a die of 235.494 x 541.620 um
 (127,548 um2), read from the DIEAREA of its routed DEF, with the core inset
 by 1.08 um on every side. Its hard instances sit as listed below, all in R0,
 with the origin at the south-west corner of the die.
@@ -119,21 +119,19 @@ reference of every port delay, and gives the clock no source latency. The
 chip should therefore clock the registers that face the block at the same
 latency from its clock source as the block's own mean arrival from its
 clock pin, since any difference comes out of one side of each port budget.
-The sign-off of the finished top of the eighth pass, on its extracted
-parasitics, gave the mean ``clk`` arrivals below; the ``hclk`` figures are
-those of the fourth pass's sign-off, whose ``hclk`` tree was built the same
-way.
+The sign-off of the finished top of the ninth pass, on its extracted
+parasitics, gave the mean arrivals below.
 
 ======  ========  =========
 Corner  ``clk``   ``hclk``
 ======  ========  =========
-SS      591.9 ps  265.4 ps
-TT      447.1 ps  202.1 ps
-FF      365.8 ps  166.4 ps
+SS      571.9 ps  258.6 ps
+TT      434.1 ps  196.8 ps
+FF      356.8 ps  161.6 ps
 ======  ========  =========
 
 Every port register must lie within 5% of the period of the mean. The
-sign-off of the eighth pass reads 42.6 ps at SS, 39.0 ps at TT and 37.9 ps
+sign-off of the ninth pass reads 43.2 ps at SS, 29.7 ps at TT and 23.2 ps
 at FF, none of the 760 registers over 45.5 ps.
 
 Inside the block, each partition's clock pin has clock buffers that bring
@@ -257,7 +255,7 @@ x = 5.08 + 50i um and y = 29.28 + 50j um, with i from 0 to 4 and j from 0
 to 10. The points follow the floorplan and are written again when the outline
 moves.
 
-The sign-off of ``dtu_top`` in the eighth pass gave 144.6 mW on the
+The sign-off of ``dtu_top`` in the ninth pass gave 144.6 mW on the
 workload run at TT, or about 207 mA at 0.70 V. Of the fourth pass's
 144.9 mW, 128.4 mW was in the partitions, memories and sensor. The memories are counted at fixed powers of 3 mW
 for each ``fakeram_256x128``, 1 mW for each ``fakeram7_128x64`` and 0.2 mW
@@ -274,7 +272,7 @@ Level                        Limit  Measured                          Run
 ===========================  =====  ================================  ====================================
 Inside ``dtu_setup``         1.0%   0.26% (1.79 mV)                   sign-off of dtu_setup, fourth pass
 Inside ``dtu_slice``         1.0%   0.41% (2.87 mV)                   sign-off of dtu_slice, fourth pass
-Top grid                     1.5%   1.36% (9.53 mV)                   sign-off of dtu_top, eighth pass
+Top grid                     1.5%   1.36% (9.53 mV)                   sign-off of dtu_top, ninth pass
                                     (9.46 mV)
 At the sensor's supply pins  1.0%   0.44%, worst rail                 ``make sensor-ir``, third pass
 ===========================  =====  ================================  ====================================

@@ -274,8 +274,13 @@ pass still in place):
                hold  +0.7 ps SS, +6.3 ps TT, +4.0 ps FF
    electrical  13 of 14 items passed, the one failure as above; worst slew
                0.281 ns at wire7776/A (SS)
-   clocks      16 of 16 items passed (port register skew, clock slew)
-   ir, routing, lvs, and every other group up to DRC: pass
+   clocks      16 of 16 items passed: port register skew 43.2 ps SS, 29.7 ps TT,
+               23.2 ps FF (at most 45.5, none of 760 over); clock slew 28.1 ps TT
+   ir          1.36% (9.5 mV); power 144.6 mW
+   routing, lvs, drc (0 violations) and every other group: pass
+   SIGNOFF FAIL dtu_top (not signed off): 27 passed; failed: slack, electrical
+     (each only for its stale pending row); not applicable: frozen, antenna,
+     rebuilt, faults, record
 
 The two pending rows were then removed, and a second run on the same
 database (``--out build/signoff-final/dtu_top -j 8 --record``) passed
@@ -295,6 +300,7 @@ slack (39 of 39) and electrical (13 of 13).
    sensor-ir  worst rail drop at u_sensor 0.443%, limit 1%: PASS
    flat-ir    worst drop 1.762% on VSS at u_slice0, limit 2.5%: PASS
    flat-timing  FAIL (setup)
+   sensor-skew  worst skew 112.9 ps over SS, TT, FF, limit 200 ps: PASS
 
 Flat setup misses at three endpoints, all input paths into a partition or
 an anchored port register: ``scan_in[19]`` to

@@ -54,23 +54,23 @@ typical-only and carry 10% of OCV.
 | Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, seventh pass rebuild |
 | Setup, dtu_top | met | +17.0 ps (func SS); shift +250.1 ps | sign-off of dtu_top, ninth pass (`runs/ninth_pass.rst`, section 8; commit 2bc35fc) |
 | Hold, dtu_top | met | +0.7 ps (SS), +6.3 ps (TT), +4.0 ps (FF) | sign-off of dtu_top, ninth pass |
-| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | met at SS, TT and FF (none of 760 registers over); the second ECO round read 54.0 ps at SS | sign-off of dtu_top, ninth pass |
-| Slew, dtu_top | at most 0.32 ns | met, worst 0.281 ns (`wire7776/A`, SS); clock slew met (at most 60 ps at TT) | sign-off of dtu_top, ninth pass |
+| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 43.2 ps SS, 29.7 ps TT, 23.2 ps FF (none of 760 registers over); the second ECO round read 54.0 ps at SS | sign-off of dtu_top, ninth pass |
+| Slew, dtu_top | at most 0.32 ns | met, worst 0.281 ns (`wire7776/A`, SS); clock slew 28.1 ps at TT (at most 60 ps) | sign-off of dtu_top, ninth pass |
 | Flat timing of the hierarchy | met | **setup -32.4 ps** (func SS, 3 endpoints: `scan_in[19]` and `scan_in[16]` to slice 3, `prim_data[14]`); hold +0.7 ps; no pin over its slew limit; shift mode met | `make checks`, ninth pass, networks joined at partition pins (`runs/ninth_pass.rst`, section 8) |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, fourth pass |
 | DRC and LVS, top | clean | DRC pass; LVS pass; routing check passes, ECO routes 0 faults | sign-off of dtu_top, ninth pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
 | SLVT share of cells per level | at most 32% | highest 18.04% (slice) | `make checks` (vt-share), ninth pass |
 | Standard-cell idle power over full load | at most 15% | 11.83% (12.52 mW idle over 105.82 mW workload, standard cells at TT) | `make checks` (idle-power), eighth pass |
-| Static IR drop, top | at most 1.5% | IR check passed | sign-off of dtu_top, ninth pass |
+| Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, ninth pass |
 | Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), ninth pass |
 | IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), ninth pass |
-| Sensor code to req skew at the synchronizer | at most 200 ps | 144.0 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), eighth pass |
+| Sensor code to req skew at the synchronizer | at most 200 ps | 112.9 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), ninth pass |
 | Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, routed netlists of the ninth pass | `make scan-shift` |
 | No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, ninth pass |
 | Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, seventh pass (partitions) and eighth pass (top) |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, seventh pass (partitions) and ninth pass (top) |
 
 The levels came out much larger than planned. Synthesis gives 40,055 cells per
 slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
