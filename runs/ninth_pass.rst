@@ -301,6 +301,8 @@ slack (39 of 39) and electrical (13 of 13).
    flat-ir    worst drop 1.762% on VSS at u_slice0, limit 2.5%: PASS
    flat-timing  FAIL (setup)
    sensor-skew  worst skew 112.9 ps over SS, TT, FF, limit 200 ps: PASS
+   idle-power   idle 12.47 mW over workload 113.46 mW is 10.99%, limit 15%: PASS
+   checks: 5 of 6 passed
 
 Flat setup misses at three endpoints, all input paths into a partition or
 an anchored port register: ``scan_in[19]`` to
@@ -319,3 +321,6 @@ the pin.
 ``make scan-shift reset-four-state``: every chain of every level passes
 (24 of 24 top chains, 2,043 shift cycles; 4 of 4 setup; 4 of 4 slice), and
 the four-state reset check passes (38 signals known).
+
+``make handoff HANDOFF_THREADS=4`` collected the views of these files (29
+files with their manifest).

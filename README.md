@@ -61,7 +61,7 @@ typical-only and carry 10% of OCV.
 | DRC and LVS, top | clean | DRC pass; LVS pass; routing check passes, ECO routes 0 faults | sign-off of dtu_top, ninth pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
 | SLVT share of cells per level | at most 32% | highest 18.04% (slice) | `make checks` (vt-share), ninth pass |
-| Standard-cell idle power over full load | at most 15% | 11.83% (12.52 mW idle over 105.82 mW workload, standard cells at TT) | `make checks` (idle-power), eighth pass |
+| Standard-cell idle power over full load | at most 15% | 10.99% (12.47 mW idle over 113.46 mW workload, standard cells at TT) | `make checks` (idle-power), ninth pass |
 | Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, ninth pass |
 | Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), ninth pass |
 | IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), ninth pass |
