@@ -398,9 +398,8 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is not signed off. The sign-off of ``dtu_top`` in the ninth pass
-passed slack (setup +17.0 ps, hold +0.7 ps at SS), electrical, clocks, IR,
-routing and LVS. ``dtu_setup`` and ``dtu_slice`` are signed off (SIGNOFF
+The block is not signed off as a whole. ``dtu_top`` gives SIGNOFF PASS in
+the ninth pass (setup +17.0 ps, hold +0.7 ps at SS). ``dtu_setup`` and ``dtu_slice`` are signed off (SIGNOFF
 PASS, rebuilt in the seventh pass with the fourth pass's figures). The
 open item is listed below, with the run that measured it.
 

@@ -82,7 +82,7 @@ routing.
    dtu_top, 37, ECO first round (buffers piled at partition corners; stopped), "36,639", , , , , 243, 233.3 x 539.5, `ninth pass`_
    dtu_top, 38, ECO two rounds (buffers out at the partition edge; flow report), "36,639", -7.6, -7.6, +8.8 (FF), 0, 0, 233.3 x 539.5, `ninth pass`_
    dtu_top, 39, sign-off (two ECO rounds), "36,639", -7.6, -7.6, +8.7, 0, 0, 233.3 x 539.5, `ninth pass`_
-   dtu_top, 40, sign-off (third ECO round), "36,639", +17.0, 0.0, +0.7, 0, 0, 233.3 x 539.5, `ninth pass`_
+   dtu_top, 40, sign-off (third ECO round; SIGNOFF PASS), "36,639", +17.0, 0.0, +0.7, 0, 0, 233.3 x 539.5, `ninth pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice

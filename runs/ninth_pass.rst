@@ -283,8 +283,13 @@ pass still in place):
      rebuilt, faults, record
 
 The two pending rows were then removed, and a second run on the same
-database (``--out build/signoff-final/dtu_top -j 8 --record``) passed
-slack (39 of 39) and electrical (13 of 13).
+database (``--out build/signoff-final/dtu_top -j 8 --record``, 50 minutes
+beside the project checks) ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+     faults, record
 
 ``make checks CHECKS_THREADS=6`` on the first run's files:
 

@@ -26,11 +26,10 @@ ninth pass (`runs/ninth_pass.rst`, commit 2bc35fc) the top was rebuilt from
 its floorplan with the slices' scan outputs under the east strip, an ECO
 that holds the design to the cells' slew limit at partition pins, moves
 buffers off a partition at the edge whose pins they serve, and, in a third
-round, buffers routed detours halfway. The sign-off of `dtu_top` on that
-database passes slack (setup +17.0 ps, hold +0.7 ps at SS), electrical,
-clocks (port register skew and clock slew), IR, routing and LVS; its run
-with the pending rows removed is listed in the record with its verdict.
-The project's flat timing, now read with the top's and the partitions'
+round, buffers routed detours halfway. `dtu_top` now gives SIGNOFF PASS
+on that database (29 groups passed; setup +17.0 ps, hold +0.7 ps at SS,
+port register skew 43.2 ps, DRC 0), so every level passes its sign-off.
+The block is still not signed off as a whole: the project's flat timing, now read with the top's and the partitions'
 parasitics joined at the partition pins, still fails: func setup -32.4 ps
 at SS on three input paths, two of them from `scan_in` on the south edge
 to the first flops of slice 3's chains, which the top's sign-off times
@@ -83,7 +82,8 @@ level's first estimate, and the size check passes at every level.
 
 Release 1.0 is not made: `signoff run --release` needs every level to pass
 with nothing open, and the project's flat timing still fails (func setup
--32.4 ps at SS; see the status above and `signoff/pending`). `signoff run
+-32.4 ps at SS; see the status above and `signoff/pending`), so the release
+run was not made. `signoff run
 --release` was not run. The latest files are those of the ninth pass
 (commit 2bc35fc; records in `runs/ninth_pass.rst`).
 
