@@ -13,7 +13,7 @@ CHECK_KIT       := $(FLOW_HOME)/platforms/asap7
 
 # Modes, corners and the sensor instance, narrowed while working
 CHECK_MODES          ?= func shift
-CHECK_TIMING_CORNERS ?= SS FF
+CHECK_TIMING_CORNERS ?= SS TT FF
 CHECK_SKEW_CORNERS   ?= SS TT FF
 CHECK_SENSOR         ?= u_sensor
 

@@ -183,9 +183,9 @@ drt_inputs    = $(ROUTE_DIR)/$(1)/grt.odb $(LOAD_SCRIPTS) scripts/detail_route.t
 eco_inputs    = $(ROUTE_DIR)/$(1)/route.odb $(ROUTE_SCRIPTS) scripts/extract.tcl scripts/eco.tcl $(wildcard scripts/$(1)_eco.tcl) \
                 $(if $(filter dtu_top,$(1)),scripts/port_registers.tcl $(BOUNDARY_ARCS)) \
                 scripts/grid_vias.tcl $(ROUTE_DIR)/$(1)/eco.settings
-# The top finishes from its last ECO round (eco3.odb, below), the
+# The top finishes from its last ECO round (eco4.odb, below), the
 # partitions from their ECO.
-finish_in     = $(ROUTE_DIR)/$(1)/$(if $(filter dtu_top,$(1)),eco3,eco).odb
+finish_in     = $(ROUTE_DIR)/$(1)/$(if $(filter dtu_top,$(1)),eco4,eco).odb
 finish_inputs = $(call finish_in,$(1)) $(ROUTE_SCRIPTS) scripts/finish.tcl
 gds_inputs    = $(ROUTE_DIR)/$(1)/final.def $(GDS_$(1)) $(LEFS_$(1))
 boundary_inputs = $(ROUTE_DIR)/$(1)/final.odb $(ROUTE_DIR)/$(1)/final.spef $(LOAD_SCRIPTS) \
@@ -314,19 +314,26 @@ TOP_ECO2_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_DESIGN="-slew_margin 20 -cap_marg
   ECO_BOUNDARY_ARCS="$(BOUNDARY_ARCS)" ECO_BOUNDARY_HOLD=30 \
   DRT_ARGS="-droute_end_iter 8"
 
-$(ROUTE_DIR)/dtu_top/eco2.hash: $(ROUTE_DIR)/dtu_top/eco.odb FORCE
-	$(call write_settings,$(ROUTE_DIR)/dtu_top/eco2.settings,$(TOP_ECO2_SETTINGS))
-	$(call write_hash,$(call eco_inputs,dtu_top) scripts/eco2.tcl $(ROUTE_DIR)/dtu_top/eco.odb $(ROUTE_DIR)/dtu_top/eco2.settings)
+# One later ECO round of the top: round N (1) on the database of the
+# round before (2), with its own scripts (3), settings (TOP_ECO<N>_SETTINGS),
+# stage folder and extraction.
+define top_eco_round
+$(ROUTE_DIR)/dtu_top/eco$(1).hash: $(ROUTE_DIR)/dtu_top/$(2).odb FORCE
+	$$(call write_settings,$(ROUTE_DIR)/dtu_top/eco$(1).settings,$$(TOP_ECO$(1)_SETTINGS))
+	$$(call write_hash,$$(call eco_inputs,dtu_top) $(3) $(ROUTE_DIR)/dtu_top/$(2).odb $(ROUTE_DIR)/dtu_top/eco$(1).settings)
 
-$(ROUTE_DIR)/dtu_top/eco2.odb: $(ROUTE_DIR)/dtu_top/eco2.hash
-	@mkdir -p $(ROUTE_DIR)/dtu_top/eco2
-	$(call route_stage,dtu_top,extract,$(ROUTE_DIR)/dtu_top/eco.odb,SS,SPEF_OUT=$(ROUTE_DIR)/dtu_top/eco2_in.spef)
-	@cp $(ROUTE_DIR)/dtu_top/logs/extract.log $(ROUTE_DIR)/dtu_top/logs/eco2_extract.log
-	$(call route_stage,dtu_top,eco2,$(ROUTE_DIR)/dtu_top/eco.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/dtu_top/eco2_in.spef STAGE_DIR=$(ROUTE_DIR)/dtu_top/eco2 $(TOP_ECO2_SETTINGS))
-	@mv $(ROUTE_DIR)/dtu_top/eco2/eco.odb $@
+$(ROUTE_DIR)/dtu_top/eco$(1).odb: $(ROUTE_DIR)/dtu_top/eco$(1).hash
+	@mkdir -p $(ROUTE_DIR)/dtu_top/eco$(1)
+	$$(call route_stage,dtu_top,extract,$(ROUTE_DIR)/dtu_top/$(2).odb,SS,SPEF_OUT=$(ROUTE_DIR)/dtu_top/eco$(1)_in.spef)
+	@cp $(ROUTE_DIR)/dtu_top/logs/extract.log $(ROUTE_DIR)/dtu_top/logs/eco$(1)_extract.log
+	$$(call route_stage,dtu_top,eco$(1),$(ROUTE_DIR)/dtu_top/$(2).odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/dtu_top/eco$(1)_in.spef STAGE_DIR=$(ROUTE_DIR)/dtu_top/eco$(1) $$(TOP_ECO$(1)_SETTINGS))
+	@mv $(ROUTE_DIR)/dtu_top/eco$(1)/eco.odb $$@
 
-.PHONY: dtu_top-eco2
-dtu_top-eco2: $(ROUTE_DIR)/dtu_top/eco2.odb
+.PHONY: dtu_top-eco$(1)
+dtu_top-eco$(1): $(ROUTE_DIR)/dtu_top/eco$(1).odb
+endef
+
+$(eval $(call top_eco_round,2,eco,scripts/eco2.tcl))
 
 # The second round of the ninth pass left one setup miss (-7.6 ps at SS,
 # u_prim.pending to u_prim.ready_q, over three small wire buffers, one of
@@ -347,19 +354,27 @@ TOP_ECO3_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_DETOUR_SLEW=300 ECO_DETOUR_CELL=B
   ECO_BOUNDARY_ARCS="$(BOUNDARY_ARCS)" ECO_BOUNDARY_HOLD=30 \
   DRT_ARGS="-droute_end_iter 8"
 
-$(ROUTE_DIR)/dtu_top/eco3.hash: $(ROUTE_DIR)/dtu_top/eco2.odb FORCE
-	$(call write_settings,$(ROUTE_DIR)/dtu_top/eco3.settings,$(TOP_ECO3_SETTINGS))
-	$(call write_hash,$(call eco_inputs,dtu_top) scripts/eco3.tcl scripts/dtu_top_eco3.tcl $(ROUTE_DIR)/dtu_top/eco2.odb $(ROUTE_DIR)/dtu_top/eco3.settings)
+$(eval $(call top_eco_round,3,eco2,scripts/eco3.tcl scripts/dtu_top_eco3.tcl))
 
-$(ROUTE_DIR)/dtu_top/eco3.odb: $(ROUTE_DIR)/dtu_top/eco3.hash
-	@mkdir -p $(ROUTE_DIR)/dtu_top/eco3
-	$(call route_stage,dtu_top,extract,$(ROUTE_DIR)/dtu_top/eco2.odb,SS,SPEF_OUT=$(ROUTE_DIR)/dtu_top/eco3_in.spef)
-	@cp $(ROUTE_DIR)/dtu_top/logs/extract.log $(ROUTE_DIR)/dtu_top/logs/eco3_extract.log
-	$(call route_stage,dtu_top,eco3,$(ROUTE_DIR)/dtu_top/eco2.odb,$(REPAIR_CORNERS),SPEF=$(ROUTE_DIR)/dtu_top/eco3_in.spef STAGE_DIR=$(ROUTE_DIR)/dtu_top/eco3 $(TOP_ECO3_SETTINGS))
-	@mv $(ROUTE_DIR)/dtu_top/eco3/eco.odb $@
+# Flat timing of the ninth pass, with the networks joined at the partition
+# pins, missed func setup at SS at three endpoints that the top's sign-off
+# read met: scan_in[19] and scan_in[16] to slice 3's chain heads (-32.4,
+# -24.2 ps), reaching the slice pins with 143 to 150 ps of slew that the
+# views' scalar setup values do not see, and prim_data[14] to u_prim
+# (-2.7 ps against +17.0 ps at the top), since flat timing counts the input
+# budgets from the mean over every register, 16.9 ps later at SS. A fourth
+# round, on the third round's extraction, sizes the buffers in front of
+# slow partition inputs (scripts/dtu_top_eco4.tcl), repairs setup to a
+# 25 ps margin and hold by sizing only (ECO_TRIGGER: the top has no miss,
+# so the repair runs wherever the slack is under 30 ps), leaves the clock tree as the third
+# round left it, and routes only the nets that it touched.
+TOP_ECO4_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_TRIGGER=30 ECO_PIN_SLACK=70 ECO_PIN_SLEW=100 ECO_PIN_CELL=BUFx12f_ASAP7_75t_SL \
+  ECO_REPAIR="-setup -hold -setup_margin 25 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
+  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 \
+  ECO_BOUNDARY_ARCS="$(BOUNDARY_ARCS)" ECO_BOUNDARY_HOLD=30 \
+  DRT_ARGS="-droute_end_iter 8"
 
-.PHONY: dtu_top-eco3
-dtu_top-eco3: $(ROUTE_DIR)/dtu_top/eco3.odb
+$(eval $(call top_eco_round,4,eco3,scripts/eco4.tcl scripts/dtu_top_eco4.tcl))
 
 # ============================================================================
 # Top clock tree report

@@ -1,0 +1,95 @@
+# ============================================================================
+# dtu_top_eco4.tcl  -  the fourth round's own edit: strong buffers in front
+#                      of slow partition inputs
+# ============================================================================
+# Sourced by eco4.tcl once eco.tcl has opened its incremental global route,
+# ahead of the top's own edits (dtu_top_eco.tcl) and the repair.
+#
+# A partition's timing view holds one scalar setup value a pin, written at
+# an ideal input slew. Flat timing of the ninth pass, on the joined
+# networks, read func setup at SS of -32.4 ps from scan_in[19] to the first
+# register of a slice 3 chain and -24.2 ps from scan_in[16], where the top's
+# sign-off read +30.9 and +41.8 ps at the slice pins. Each comes up the
+# west column over about 450 um of BUFx3 to BUFx6f wire buffers and reaches
+# the slice pin with 143 to 150 ps of slew, which makes the slice's first
+# buffer about 45 ps slower than the view allows; the rest of the gap is
+# flat timing's mean arrival over every register (588.8 ps at SS, against
+# the top's 571.9 ps), from which the input budgets count. In flat timing
+# with every buffer of the two chains swapped for BUFx12f, the two paths
+# read +9.9 and +12.9 ps.
+#
+# ECO_PIN_SLACK (ps), ECO_PIN_SLEW (ps), ECO_PIN_CELL: for each input pin of
+# a partition whose setup slack, at the loaded corners on the extracted
+# parasitics, is under ECO_PIN_SLACK and whose slew is over ECO_PIN_SLEW,
+# every top buffer on the worst setup path to that pin becomes
+# ECO_PIN_CELL, except hold buffers (hold*, eco*_hold_*), which the hold
+# repair placed there. On the third round's database, 70 ps and 100 ps
+# select those two pins and no other (every other partition input with
+# less than 90 ps of slack has less than 60 ps of slew).
+if {[info exists ::env(ECO_PIN_SLACK)]} {
+  set pin_master [[ord::get_db] findMaster $::env(ECO_PIN_CELL)]
+  if {$pin_master eq "NULL"} {
+    error "eco: no cell $::env(ECO_PIN_CELL)"
+  }
+  set slow_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term getIoType] ne "INPUT" || [$term getNet] eq "NULL" || [[$term getNet] isSpecial]} {
+        continue
+      }
+      set pin [sta::find_pin [$term getName]]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || $slack >= $::env(ECO_PIN_SLACK)} {
+        continue
+      }
+      set slew 0.0
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value]} {
+          set slew [expr {max($slew, $value)}]
+        }
+      }
+      if {$slew > $::env(ECO_PIN_SLEW)} {
+        lappend slow_pins [list [$term getName] $slack $slew]
+      }
+    }
+  }
+  set sized 0
+  foreach entry $slow_pins {
+    lassign $entry name slack slew
+    # The path's cells are read out before any other query, which would
+    # free the path.
+    set path [lindex [find_timing_paths -to [get_pins $name] -path_delay max] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] eq "output"} {
+        lappend cells [get_full_name [get_cells -of_objects $point_pin]]
+      }
+    }
+    set swapped {}
+    foreach cell $cells {
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL" || [$inst isBlock] || [string match */* $cell]
+          || [string match hold* $cell] || [string match eco*_hold_* $cell]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {![string match BUF* [$master getName]] || [$master getName] eq [$pin_master getName]} {
+        continue
+      }
+      lappend swapped "$cell [$master getName]"
+      $inst swapMaster $pin_master
+      incr sized
+    }
+    puts [format "eco: %s (setup %.1f ps, slew %.1f ps): %s become %s" $name $slack $slew \
+      [join $swapped ", "] [$pin_master getName]]
+  }
+  puts "eco: [llength $slow_pins] slow partition inputs, $sized buffers sized up"
+}
