@@ -151,9 +151,11 @@ ci-stream:
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
 	$(MAKE) --no-print-directory checks scan-shift reset-four-state
 
+# SIGNOFF_FLAGS=--release applies the release bars, where nothing may be
+# open.
 define signoff_rules
 signoff-$(1): all
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 

@@ -130,6 +130,15 @@ TT      434.1 ps  196.8 ps
 FF      356.8 ps  161.6 ps
 ======  ========  =========
 
+The mean depends on which registers are counted. A session that times the
+top with the partitions' views counts the top's registers and each
+partition's clock pin; one that times the flat hierarchy counts every
+register of the block, most of them inside the slices, and on the ninth
+pass's files its mean at SS was 588.8 ps, 16.9 ps later than the top's.
+Input budgets then come that much later and output budgets that much
+earlier. The top's ECO repairs input paths to 25 ps of setup slack so
+that flat timing meets them too (tenth pass).
+
 Every port register must lie within 5% of the period of the mean. The
 sign-off of the ninth pass reads 43.2 ps at SS, 29.7 ps at TT and 23.2 ps
 at FF, none of the 760 registers over 45.5 ps.
@@ -424,6 +433,15 @@ The known limitations beyond these items are as follows.
   counts the pins over their cell's limit behind each partition pin (none
   on the ninth pass's files). An integrator that times the block from the
   views must hold the slew at partition inputs to 320 ps itself.
+* The partitions' Liberty views hold one scalar setup and hold value a
+  pin, written at an ideal input slew. A slow input edge makes the
+  partition's first cell slower than the view allows: on the ninth pass
+  two scan inputs of slice 3, reaching the pin with 143 and 150 ps of
+  slew, read +30.9 and +41.8 ps of setup at the top and -32.4 and
+  -24.2 ps flat. The top's fourth ECO round sizes the buffers in front of
+  such pins (under 70 ps of slack and over 100 ps of slew) to BUFx12f;
+  flat timing judges the rest. An integrator that times the block from
+  the views should keep that much margin at slow partition inputs.
 * The DRC of the top covers a sample of the die's 1,320 windows.
 * Scan shift passed every chain of every level on the ninth pass's routed
   netlists, and the four-state reset simulation passed on the RTL.
