@@ -152,9 +152,12 @@ signoff: $(foreach level,$(LEVELS),signoff-$(level))
 	$(MAKE) --no-print-directory checks scan-shift reset-four-state
 
 # SIGNOFF_FLAGS=--release applies the release bars, where nothing may be
-# open.
+# open. The top's run reads the partitions' runs (their verdict on the same
+# GDS, and their power), so it starts once they have ended: run side by
+# side (make -j3, tenth pass), the top's found the partitions' folders
+# emptied and failed levels and record (power 16.5 mW for 144.6 mW).
 define signoff_rules
-signoff-$(1): all
+signoff-$(1): all $(if $(filter dtu_top,$(1)),signoff-dtu_slice signoff-dtu_setup)
 	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
