@@ -27,7 +27,7 @@ Specification. The block is not signed off (section 11).
 2  Outline and Layers
 ----------------------
 
-The routed top of the ninth pass has a die of 235.494 x 541.620 um
+The routed top of the tenth pass has a die of 235.494 x 541.620 um
 (127,548 um2), read from the DIEAREA of its routed DEF, with the core inset
 by 1.08 um on every side. Its hard instances sit as listed below, all in R0,
 with the origin at the south-west corner of the die.
@@ -119,15 +119,15 @@ reference of every port delay, and gives the clock no source latency. The
 chip should therefore clock the registers that face the block at the same
 latency from its clock source as the block's own mean arrival from its
 clock pin, since any difference comes out of one side of each port budget.
-The sign-off of the finished top of the ninth pass, on its extracted
+The sign-off of the finished top of the tenth pass, on its extracted
 parasitics, gave the mean arrivals below.
 
 ======  ========  =========
 Corner  ``clk``   ``hclk``
 ======  ========  =========
-SS      571.9 ps  258.6 ps
-TT      434.1 ps  196.8 ps
-FF      356.8 ps  161.6 ps
+SS      572.3 ps  258.9 ps
+TT      434.4 ps  197.0 ps
+FF      357.1 ps  161.8 ps
 ======  ========  =========
 
 The mean depends on which registers are counted. A session that times the
@@ -140,7 +140,7 @@ earlier. The top's ECO repairs input paths to 25 ps of setup slack so
 that flat timing meets them too (tenth pass).
 
 Every port register must lie within 5% of the period of the mean. The
-sign-off of the ninth pass reads 43.2 ps at SS, 29.7 ps at TT and 23.2 ps
+sign-off of the tenth pass reads 40.1 ps at SS, 26.9 ps at TT and 23.0 ps
 at FF, none of the 760 registers over 45.5 ps.
 
 Inside the block, each partition's clock pin has clock buffers that bring
@@ -264,7 +264,7 @@ x = 5.08 + 50i um and y = 29.28 + 50j um, with i from 0 to 4 and j from 0
 to 10. The points follow the floorplan and are written again when the outline
 moves.
 
-The sign-off of ``dtu_top`` in the ninth pass gave 144.6 mW on the
+The sign-off of ``dtu_top`` in the tenth pass gave 144.6 mW on the
 workload run at TT, or about 207 mA at 0.70 V. Of the fourth pass's
 144.9 mW, 128.4 mW was in the partitions, memories and sensor. The memories are counted at fixed powers of 3 mW
 for each ``fakeram_256x128``, 1 mW for each ``fakeram7_128x64`` and 0.2 mW
@@ -281,7 +281,7 @@ Level                        Limit  Measured                          Run
 ===========================  =====  ================================  ====================================
 Inside ``dtu_setup``         1.0%   0.26% (1.79 mV)                   sign-off of dtu_setup, fourth pass
 Inside ``dtu_slice``         1.0%   0.41% (2.87 mV)                   sign-off of dtu_slice, fourth pass
-Top grid                     1.5%   1.36% (9.53 mV)                   sign-off of dtu_top, ninth pass
+Top grid                     1.5%   1.36% (9.53 mV)                   sign-off of dtu_top, tenth pass
                                     (9.46 mV)
 At the sensor's supply pins  1.0%   0.44%, worst rail                 ``make sensor-ir``, third pass
 ===========================  =====  ================================  ====================================
@@ -324,9 +324,10 @@ merged by the chip (section 9).
 level and kind, building every level first where needed, and writes a
 manifest. The manifest, ``manifest.tsv`` at the folder's root, lists every
 file with its size in bytes, its SHA-256 and its contents. It fails on a file
-that is missing and on one that is not a hand-off view. On the seventh
-pass's routed files (commit c171749, ``HANDOFF_THREADS=4``) it wrote the
-mode constraints of every level and collected 29 files in 4.5 minutes. The
+that is missing and on one that is not a hand-off view. On the tenth
+pass's routed files (commit 5a1840b) it wrote the mode constraints of every
+level and collected 29 files in 2.9 minutes; on the seventh pass's (commit
+c171749, ``HANDOFF_THREADS=4``), 29 files in 4.5 minutes. The
 layout of the folder is listed below.
 
 =========================  =======================================  ==========================================
@@ -407,21 +408,13 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is not signed off as a whole. ``dtu_top`` gives SIGNOFF PASS in
-the ninth pass (setup +17.0 ps, hold +0.7 ps at SS). ``dtu_setup`` and ``dtu_slice`` are signed off (SIGNOFF
-PASS, rebuilt in the seventh pass with the fourth pass's figures). The
-open item is listed below, with the run that measured it.
+The block is signed off: ``dtu_setup``, ``dtu_slice`` and ``dtu_top`` give
+SIGNOFF PASS with the release bars (tenth pass; the partitions' databases
+are the seventh pass's rebuild), and the project's flat timing, flat IR,
+sensor IR, sensor skew, SLVT share and idle power checks pass on the same
+files. No sign-off item is open.
 
-+---------------------+---------------------------------------------------------+----------------------------------+
-| Item                | Figure                                                  | Run                              |
-+=====================+=========================================================+==================================+
-| Flat timing         | func setup -32.4 ps at SS at 3 endpoints:               | ``make checks``, ninth pass      |
-|                     | ``scan_in[19]`` and ``scan_in[16]`` to the first flops  |                                  |
-|                     | of slice 3's chains, and ``prim_data[14]``; hold met    |                                  |
-|                     | (+0.7 ps), no pin over its slew limit, shift mode met   |                                  |
-+---------------------+---------------------------------------------------------+----------------------------------+
-
-The known limitations beyond these items are as follows.
+The known limitations are as follows.
 
 * The partitions' Liberty views carry one clock-to-output arc a pin, from
   the longest path: at FF the slice's view gave 194.6 ps from its clock pin
@@ -431,7 +424,7 @@ The known limitations beyond these items are as follows.
   the top's sign-off does not judge slew at partition pins. The top's ECO
   holds the design to the cells' limit (320 ps) there, and flat timing
   counts the pins over their cell's limit behind each partition pin (none
-  on the ninth pass's files). An integrator that times the block from the
+  on the tenth pass's files). An integrator that times the block from the
   views must hold the slew at partition inputs to 320 ps itself.
 * The partitions' Liberty views hold one scalar setup and hold value a
   pin, written at an ideal input slew. A slow input edge makes the
@@ -443,7 +436,7 @@ The known limitations beyond these items are as follows.
   flat timing judges the rest. An integrator that times the block from
   the views should keep that much margin at slow partition inputs.
 * The DRC of the top covers a sample of the die's 1,320 windows.
-* Scan shift passed every chain of every level on the ninth pass's routed
+* Scan shift passed every chain of every level on the tenth pass's routed
   netlists, and the four-state reset simulation passed on the RTL.
 * No abstract or timing model of ``dtu_top`` is built. The chip integrates
   the block from its GDS, netlist, SPEF and SDC.
@@ -451,5 +444,4 @@ The known limitations beyond these items are as follows.
   timing for one typical view (section 10).
 * The GDS holds no layout of the memories or the sensor (section 9).
 
-The open items are kept, with these figures, in the project's pending list
-of sign-off items.
+The project's pending list of sign-off items holds no row.

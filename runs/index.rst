@@ -83,6 +83,9 @@ routing.
    dtu_top, 38, ECO two rounds (buffers out at the partition edge; flow report), "36,639", -7.6, -7.6, +8.8 (FF), 0, 0, 233.3 x 539.5, `ninth pass`_
    dtu_top, 39, sign-off (two ECO rounds), "36,639", -7.6, -7.6, +8.7, 0, 0, 233.3 x 539.5, `ninth pass`_
    dtu_top, 40, sign-off (third ECO round; SIGNOFF PASS), "36,639", +17.0, 0.0, +0.7, 0, 0, 233.3 x 539.5, `ninth pass`_
+   dtu_top, 41, ECO fourth round (sized buffers at slow partition inputs; flow report), "36,639", +25.2, 0.0, +10.1 (FF), 0, 0, 233.3 x 539.5, `tenth pass`_
+   dtu_top, 42, sign-off (fourth ECO round; SIGNOFF PASS; flat timing met), "36,639", +24.7, 0.0, +10.1, 0, 0, 233.3 x 539.5, `tenth pass`_
+   dtu_top, 43, "sign-off with the release bars (SIGNOFF PASS at every level, release true)", "36,639", +24.7, 0.0, +10.1, 0, 0, 233.3 x 539.5, `tenth pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -102,6 +105,7 @@ check of run 3 of each partition.
 .. _seventh pass: seventh_pass.rst
 .. _eighth pass: eighth_pass.rst
 .. _ninth pass: ninth_pass.rst
+.. _tenth pass: tenth_pass.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.

@@ -12,29 +12,27 @@ four depth slices (`dtu_slice`) and a thermal and supply-droop sensor macro.
 <img src="runs/dtu_slice_routed.png" alt="Routed depth slice" width="250">
 <img src="runs/dtu_setup_routed.png" alt="Routed setup partition" width="110">
 
-*Routed top level of the ninth pass (235.5 x 541.6 um): the four slices stacked on the east side,
+*Routed top level of the tenth pass (235.5 x 541.6 um): the four slices stacked on the east side,
 the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
-**Status: not signed off.** The RTL is frozen (see the specification,
+**Status: signed off; release 1.0.** The RTL is frozen (see the specification,
 section 1), with three changes that each have a failing report or test as
 their reason: the resolve egress queue, the sensor capture one cycle before
 ack, and `ahb_hresp` forced OKAY in reset. `dtu_setup` and `dtu_slice` give
-SIGNOFF PASS (rebuilt in the seventh pass, `runs/seventh_pass.rst`). In the
-ninth pass (`runs/ninth_pass.rst`, commit 2bc35fc) the top was rebuilt from
-its floorplan with the slices' scan outputs under the east strip, an ECO
-that holds the design to the cells' slew limit at partition pins, moves
-buffers off a partition at the edge whose pins they serve, and, in a third
-round, buffers routed detours halfway. `dtu_top` now gives SIGNOFF PASS
-on that database (29 groups passed; setup +17.0 ps, hold +0.7 ps at SS,
-port register skew 43.2 ps, DRC 0), so every level passes its sign-off.
-The block is still not signed off as a whole: the project's flat timing, now read with the top's and the partitions'
-parasitics joined at the partition pins, still fails: func setup -32.4 ps
-at SS on three input paths, two of them from `scan_in` on the south edge
-to the first flops of slice 3's chains, which the top's sign-off times
-only to the slice view's setup arc. Release 1.0 is not made. Every open
-item is listed in `signoff/pending`.
+SIGNOFF PASS (rebuilt in the seventh pass, `runs/seventh_pass.rst`). The
+top was rebuilt from its floorplan in the ninth pass (`runs/ninth_pass.rst`)
+and taken one ECO round further in the tenth (`runs/tenth_pass.rst`,
+commit 0e4833f): the buffers in front of two slow slice inputs were sized
+up, and setup was repaired to 25 ps at the top, so that the project's flat
+timing, with the top's and the partitions' parasitics joined at the
+partition pins, now meets setup and hold in func and shift mode at SS, TT
+and FF (worst setup +5.5 ps, func SS). `dtu_top` gives SIGNOFF PASS (29
+groups; setup +24.7 ps, hold +10.1 ps, port register skew 40.1 ps at SS,
+DRC 0), and `make checks` passes 6 of 6. `signoff/pending` holds no row.
+Every level gives SIGNOFF PASS with the release bars (section Release).
+What was not run is listed there.
 
 ## Targets and results
 
@@ -51,25 +49,25 @@ typical-only and carry 10% of OCV.
 | Hold, every mode and corner, dtu_setup | met | +9.2 ps (FF) | sign-off of dtu_setup, seventh pass rebuild |
 | Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS) | sign-off of dtu_slice, seventh pass rebuild (same as the fourth pass) |
 | Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, seventh pass rebuild |
-| Setup, dtu_top | met | +17.0 ps (func SS); shift +250.1 ps | sign-off of dtu_top, ninth pass (`runs/ninth_pass.rst`, section 8; commit 2bc35fc) |
-| Hold, dtu_top | met | +0.7 ps (SS), +6.3 ps (TT), +4.0 ps (FF) | sign-off of dtu_top, ninth pass |
-| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 43.2 ps SS, 29.7 ps TT, 23.2 ps FF (none of 760 registers over); the second ECO round read 54.0 ps at SS | sign-off of dtu_top, ninth pass |
-| Slew, dtu_top | at most 0.32 ns | met, worst 0.281 ns (`wire7776/A`, SS); clock slew 28.1 ps at TT (at most 60 ps) | sign-off of dtu_top, ninth pass |
-| Flat timing of the hierarchy | met | **setup -32.4 ps** (func SS, 3 endpoints: `scan_in[19]` and `scan_in[16]` to slice 3, `prim_data[14]`); hold +0.7 ps; no pin over its slew limit; shift mode met | `make checks`, ninth pass, networks joined at partition pins (`runs/ninth_pass.rst`, section 8) |
+| Setup, dtu_top | met | +24.7 ps (func SS), +121.0 ps TT, +162.4 ps FF; shift +250.1 ps | sign-off of dtu_top, tenth pass (`runs/tenth_pass.rst`, section 3; commit 0e4833f) |
+| Hold, dtu_top | met | +11.3 ps (SS), +15.0 ps (TT), +10.1 ps (FF) | sign-off of dtu_top, tenth pass |
+| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 40.1 ps SS, 26.9 ps TT, 23.0 ps FF (none of 760 registers over); hclk 45.0 ps SS (at most 100 ps) | sign-off of dtu_top, tenth pass |
+| Slew, dtu_top | at most 0.32 ns | met, worst 0.281 ns (`wire7776/A`, SS); clock slew 28.1 ps at TT (at most 60 ps) | sign-off of dtu_top, tenth pass |
+| Flat timing of the hierarchy | met | met in func and shift at SS, TT and FF: worst setup +5.5 ps (func SS, `rsv_ready` to `u_resolve.u_egress.read_pointer`), worst hold +5.5 ps (shift FF); no pin over its slew limit; the ninth pass read -32.4 ps | `make checks`, tenth pass, networks joined at partition pins (`runs/tenth_pass.rst`, section 4) |
 | DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, fourth pass |
-| DRC and LVS, top | clean | DRC pass; LVS pass; routing check passes, ECO routes 0 faults | sign-off of dtu_top, ninth pass |
+| DRC and LVS, top | clean | DRC pass (0 violations); LVS pass; routing check passes, the fourth ECO round routed with 0 faults | sign-off of dtu_top, tenth pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
-| SLVT share of cells per level | at most 32% | highest 18.04% (slice) | `make checks` (vt-share), ninth pass |
-| Standard-cell idle power over full load | at most 15% | 10.99% (12.47 mW idle over 113.46 mW workload, standard cells at TT) | `make checks` (idle-power), ninth pass |
-| Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, ninth pass |
-| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), ninth pass |
-| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), ninth pass |
-| Sensor code to req skew at the synchronizer | at most 200 ps | 112.9 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), ninth pass |
-| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, routed netlists of the ninth pass | `make scan-shift` |
-| No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, ninth pass |
+| SLVT share of cells per level | at most 32% | highest 18.04% (slice); top 14.77% | `make checks` (vt-share), tenth pass |
+| Standard-cell idle power over full load | at most 15% | 10.99% (12.47 mW idle over 113.46 mW workload, standard cells at TT) | `make checks` (idle-power), tenth pass |
+| Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, tenth pass |
+| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), tenth pass |
+| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), tenth pass |
+| Sensor code to req skew at the synchronizer | at most 200 ps | 112.9 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), tenth pass |
+| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, routed netlists of the tenth pass | `make scan-shift` |
+| No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, tenth pass |
 | Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
 | Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, seventh pass (partitions) and ninth pass (top) |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, seventh pass (partitions) and tenth pass (top) |
 
 The levels came out much larger than planned. Synthesis gives 40,055 cells per
 slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
@@ -80,12 +78,30 @@ level's first estimate, and the size check passes at every level.
 
 ## Release
 
-Release 1.0 is not made: `signoff run --release` needs every level to pass
-with nothing open, and the project's flat timing still fails (func setup
--32.4 ps at SS; see the status above and `signoff/pending`), so the release
-run was not made. `signoff run
---release` was not run. The latest files are those of the ninth pass
-(commit 2bc35fc; records in `runs/ninth_pass.rst`).
+Release 1.0 is tagged `v1.0`. Its design, constraint and flow files are
+those of commit 697a685, on which the files below were signed off; later
+commits change only the Makefile's sign-off order and the records. Every
+figure is recorded in `runs/tenth_pass.rst`, section 5.
+
+- `make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=5 CHECKS_THREADS=4`
+  on commit 697a685, in the working tree, not a clean checkout: make found
+  every stage of every level current (the partitions' databases are the
+  seventh pass's rebuild, the top's the ninth pass's plus its fourth ECO
+  round), so it rebuilt nothing. With the release bars, `dtu_setup` and
+  `dtu_slice` gave SIGNOFF PASS (29 groups each). The top's run, started
+  beside them, failed levels and record because it read their folders
+  while they were being emptied and written (power 16.5 mW for 144.6 mW);
+  the Makefile now starts the top's run after theirs (commit c74ded2).
+- `signoff run signoff/dtu_top.toml -j 10 --release` on the same files,
+  after the partitions' runs: SIGNOFF PASS, 30 groups, release bars met
+  (setup +24.7 ps, hold +10.1 ps, power 144.6 mW, IR 1.36%, DRC 0).
+- `make checks`, `make scan-shift` and `make reset-four-state` on those
+  sign-off files: 6 of 6 checks, every scan chain and the reset check
+  pass; flat IR (1.76%) and sensor IR (0.44%) are read from the top's
+  release run, since the failed run's IR files carry no partition current.
+
+Not run: `make signoff` from a clean checkout, which rebuilds every level
+from synthesis (about six hours on this machine).
 
 ## Build and test
 
@@ -116,12 +132,13 @@ specification's 2.5% per rail. It reads the sign-off voltage files of every
 level and adds the worst drop inside each partition to the top's drop at that
 partition's supply pins. The top's own cells are held to the same limit, and
 the drop at the sensor's supply pins is listed beside them and judged by
-`make sensor-ir`. On the ninth pass's sign-off files the check passes with
+`make sensor-ir`. On the tenth pass's sign-off files the check passes with
 1.76% at `u_slice0` on VSS.
 
-`bash .ci/run` from a clean clone (commit 0240361), with an empty HOME and its
-default cores, passed all 21 steps in 10.9 minutes (654 s) on the 15 cores,
-beside the top's ECO run of the ninth pass (10 threads). On commit 13e4147
+`bash .ci/run` from a clean clone (commit 5a1840b), with an empty HOME and its
+default cores, passed all 21 steps in 8.6 minutes (514 s) on the 15 cores,
+beside the hand-off build of the tenth pass. On commit 0240361 it took 10.9
+minutes (654 s) beside the top's ECO run of the ninth pass (10 threads). On commit 13e4147
 it took 12.9 minutes (772 s) beside the top's sign-off run. On commit
 d5b9195 it took 8.0 minutes (479 s) beside the idle-power check. Earlier: 10.1 minutes on
 commit 8e65943, and 13.6 minutes on commit 36600eb held to 7 cores
