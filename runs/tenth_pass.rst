@@ -229,7 +229,8 @@ CHECK_IR_DIR=build/signoff-release/dtu_top/ir``) they read 1.762% (VSS at
 
 ``bash .ci/run`` from a clean clone of 5a1840b, with an empty HOME and its
 default cores, beside the hand-off build: 21 of 21 steps in 8.6 minutes
-(514 s).
+(514 s). From a clean clone of f7fac76 (tag ``v1.0``), alone: 21 of 21 in 8.1
+minutes (487 s).
 
 Not run: ``make signoff`` from a clean checkout, which rebuilds every
 level from synthesis (partitions about 1.5 hours, the top about 3.3 hours,

@@ -135,9 +135,10 @@ the drop at the sensor's supply pins is listed beside them and judged by
 `make sensor-ir`. On the tenth pass's sign-off files the check passes with
 1.76% at `u_slice0` on VSS.
 
-`bash .ci/run` from a clean clone (commit 5a1840b), with an empty HOME and its
-default cores, passed all 21 steps in 8.6 minutes (514 s) on the 15 cores,
-beside the hand-off build of the tenth pass. On commit 0240361 it took 10.9
+`bash .ci/run` from a clean clone of the release commit (f7fac76, tag
+`v1.0`), with an empty HOME and its default cores, passed all 21 steps in
+8.1 minutes (487 s) on the 15 cores, with no other run going. On commit
+5a1840b it took 8.6 minutes (514 s) beside the hand-off build. On commit 0240361 it took 10.9
 minutes (654 s) beside the top's ECO run of the ninth pass (10 threads). On commit 13e4147
 it took 12.9 minutes (772 s) beside the top's sign-off run. On commit
 d5b9195 it took 8.0 minutes (479 s) beside the idle-power check. Earlier: 10.1 minutes on
