@@ -156,9 +156,11 @@ signoff: $(foreach level,$(LEVELS),signoff-$(level))
 # GDS, and their power), so it starts once they have ended: run side by
 # side (make -j3, tenth pass), the top's found the partitions' folders
 # emptied and failed levels and record (power 16.5 mW for 144.6 mW).
+# SIGNOFF_CORES_<level> gives one level's run its own core count: the top's
+# runs alone, after the partitions', and can take the cores they used.
 define signoff_rules
 signoff-$(1): all $(if $(filter dtu_top,$(1)),signoff-dtu_slice signoff-dtu_setup)
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
+	signoff run signoff/$(1).toml -j $(or $(SIGNOFF_CORES_$(1)),$(SIGNOFF_CORES)) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
