@@ -408,11 +408,16 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is signed off: ``dtu_setup``, ``dtu_slice`` and ``dtu_top`` give
-SIGNOFF PASS with the release bars (tenth pass; the partitions' databases
-are the seventh pass's rebuild), and the project's flat timing, flat IR,
-sensor IR, sensor skew, SLVT share and idle power checks pass on the same
-files. No sign-off item is open.
+The block is not signed off as rebuilt. The final ``make signoff`` from a
+clean checkout (eleventh pass, commit 11e4e59) gives SIGNOFF PASS with the
+release bars for ``dtu_setup`` and ``dtu_slice``, and SIGNOFF FAIL for
+``dtu_top`` on one item: four input pins of one top net are over the
+0.32 ns slew limit at SS (worst 0.338 ns), behind a BUFx2 wire buffer of
+the top's second ECO round. Every other group of the top passes (setup
++25.1 ps, hold +11.2 ps), and flat timing fails on the same four pins
+only. The tenth pass's top, built from the same files, gave SIGNOFF PASS
+with the release bars; the top's routes do not repeat exactly from one
+build to the next.
 
 The known limitations are as follows.
 
@@ -424,7 +429,8 @@ The known limitations are as follows.
   the top's sign-off does not judge slew at partition pins. The top's ECO
   holds the design to the cells' limit (320 ps) there, and flat timing
   counts the pins over their cell's limit behind each partition pin (none
-  on the tenth pass's files). An integrator that times the block from the
+  on the tenth pass's files, and none of the four pins of the eleventh
+  pass lies behind a partition pin). An integrator that times the block from the
   views must hold the slew at partition inputs to 320 ps itself.
 * The partitions' Liberty views hold one scalar setup and hold value a
   pin, written at an ideal input slew. A slow input edge makes the

@@ -86,6 +86,9 @@ routing.
    dtu_top, 41, ECO fourth round (sized buffers at slow partition inputs; flow report), "36,639", +25.2, 0.0, +10.1 (FF), 0, 0, 233.3 x 539.5, `tenth pass`_
    dtu_top, 42, sign-off (fourth ECO round; SIGNOFF PASS; flat timing met), "36,639", +24.7, 0.0, +10.1, 0, 0, 233.3 x 539.5, `tenth pass`_
    dtu_top, 43, "sign-off with the release bars (SIGNOFF PASS at every level, release true)", "36,639", +24.7, 0.0, +10.1, 0, 0, 233.3 x 539.5, `tenth pass`_
+   dtu_setup, 10, "sign-off with the release bars (make signoff from a clean checkout; SIGNOFF PASS)", "14,507", +10.5, 0.0, +9.2, 0, 0, 54.4 x 90.7, `eleventh pass`_
+   dtu_slice, 15, "sign-off with the release bars (make signoff from a clean checkout; SIGNOFF PASS)", "40,055", +4.6, 0.0, +10.0, 0, 0, 118.6 x 118.8, `eleventh pass`_
+   dtu_top, 44, "sign-off with the release bars (make signoff from a clean checkout; SIGNOFF FAIL: 4 pins over the slew limit)", "36,639", +25.1, 0.0, +11.2, 0, 0, 233.3 x 539.5, `eleventh pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -106,6 +109,7 @@ check of run 3 of each partition.
 .. _eighth pass: eighth_pass.rst
 .. _ninth pass: ninth_pass.rst
 .. _tenth pass: tenth_pass.rst
+.. _eleventh pass: eleventh_pass.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.

@@ -12,27 +12,30 @@ four depth slices (`dtu_slice`) and a thermal and supply-droop sensor macro.
 <img src="runs/dtu_slice_routed.png" alt="Routed depth slice" width="250">
 <img src="runs/dtu_setup_routed.png" alt="Routed setup partition" width="110">
 
-*Routed top level of the tenth pass (235.5 x 541.6 um): the four slices stacked on the east side,
+*Routed top level of the eleventh pass (`make pictures` on the final run) (235.5 x 541.6 um): the four slices stacked on the east side,
 the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
-**Status: signed off; release 1.0.** The RTL is frozen (see the specification,
-section 1), with three changes that each have a failing report or test as
-their reason: the resolve egress queue, the sensor capture one cycle before
-ack, and `ahb_hresp` forced OKAY in reset. `dtu_setup` and `dtu_slice` give
-SIGNOFF PASS (rebuilt in the seventh pass, `runs/seventh_pass.rst`). The
-top was rebuilt from its floorplan in the ninth pass (`runs/ninth_pass.rst`)
-and taken one ECO round further in the tenth (`runs/tenth_pass.rst`,
-commit 0e4833f): the buffers in front of two slow slice inputs were sized
-up, and setup was repaired to 25 ps at the top, so that the project's flat
-timing, with the top's and the partitions' parasitics joined at the
-partition pins, now meets setup and hold in func and shift mode at SS, TT
-and FF (worst setup +5.5 ps, func SS). `dtu_top` gives SIGNOFF PASS (29
-groups; setup +24.7 ps, hold +10.1 ps, port register skew 40.1 ps at SS,
-DRC 0), and `make checks` passes 6 of 6. `signoff/pending` holds no row.
-Every level gives SIGNOFF PASS with the release bars (section Release).
-What was not run is listed there.
+**Status: open; the final rebuild of the top misses one sign-off item.**
+The final `make signoff` from a clean checkout of commit 11e4e59 (eleventh
+pass, `runs/eleventh_pass.rst`) rebuilt every level from synthesis and
+measured every target. `dtu_setup` and `dtu_slice` give SIGNOFF PASS with
+the release bars, with the figures of their earlier builds to the digit.
+`dtu_top` gives SIGNOFF FAIL on one group, electrical: four input pins of
+one net are over the 0.32 ns slew limit at SS (worst 0.338 ns at
+`_40532_/A`). The net is driven by a BUFx2 wire buffer that the second ECO
+round inserted, and no later round repairs slew. Every other group of the
+top passes: setup +25.1 ps and hold +11.2 ps (FF), port register skew 39.6 ps at
+SS, DRC 0, LVS pass. The top's routes do not repeat exactly from the tree
+on, so this rebuild did not reproduce the tenth pass's top, which gave
+SIGNOFF PASS with the release bars (`runs/tenth_pass.rst`) on a database
+that the machine no longer holds. The project's checks on the rebuilt
+files: 5 of 6 checks pass (SLVT share 18.04%, flat IR 1.76%, sensor IR 0.44%, sensor skew 127.3 ps, idle power 10.99%); flat timing meets setup (+8.8 ps) and hold (+6.5 ps) but fails on the same four slew pins; scan shift passes every chain and the reset check passes. The RTL is frozen (see the specification, section 1), with
+three changes that each have a failing report or test as their reason: the
+resolve egress queue, the sensor capture one cycle before ack, and
+`ahb_hresp` forced OKAY in reset. `signoff/pending` holds the slew item. What is
+open and what was not run is listed in the section Release.
 
 ## Targets and results
 
@@ -43,31 +46,31 @@ typical-only and carry 10% of OCV.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` (`runs/function_runs.rst`) |
-| Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3); plain 14 there, 13 and 14 in slices 1 and 2, each as the specification's table | testbench runs `latency` and `idle` |
-| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS) | sign-off of dtu_setup, seventh pass rebuild (`runs/seventh_pass.rst`, section 1; same as the fourth pass) |
-| Hold, every mode and corner, dtu_setup | met | +9.2 ps (FF) | sign-off of dtu_setup, seventh pass rebuild |
-| Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS) | sign-off of dtu_slice, seventh pass rebuild (same as the fourth pass) |
-| Hold, every mode and corner, dtu_slice | met | +10.0 ps (FF) | sign-off of dtu_slice, seventh pass rebuild |
-| Setup, dtu_top | met | +24.7 ps (func SS), +121.0 ps TT, +162.4 ps FF; shift +250.1 ps | sign-off of dtu_top, tenth pass (`runs/tenth_pass.rst`, section 3; commit 0e4833f) |
-| Hold, dtu_top | met | +11.3 ps (SS), +15.0 ps (TT), +10.1 ps (FF) | sign-off of dtu_top, tenth pass |
-| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 40.1 ps SS, 26.9 ps TT, 23.0 ps FF (none of 760 registers over); hclk 45.0 ps SS (at most 100 ps) | sign-off of dtu_top, tenth pass |
-| Slew, dtu_top | at most 0.32 ns | met, worst 0.281 ns (`wire7776/A`, SS); clock slew 28.1 ps at TT (at most 60 ps) | sign-off of dtu_top, tenth pass |
-| Flat timing of the hierarchy | met | met in func and shift at SS, TT and FF: worst setup +5.5 ps (func SS, `rsv_ready` to `u_resolve.u_egress.read_pointer`), worst hold +5.5 ps (shift FF); no pin over its slew limit; the ninth pass read -32.4 ps | `make checks`, tenth pass, networks joined at partition pins (`runs/tenth_pass.rst`, section 4) |
-| DRC and LVS, partitions | clean | 0 markers, LVS pass at both | sign-off runs of both partitions, fourth pass |
-| DRC and LVS, top | clean | DRC pass (0 violations); LVS pass; routing check passes, the fourth ECO round routed with 0 faults | sign-off of dtu_top, tenth pass |
-| Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, fourth pass |
-| SLVT share of cells per level | at most 32% | highest 18.04% (slice); top 14.77% | `make checks` (vt-share), tenth pass |
-| Standard-cell idle power over full load | at most 15% | 10.99% (12.47 mW idle over 113.46 mW workload, standard cells at TT) | `make checks` (idle-power), tenth pass |
-| Static IR drop, top | at most 1.5% | 1.36% (9.5 mV) | sign-off of dtu_top, tenth pass |
-| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), tenth pass |
-| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), tenth pass |
-| Sensor code to req skew at the synchronizer | at most 200 ps | 112.9 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), tenth pass |
-| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, routed netlists of the tenth pass | `make scan-shift` |
-| No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, tenth pass |
-| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 26 / 20, slice 29 / 20, setup 30 / 20; top 12, 22 and 29 caught by `make test-gate-idle` | `make mutants` |
-| Coverage of lines and branches | at least 90% | 100% lines and branches at every level | `make coverage` |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, seventh pass (partitions) and tenth pass (top) |
+| Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` in the sign-off of every level, eleventh pass (`runs/eleventh_pass.rst`) |
+| Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3); plain 14 there, 13 and 14 in slices 1 and 2, each as the specification's table | testbench runs `latency` and `idle` in the sign-off, eleventh pass |
+| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS), +89.0 ps TT, +131.6 ps FF; shift +428.3 ps | sign-off of dtu_setup, eleventh pass (`runs/eleventh_pass.rst`, section 2; commit 11e4e59) |
+| Hold, every mode and corner, dtu_setup | met | +31.5 ps (SS), +18.8 ps (TT), +9.2 ps (FF) | sign-off of dtu_setup, eleventh pass |
+| Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS), +68.6 ps TT, +96.7 ps FF; shift +738.0 ps | sign-off of dtu_slice, eleventh pass |
+| Hold, every mode and corner, dtu_slice | met | +19.9 ps (SS), +16.5 ps (TT), +10.0 ps (FF) | sign-off of dtu_slice, eleventh pass |
+| Setup, dtu_top | met | +25.1 ps (func SS), +112.4 ps TT, +153.6 ps FF; shift +217.3 ps | sign-off of dtu_top, eleventh pass (`runs/eleventh_pass.rst`, section 3; commit 11e4e59) |
+| Hold, dtu_top | met | +14.6 ps (SS), +15.3 ps (TT), +11.2 ps (FF) | sign-off of dtu_top, eleventh pass |
+| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 39.6 ps SS, 27.0 ps TT, 21.7 ps FF (none of 760 registers over); hclk 44.1 ps SS (at most 100 ps) | sign-off of dtu_top, eleventh pass |
+| Slew, dtu_top | at most 0.32 ns | **not met**: 4 pins of one net over at SS, worst 0.338 ns (`_40532_/A`), behind a wire buffer of the second ECO round; TT 0.302 ns and FF 0.287 ns met; clock slew 28.1 ps at TT (at most 60 ps). The tenth pass's top met it (0.281 ns) | sign-off of dtu_top, eleventh pass |
+| Flat timing of the hierarchy | met | **not met**: setup +8.8 ps (func SS) and hold +6.5 ps (shift FF) are met in func and shift at SS, TT and FF, but the same 4 pins are over their slew limit at SS | `make checks`, eleventh pass, networks joined at partition pins (`runs/eleventh_pass.rst`, section 4) |
+| DRC and LVS, partitions | clean | 0 violations, LVS pass at both | sign-off runs of both partitions, eleventh pass |
+| DRC and LVS, top | clean | DRC pass (0 violations); LVS pass; routing check passes, every ECO round routed with 0 faults | sign-off of dtu_top, eleventh pass |
+| Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, eleventh pass |
+| SLVT share of cells per level | at most 32% | highest 18.04% (slice); top 14.74%, setup 14.83% | `make checks` (vt-share), eleventh pass |
+| Standard-cell idle power over full load | at most 15% | 10.99% (12.47 mW idle over 113.46 mW workload, standard cells at TT) | `make checks` (idle-power), eleventh pass |
+| Static IR drop, top | at most 1.5% | 1.36% (9.53 mV, VSS) | sign-off of dtu_top, eleventh pass |
+| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), eleventh pass |
+| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), eleventh pass |
+| Sensor code to req skew at the synchronizer | at most 200 ps | 127.3 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), eleventh pass |
+| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, sign-off netlists of the eleventh pass | `make scan-shift`, eleventh pass |
+| No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, eleventh pass |
+| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 27 / 20, slice 29 / 20, setup 30 / 20 in the sign-off runs, eleventh pass; earlier, top 12, 22 and 29 caught by `make test-gate-idle` | sign-off runs, eleventh pass |
+| Coverage of lines and branches | at least 90% | 100% lines and branches at every level | sign-off runs, eleventh pass |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, eleventh pass |
 
 The levels came out much larger than planned. Synthesis gives 40,055 cells per
 slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
@@ -78,30 +81,37 @@ level's first estimate, and the size check passes at every level.
 
 ## Release
 
-Release 1.0 is tagged `v1.0`. Its design, constraint and flow files are
-those of commit 697a685, on which the files below were signed off; later
-commits change only the Makefile's sign-off order and the records. Every
-figure is recorded in `runs/tenth_pass.rst`, section 5.
+Release 1.0 is open: the final `make signoff` from a clean checkout does
+not sign off the top (`signoff/pending`, row electrical).
 
-- `make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=5 CHECKS_THREADS=4`
-  on commit 697a685, in the working tree, not a clean checkout: make found
-  every stage of every level current (the partitions' databases are the
-  seventh pass's rebuild, the top's the ninth pass's plus its fourth ECO
-  round), so it rebuilt nothing. With the release bars, `dtu_setup` and
-  `dtu_slice` gave SIGNOFF PASS (29 groups each). The top's run, started
-  beside them, failed levels and record because it read their folders
-  while they were being emptied and written (power 16.5 mW for 144.6 mW);
-  the Makefile now starts the top's run after theirs (commit c74ded2).
-- `signoff run signoff/dtu_top.toml -j 10 --release` on the same files,
-  after the partitions' runs: SIGNOFF PASS, 30 groups, release bars met
-  (setup +24.7 ps, hold +10.1 ps, power 144.6 mW, IR 1.36%, DRC 0).
-- `make checks`, `make scan-shift` and `make reset-four-state` on those
-  sign-off files: 6 of 6 checks, every scan chain and the reset check
-  pass; flat IR (1.76%) and sensor IR (0.44%) are read from the top's
-  release run, since the failed run's IR files carry no partition current.
+- Final run (eleventh pass, `runs/eleventh_pass.rst`): a clean checkout of
+  commit 11e4e59, whose design, constraint and flow files are those of the
+  tenth pass's sign-off (commit 697a685), with an empty build folder.
+  `make -j3 signoff SIGNOFF_FLAGS="--release --record" SIGNOFF_CORES=7
+  SIGNOFF_CORES_dtu_top=14 CHECKS_THREADS=8` built every level to GDS in
+  4 hours 13 minutes, then stopped at the first sign-off, since the
+  sign-off command takes `--release` and `--record` only in separate runs.
+  The same command with `SIGNOFF_FLAGS=--release` found every stage current
+  and ran the sign-offs: `dtu_setup` and `dtu_slice` SIGNOFF PASS (29
+  groups each, release true), `dtu_top` SIGNOFF FAIL on electrical (4 pins
+  over the slew limit, worst 0.338 ns at SS), every other group passing.
+  Since the top's run failed, make did not go on to the project's checks;
+  `make checks CHECKS_THREADS=8` and `make scan-shift reset-four-state`
+  were then run on the same files: 5 of 6 checks pass (SLVT share 18.04%, flat IR 1.76%, sensor IR 0.44%, sensor skew 127.3 ps, idle power 10.99%); flat timing meets setup (+8.8 ps) and hold (+6.5 ps) but fails on the same four slew pins; scan shift passes every chain and the reset check passes.
+- `runs/signoff.csv` holds the tenth pass's figures; the release runs'
+  record groups found every figure of this run within its tolerance (2%),
+  the partitions' to the digit. A run of the top's sign-off with `--record`
+  on the same files had not ended when this was written.
+- Tenth pass (`runs/tenth_pass.rst`, section 5): on commit 697a685's files,
+  with the partitions of the seventh pass's rebuild and the top of the ninth
+  pass's rebuild with a fourth ECO round, every level gave SIGNOFF PASS with
+  the release bars. Those databases were built by make from committed
+  files, but in several make calls, and the top's did not repeat in the
+  final run.
 
-Not run: `make signoff` from a clean checkout, which rebuilds every level
-from synthesis (about six hours on this machine).
+Not run: `bash .ci/run` on commit 11e4e59 (last on f7fac76: 21 of 21); the
+ECO round that would repair the slew item; see `runs/eleventh_pass.rst`,
+section 6.
 
 ## Build and test
 
