@@ -188,6 +188,10 @@ scan-shift reset-four-state`` on its own:
                 (811), 4 of 4 slice (1,842), on the sign-off netlists
    reset check  PASS, 38 signals known
 
+``make handoff`` in the same clean checkout then collected the hand-off
+views of these files: 29 files with their manifest, in about 6 minutes
+beside the top's record run.
+
 5  Against the Tenth Pass
 -------------------------
 
