@@ -151,8 +151,8 @@ The top's sign-off, started by ``make signoff`` after the partitions'
 
 The run with ``--record`` on the same files, in a folder of its own,
 ``signoff run signoff/dtu_top.toml -j 4 --record --out
-build/signoff-record/dtu_top``, had not ended when this record was
-written; ``runs/signoff.csv`` holds the tenth pass's figures of the top,
+build/signoff-record/dtu_top``, was stopped unfinished after 72 minutes,
+in its mutant and DRC groups, beside the checks; ``runs/signoff.csv`` holds the tenth pass's figures of the top,
 which the release run's record group found within its tolerance (every
 figure within 2%).
 

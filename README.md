@@ -101,7 +101,7 @@ not sign off the top (`signoff/pending`, row electrical).
 - `runs/signoff.csv` holds the tenth pass's figures; the release runs'
   record groups found every figure of this run within its tolerance (2%),
   the partitions' to the digit. A run of the top's sign-off with `--record`
-  on the same files had not ended when this was written.
+  on the same files was stopped unfinished after 72 minutes.
 - Tenth pass (`runs/tenth_pass.rst`, section 5): on commit 697a685's files,
   with the partitions of the seventh pass's rebuild and the top of the ninth
   pass's rebuild with a fourth ECO round, every level gave SIGNOFF PASS with
