@@ -368,7 +368,15 @@ $(eval $(call top_eco_round,3,eco2,scripts/eco3.tcl scripts/dtu_top_eco3.tcl))
 # 25 ps margin and hold by sizing only (ECO_TRIGGER: the top has no miss,
 # so the repair runs wherever the slack is under 30 ps), leaves the clock tree as the third
 # round left it, and routes only the nets that it touched.
+# On the eleventh pass the top's sign-off failed on four loads of one net
+# at 0.338 ns of slew at SS (limit 0.32 ns), behind a BUFx2 wire buffer of
+# the second round whose route detours round a partition; no later round
+# repaired slew. The fourth round therefore also swaps the driver of each
+# net with a load over 290 ps on the extraction for BUFx12f, where that
+# driver is a weaker buffer (scripts/dtu_top_eco4.tcl), which leaves 30 ps
+# for the touched net's new route.
 TOP_ECO4_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_TRIGGER=30 ECO_PIN_SLACK=70 ECO_PIN_SLEW=100 ECO_PIN_CELL=BUFx12f_ASAP7_75t_SL \
+  ECO_SLEW_LIMIT=290 ECO_SLEW_CELL=BUFx12f_ASAP7_75t_SL \
   ECO_REPAIR="-setup -hold -setup_margin 25 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
   ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 \
   ECO_BOUNDARY_ARCS="$(BOUNDARY_ARCS)" ECO_BOUNDARY_HOLD=30 \

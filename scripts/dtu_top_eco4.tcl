@@ -1,6 +1,7 @@
 # ============================================================================
-# dtu_top_eco4.tcl  -  the fourth round's own edit: strong buffers in front
-#                      of slow partition inputs
+# dtu_top_eco4.tcl  -  the fourth round's own edits: strong buffers in front
+#                      of slow partition inputs, and strong drivers on nets
+#                      over the slew limit
 # ============================================================================
 # Sourced by eco4.tcl once eco.tcl has opened its incremental global route,
 # ahead of the top's own edits (dtu_top_eco.tcl) and the repair.
@@ -92,4 +93,80 @@ if {[info exists ::env(ECO_PIN_SLACK)]} {
       [join $swapped ", "] [$pin_master getName]]
   }
   puts "eco: [llength $slow_pins] slow partition inputs, $sized buffers sized up"
+}
+
+# ============================================================================
+# Drivers of nets over the slew limit
+# ============================================================================
+# The second round's slew repair judges the nets of the buffers that it
+# inserts on estimates. On the eleventh pass one of them, wire14878
+# (BUFx2_ASAP7_75t_L), moved off a partition to its west edge, drove loads on
+# both sides of it over 269 um of routed wire for a 75 um span, and
+# its four eastern loads read 370 ps at SS on the extraction of the third
+# round (0.32 ns is the limit); the round's setup sizing left them at 337 ps
+# at sign-off. On that extraction, with the wire kept, the loads read 305 ps
+# behind BUFx4, 290 ps behind BUFx6f, 277 ps behind BUFx12f and 271 ps
+# behind BUFx24 (all SLVT): the wire, not the driver, sets the rest.
+# ECO_SLEW_LIMIT (ps), ECO_SLEW_CELL: each signal net one of whose load pins
+# reads more slew than ECO_SLEW_LIMIT, at the loaded corners on the
+# extracted parasitics, has its driver swapped for ECO_SLEW_CELL where that
+# driver is a weaker buffer. A net whose driver is not a buffer, or is one
+# at least as strong, is listed and left as it is.
+if {[info exists ::env(ECO_SLEW_LIMIT)]} {
+  set slew_master [[ord::get_db] findMaster $::env(ECO_SLEW_CELL)]
+  if {$slew_master eq "NULL"} {
+    error "eco: no cell $::env(ECO_SLEW_CELL)"
+  }
+  # The drive strength of a buffer: the number after "BUFx" in its name.
+  proc buffer_strength {name} {
+    if {[regexp {^BUFx(\d+)} $name - strength]} {
+      return $strength
+    }
+    return 0
+  }
+  set slow_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [$term getName]]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value]} {
+          set worst [expr {max($worst, $value)}]
+        }
+      }
+    }
+    if {$worst > $::env(ECO_SLEW_LIMIT)} {
+      dict set slow_nets [$net getName] [list $driver $worst]
+    }
+  }
+  set sized 0
+  dict for {name entry} $slow_nets {
+    lassign $entry driver worst
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || [buffer_strength $master] == 0
+        || [buffer_strength $master] >= [buffer_strength [$slew_master getName]]} {
+      puts [format "eco: %s (%.1f ps) left as it is: its driver %s is %s" $name $worst [$inst getName] $master]
+      continue
+    }
+    $inst swapMaster $slew_master
+    incr sized
+    puts [format "eco: %s (%.1f ps): driver %s %s becomes %s" $name $worst [$inst getName] $master \
+      [$slew_master getName]]
+  }
+  puts "eco: [dict size $slow_nets] nets over $::env(ECO_SLEW_LIMIT) ps, $sized drivers sized up"
 }
