@@ -27,7 +27,7 @@ Specification. The block is not signed off (section 11).
 2  Outline and Layers
 ----------------------
 
-The routed top of the tenth pass has a die of 235.494 x 541.620 um
+The routed top of the twelfth pass has a die of 235.494 x 541.620 um
 (127,548 um2), read from the DIEAREA of its routed DEF, with the core inset
 by 1.08 um on every side. Its hard instances sit as listed below, all in R0,
 with the origin at the south-west corner of the die.
@@ -119,15 +119,15 @@ reference of every port delay, and gives the clock no source latency. The
 chip should therefore clock the registers that face the block at the same
 latency from its clock source as the block's own mean arrival from its
 clock pin, since any difference comes out of one side of each port budget.
-The sign-off of the finished top of the tenth pass, on its extracted
+The sign-off of the finished top of the twelfth pass, on its extracted
 parasitics, gave the mean arrivals below.
 
 ======  ========  =========
 Corner  ``clk``   ``hclk``
 ======  ========  =========
-SS      572.3 ps  258.9 ps
-TT      434.4 ps  197.0 ps
-FF      357.1 ps  161.8 ps
+SS      571.3 ps  260.2 ps
+TT      433.3 ps  198.1 ps
+FF      355.9 ps  162.9 ps
 ======  ========  =========
 
 The mean depends on which registers are counted. A session that times the
@@ -140,7 +140,7 @@ earlier. The top's ECO repairs input paths to 25 ps of setup slack so
 that flat timing meets them too (tenth pass).
 
 Every port register must lie within 5% of the period of the mean. The
-sign-off of the tenth pass reads 40.1 ps at SS, 26.9 ps at TT and 23.0 ps
+sign-off of the twelfth pass reads 39.6 ps at SS, 27.0 ps at TT and 21.7 ps
 at FF, none of the 760 registers over 45.5 ps.
 
 Inside the block, each partition's clock pin has clock buffers that bring
@@ -264,7 +264,7 @@ x = 5.08 + 50i um and y = 29.28 + 50j um, with i from 0 to 4 and j from 0
 to 10. The points follow the floorplan and are written again when the outline
 moves.
 
-The sign-off of ``dtu_top`` in the tenth pass gave 144.6 mW on the
+The sign-off of ``dtu_top`` in the twelfth pass gave 144.6 mW on the
 workload run at TT, or about 207 mA at 0.70 V. Of the fourth pass's
 144.9 mW, 128.4 mW was in the partitions, memories and sensor. The memories are counted at fixed powers of 3 mW
 for each ``fakeram_256x128``, 1 mW for each ``fakeram7_128x64`` and 0.2 mW
@@ -281,7 +281,7 @@ Level                        Limit  Measured                          Run
 ===========================  =====  ================================  ====================================
 Inside ``dtu_setup``         1.0%   0.26% (1.79 mV)                   sign-off of dtu_setup, fourth pass
 Inside ``dtu_slice``         1.0%   0.41% (2.87 mV)                   sign-off of dtu_slice, fourth pass
-Top grid                     1.5%   1.36% (9.53 mV)                   sign-off of dtu_top, tenth pass
+Top grid                     1.5%   1.36% (9.53 mV)                   sign-off of dtu_top, twelfth pass
                                     (9.46 mV)
 At the sensor's supply pins  1.0%   0.44%, worst rail                 ``make sensor-ir``, third pass
 ===========================  =====  ================================  ====================================
@@ -408,16 +408,14 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is not signed off as rebuilt. The final ``make signoff`` from a
-clean checkout (eleventh pass, commit 11e4e59) gives SIGNOFF PASS with the
-release bars for ``dtu_setup`` and ``dtu_slice``, and SIGNOFF FAIL for
-``dtu_top`` on one item: four input pins of one top net are over the
-0.32 ns slew limit at SS (worst 0.338 ns), behind a BUFx2 wire buffer of
-the top's second ECO round. Every other group of the top passes (setup
-+25.1 ps, hold +11.2 ps), and flat timing fails on the same four pins
-only. The tenth pass's top, built from the same files, gave SIGNOFF PASS
-with the release bars; the top's routes do not repeat exactly from one
-build to the next.
+The block is signed off. The final ``make signoff`` on commit ad7a946
+(twelfth pass) gives SIGNOFF PASS with the release bars for ``dtu_setup``,
+``dtu_slice`` and ``dtu_top`` (top: setup +25.1 ps, hold +11.2 ps, worst
+slew 0.271 ns at SS), and flat timing of the hierarchy meets setup
+(+8.9 ps) and hold (+6.3 ps) with no pin over its slew limit. The top's
+routes do not repeat exactly from one build to the next: the eleventh
+pass's rebuild from empty left one net over the slew limit (0.338 ns),
+which the fourth ECO round now repairs from the extraction.
 
 The known limitations are as follows.
 
@@ -429,8 +427,7 @@ The known limitations are as follows.
   the top's sign-off does not judge slew at partition pins. The top's ECO
   holds the design to the cells' limit (320 ps) there, and flat timing
   counts the pins over their cell's limit behind each partition pin (none
-  on the tenth pass's files, and none of the four pins of the eleventh
-  pass lies behind a partition pin). An integrator that times the block from the
+  on the twelfth pass's files). An integrator that times the block from the
   views must hold the slew at partition inputs to 320 ps itself.
 * The partitions' Liberty views hold one scalar setup and hold value a
   pin, written at an ideal input slew. A slow input edge makes the
@@ -442,7 +439,7 @@ The known limitations are as follows.
   flat timing judges the rest. An integrator that times the block from
   the views should keep that much margin at slow partition inputs.
 * The DRC of the top covers a sample of the die's 1,320 windows.
-* Scan shift passed every chain of every level on the tenth pass's routed
+* Scan shift passed every chain of every level on the twelfth pass's routed
   netlists, and the four-state reset simulation passed on the RTL.
 * No abstract or timing model of ``dtu_top`` is built. The chip integrates
   the block from its GDS, netlist, SPEF and SDC.

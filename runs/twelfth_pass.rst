@@ -1,0 +1,196 @@
+..
+   ============================================================================
+   twelfth_pass.rst  -  twelfth pass: the slew repair in the top's fourth ECO
+                        round, and the final make signoff on commit ad7a946
+   ============================================================================
+
+=============
+Twelfth Pass
+=============
+
+The eleventh pass's top failed its sign-off on one item: four loads of one
+net read 0.338 ns of slew at SS against the 0.32 ns limit, behind a wire
+buffer that the second ECO round inserted. Commit ad7a946 adds a step to
+the fourth ECO round that repairs it, and ``make signoff`` on that commit
+measured every target of the specification again.
+
+1  The Fix
+----------
+
+The second round's slew repair (``repair_design`` on the routed database)
+judges the nets of the buffers that it inserts without their routes.
+``wire14878`` (BUFx2_ASAP7_75t_L), moved off the setup partition to its west edge,
+drives one load beside it and four on the far side of the partition: 269 um
+of routed wire for a span of 75 um. On the third round's extraction, its
+four far loads read 370.5 ps at SS. A session on that database and
+extraction (SS only, the wire kept) read the loads behind each buffer size
+in turn:
+
+.. code-block:: text
+
+   driver                   slew at the far loads, SS (rise / fall)
+   BUFx2_ASAP7_75t_L        370.5 / 341.8 ps   (as routed)
+   BUFx4_ASAP7_75t_SL       305.7 / 296.4 ps
+   BUFx6f_ASAP7_75t_SL      290.9 / 284.7 ps
+   BUFx12f_ASAP7_75t_SL     277.1 / 274.4 ps
+   BUFx16f_ASAP7_75t_SL     274.0 / 272.4 ps
+   BUFx24_ASAP7_75t_SL      271.6 / 270.9 ps
+
+The wire sets the rest, so a stronger driver than BUFx12f gains little.
+The same session listed every load pin over 250 ps at SS: 24 pins, of
+which only the four of this net were over 272 ps.
+
+The fourth round (``scripts/dtu_top_eco4.tcl``, ``ECO_SLEW_LIMIT=290``,
+``ECO_SLEW_CELL=BUFx12f_ASAP7_75t_SL`` in ``mk/route.mk``) now swaps the
+driver of each signal net with a load over 290 ps, at the loaded corners
+on the extraction, for BUFx12f, where that driver is a weaker buffer; a
+net whose driver is not a buffer, or is one at least as strong, is listed
+in the round's log and left. The 30 ps under the limit are for the new
+route of the touched net. The step works from the extraction, not from
+the name of the buffer, so it serves whichever net a rebuild leaves over
+the limit.
+
+2  The Run
+----------
+
+.. code-block:: text
+
+   cd clean; git pull <repository> main       # the eleventh pass's clean checkout, now at ad7a946
+   make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=7 \
+        SIGNOFF_CORES_dtu_top=14 CHECKS_THREADS=8
+
+The checkout is the eleventh pass's clean clone of commit 11e4e59, with
+the build folder that its ``make signoff`` filled, brought to ad7a946. Make
+redoes a stage when the content of its inputs changes: the fourth round's
+inputs (its script and settings) changed, so make rebuilt the top's fourth
+ECO round, its finish and GDS, and found every earlier stage of every
+level current. The partitions, and the top up to its third ECO round, are
+therefore the eleventh pass's builds, made by make from an empty build
+folder on 11e4e59, whose design, constraint and flow files are those of
+ad7a946 except the fourth round's. The run started at 03:17 UTC; the
+fourth round ended at 03:49, the top's GDS at 03:52.
+
+The fourth round's log:
+
+.. code-block:: text
+
+   eco: u_slice3/scan_in[0] (setup 51.0 ps, slew 155.8 ps): 6 buffers become BUFx12f_ASAP7_75t_SL
+   eco: u_slice3/scan_in[3] (setup 67.0 ps, slew 158.6 ps): 6 buffers become BUFx12f_ASAP7_75t_SL
+   eco: 2 slow partition inputs, 12 buffers sized up
+   eco: net14874 (370.5 ps): driver wire14878 BUFx2_ASAP7_75t_L becomes BUFx12f_ASAP7_75t_SL
+   eco: 1 nets over 290 ps, 1 drivers sized up
+   setup repair: 36 endpoints under the 25 ps margin, 8 cells swapped to a faster flavour
+   hold repair: 28 endpoints under the 10 ps margin, 37 hold buffers
+   eco: 288 nets rerouted; detailed route 0 violations, 0 antenna violations
+
+The flow's own final report (``reports/final_summary.txt``): setup
++25.1 ps SS, +113.3 ps TT, +154.5 ps FF; hold +14.6 ps SS, +11.5 ps FF;
+``reports/final_electrical.txt`` lists no pin over its limit.
+
+3  Sign-off
+-----------
+
+Make ran the three sign-offs once every level had its GDS, the partitions
+side by side and the top after them:
+
+.. code-block:: text
+
+   signoff run signoff/dtu_setup.toml -j 7 --release
+   SIGNOFF PASS dtu_setup: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/dtu_slice.toml -j 7 --release
+   SIGNOFF PASS dtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     every figure as in the eleventh pass (record 49 of 49 each): setup +10.5 / +4.6 ps SS,
+     hold +9.2 / +10.0 ps FF, IR 0.26% / 0.41%, power 6.58 / 30.36 mW, DRC 0, LVS pass
+
+   signoff run signoff/dtu_top.toml -j 14 --release
+   SIGNOFF PASS dtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     setup func +25.1 SS, +112.3 TT, +153.6 FF (output paths at TT and FF); shift +217.3 SS
+     hold  +14.6 SS, +15.3 TT, +11.2 FF
+     slew  0 pins over; worst _40532_/A 0.2707 ns SS (at most 0.32), 0.2687 TT, 0.2702 FF
+     capacitance worst 11.56 fF SS (at most 23.04)
+     clocks: port register skew of clk 39.6 ps SS, 27.0 ps TT, 21.7 ps FF (at most 45.5,
+             none of 760 over); hclk 44.1 ps SS (at most 100); clock slew 28.1 ps TT
+     IR 1.36% (9.53 mV, VSS, at most 1.5%); power 144.6 mW; DRC 0 (258 rules); LVS pass
+     levels 2 of 2; record 50 of 50 (every figure within tolerance of runs/signoff.csv)
+     mutants 27 of 30, control 20 of 20; lines and branches 100%
+     bench: 3.539 quads per cycle at 10% boundary quads; unloaded latency 15 cycles
+
+The net of section 1 is still the top's worst slew, now 0.271 ns at SS:
+the new route kept the wire's length.
+
+4  Project Checks and Simulations
+---------------------------------
+
+Make went on to the project's checks and the simulations (``make checks
+scan-shift reset-four-state``) on the sign-off runs' files:
+
+.. code-block:: text
+
+   mode    corner   setup WNS    setup TNS   hold WNS     hold TNS  slew pins
+   func    SS          0.0089       0.0000     0.0146       0.0000          0
+   func    TT          0.1237       0.0000     0.0153       0.0000          0
+   func    FF          0.1637       0.0000     0.0092       0.0000          0
+   shift   SS          0.2173       0.0000     0.0187       0.0000          0
+   shift   TT          0.4008       0.0000     0.0125       0.0000          0
+   shift   FF          0.5058       0.0000     0.0063       0.0000          0
+
+   vt-share     highest SLVT share 18.04% (slice; top 14.72%, setup 14.83%), limit 32%: PASS
+   sensor-ir    worst rail drop at u_sensor 0.443%, limit 1%: PASS
+   flat-ir      worst drop 1.762% on VSS at u_slice0, limit 2.5%: PASS
+   flat-timing  worst setup +8.9 ps, worst hold +6.3 ps, 0 pins over their cell's
+                slew limit: PASS
+   sensor-skew  worst skew 127.3 ps over SS, TT, FF, limit 200 ps: PASS
+   idle-power   idle 12.47 mW over workload 113.47 mW is 10.99%, limit 15%: PASS
+   checks: 6 of 6 passed
+
+   scan shift   PASS: 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup
+                (811), 4 of 4 slice (1,842), on the sign-off netlists
+   reset check  PASS, 38 signals known
+
+Make ran the checks and the two simulations side by side (``-j3``); the
+whole command, from the fourth ECO round to the last check, took 1 hour
+53 minutes (03:17 to 05:10 UTC).
+
+``make handoff`` in the same checkout then collected the hand-off views of
+these files, 29 files with their manifest, in about 3 minutes, and ``make
+pictures`` drew the layout pictures under ``runs/``.
+
+Commit ad7a946's ``signoff/pending`` still held the eleventh pass's row
+``electrical``. Its key names no level, so the sign-off command reads it
+as one of the project's own rows, not as an open item of its own
+(``signoff help``, Open items); the release verdicts above are therefore
+not owed to it. The records commit removes the row.
+
+5  Against the Eleventh Pass
+----------------------------
+
+.. code-block:: text
+
+   figure                          eleventh pass            twelfth pass
+   dtu_setup, dtu_slice            every sign-off figure the same to the digit
+   dtu_top verdict                 SIGNOFF FAIL (electrical)  SIGNOFF PASS, release true
+   dtu_top worst slew, SS          0.338 ns (4 pins over)   0.271 ns (0 over)
+   dtu_top setup, func SS / TT     +25.1 / +112.4 ps         +25.1 / +112.3 ps
+   dtu_top hold, FF                +11.2 ps                 +11.2 ps
+   dtu_top port skew clk, SS       39.6 ps                  39.6 ps
+   dtu_top power, IR               144.6 mW, 1.36%          144.6 mW, 1.36%
+   flat setup / hold               +8.8 / +6.5 ps           +8.9 / +6.3 ps
+   flat slew pins                  4                        0
+   SLVT share (top)                14.74%                   14.72%
+
+6  What Was Not Run
+-------------------
+
+- The build was not started again from an empty folder on ad7a946: make
+  found the stages before the top's fourth ECO round current, and they
+  come from the eleventh pass's build from an empty folder on 11e4e59
+  (section 2). The top's routes do not repeat exactly from one build to
+  the next (eleventh pass, section 3); the step of section 1 works on
+  whatever the extraction shows, but a rebuild from empty was not run to
+  show it.
+- Which step from the top's tree on does not repeat exactly was not traced.
+- ``make mutants``, ``make coverage``, ``make formal``, ``make model`` and
+  ``make test-gate-idle`` are not part of ``make signoff`` and were not run
+  in this pass; the sign-off's own mutant and coverage groups ran at every
+  level.
+- The DRC deck ran on a sample of windows of each die, as in every pass.

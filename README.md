@@ -12,30 +12,29 @@ four depth slices (`dtu_slice`) and a thermal and supply-droop sensor macro.
 <img src="runs/dtu_slice_routed.png" alt="Routed depth slice" width="250">
 <img src="runs/dtu_setup_routed.png" alt="Routed setup partition" width="110">
 
-*Routed top level of the eleventh pass (`make pictures` on the final run) (235.5 x 541.6 um): the four slices stacked on the east side,
+*Routed top level of the twelfth pass (`make pictures` on the final run) (235.5 x 541.6 um): the four slices stacked on the east side,
 the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
-**Status: open; the final rebuild of the top misses one sign-off item.**
-The final `make signoff` from a clean checkout of commit 11e4e59 (eleventh
-pass, `runs/eleventh_pass.rst`) rebuilt every level from synthesis and
-measured every target. `dtu_setup` and `dtu_slice` give SIGNOFF PASS with
-the release bars, with the figures of their earlier builds to the digit.
-`dtu_top` gives SIGNOFF FAIL on one group, electrical: four input pins of
-one net are over the 0.32 ns slew limit at SS (worst 0.338 ns at
-`_40532_/A`). The net is driven by a BUFx2 wire buffer that the second ECO
-round inserted, and no later round repairs slew. Every other group of the
-top passes: setup +25.1 ps and hold +11.2 ps (FF), port register skew 39.6 ps at
-SS, DRC 0, LVS pass. The top's routes do not repeat exactly from the tree
-on, so this rebuild did not reproduce the tenth pass's top, which gave
-SIGNOFF PASS with the release bars (`runs/tenth_pass.rst`) on a database
-that the machine no longer holds. The project's checks on the rebuilt
-files: 5 of 6 checks pass (SLVT share 18.04%, flat IR 1.76%, sensor IR 0.44%, sensor skew 127.3 ps, idle power 10.99%); flat timing meets setup (+8.8 ps) and hold (+6.5 ps) but fails on the same four slew pins; scan shift passes every chain and the reset check passes. The RTL is frozen (see the specification, section 1), with
+**Status: signed off (release 1.0).** The final `make signoff` on commit
+ad7a946 (twelfth pass, `runs/twelfth_pass.rst`) gives SIGNOFF PASS with the
+release bars at every level: `dtu_setup` and `dtu_slice` (29 groups each)
+and `dtu_top` (30 groups), with nothing open. The top's worst setup slack is
++25.1 ps (func, SS) and its worst hold slack +11.2 ps (FF); its worst slew
+is 0.271 ns at SS (limit 0.32 ns); port register skew is 39.6 ps at SS;
+DRC 0, LVS pass. The project's checks on the same files pass 6 of 6: flat
+timing of the hierarchy with the sensor connected (setup +8.9 ps, hold
++6.3 ps, no pin over its slew limit), SLVT share 18.04%, flat IR 1.76%,
+sensor IR 0.44%, sensor skew 127.3 ps, idle power 10.99%; scan shift passes
+every chain of every level and the four-state reset check passes. The run
+rebuilt the top from its fourth ECO round on; every earlier stage of
+every level was current by the content of its inputs and comes from the
+eleventh pass's build from an empty folder (what was and was not run is
+in the section Release). The RTL is frozen (see the specification, section 1), with
 three changes that each have a failing report or test as their reason: the
 resolve egress queue, the sensor capture one cycle before ack, and
-`ahb_hresp` forced OKAY in reset. `signoff/pending` holds the slew item. What is
-open and what was not run is listed in the section Release.
+`ahb_hresp` forced OKAY in reset. `signoff/pending` holds no row.
 
 ## Targets and results
 
@@ -46,31 +45,31 @@ typical-only and carry 10% of OCV.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` in the sign-off of every level, eleventh pass (`runs/eleventh_pass.rst`) |
-| Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3); plain 14 there, 13 and 14 in slices 1 and 2, each as the specification's table | testbench runs `latency` and `idle` in the sign-off, eleventh pass |
-| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS), +89.0 ps TT, +131.6 ps FF; shift +428.3 ps | sign-off of dtu_setup, eleventh pass (`runs/eleventh_pass.rst`, section 2; commit 11e4e59) |
-| Hold, every mode and corner, dtu_setup | met | +31.5 ps (SS), +18.8 ps (TT), +9.2 ps (FF) | sign-off of dtu_setup, eleventh pass |
-| Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS), +68.6 ps TT, +96.7 ps FF; shift +738.0 ps | sign-off of dtu_slice, eleventh pass |
-| Hold, every mode and corner, dtu_slice | met | +19.9 ps (SS), +16.5 ps (TT), +10.0 ps (FF) | sign-off of dtu_slice, eleventh pass |
-| Setup, dtu_top | met | +25.1 ps (func SS), +112.4 ps TT, +153.6 ps FF; shift +217.3 ps | sign-off of dtu_top, eleventh pass (`runs/eleventh_pass.rst`, section 3; commit 11e4e59) |
-| Hold, dtu_top | met | +14.6 ps (SS), +15.3 ps (TT), +11.2 ps (FF) | sign-off of dtu_top, eleventh pass |
-| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 39.6 ps SS, 27.0 ps TT, 21.7 ps FF (none of 760 registers over); hclk 44.1 ps SS (at most 100 ps) | sign-off of dtu_top, eleventh pass |
-| Slew, dtu_top | at most 0.32 ns | **not met**: 4 pins of one net over at SS, worst 0.338 ns (`_40532_/A`), behind a wire buffer of the second ECO round; TT 0.302 ns and FF 0.287 ns met; clock slew 28.1 ps at TT (at most 60 ps). The tenth pass's top met it (0.281 ns) | sign-off of dtu_top, eleventh pass |
-| Flat timing of the hierarchy | met | **not met**: setup +8.8 ps (func SS) and hold +6.5 ps (shift FF) are met in func and shift at SS, TT and FF, but the same 4 pins are over their slew limit at SS | `make checks`, eleventh pass, networks joined at partition pins (`runs/eleventh_pass.rst`, section 4) |
-| DRC and LVS, partitions | clean | 0 violations, LVS pass at both | sign-off runs of both partitions, eleventh pass |
-| DRC and LVS, top | clean | DRC pass (0 violations); LVS pass; routing check passes, every ECO round routed with 0 faults | sign-off of dtu_top, eleventh pass |
-| Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, eleventh pass |
-| SLVT share of cells per level | at most 32% | highest 18.04% (slice); top 14.74%, setup 14.83% | `make checks` (vt-share), eleventh pass |
-| Standard-cell idle power over full load | at most 15% | 10.99% (12.47 mW idle over 113.46 mW workload, standard cells at TT) | `make checks` (idle-power), eleventh pass |
-| Static IR drop, top | at most 1.5% | 1.36% (9.53 mV, VSS) | sign-off of dtu_top, eleventh pass |
-| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), eleventh pass |
-| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), eleventh pass |
-| Sensor code to req skew at the synchronizer | at most 200 ps | 127.3 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), eleventh pass |
-| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, sign-off netlists of the eleventh pass | `make scan-shift`, eleventh pass |
-| No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, eleventh pass |
-| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 27 / 20, slice 29 / 20, setup 30 / 20 in the sign-off runs, eleventh pass; earlier, top 12, 22 and 29 caught by `make test-gate-idle` | sign-off runs, eleventh pass |
-| Coverage of lines and branches | at least 90% | 100% lines and branches at every level | sign-off runs, eleventh pass |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, eleventh pass |
+| Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` in the sign-off of every level, twelfth pass (`runs/twelfth_pass.rst`) |
+| Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3); plain 14 there, 13 and 14 in slices 1 and 2, each as the specification's table | testbench runs `latency` and `idle` in the sign-off, twelfth pass |
+| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS), +89.0 ps TT, +131.6 ps FF; shift +428.3 ps | sign-off of dtu_setup, twelfth pass (`runs/twelfth_pass.rst`, section 3; commit ad7a946) |
+| Hold, every mode and corner, dtu_setup | met | +31.5 ps (SS), +18.8 ps (TT), +9.2 ps (FF) | sign-off of dtu_setup, twelfth pass |
+| Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS), +68.6 ps TT, +96.7 ps FF; shift +738.0 ps | sign-off of dtu_slice, twelfth pass |
+| Hold, every mode and corner, dtu_slice | met | +19.9 ps (SS), +16.5 ps (TT), +10.0 ps (FF) | sign-off of dtu_slice, twelfth pass |
+| Setup, dtu_top | met | +25.1 ps (func SS), +112.3 ps TT, +153.6 ps FF; shift +217.3 ps | sign-off of dtu_top, twelfth pass (`runs/twelfth_pass.rst`, section 3; commit ad7a946) |
+| Hold, dtu_top | met | +14.6 ps (SS), +15.3 ps (TT), +11.2 ps (FF) | sign-off of dtu_top, twelfth pass |
+| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 39.6 ps SS, 27.0 ps TT, 21.7 ps FF (none of 760 registers over); hclk 44.1 ps SS (at most 100 ps) | sign-off of dtu_top, twelfth pass |
+| Slew, dtu_top | at most 0.32 ns | 0.271 ns SS, 0.269 ns TT, 0.270 ns FF (`_40532_/A`, behind the driver that the fourth ECO round sized up); 0 pins over; clock slew 28.1 ps at TT (at most 60 ps) | sign-off of dtu_top, twelfth pass |
+| Flat timing of the hierarchy | met | setup +8.9 ps (func SS), hold +6.3 ps (shift FF), met in func and shift at SS, TT and FF; 0 pins over their slew limit | `make checks`, twelfth pass, networks joined at partition pins (`runs/twelfth_pass.rst`, section 4) |
+| DRC and LVS, partitions | clean | 0 violations, LVS pass at both | sign-off runs of both partitions, twelfth pass |
+| DRC and LVS, top | clean | DRC pass (0 violations, 258 rules); LVS pass; routing check passes, every ECO round routed with 0 faults | sign-off of dtu_top, twelfth pass |
+| Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, twelfth pass |
+| SLVT share of cells per level | at most 32% | highest 18.04% (slice); top 14.72%, setup 14.83% | `make checks` (vt-share), twelfth pass |
+| Standard-cell idle power over full load | at most 15% | 10.99% (12.47 mW idle over 113.46 mW workload, standard cells at TT) | `make checks` (idle-power), twelfth pass |
+| Static IR drop, top | at most 1.5% | 1.36% (9.53 mV, VSS) | sign-off of dtu_top, twelfth pass |
+| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), twelfth pass |
+| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), twelfth pass |
+| Sensor code to req skew at the synchronizer | at most 200 ps | 127.3 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), twelfth pass |
+| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, sign-off netlists of the twelfth pass | `make scan-shift`, twelfth pass |
+| No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, twelfth pass |
+| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 27 / 20, slice 29 / 20, setup 30 / 20 in the sign-off runs, twelfth pass; earlier, top 12, 22 and 29 caught by `make test-gate-idle` | sign-off runs, twelfth pass |
+| Coverage of lines and branches | at least 90% | 100% lines and branches at every level | sign-off runs, twelfth pass |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, twelfth pass |
 
 The levels came out much larger than planned. Synthesis gives 40,055 cells per
 slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
@@ -81,37 +80,52 @@ level's first estimate, and the size check passes at every level.
 
 ## Release
 
-Release 1.0 is open: the final `make signoff` from a clean checkout does
-not sign off the top (`signoff/pending`, row electrical).
+Release 1.0 is the design of commit ad7a946, signed off by its final
+`make signoff` (twelfth pass, `runs/twelfth_pass.rst`): every level gives
+SIGNOFF PASS with the release bars (`release: true`, nothing open), and
+the project's checks and simulations pass.
 
-- Final run (eleventh pass, `runs/eleventh_pass.rst`): a clean checkout of
-  commit 11e4e59, whose design, constraint and flow files are those of the
-  tenth pass's sign-off (commit 697a685), with an empty build folder.
-  `make -j3 signoff SIGNOFF_FLAGS="--release --record" SIGNOFF_CORES=7
-  SIGNOFF_CORES_dtu_top=14 CHECKS_THREADS=8` built every level to GDS in
-  4 hours 13 minutes, then stopped at the first sign-off, since the
-  sign-off command takes `--release` and `--record` only in separate runs.
-  The same command with `SIGNOFF_FLAGS=--release` found every stage current
-  and ran the sign-offs: `dtu_setup` and `dtu_slice` SIGNOFF PASS (29
-  groups each, release true), `dtu_top` SIGNOFF FAIL on electrical (4 pins
-  over the slew limit, worst 0.338 ns at SS), every other group passing.
-  Since the top's run failed, make did not go on to the project's checks;
-  `make checks CHECKS_THREADS=8` and `make scan-shift reset-four-state`
-  were then run on the same files: 5 of 6 checks pass (SLVT share 18.04%, flat IR 1.76%, sensor IR 0.44%, sensor skew 127.3 ps, idle power 10.99%); flat timing meets setup (+8.8 ps) and hold (+6.5 ps) but fails on the same four slew pins; scan shift passes every chain and the reset check passes.
-- `runs/signoff.csv` holds the tenth pass's figures; the release runs'
-  record groups found every figure of this run within its tolerance (2%),
-  the partitions' to the digit. A run of the top's sign-off with `--record`
-  on the same files was stopped unfinished after 72 minutes.
-- Tenth pass (`runs/tenth_pass.rst`, section 5): on commit 697a685's files,
-  with the partitions of the seventh pass's rebuild and the top of the ninth
-  pass's rebuild with a fourth ECO round, every level gave SIGNOFF PASS with
-  the release bars. Those databases were built by make from committed
-  files, but in several make calls, and the top's did not repeat in the
-  final run.
+- Final run: `make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=7
+  SIGNOFF_CORES_dtu_top=14 CHECKS_THREADS=8` in a clean checkout of
+  ad7a946. The checkout is the eleventh pass's clean clone, whose build
+  folder its own `make signoff` on commit 11e4e59 had filled from empty;
+  between the two commits only the top's fourth ECO round changed (a
+  step that sizes up the driver of each net over 290 ps of slew on the
+  extraction, `scripts/dtu_top_eco4.tcl`). Make redoes a stage when the
+  content of its inputs changes, so it rebuilt the top from that round
+  on (fourth round, finish, GDS: 35 minutes) and found every other stage
+  current.
+- Sign-off: `dtu_setup` SIGNOFF PASS (29 groups; setup +10.5 ps, hold
+  +9.2 ps, IR 0.26%, power 6.58 mW), `dtu_slice` SIGNOFF PASS (29 groups;
+  setup +4.6 ps, hold +10.0 ps, IR 0.41%, power 30.36 mW), `dtu_top`
+  SIGNOFF PASS (30 groups; setup +25.1 ps, hold +11.2 ps, slew 0.271 ns,
+  port skew 39.6 ps, IR 1.36%, power 144.6 mW, DRC 0, LVS pass, both
+  partitions' runs PASS).
+- Checks, run by the same make command on the sign-off runs' files: 6 of
+  6 pass (flat timing setup +8.9 ps, hold +6.3 ps, 0 slew pins; SLVT share
+  18.04%; idle power 10.99%; sensor IR 0.44%; flat IR 1.76%; sensor skew
+  127.3 ps); scan shift 24 of 24 top chains (2,043 shift cycles), 4 of 4
+  setup (811), 4 of 4 slice (1,842); reset check PASS, 38 signals known.
+  The make command took 1 hour 53 minutes. `make handoff` in the same
+  checkout then collected the 29 hand-off files with their manifest.
+- Record: the release runs' record groups found every figure within
+  the tolerance of `runs/signoff.csv` (the partitions' to the digit; the
+  top's against the tenth pass's figures). A run of the top's sign-off
+  with `--record` on the same files was under way when this was written.
+- Not run: the build was not started again from an empty folder on
+  ad7a946 (about 4.2 hours to the top's GDS); the top's routes do not
+  repeat exactly from one build to the next (eleventh pass), so a rebuild
+  from empty may leave other nets near the limits, which the fourth
+  round's steps judge from the extraction. `make mutants`, `make
+  coverage`, `make formal`, `make model` and `make test-gate-idle` are
+  not part of `make signoff` and were not run on ad7a946; the sign-off's
+  own mutant and coverage groups ran at every level.
+  `bash .ci/run` was not run on ad7a946.
 
-Not run: `bash .ci/run` on commit 11e4e59 (last on f7fac76: 21 of 21); the
-ECO round that would repair the slew item; see `runs/eleventh_pass.rst`,
-section 6.
+The tenth pass (`runs/tenth_pass.rst`) had signed the design off on
+earlier databases; the eleventh pass's rebuild from empty failed the
+top's slew limit on one net (`runs/eleventh_pass.rst`), which the
+twelfth pass repaired.
 
 ## Build and test
 
@@ -142,11 +156,11 @@ specification's 2.5% per rail. It reads the sign-off voltage files of every
 level and adds the worst drop inside each partition to the top's drop at that
 partition's supply pins. The top's own cells are held to the same limit, and
 the drop at the sensor's supply pins is listed beside them and judged by
-`make sensor-ir`. On the tenth pass's sign-off files the check passes with
+`make sensor-ir`. On the twelfth pass's sign-off files the check passes with
 1.76% at `u_slice0` on VSS.
 
-`bash .ci/run` from a clean clone of the release commit (f7fac76, tag
-`v1.0`), with an empty HOME and its default cores, passed all 21 steps in
+`bash .ci/run` from a clean clone of commit f7fac76 (the tenth pass's
+records), with an empty HOME and its default cores, passed all 21 steps in
 8.1 minutes (487 s) on the 15 cores, with no other run going. On commit
 5a1840b it took 8.6 minutes (514 s) beside the hand-off build. On commit 0240361 it took 10.9
 minutes (654 s) beside the top's ECO run of the ninth pass (10 threads). On commit 13e4147
