@@ -324,8 +324,9 @@ merged by the chip (section 9).
 level and kind, building every level first where needed, and writes a
 manifest. The manifest, ``manifest.tsv`` at the folder's root, lists every
 file with its size in bytes, its SHA-256 and its contents. It fails on a file
-that is missing and on one that is not a hand-off view. On the tenth
-pass's routed files (commit 5a1840b) it wrote the mode constraints of every
+that is missing and on one that is not a hand-off view. On the twelfth
+pass's files (commit ad7a946) it collected 29 files in about 3 minutes.
+On the tenth pass's routed files (commit 5a1840b) it wrote the mode constraints of every
 level and collected 29 files in 2.9 minutes; on the seventh pass's (commit
 c171749, ``HANDOFF_THREADS=4``), 29 files in 4.5 minutes. The
 layout of the folder is listed below.

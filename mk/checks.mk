@@ -125,6 +125,9 @@ endef
 UNANNOTATED := cannot run: [0-9]+ drivers with loads have no parasitics
 # The top's SDC gains a design slew limit of 5 ps, which every pin breaks.
 SLEW_PINS   := worst setup slack .* at most [1-9][0-9]* pins over
+# The top's SDC cuts every path through the setup partition's pins, so that
+# its boundary has no timed path to report.
+NO_BOUNDARY := cannot run: no timed (setup|hold) path through the (input|output) pins of u_setup
 
 test-flat-timing:
 	@mkdir -p $(CHECK_TESTS)
@@ -142,6 +145,12 @@ test-flat-timing:
 	  --threads $(CHECKS_THREADS) --modes func --corners FF --out $(CHECK_TESTS)/flat_timing_slew \
 	  > $(CHECK_TESTS)/flat_timing_slew.log 2>&1 || true
 	$(call expect_failure,flat-timing,$(CHECK_TESTS)/flat_timing_slew.log,a slew limit of 5 ps on every pin,$(SLEW_PINS))
+	@{ cat constraints/dtu_top.sdc; echo 'set_false_path -through [get_pins u_setup/*]'; } > $(CHECK_TESTS)/cut_setup.sdc
+	@python3 $(CHECK_SCRIPTS)/flat_timing.py --top dtu_top $(CHECK_NETLISTS) $(CHECK_SPEFS) $(CHECK_MACRO_LIBS) \
+	  --sdc $(CHECK_TESTS)/cut_setup.sdc \
+	  --threads $(CHECKS_THREADS) --modes func --corners FF --out $(CHECK_TESTS)/flat_timing_boundary \
+	  > $(CHECK_TESTS)/flat_timing_boundary.log 2>&1 || true
+	$(call expect_failure,flat-timing,$(CHECK_TESTS)/flat_timing_boundary.log,every path through the setup partition cut,$(NO_BOUNDARY))
 
 # Every logic cell of the setup partition becomes SLVT.
 test-vt-share:

@@ -147,6 +147,35 @@ scan-shift reset-four-state``) on the sign-off runs' files:
                 (811), 4 of 4 slice (1,842), on the sign-off netlists
    reset check  PASS, 38 signals known
 
+The flat IR check's table (drop in mV at 0.7 V: the top's at the
+instance's supply pins, the partition's own worst inside it, their sum):
+
+.. code-block:: text
+
+   rail instance  level       top mV  own mV  drop mV  drop %  worst row
+   VDD  top       dtu_top      4.547       -    4.547   0.650  FILLER_1150_252
+   VDD  u_setup   dtu_setup    4.711   1.791    6.502   0.929  u_queue.u_queue_low.u_macro
+   VDD  u_slice0  dtu_slice    9.462   2.872   12.334   1.762  clkbuf_leaf_103_clk
+   VDD  u_slice1  dtu_slice    9.263   2.872   12.135   1.734  clkbuf_leaf_103_clk
+   VDD  u_slice2  dtu_slice    9.373   2.872   12.245   1.749  clkbuf_leaf_103_clk
+   VDD  u_slice3  dtu_slice    9.171   2.872   12.043   1.720  clkbuf_leaf_103_clk
+   VSS  top       dtu_top      4.845       -    4.845   0.692  delaybuf_15_clk
+   VSS  u_setup   dtu_setup    4.585   1.709    6.294   0.899  u_queue.u_queue_high.u_macro
+   VSS  u_slice0  dtu_slice    9.526   2.811   12.337   1.762  wire476
+   VSS  u_slice1  dtu_slice    9.335   2.811   12.146   1.735  wire476
+   VSS  u_slice2  dtu_slice    9.454   2.811   12.265   1.752  wire476
+   VSS  u_slice3  dtu_slice    9.317   2.811   12.128   1.733  wire476
+   VDD  u_sensor  macro        3.099       -    3.099   0.443  -
+   VSS  u_sensor  macro        2.672       -    2.672   0.382  -
+
+At the sensor's supply pins (``sensor-ir``):
+
+.. code-block:: text
+
+   rail     pins     volts  drop mV  drop %
+   power       1   0.69690    3.099   0.443
+   ground      1   0.00267    2.672   0.382
+
 Make ran the checks and the two simulations side by side (``-j3``); the
 whole command, from the fourth ECO round to the last check, took 1 hour
 53 minutes (03:17 to 05:10 UTC).

@@ -4,10 +4,37 @@
 # ============================================================================
 
 import argparse
+from pathlib import Path
 
 import check_common as common
 
 CHECK = "flat-timing"
+
+
+def boundary_rows(log):
+    """The worst setup and hold path into and out of each partition of one session."""
+    instances = []
+    rows = []
+    for line in Path(log).read_text().splitlines():
+        words = line.split()
+        if words[:2] == ["FLAT", "partition"] and len(words) == 4:
+            instances.append(words[2])
+        elif words[:2] == ["FLAT", "boundary"]:
+            if len(words) == 6 and words[5] == "none":
+                raise common.CannotRun(f"no timed {words[4]} path through the {words[3]} pins of {words[2]}; "
+                                       f"see {log}")
+            try:
+                rows.append((words[2], words[3], words[4], float(words[5]), words[6], words[7]))
+            except (IndexError, ValueError):
+                raise common.CannotRun(f"unreadable boundary line '{line}' in {log}")
+            if len(words) != 8:
+                raise common.CannotRun(f"unreadable boundary line '{line}' in {log}")
+    wanted = {(instance, direction, check) for instance in instances
+              for direction in ("input", "output") for check in ("setup", "hold")}
+    if missing := sorted(wanted - {row[:3] for row in rows}):
+        raise common.CannotRun(f"no boundary figure for {' '.join(missing[0])} (and {len(missing) - 1} more) "
+                               f"in {log}")
+    return rows
 
 
 def main():
@@ -22,6 +49,7 @@ def main():
 
     def body():
         rows = []
+        crossings = []
         for mode in options.modes:
             for corner in options.corners:
                 stem = options.out / f"{mode}_{corner}"
@@ -34,6 +62,7 @@ def main():
                 common.check_annotation(found, log)
                 rows.append((mode, corner, *(common.number(found, key, log) for key in
                              ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns", "slew_violations"))))
+                crossings.extend((mode, corner, *row) for row in boundary_rows(log))
 
         # Table
         header = (f"{'mode':<7} {'corner':<7} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} {'hold TNS':>12} "
@@ -41,6 +70,16 @@ def main():
         lines = [header] + [f"{mode:<7} {corner:<7} {sw:>10.4f} {st:>12.4f} {hw:>10.4f} {ht:>12.4f} {sv:>10.0f}"
                             for mode, corner, sw, st, hw, ht, sv in rows]
         (options.out / "timing.txt").write_text("\n".join(lines) + "\n")
+        for line in lines:
+            print(f"{CHECK}: {line}")
+
+        # Worst paths across each partition boundary
+        header = (f"{'mode':<7} {'corner':<7} {'instance':<9} {'pins':<7} {'check':<6} {'slack':>8}  "
+                  "startpoint -> endpoint")
+        lines = [header] + [f"{mode:<7} {corner:<7} {instance:<9} {direction:<7} {check:<6} {slack:>8.4f}  "
+                            f"{start} -> {end}"
+                            for mode, corner, instance, direction, check, slack, start, end in crossings]
+        (options.out / "boundary.txt").write_text("\n".join(lines) + "\n")
         for line in lines:
             print(f"{CHECK}: {line}")
 

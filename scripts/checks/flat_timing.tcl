@@ -29,6 +29,37 @@ report_tns -digits 4 > $out.tns.txt
 report_worst_slack -max -digits 4 >> $out.tns.txt
 report_worst_slack -min -digits 4 >> $out.tns.txt
 
+# Worst path across each partition boundary: into the partition (through
+# its input pins) and out of it (through its output pins), for setup and
+# hold. A line each, FLAT boundary INSTANCE DIRECTION CHECK SLACK_NS START
+# END, and the full paths in the .boundary.txt report. A boundary with no
+# timed path prints "none", which the check does not accept.
+set boundary_report $out.boundary.txt
+file delete -force $boundary_report
+foreach {instance master} $partitions {
+  foreach direction {input output} {
+    set pins [get_pins -quiet $instance/* -filter "direction == $direction"]
+    foreach {check side} {setup max hold min} {
+      set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
+      if {![llength $ends]} {
+        puts "FLAT boundary $instance $direction $check none"
+        continue
+      }
+      # The path's figures are read out before any other query, which
+      # would free it.
+      set end [lindex $ends 0]
+      set slack [get_property $end slack]
+      set start [get_full_name [get_property $end startpoint]]
+      set finish [get_full_name [get_property $end endpoint]]
+      puts [format "FLAT boundary %s %s %s %.4f %s %s" $instance $direction $check \
+        [expr {$slack / 1000.0}] $start $finish]
+      report_checks -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap input_pins} -digits 3 >> $boundary_report
+    }
+  }
+}
+
 # The sensor handshake, in the functional mode
 if {[info exists ::env(CHECK_SENSOR)] && $::env(DTU_MODE) eq "func"} {
   source $::env(CHECK_SCRIPTS)/sensor_arrivals.tcl
