@@ -217,7 +217,15 @@ not owed to it. The records commit removes the row.
   the next (eleventh pass, section 3); the step of section 1 works on
   whatever the extraction shows, but a rebuild from empty was not run to
   show it.
-- Which step from the top's tree on does not repeat exactly was not traced.
+- Which step does not repeat exactly was traced one stage only: the top's
+  global-route stage, run again on the eleventh pass's ``cts.odb`` with
+  the Makefile's settings and 10 threads into a folder of its own, wrote
+  a ``grt.odb`` identical byte for byte to the eleventh pass's, with the
+  same report (-81.5 ps at SS). That stage repeats on this machine; the
+  ninth pass's different global route (-33.8 ps) therefore came from a
+  tree database that differed in something the tree's reports do not
+  show, or from the machine. The ninth pass's databases are gone, so
+  this was not taken further.
 - ``make mutants``, ``make coverage``, ``make formal``, ``make model`` and
   ``make test-gate-idle`` are not part of ``make signoff`` and were not run
   in this pass; the sign-off's own mutant and coverage groups ran at every

@@ -74,6 +74,21 @@ puts "FLAT parasitics_read [clock seconds]"
 if {[info exists ::env(CHECK_SDC)]} {
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
+  # The top's clock gates (ICGx4_ASAP7_75t_R) take test_mode on SE. In
+  # shift mode the SDC holds test_mode at 1, and an ICG whose SE is held at
+  # 1 passes no rising edge in OpenSTA: every register behind the gates,
+  # those of the slices and of setup among them, was untimed in shift mode
+  # (twelfth pass: no timed path crossed any partition pin). Each ICG's SE
+  # is held at 0 here instead, so that the gate passes the clock under its
+  # enable, through the same CLK to GCLK arc as with SE at 1. The enable's
+  # clock gating check is then timed in shift mode too. In func mode the
+  # SDC holds test_mode at 0 already.
+  set icg_enables 0
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+    set_case_analysis 0 [get_pins [get_full_name $cell]/SE]
+    incr icg_enables
+  }
+  puts "FLAT icg_test_enables $icg_enables"
 } else {
   source $::env(CHECK_PORTS)
 }
