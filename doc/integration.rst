@@ -424,6 +424,16 @@ The known limitations are as follows.
   the longest path: at FF the slice's view gave 194.6 ps from its clock pin
   to ``rsv_data[94]`` at the top where flat timing took 149.3 ps (fifth
   pass), so hold at the partition boundaries must be judged by flat timing.
+  On the twelfth pass's files the worst flat path across a partition
+  boundary has +40.9 ps of setup (out of ``u_setup``, func SS) and +10.8 ps
+  of hold (into ``u_setup``, func FF).
+* The top's seven clock gates (ICGx4_ASAP7_75t_R) take ``test_mode`` on
+  SE. In shift mode ``test_mode`` is held at 1, and OpenSTA then passes no
+  rising edge through the gates, which leaves every register behind them
+  (all of the partitions' among them) untimed without a warning. A chip
+  that times the block flat in OpenSTA in shift mode should hold the
+  gates' SE pins at 0 by case analysis instead, as the project's flat
+  timing check does.
 * The partitions' Liberty views give their input pins no slew limit, so
   the top's sign-off does not judge slew at partition pins. The top's ECO
   holds the design to the cells' limit (320 ps) there, and flat timing

@@ -122,7 +122,10 @@ the new route kept the wire's length.
 ---------------------------------
 
 Make went on to the project's checks and the simulations (``make checks
-scan-shift reset-four-state``) on the sign-off runs' files:
+scan-shift reset-four-state``) on the sign-off runs' files. The flat
+timing table below is that of this make run, on commit ad7a946, whose
+shift-mode rows left the registers behind the top's clock gates untimed
+(section 4.1):
 
 .. code-block:: text
 
@@ -190,6 +193,88 @@ as one of the project's own rows, not as an open item of its own
 (``signoff help``, Open items); the release verdicts above are therefore
 not owed to it. The records commit removes the row.
 
+4.1  Paths across the partition boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing check did not list the worst paths across each partition
+boundary. Commit 431d2ec adds them (``boundary.txt``: the worst setup and
+hold path into and out of each partition in every mode and corner, full
+paths in ``<mode>_<corner>.boundary.txt``), and the check now cannot run
+where a boundary has no timed path (its bad input: every path through the
+setup partition cut, ``make test-flat-timing``, detected).
+
+Run on the same files (``make flat-timing CHECKS_THREADS=5``), it found
+no timed path across any partition pin in shift mode, so the check
+failed. The top's clock gates (ICGx4_ASAP7_75t_R) take ``test_mode`` on
+SE, which the shift mode's SDC holds at 1, and an ICG whose SE is held at
+1 passes no rising edge in OpenSTA: every register behind the gates,
+those of the four slices and of setup among them, was untimed in the
+flat check's shift sessions of this and every earlier pass. Its shift
+rows therefore timed only the top's registers outside the gates. The
+sign-off runs of each level time the gated registers in shift mode
+(their own engine), so no sign-off figure is affected.
+
+Commit c4ed271 holds each ICG's SE at 0 in the flat session instead
+(``scripts/checks/flat_load.tcl``; 7 gates), so that the gate passes the
+clock under its enable, through the same CLK to GCLK arc. ``make
+flat-timing sensor-skew CHECKS_THREADS=8`` on the same files then gave:
+
+.. code-block:: text
+
+   mode    corner   setup WNS    setup TNS   hold WNS     hold TNS  slew pins
+   func    SS          0.0089       0.0000     0.0146       0.0000          0
+   func    TT          0.1237       0.0000     0.0153       0.0000          0
+   func    FF          0.1637       0.0000     0.0092       0.0000          0
+   shift   SS          0.2173       0.0000     0.0146       0.0000          0
+   shift   TT          0.4008       0.0000     0.0125       0.0000          0
+   shift   FF          0.5058       0.0000     0.0063       0.0000          0
+   flat-timing: worst setup slack 0.0089 ns, worst hold slack 0.0063 ns; 0 pins over
+                their cell's slew limit: PASS
+   sensor-skew: worst skew 127.3 ps over SS, TT, FF, limit 200 ps: PASS
+
+Only shift hold at SS moved (+18.7 to +14.6 ps). The worst path across
+each boundary, over every mode and corner (slack in ps):
+
+.. code-block:: text
+
+   instance  pins    check    slack  mode  corner  startpoint -> endpoint
+   u_setup   input   setup     66.4  func  SS      u_reset_sync.second_stage_n -> u_setup/local_rst_n
+   u_setup   input   hold      10.8  func  FF      u_broadcast.setup_retired[19] -> u_setup/u_queue.retired[0][19]
+   u_setup   output  setup     40.9  func  SS      u_setup/busy -> u_prim.ready_q
+   u_setup   output  hold      40.5  func  FF      u_setup/u_queue.plane_data[103] -> u_broadcast.plane_data[103]
+   u_slice0  input   setup     85.3  func  SS      gen_slice_gate[0].u_gate.enable -> u_slice0/u_result.read_pointer[1]
+   u_slice0  input   hold      49.5  shift FF      scan_in[5] -> u_slice0/u_plane_cache.arrival_data[81]/SI
+   u_slice0  output  setup     65.5  func  SS      u_slice0/u_compare.stage_valid -> stat_access[0]
+   u_slice0  output  hold      51.7  func  FF      u_slice0/u_resolve.rsv_data[34] -> u_resolve...relay_data[34]
+   u_slice1  input   setup     81.6  func  SS      gen_slice_gate[1].u_gate.enable -> u_slice1/u_result.cov_data[11]
+   u_slice1  input   hold      83.3  func  FF      u_crossbar...u_queue.head_valid -> u_slice1/u_queue.port_valid
+   u_slice1  output  setup     85.3  func  SS      u_slice1/u_queue.quad_ready -> u_crossbar...u_queue.head_data[18]
+   u_slice1  output  hold      53.0  func  FF      u_slice1/u_result.cov_data[19] -> u_merge...spare_data[19]
+   u_slice2  input   setup    139.0  func  SS      scan_in[13] -> u_slice2/u_plane_cache.arrival_data[81]/SI
+   u_slice2  input   hold      23.4  func  FF      u_control...cfg_clear_depth[14] -> u_slice2/clear_depth[14]
+   u_slice2  output  setup     42.1  func  SS      u_slice2/u_resolve.rsv_valid -> u_resolve.u_egress.entry_data[126]
+   u_slice2  output  hold      58.5  func  FF      u_slice2/u_result.cov_data[0] -> u_merge...spare_data[0]
+   u_slice3  input   setup     49.7  func  SS      u_reset_sync.second_stage_n -> u_slice3/reset_n
+   u_slice3  input   hold      57.3  func  FF      u_crossbar...out_data[27] -> u_slice3/u_queue.port_data[27]
+   u_slice3  output  setup    118.2  func  SS      u_slice3/u_tile_state.tile_minimum[25][12] -> scan_out[16]
+   u_slice3  output  hold      58.8  func  FF      u_slice3/u_resolve.rsv_data[104] -> u_resolve...relay_data[104]
+
+The flat worst setup (+8.9 ps) and hold (+6.3 ps) paths lie inside a
+level, not across a boundary.
+
+4.2  Records
+~~~~~~~~~~~~
+
+After the release runs, each level's sign-off ran again on the same files
+with ``--record``, one at a time, into folders of their own (``signoff
+run signoff/<level>.toml -j 6 --record --out build/signoff-record/<level>``
+for the top, ``-j 5`` for the partitions): SIGNOFF PASS at each level (the
+record group not applicable in a record run). ``runs/signoff.csv`` now
+holds the twelfth pass's figures: the partitions' rows are unchanged, and
+five of the top's changed (setup 0.024664 to 0.025119 ns, hold 0.01009 to
+0.011151 ns, cell area 5,910.0 to 5,916.1 um2, wire 512,043 to
+512,921 um, power 144.559 to 144.561 mW).
+
 5  Against the Eleventh Pass
 ----------------------------
 
@@ -203,7 +288,8 @@ not owed to it. The records commit removes the row.
    dtu_top hold, FF                +11.2 ps                 +11.2 ps
    dtu_top port skew clk, SS       39.6 ps                  39.6 ps
    dtu_top power, IR               144.6 mW, 1.36%          144.6 mW, 1.36%
-   flat setup / hold               +8.8 / +6.5 ps           +8.9 / +6.3 ps
+   flat setup / hold               +8.8 / +6.5 ps           +8.9 / +6.3 ps (shift mode now
+                                                            times the gated registers)
    flat slew pins                  4                        0
    SLVT share (top)                14.74%                   14.72%
 
@@ -226,6 +312,11 @@ not owed to it. The records commit removes the row.
   tree database that differed in something the tree's reports do not
   show, or from the machine. The ninth pass's databases are gone, so
   this was not taken further.
+- After commits 431d2ec and c4ed271, which change only the flat timing
+  check, ``make flat-timing sensor-skew`` ran again on the same files
+  (section 4.1), and ``make test-flat-timing`` on 431d2ec (its three bad
+  inputs detected); the other checks, their bad inputs and ``make
+  signoff`` as a whole were not run again on those commits.
 - ``make mutants``, ``make coverage``, ``make formal``, ``make model`` and
   ``make test-gate-idle`` are not part of ``make signoff`` and were not run
   in this pass; the sign-off's own mutant and coverage groups ran at every

@@ -25,7 +25,8 @@ and `dtu_top` (30 groups), with nothing open. The top's worst setup slack is
 is 0.271 ns at SS (limit 0.32 ns); port register skew is 39.6 ps at SS;
 DRC 0, LVS pass. The project's checks on the same files pass 6 of 6: flat
 timing of the hierarchy with the sensor connected (setup +8.9 ps, hold
-+6.3 ps, no pin over its slew limit), SLVT share 18.04%, flat IR 1.76%,
++6.3 ps, no pin over its slew limit; its shift mode times the registers
+behind the clock gates since commit c4ed271), SLVT share 18.04%, flat IR 1.76%,
 sensor IR 0.44%, sensor skew 127.3 ps, idle power 10.99%; scan shift passes
 every chain of every level and the four-state reset check passes. The run
 rebuilt the top from its fourth ECO round on; every earlier stage of
@@ -55,7 +56,7 @@ typical-only and carry 10% of OCV.
 | Hold, dtu_top | met | +14.6 ps (SS), +15.3 ps (TT), +11.2 ps (FF) | sign-off of dtu_top, twelfth pass |
 | Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 39.6 ps SS, 27.0 ps TT, 21.7 ps FF (none of 760 registers over); hclk 44.1 ps SS (at most 100 ps) | sign-off of dtu_top, twelfth pass |
 | Slew, dtu_top | at most 0.32 ns | 0.271 ns SS, 0.269 ns TT, 0.270 ns FF (`_40532_/A`, behind the driver that the fourth ECO round sized up); 0 pins over; clock slew 28.1 ps at TT (at most 60 ps) | sign-off of dtu_top, twelfth pass |
-| Flat timing of the hierarchy | met | setup +8.9 ps (func SS), hold +6.3 ps (shift FF), met in func and shift at SS, TT and FF; 0 pins over their slew limit | `make checks`, twelfth pass, networks joined at partition pins (`runs/twelfth_pass.rst`, section 4) |
+| Flat timing of the hierarchy | met | setup +8.9 ps (func SS), hold +6.3 ps (shift FF), met in func and shift at SS, TT and FF; 0 pins over their slew limit; worst path across a partition boundary: setup +40.9 ps (out of setup), hold +10.8 ps (into setup) | `make flat-timing` on commit c4ed271 on the twelfth pass's files, networks joined at partition pins, the registers behind the top's clock gates timed in shift mode too (`runs/twelfth_pass.rst`, section 4.1) |
 | DRC and LVS, partitions | clean | 0 violations, LVS pass at both | sign-off runs of both partitions, twelfth pass |
 | DRC and LVS, top | clean | DRC pass (0 violations, 258 rules); LVS pass; routing check passes, every ECO round routed with 0 faults | sign-off of dtu_top, twelfth pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, twelfth pass |
@@ -108,10 +109,19 @@ the project's checks and simulations pass.
   setup (811), 4 of 4 slice (1,842); reset check PASS, 38 signals known.
   The make command took 1 hour 53 minutes. `make handoff` in the same
   checkout then collected the 29 hand-off files with their manifest.
+- Flat timing, after the release run: the check now lists the worst path
+  across each partition boundary, and cannot run where a boundary has no
+  timed path. That showed that its shift-mode sessions had timed none of
+  the registers behind the top's clock gates (an ICG with SE held at 1
+  passes no rising edge in OpenSTA), in this and every earlier pass; the
+  sign-off runs time them in shift mode. With each gate's SE held at 0 in
+  the session (commit c4ed271), `make flat-timing` on the same files
+  passes with the same worst figures (shift hold at SS +14.6 ps, was
+  +18.7 ps).
 - Record: the release runs' record groups found every figure within
-  the tolerance of `runs/signoff.csv` (the partitions' to the digit; the
-  top's against the tenth pass's figures). A run of the top's sign-off
-  with `--record` on the same files was under way when this was written.
+  the tolerance of `runs/signoff.csv`. Each level's sign-off then ran
+  again on the same files with `--record` (SIGNOFF PASS at each level),
+  and `runs/signoff.csv` holds the twelfth pass's figures.
 - Not run: the build was not started again from an empty folder on
   ad7a946 (about 4.2 hours to the top's GDS); the top's routes do not
   repeat exactly from one build to the next (eleventh pass), so a rebuild
@@ -119,7 +129,8 @@ the project's checks and simulations pass.
   round's steps judge from the extraction. `make mutants`, `make
   coverage`, `make formal`, `make model` and `make test-gate-idle` are
   not part of `make signoff` and were not run on ad7a946; the sign-off's
-  own mutant and coverage groups ran at every level.
+  own mutant and coverage groups ran at every level. After ad7a946 only
+  `make flat-timing sensor-skew` and `make test-flat-timing` ran again.
   `bash .ci/run` was not run on ad7a946.
 
 The tenth pass (`runs/tenth_pass.rst`) had signed the design off on
