@@ -409,7 +409,7 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is signed off. The final ``make signoff`` on commit ad7a946
+The block is signed off. The final ``make signoff`` on commit f1b9631
 (twelfth pass) gives SIGNOFF PASS with the release bars for ``dtu_setup``,
 ``dtu_slice`` and ``dtu_top`` (top: setup +25.1 ps, hold +11.2 ps, worst
 slew 0.271 ns at SS), and flat timing of the hierarchy meets setup

@@ -90,9 +90,9 @@ routing.
    dtu_slice, 15, "sign-off with the release bars (make signoff from a clean checkout; SIGNOFF PASS)", "40,055", +4.6, 0.0, +10.0, 0, 0, 118.6 x 118.8, `eleventh pass`_
    dtu_top, 44, "sign-off with the release bars (make signoff from a clean checkout; SIGNOFF FAIL: 4 pins over the slew limit)", "36,639", +25.1, 0.0, +11.2, 0, 0, 233.3 x 539.5, `eleventh pass`_
    dtu_top, 45, ECO fourth round (driver of the one net over 290 ps of slew sized up; flow report), "36,639", +25.1, 0.0, +11.5 (FF), 0, 0, 233.3 x 539.5, `twelfth pass`_
-   dtu_setup, 11, "sign-off with the release bars (final make signoff, commit ad7a946; SIGNOFF PASS)", "14,507", +10.5, 0.0, +9.2, 0, 0, 54.4 x 90.7, `twelfth pass`_
-   dtu_slice, 16, "sign-off with the release bars (final make signoff, commit ad7a946; SIGNOFF PASS)", "40,055", +4.6, 0.0, +10.0, 0, 0, 118.6 x 118.8, `twelfth pass`_
-   dtu_top, 46, "sign-off with the release bars (final make signoff, commit ad7a946; SIGNOFF PASS, release 1.0)", "36,639", +25.1, 0.0, +11.2, 0, 0, 233.3 x 539.5, `twelfth pass`_
+   dtu_setup, 11, "sign-off with the release bars (final make signoff, commit f1b9631; SIGNOFF PASS)", "14,507", +10.5, 0.0, +9.2, 0, 0, 54.4 x 90.7, `twelfth pass`_
+   dtu_slice, 16, "sign-off with the release bars (final make signoff, commit f1b9631; SIGNOFF PASS)", "40,055", +4.6, 0.0, +10.0, 0, 0, 118.6 x 118.8, `twelfth pass`_
+   dtu_top, 46, "sign-off with the release bars (final make signoff, commit f1b9631; SIGNOFF PASS, release 1.0)", "36,639", +25.1, 0.0, +11.2, 0, 0, 233.3 x 539.5, `twelfth pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice

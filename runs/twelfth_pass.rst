@@ -1,7 +1,7 @@
 ..
    ============================================================================
    twelfth_pass.rst  -  twelfth pass: the slew repair in the top's fourth ECO
-                        round, and the final make signoff on commit ad7a946
+                        round, and the final make signoff on commit f1b9631
    ============================================================================
 
 =============
@@ -12,7 +12,11 @@ The eleventh pass's top failed its sign-off on one item: four loads of one
 net read 0.338 ns of slew at SS against the 0.32 ns limit, behind a wire
 buffer that the second ECO round inserted. Commit ad7a946 adds a step to
 the fourth ECO round that repairs it, and ``make signoff`` on that commit
-measured every target of the specification again.
+rebuilt the top from that round and measured every target of the
+specification again (sections 2 to 4). Two later commits correct the flat
+timing check (section 4.1); a last ``make signoff`` on commit f1b9631, with
+every stage current, ran every sign-off and check again on the same files
+(section 4.3). Every figure of the README comes from that run.
 
 1  The Fix
 ----------
@@ -275,6 +279,48 @@ five of the top's changed (setup 0.024664 to 0.025119 ns, hold 0.01009 to
 0.011151 ns, cell area 5,910.0 to 5,916.1 um2, wire 512,043 to
 512,921 um, power 144.559 to 144.561 mW).
 
+4.3  The Final make signoff on Commit f1b9631
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit f1b9631 holds the flow of ad7a946, the corrected flat timing check
+and these records. The same command in the same checkout, brought to
+f1b9631:
+
+.. code-block:: text
+
+   make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=7 \
+        SIGNOFF_CORES_dtu_top=14 CHECKS_THREADS=8       # 06:24 to 07:32 UTC
+
+Make found every stage current and ran the three sign-offs, the checks
+and the two simulations:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtu_setup: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     the figures line of each level the same, character for character, as
+     in the run on ad7a946 (section 3); record 49, 49 and 50 of 50 against
+     the runs/signoff.csv of section 4.2
+
+   vt-share     highest SLVT share 18.04%: PASS
+   sensor-ir    worst rail drop at u_sensor 0.443%: PASS
+   flat-ir      worst drop 1.762% on VSS at u_slice0: PASS
+   flat-timing  worst setup +8.9 ps, worst hold +6.3 ps, 0 slew pins: PASS
+                (the table and the boundary paths of section 4.1, the same)
+   sensor-skew  worst skew 127.3 ps: PASS
+   idle-power   idle 12.47 mW over workload 113.47 mW is 10.99%: PASS
+   checks: 6 of 6 passed
+   scan shift   PASS: 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup
+                (811), 4 of 4 slice (1,842)
+   reset check  PASS, 38 signals known
+
+``bash .ci/run`` from a clean clone of f1b9631, with an empty HOME, had
+passed 21 of 21 steps in 522 s just before, with no other run going.
+
+The command took 1 hour 8 minutes. ``make handoff`` in the same checkout
+then wrote the manifest of the 29 hand-off files at commit f1b9631.
+
 5  Against the Eleventh Pass
 ----------------------------
 
@@ -312,11 +358,8 @@ five of the top's changed (setup 0.024664 to 0.025119 ns, hold 0.01009 to
   tree database that differed in something the tree's reports do not
   show, or from the machine. The ninth pass's databases are gone, so
   this was not taken further.
-- After commits 431d2ec and c4ed271, which change only the flat timing
-  check, ``make flat-timing sensor-skew`` ran again on the same files
-  (section 4.1), and ``make test-flat-timing`` on 431d2ec (its three bad
-  inputs detected); the other checks, their bad inputs and ``make
-  signoff`` as a whole were not run again on those commits.
+- ``make test-checks`` as a whole was not run in this pass; ``make
+  test-flat-timing`` ran on 431d2ec (its three bad inputs detected).
 - ``make mutants``, ``make coverage``, ``make formal``, ``make model`` and
   ``make test-gate-idle`` are not part of ``make signoff`` and were not run
   in this pass; the sign-off's own mutant and coverage groups ran at every

@@ -18,21 +18,21 @@ west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
 **Status: signed off (release 1.0).** The final `make signoff` on commit
-ad7a946 (twelfth pass, `runs/twelfth_pass.rst`) gives SIGNOFF PASS with the
+f1b9631 (twelfth pass, `runs/twelfth_pass.rst`) gives SIGNOFF PASS with the
 release bars at every level: `dtu_setup` and `dtu_slice` (29 groups each)
 and `dtu_top` (30 groups), with nothing open. The top's worst setup slack is
 +25.1 ps (func, SS) and its worst hold slack +11.2 ps (FF); its worst slew
 is 0.271 ns at SS (limit 0.32 ns); port register skew is 39.6 ps at SS;
-DRC 0, LVS pass. The project's checks on the same files pass 6 of 6: flat
+DRC 0, LVS pass. The project's checks in the same run pass 6 of 6: flat
 timing of the hierarchy with the sensor connected (setup +8.9 ps, hold
-+6.3 ps, no pin over its slew limit; its shift mode times the registers
-behind the clock gates since commit c4ed271), SLVT share 18.04%, flat IR 1.76%,
-sensor IR 0.44%, sensor skew 127.3 ps, idle power 10.99%; scan shift passes
-every chain of every level and the four-state reset check passes. The run
-rebuilt the top from its fourth ECO round on; every earlier stage of
-every level was current by the content of its inputs and comes from the
-eleventh pass's build from an empty folder (what was and was not run is
-in the section Release). The RTL is frozen (see the specification, section 1), with
++6.3 ps, no pin over its slew limit, worst path across a partition
+boundary +40.9 ps setup and +10.8 ps hold), SLVT share 18.04%, flat IR
+1.76%, sensor IR 0.44%, sensor skew 127.3 ps, idle power 10.99%; scan
+shift passes every chain of every level and the four-state reset check
+passes. The top was last rebuilt from its fourth ECO round on commit
+ad7a946, whose new step repaired the slew limit; every earlier stage of
+every level comes from the eleventh pass's build from an empty folder
+(what was and was not run is in the section Release). The RTL is frozen (see the specification, section 1), with
 three changes that each have a failing report or test as their reason: the
 resolve egress queue, the sensor capture one cycle before ack, and
 `ahb_hresp` forced OKAY in reset. `signoff/pending` holds no row.
@@ -40,7 +40,9 @@ resolve egress queue, the sensor capture one cycle before ack, and
 ## Targets and results
 
 The table gives each target of the specification against its latest measured
-figure and the run that produced it. Sign-off figures are from `signoff run`
+figure and the run that produced it; every figure is from the final `make
+signoff` on commit f1b9631 (twelfth pass), whose sign-off and check runs
+gave the same figures as the run on ad7a946 before it. Sign-off figures are from `signoff run`
 of the level (recorded in `runs/signoff.csv`); the SRAM views are
 typical-only and carry 10% of OCV.
 
@@ -48,15 +50,15 @@ typical-only and carry 10% of OCV.
 |---|---|---|---|
 | Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` in the sign-off of every level, twelfth pass (`runs/twelfth_pass.rst`) |
 | Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3); plain 14 there, 13 and 14 in slices 1 and 2, each as the specification's table | testbench runs `latency` and `idle` in the sign-off, twelfth pass |
-| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS), +89.0 ps TT, +131.6 ps FF; shift +428.3 ps | sign-off of dtu_setup, twelfth pass (`runs/twelfth_pass.rst`, section 3; commit ad7a946) |
+| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS), +89.0 ps TT, +131.6 ps FF; shift +428.3 ps | sign-off of dtu_setup, twelfth pass, final make signoff (`runs/twelfth_pass.rst`, section 4.3; commit f1b9631) |
 | Hold, every mode and corner, dtu_setup | met | +31.5 ps (SS), +18.8 ps (TT), +9.2 ps (FF) | sign-off of dtu_setup, twelfth pass |
 | Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS), +68.6 ps TT, +96.7 ps FF; shift +738.0 ps | sign-off of dtu_slice, twelfth pass |
 | Hold, every mode and corner, dtu_slice | met | +19.9 ps (SS), +16.5 ps (TT), +10.0 ps (FF) | sign-off of dtu_slice, twelfth pass |
-| Setup, dtu_top | met | +25.1 ps (func SS), +112.3 ps TT, +153.6 ps FF; shift +217.3 ps | sign-off of dtu_top, twelfth pass (`runs/twelfth_pass.rst`, section 3; commit ad7a946) |
+| Setup, dtu_top | met | +25.1 ps (func SS), +112.3 ps TT, +153.6 ps FF; shift +217.3 ps | sign-off of dtu_top, twelfth pass, final make signoff (`runs/twelfth_pass.rst`, section 4.3; commit f1b9631) |
 | Hold, dtu_top | met | +14.6 ps (SS), +15.3 ps (TT), +11.2 ps (FF) | sign-off of dtu_top, twelfth pass |
 | Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 39.6 ps SS, 27.0 ps TT, 21.7 ps FF (none of 760 registers over); hclk 44.1 ps SS (at most 100 ps) | sign-off of dtu_top, twelfth pass |
 | Slew, dtu_top | at most 0.32 ns | 0.271 ns SS, 0.269 ns TT, 0.270 ns FF (`_40532_/A`, behind the driver that the fourth ECO round sized up); 0 pins over; clock slew 28.1 ps at TT (at most 60 ps) | sign-off of dtu_top, twelfth pass |
-| Flat timing of the hierarchy | met | setup +8.9 ps (func SS), hold +6.3 ps (shift FF), met in func and shift at SS, TT and FF; 0 pins over their slew limit; worst path across a partition boundary: setup +40.9 ps (out of setup), hold +10.8 ps (into setup) | `make flat-timing` on commit c4ed271 on the twelfth pass's files, networks joined at partition pins, the registers behind the top's clock gates timed in shift mode too (`runs/twelfth_pass.rst`, section 4.1) |
+| Flat timing of the hierarchy | met | setup +8.9 ps (func SS), hold +6.3 ps (shift FF), met in func and shift at SS, TT and FF; 0 pins over their slew limit; worst path across a partition boundary: setup +40.9 ps (out of setup), hold +10.8 ps (into setup) | `make checks` in the final make signoff (commit f1b9631), networks joined at partition pins, the registers behind the top's clock gates timed in shift mode too (`runs/twelfth_pass.rst`, sections 4.1 and 4.3) |
 | DRC and LVS, partitions | clean | 0 violations, LVS pass at both | sign-off runs of both partitions, twelfth pass |
 | DRC and LVS, top | clean | DRC pass (0 violations, 258 rules); LVS pass; routing check passes, every ECO round routed with 0 faults | sign-off of dtu_top, twelfth pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, twelfth pass |
@@ -81,57 +83,58 @@ level's first estimate, and the size check passes at every level.
 
 ## Release
 
-Release 1.0 is the design of commit ad7a946, signed off by its final
+Release 1.0 is the design of commit f1b9631, signed off by its final
 `make signoff` (twelfth pass, `runs/twelfth_pass.rst`): every level gives
 SIGNOFF PASS with the release bars (`release: true`, nothing open), and
 the project's checks and simulations pass.
 
-- Final run: `make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=7
-  SIGNOFF_CORES_dtu_top=14 CHECKS_THREADS=8` in a clean checkout of
-  ad7a946. The checkout is the eleventh pass's clean clone, whose build
-  folder its own `make signoff` on commit 11e4e59 had filled from empty;
-  between the two commits only the top's fourth ECO round changed (a
-  step that sizes up the driver of each net over 290 ps of slew on the
-  extraction, `scripts/dtu_top_eco4.tcl`). Make redoes a stage when the
-  content of its inputs changes, so it rebuilt the top from that round
-  on (fourth round, finish, GDS: 35 minutes) and found every other stage
-  current.
-- Sign-off: `dtu_setup` SIGNOFF PASS (29 groups; setup +10.5 ps, hold
-  +9.2 ps, IR 0.26%, power 6.58 mW), `dtu_slice` SIGNOFF PASS (29 groups;
-  setup +4.6 ps, hold +10.0 ps, IR 0.41%, power 30.36 mW), `dtu_top`
-  SIGNOFF PASS (30 groups; setup +25.1 ps, hold +11.2 ps, slew 0.271 ns,
-  port skew 39.6 ps, IR 1.36%, power 144.6 mW, DRC 0, LVS pass, both
-  partitions' runs PASS).
-- Checks, run by the same make command on the sign-off runs' files: 6 of
-  6 pass (flat timing setup +8.9 ps, hold +6.3 ps, 0 slew pins; SLVT share
-  18.04%; idle power 10.99%; sensor IR 0.44%; flat IR 1.76%; sensor skew
-  127.3 ps); scan shift 24 of 24 top chains (2,043 shift cycles), 4 of 4
-  setup (811), 4 of 4 slice (1,842); reset check PASS, 38 signals known.
-  The make command took 1 hour 53 minutes. `make handoff` in the same
-  checkout then collected the 29 hand-off files with their manifest.
-- Flat timing, after the release run: the check now lists the worst path
-  across each partition boundary, and cannot run where a boundary has no
-  timed path. That showed that its shift-mode sessions had timed none of
-  the registers behind the top's clock gates (an ICG with SE held at 1
+- Builds: the checkout is the eleventh pass's clean clone, whose build
+  folder its own `make signoff` on commit 11e4e59 had filled from empty.
+  On commit ad7a946, which adds a step to the top's fourth ECO round
+  (the driver of each net over 290 ps of slew on the extraction becomes
+  BUFx12f, `scripts/dtu_top_eco4.tcl`), `make -j3 signoff
+  SIGNOFF_FLAGS=--release SIGNOFF_CORES=7 SIGNOFF_CORES_dtu_top=14
+  CHECKS_THREADS=8` rebuilt the top from that round on (fourth round,
+  finish, GDS: 35 minutes) and found every other stage current, since
+  make redoes a stage only when the content of its inputs changes. That
+  run passed every sign-off and check.
+- Flat timing, after that run: the check now lists the worst path across
+  each partition boundary, and cannot run where a boundary has no timed
+  path. That showed that its shift-mode sessions had timed none of the
+  registers behind the top's clock gates (an ICG with SE held at 1
   passes no rising edge in OpenSTA), in this and every earlier pass; the
-  sign-off runs time them in shift mode. With each gate's SE held at 0 in
-  the session (commit c4ed271), `make flat-timing` on the same files
-  passes with the same worst figures (shift hold at SS +14.6 ps, was
-  +18.7 ps).
-- Record: the release runs' record groups found every figure within
-  the tolerance of `runs/signoff.csv`. Each level's sign-off then ran
-  again on the same files with `--record` (SIGNOFF PASS at each level),
-  and `runs/signoff.csv` holds the twelfth pass's figures.
+  sign-off runs time them in shift mode. The session now holds each
+  gate's SE at 0 (commit c4ed271); on the same files only shift hold at
+  SS moved (+18.7 to +14.6 ps).
+- Record: each level's sign-off ran on the same files with `--record`
+  (SIGNOFF PASS at each level), and `runs/signoff.csv` holds the twelfth
+  pass's figures.
+- Final run: the same make command on commit f1b9631 in the same
+  checkout (06:24 to 07:32 UTC) found every stage current and gave
+  `dtu_setup` SIGNOFF PASS (29 groups; setup +10.5 ps, hold +9.2 ps, IR
+  0.26%, power 6.58 mW), `dtu_slice` SIGNOFF PASS (29 groups; setup
+  +4.6 ps, hold +10.0 ps, IR 0.41%, power 30.36 mW) and `dtu_top` SIGNOFF
+  PASS (30 groups; setup +25.1 ps, hold +11.2 ps, slew 0.271 ns, port
+  skew 39.6 ps, IR 1.36%, power 144.6 mW, DRC 0, LVS pass, both
+  partitions' runs PASS, record 50 of 50), each level's figures as on
+  ad7a946 to the character; checks 6 of 6 (flat timing +8.9 ps setup,
+  +6.3 ps hold, 0 slew pins; SLVT share 18.04%; idle power 10.99%;
+  sensor IR 0.44%; flat IR 1.76%; sensor skew 127.3 ps); scan shift
+  24 of 24 top chains (2,043 shift cycles), 4 of 4 setup (811), 4 of 4
+  slice (1,842); reset check PASS, 38 signals known. `make handoff` in
+  the same checkout then collected the 29 hand-off files with their
+  manifest.
 - Not run: the build was not started again from an empty folder on
-  ad7a946 (about 4.2 hours to the top's GDS); the top's routes do not
+  ad7a946 or f1b9631 (about 4.2 hours to the top's GDS); the top's routes do not
   repeat exactly from one build to the next (eleventh pass), so a rebuild
   from empty may leave other nets near the limits, which the fourth
   round's steps judge from the extraction. `make mutants`, `make
   coverage`, `make formal`, `make model` and `make test-gate-idle` are
-  not part of `make signoff` and were not run on ad7a946; the sign-off's
-  own mutant and coverage groups ran at every level. After ad7a946 only
-  `make flat-timing sensor-skew` and `make test-flat-timing` ran again.
-  `bash .ci/run` was not run on ad7a946.
+  not part of `make signoff` and were not run in this pass; the
+  sign-off's own mutant and coverage groups ran at every level. `make
+  test-checks` ran only its flat-timing part (three bad inputs detected).
+  `bash .ci/run` on commit f1b9631 passed 21 of 21 (section Build and
+  test).
 
 The tenth pass (`runs/tenth_pass.rst`) had signed the design off on
 earlier databases; the eleventh pass's rebuild from empty failed the
@@ -170,9 +173,10 @@ the drop at the sensor's supply pins is listed beside them and judged by
 `make sensor-ir`. On the twelfth pass's sign-off files the check passes with
 1.76% at `u_slice0` on VSS.
 
-`bash .ci/run` from a clean clone of commit f7fac76 (the tenth pass's
-records), with an empty HOME and its default cores, passed all 21 steps in
-8.1 minutes (487 s) on the 15 cores, with no other run going. On commit
+`bash .ci/run` from a clean clone of commit f1b9631 (twelfth pass), with
+an empty HOME and its default cores, passed all 21 steps in 8.7 minutes
+(522 s) on the 15 cores, with no other run going. On commit f7fac76 it took
+8.1 minutes (487 s), also alone. On commit
 5a1840b it took 8.6 minutes (514 s) beside the hand-off build. On commit 0240361 it took 10.9
 minutes (654 s) beside the top's ECO run of the ninth pass (10 threads). On commit 13e4147
 it took 12.9 minutes (772 s) beside the top's sign-off run. On commit
