@@ -41,8 +41,10 @@ in turn:
    BUFx24_ASAP7_75t_SL      271.6 / 270.9 ps
 
 The wire sets the rest, so a stronger driver than BUFx12f gains little.
-The same session listed every load pin over 250 ps at SS: 24 pins, of
-which only the four of this net were over 272 ps.
+The same session then listed every load pin over 250 ps at SS, with the
+BUFx24 in place: 24 pins, none over 272 ps (the worst of another net,
+``u_slice3/test_mode``, at 271.0 ps). As routed, only this net's four
+loads were over 290 ps.
 
 The fourth round (``scripts/dtu_top_eco4.tcl``, ``ECO_SLEW_LIMIT=290``,
 ``ECO_SLEW_CELL=BUFx12f_ASAP7_75t_SL`` in ``mk/route.mk``) now swaps the
@@ -119,8 +121,9 @@ side by side and the top after them:
      mutants 27 of 30, control 20 of 20; lines and branches 100%
      bench: 3.539 quads per cycle at 10% boundary quads; unloaded latency 15 cycles
 
-The net of section 1 is still the top's worst slew, now 0.271 ns at SS:
-the new route kept the wire's length.
+The net of section 1 is still the top's worst slew, now 0.271 ns at SS,
+near the 277 ps that the session of section 1 gave for BUFx12f on the old
+route; the new route's length was not read.
 
 4  Project Checks and Simulations
 ---------------------------------
