@@ -345,7 +345,8 @@ then wrote the manifest of the 29 hand-off files at commit f1b9631.
 6  What Was Not Run
 -------------------
 
-- The build was not started again from an empty folder on ad7a946: make
+- The build was not started again from an empty folder on ad7a946 or
+  f1b9631: make
   found the stages before the top's fourth ECO round current, and they
   come from the eleventh pass's build from an empty folder on 11e4e59
   (section 2). The top's routes do not repeat exactly from one build to
@@ -363,8 +364,8 @@ then wrote the manifest of the 29 hand-off files at commit f1b9631.
   this was not taken further.
 - ``make test-checks`` as a whole was not run in this pass; ``make
   test-flat-timing`` ran on 431d2ec (its three bad inputs detected).
-- ``make mutants``, ``make coverage``, ``make formal``, ``make model`` and
-  ``make test-gate-idle`` are not part of ``make signoff`` and were not run
-  in this pass; the sign-off's own mutant and coverage groups ran at every
-  level.
+- ``make mutants``, ``make coverage``, ``make formal`` and ``make
+  test-gate-idle`` are not part of ``make signoff``; they ran on f1b9631
+  as steps of ``bash .ci/run`` (each passed). ``make model`` was not run
+  in this pass.
 - The DRC deck ran on a sample of windows of each die, as in every pass.

@@ -129,9 +129,9 @@ the project's checks and simulations pass.
   repeat exactly from one build to the next (eleventh pass), so a rebuild
   from empty may leave other nets near the limits, which the fourth
   round's steps judge from the extraction. `make mutants`, `make
-  coverage`, `make formal`, `make model` and `make test-gate-idle` are
-  not part of `make signoff` and were not run in this pass; the
-  sign-off's own mutant and coverage groups ran at every level. `make
+  coverage`, `make formal` and `make test-gate-idle` are not part of
+  `make signoff`; they ran on f1b9631 as steps of `bash .ci/run` (each
+  passed), and `make model` was not run in this pass. `make
   test-checks` ran only its flat-timing part (three bad inputs detected).
   `bash .ci/run` on commit f1b9631 passed 21 of 21 (section Build and
   test).
