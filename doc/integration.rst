@@ -100,7 +100,8 @@ of 4 fF on every output.
 The block has two clocks, asynchronous to each other, and every flop is
 clocked on the rising edge. Every path between the two clocks inside the block
 is bounded by the handed-off SDC, so the chip needs no timing relation
-between them. The clocks are listed below.
+between them. Either clock may stop between edges while the other runs; the
+crossings wait for it. The clocks are listed below.
 
 =========  ==============  =============  ===========  ======================
 Clock pin  Edge and layer  Period, func   Period,      Uncertainty
@@ -374,8 +375,11 @@ Each SDC file holds one sign-off mode of the level's constraints, read on the
 routed database with its parasitics at all three corners and written out
 resolved, so it stands alone. Its times are in picoseconds, the unit of the
 kit's cell libraries. The port delays name a register clock pin as reference
-(section 4.1). The flow's own ``final.sdc`` is its build mode and is not
-handed off. The netlists leave out the physical-only cells (taps, decaps and
+(section 4.1). The top's files add the 10% derate of every memory instance
+(section 10), and its shift file holds SE of the seven root clock gates
+(ICGx4_ASAP7_75t_R) at 0, because OpenSTA passes no clock edge through a gate
+whose SE is held at 1 and would leave every register behind it untimed. The
+flow's own ``final.sdc`` is its build mode and is not handed off. The netlists leave out the physical-only cells (taps, decaps and
 fill) and carry no supply pins.
 
 The kit provides LEF, Liberty and a Verilog model for its memory macros but
@@ -397,7 +401,8 @@ as listed below.
   paths that start or end at a memory pin, among them the slice's compare
   loop, whose SRAM output is taken as 218 ps typical and 240 ps at SS
   (Lakebed-DTU Specification, section 8.3).
-* The same paths in the flat timing of the hierarchy.
+* The same paths in the flat timing of the hierarchy, whose session and the
+  handed-off SDC of ``dtu_top`` apply the same 10% to every memory instance.
 * Power and IR drop, which take the memories at the fixed powers of
   section 7.1 rather than from a view.
 
@@ -427,13 +432,6 @@ The known limitations are as follows.
   On the twelfth pass's files the worst flat path across a partition
   boundary has +40.9 ps of setup (out of ``u_setup``, func SS) and +10.8 ps
   of hold (into ``u_setup``, func FF).
-* The top's seven clock gates (ICGx4_ASAP7_75t_R) take ``test_mode`` on
-  SE. In shift mode ``test_mode`` is held at 1, and OpenSTA then passes no
-  rising edge through the gates, which leaves every register behind them
-  (all of the partitions' among them) untimed without a warning. A chip
-  that times the block flat in OpenSTA in shift mode should hold the
-  gates' SE pins at 0 by case analysis instead, as the project's flat
-  timing check does.
 * The partitions' Liberty views give their input pins no slew limit, so
   the top's sign-off does not judge slew at partition pins. The top's ECO
   holds the design to the cells' limit (320 ps) there, and flat timing

@@ -118,7 +118,10 @@ are taken together. Within a beat lane 0 is the oldest, then lanes 1, 2 and 3,
 and a lane with ``rast_valid`` low is not part of the beat. ``rast_ready`` is low
 while the core is in reset and until a configuration has been applied after
 it. Otherwise it is a register that follows the space rule of the Lakebed-DTU
-Specification, section 7.6. A kind-3 lane is dropped at ingress and adds 1 to
+Specification, section 7.6, and it is also low while the bin ends taken at
+this port exceed the primitive bin ends consumed by 120 or more. The
+rasterizer may run any number of bins ahead, and the port waits there until
+the primitive stream catches up. A kind-3 lane is dropped at ingress and adds 1 to
 ERRORS, and the other lanes of its beat proceed.
 
 3.2  Primitives
@@ -253,7 +256,8 @@ Bits         Field        Meaning
 
 For kind 1 only the end tag is read, and for kind 2 no field is read. A quad
 with ``last`` = 1 also ends its primitive with the end tag in ``[43:37]``. With
-``split`` = 0 the second tag and mask are ignored.
+``last`` = 0 the end tag is ignored. With ``split`` = 0 the second tag and mask
+are ignored.
 
 4.4  Slice quad word
 ~~~~~~~~~~~~~~~~~~~~
@@ -421,9 +425,14 @@ Each depth slice has the ports below. Every data and handshake port is on
 +--------------------------+--------+--------+----------------------------------------------------------+
 | ``rsv_last``             | out    | 1      | High with the slice's 512th word                         |
 +--------------------------+--------+--------+----------------------------------------------------------+
-| ``cfg_clear_depth``      | in     | 32     | Clear depth in force                                     |
+| ``cfg_clear_depth``      | in     | 32     | Clear depth in force, changes only while                 |
+|                          |        |        | ``resolve_hold`` is high and the slice is not resolving  |
 +--------------------------+--------+--------+----------------------------------------------------------+
 | ``cfg_slice_id``         | in     | 2      | Tied 0 to 3 by the top, sets the resolve order           |
++--------------------------+--------+--------+----------------------------------------------------------+
+| ``resolve_hold``         | in     | 1      | While high, no resolve starts                            |
++--------------------------+--------+--------+----------------------------------------------------------+
+| ``resolve_started``      | out    | 1      | Registered, toggles at the start of every resolve        |
 +--------------------------+--------+--------+----------------------------------------------------------+
 | ``busy``                 | out    | 1      | Registered, high while anything is in the queue,         |
 |                          |        |        | pipeline, buffers, results or resolve                    |
@@ -591,7 +600,13 @@ which includes the 7 ``hclk`` cycles after ``hresetn`` rises. A transfer sends
 the registers as they are when it starts. An APPLY written while a transfer is
 busy sets APPLY_PENDING, and one further transfer starts when the busy one
 ends, with an image taken at that moment. Several such writes give one further
-transfer.
+transfer. An APPLY written while STATUS.TRANSFER_BUSY is 1, the 7 cycles after
+``hresetn`` included, sets APPLY_PENDING.
+
+While a transfer waits in the core, no slice starts the resolve of a bin
+after the open one, and the transfer is applied only when no resolve is in
+progress. Every bin therefore resolves to one clear depth, the one in force
+when its resolve starts.
 
 8.2  Status
 ~~~~~~~~~~~
@@ -600,15 +615,17 @@ The registers fed by the core (SENSOR, BINS, QUADS, ACCESSES, READS and
 ERRORS) reach the bus through repeated snapshots, so a read returns a whole
 value that lags the core. An event reaches the core's counters two ``clk``
 cycles after it happens, and a register read reflects every event older than
-16 ``hclk`` cycles. STATUS.CORE_RESET and STATUS.PM_FLAG pass synchronizers.
+16 ``hclk`` cycles before its address phase, at the clock periods of the
+Lakebed-DTU Specification, section 6.1. STATUS.CORE_RESET and STATUS.PM_FLAG pass synchronizers.
 Counters count from the last core reset and wrap.
 
 While ``hclk`` sees the core in reset, STATUS.CORE_RESET reads 1,
 STATUS.TRANSFER_BUSY and STATUS.APPLY_PENDING keep showing the AHB side's
 transfer state, STATUS.PM_FLAG reads 0 once the low ``pm_flag`` has passed its
 synchronizer, and SENSOR, BINS, QUADS, ACCESSES, READS and ERRORS read 0, all
-with zero wait states. After ``hresetn`` these six registers read 0 until the
-first snapshot arrives, and then show the core's values again.
+with zero wait states. After ``hresetn`` rises these six registers read 0 for
+at most 24 ``hclk`` cycles at those clock periods, and then show the core's
+values again.
 
 Once every result of the traffic has been returned, ACCESSES equals QUADS plus
 the number of boundary quads accepted. READS depends on which read shortcuts the
@@ -641,7 +658,10 @@ The ports behave as follows around a reset of each domain.
 | ``hresetn`` released   | The first address phase is served. STATUS.TRANSFER_BUSY reads 1 for 7  |
 |                        | ``hclk`` cycles while the handshake settles. The core loads nothing    |
 |                        | until the next APPLY write or its own reset, except in the case of     |
-|                        | section 10 (AHB reset during a configuration transfer).                |
+|                        | section 10 (AHB reset during a configuration transfer). A core that    |
+|                        | still waits for its first configuration after its own reset asks again |
+|                        | once the handshake has settled, and that transfer carries the          |
+|                        | registers as they are then.                                            |
 +------------------------+------------------------------------------------------------------------+
 
 ----------------------
@@ -681,8 +701,11 @@ must accept every order listed.
 |                                | stream and the fast clear have ended, then see a cleared bin.  |
 |                                | ``rast_ready`` falls when the queues are full.                 |
 +--------------------------------+----------------------------------------------------------------+
-| Two bin ends with no quad      | The second bin resolves to 2,048 words of the clear depth.     |
-| between                        |                                                                |
+| Two bin ends with no quad      | The second bin resolves to 2,048 words of one clear depth, the |
+| between                        | one in force when its resolve starts. A transfer that waits    |
+|                                | for the end of the open bin is applied before a later bin      |
+|                                | starts its resolve, so that bin shows the new clear depth      |
+|                                | even before its primitive port opens.                          |
 +--------------------------------+----------------------------------------------------------------+
 | Primitives after a primitive   | Not taken until the bin has been resolved and any pending      |
 | bin end                        | configuration applied.                                         |
@@ -736,8 +759,9 @@ must accept every order listed.
 |                                | writes.                                                        |
 +--------------------------------+----------------------------------------------------------------+
 | Fields not read                | A kind-1 lane is read only for its end tag, a kind-2 lane and  |
-|                                | a primitive bin end for nothing. With ``split`` = 0 the second |
-|                                | tag and mask are ignored.                                      |
+|                                | a primitive bin end for nothing. With ``last`` = 0 the end tag |
+|                                | is ignored. With ``split`` = 0 the second tag and mask are     |
+|                                | ignored.                                                       |
 +--------------------------------+----------------------------------------------------------------+
 | Density 3                      | Applied as 2.                                                  |
 +--------------------------------+----------------------------------------------------------------+
@@ -762,7 +786,8 @@ must accept every order listed.
 | One coverage lane held not     | Other lanes may stall behind it. No result is lost or          |
 | ready                          | reordered.                                                     |
 +--------------------------------+----------------------------------------------------------------+
-| Quad or end tag outside the    | A tag that does not belong to a primitive sent in order, or an |
-| primitive order                | end event missing for a primitive, is not checked and the      |
-|                                | outcome is not specified. The testbench must not send it.      |
+| Quad or end tag outside the    | A tag that does not belong to a primitive sent in order, a     |
+| primitive order                | second end event for a primitive, or an end event missing for  |
+|                                | a primitive, is not checked and the outcome is not specified.  |
+|                                | The testbench must not send it.                                |
 +--------------------------------+----------------------------------------------------------------+

@@ -506,8 +506,8 @@ entry waits for the planes of two primitives.
 The primitive word has a kind bit. A primitive of kind 1 marks the end of the
 primitives of a bin. It is consumed at the top's primitive ingress and not
 passed to setup. After it, ``prim_ready`` stays low until the number of bins
-resolved is at least the number of primitive bin ends (a saturating signed
-count), the primitive ingress register is empty, setup is not busy, and any
+resolved is at least the number of primitive bin ends (a signed count), the
+primitive ingress register is empty, setup is not busy, and any
 pending configuration has been applied. A pending configuration is applied at
 exactly that point, or at once while the port is still closed after a core
 reset. A bin counts as open from the moment the port opens, so a configuration
@@ -515,6 +515,20 @@ that arrives between the end of one bin and the first primitive of the next
 waits for the next bin end. Primitives of the next bin are therefore converted
 with the configuration that the next bin uses. The rasterizer stream and the
 primitive stream must carry the same number of bins.
+
+The rasterizer may run ahead of the primitive stream by any number of bins.
+The top counts the bin ends taken on the rasterizer port less the primitive
+bin ends consumed, and holds ``rast_ready`` low while that lead is 120 or
+more, so the count of bins open never passes -127.
+
+While a configuration is pending, the top raises ``resolve_hold`` of a slice
+that has started every resolve up to the boundary at which the configuration
+applies, and of a slice that is level with the slice furthest ahead. The
+configuration is applied only after every slice has been held for four
+cycles and every resolve started has left the port. A bin whose resolve
+started before the configuration arrived is finished by every slice first.
+Each bin therefore shows one clear depth, and a bin after the boundary shows
+the new one even when it resolves before its primitive port opens.
 
 --------------------------
 5  Ordering and Forwarding
@@ -544,7 +558,7 @@ the same order.
    512 resolve words and marks every quad cleared and every tile fresh
    (section 5.3). Entries of the next bin wait in its input queue until then.
 7. The top returns a bin-end coverage result on the lane that delivered the bin
-   end, after every quad of that bin on every slice has its result, and counts
+   end, after every result of that bin has been taken on every lane, and counts
    a bin resolved when ``rsv_last`` is handshaken.
 
 5.1  Bank access and write buffers
@@ -574,25 +588,9 @@ overflows.
 
 At the budget of section 7.2 a bank carries at most 0.4 reads and 0.4 writes
 per cycle, which leaves 0.6 free cycles for 0.4 writes, so the buffer depth
-only covers bursts. The depth is set by the worst case of the slice smoke
-testbench, one slice with 10% boundary quads, function always and every access
-reading and writing. Its rate for each buffer depth is listed below.
-
-==================  ===============
-Entries per bank    Quads per cycle
-==================  ===============
-2                   0.647
-3                   0.752
-4                   0.798
-5                   0.829
-6                   0.850
-8                   0.875
-==================  ===============
-
-Five entries is the smallest depth at which this worst case reaches the 0.8
-quads per cycle that a slice needs (section 7.2). With five entries the same
-testbench gives 0.894 quads per cycle for quads at uniform random positions
-and 0.908 in row order.
+only covers bursts. With five entries each slice takes 0.885 quads per cycle
+in the workload run of section 7.1 (blocks and row runs, 10% boundary quads),
+above the 0.8 quads per cycle that a slice needs (section 7.2).
 
 5.2  Boundary quads
 ~~~~~~~~~~~~~~~~~~~
@@ -609,7 +607,8 @@ first plane, and the quad counts as two accesses.
 A slice holds a bin end at the issue stage until the compare stage, the result
 register and both write buffers are empty and the result store has room. It
 then pushes the bin-end result and reads its 512 words in the bin's raster
-order. The slice's resolve port gives at most one word every second cycle. The
+order. A slice starts no resolve while its ``resolve_hold`` is high (section
+4.5). The slice's resolve port gives at most one word every second cycle. The
 fast clear takes the cycle after the last read, and one more cycle passes
 before the next bin proceeds. ``busy`` is high throughout.
 
@@ -621,7 +620,8 @@ boundary quad counts twice, and ``stat_read`` once for every SRAM read of a
 depth test. Resolve reads are not counted. The top counts kind-0 lanes
 accepted, malformed lanes dropped (0 to 4 per beat) and bins resolved. An event
 reaches the counters two ``clk`` cycles after it happens, and counters wrap. A
-register read reflects every event older than 16 ``hclk`` cycles. The worst lag
+register read reflects every event older than 16 ``hclk`` cycles before its
+address phase, at the clock periods of section 6.1. The worst lag
 measured by the control block's testbench is 23.2 ns. The registers are given
 in the Lakebed-DTU Interface, section 8.
 
@@ -802,8 +802,9 @@ measured figures follow each budget.
 7.1  Workload
 ~~~~~~~~~~~~~
 
-Throughput is measured as quads accepted over the cycles from the first to the
-last quad accepted in a bin, with ``cov_ready`` held high, and must be at least
+Throughput is measured as quads accepted over the cycles from the edge that
+takes the first quad of a bin to the edge that takes its last, both counted,
+with ``cov_ready`` held high, and must be at least
 3.2 quads per cycle. The testbench reports it as ``FIGURE quads_per_cycle``,
 the quads of the throughput bins over the sum of their cycle spans. The
 workload run, built by the testbench generator with seed 7, has one plane-rate

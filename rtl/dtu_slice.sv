@@ -26,6 +26,8 @@ module dtu_slice
   output logic                       rsv_last,
   input  logic [DEPTH_BITS-1:0]      cfg_clear_depth,
   input  logic [1:0]                 cfg_slice_id,
+  input  logic                       resolve_hold,
+  output logic                       resolve_started,
   output logic                       busy,
   output logic                       stat_access,
   output logic                       stat_read,
@@ -62,11 +64,13 @@ module dtu_slice
   logic                  reset_n;
   logic [DEPTH_BITS-1:0] clear_depth;
   logic [1:0]            slice_id;
+  logic                  resolve_hold_q;
 
   always_ff @(posedge clk) begin
-    reset_n     <= rst_n;
-    clear_depth <= cfg_clear_depth;
-    slice_id    <= cfg_slice_id;
+    reset_n        <= rst_n;
+    clear_depth    <= cfg_clear_depth;
+    slice_id       <= cfg_slice_id;
+    resolve_hold_q <= resolve_hold;
   end
 
   // ---------------------------------------------------------------- pipeline control
@@ -597,6 +601,7 @@ module dtu_slice
     .clk              (clk),
     .rst_n            (reset_n),
     .bin_end_waiting  (r4_valid & r4_bin_end),
+    .hold             (resolve_hold_q),
     .pipeline_drained (!stage_valid & !result_pending & buffers_empty),
     .result_space     (bin_end_space),
     .bin_end_push     (bin_end_push),
@@ -616,6 +621,7 @@ module dtu_slice
     .rsv_ready        (rsv_ready),
     .rsv_data         (rsv_data),
     .rsv_last         (rsv_last),
+    .started          (resolve_started),
     .occupied         (resolve_occupied)
   );
 

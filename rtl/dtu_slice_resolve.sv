@@ -9,6 +9,7 @@ module dtu_slice_resolve
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      bin_end_waiting,
+  input  logic                      hold,
   input  logic                      pipeline_drained,
   input  logic                      result_space,
   output logic                      bin_end_push,
@@ -28,6 +29,7 @@ module dtu_slice_resolve
   input  logic                      rsv_ready,
   output logic [QUAD_WORD_BITS-1:0] rsv_data,
   output logic                      rsv_last,
+  output logic                      started,
   output logic                      occupied
 );
 
@@ -63,7 +65,7 @@ module dtu_slice_resolve
   logic [COUNT_BITS-1:0]     reserved;
 
   // ---------------------------------------------------------------- sequence
-  assign bin_end_push    = (state == IDLE) & bin_end_waiting & pipeline_drained & result_space;
+  assign bin_end_push    = (state == IDLE) & bin_end_waiting & pipeline_drained & result_space & ~hold;
   assign bin_end_release = state == RELEASE;
   assign fast_clear      = state == CLEAR;
   assign active          = state == READ;
@@ -95,6 +97,16 @@ module dtu_slice_resolve
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The top counts resolves by this toggle, which a stopped clock cannot
+  // repeat as a pulse would.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (bin_end_push) begin
+      started <= ~started;
     end
   end
 

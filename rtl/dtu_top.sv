@@ -63,6 +63,8 @@ module dtu_top (
   logic [LANES-1:0][Q_RETIRE_BIT-1:0]    lane_word;
   logic                                  ingress_busy;
   logic                                  rast_open;
+  logic                                  rast_hold;
+  logic [2:0]                            rast_bin_ends;
   logic                                  crossbar_space;
   logic                                  lane_space;
   logic [2:0]                            stat_quads;
@@ -85,6 +87,8 @@ module dtu_top (
   logic [SLICES-1:0][QUAD_WORD_BITS-1:0] slice_rsv_data;
   logic [SLICES-1:0]                     slice_rsv_last;
   logic [SLICES-1:0]                     slice_busy;
+  logic [SLICES-1:0]                     slice_resolve_hold;
+  logic [SLICES-1:0]                     slice_resolve_started;
   logic [SLICES-1:0]                     slice_stat_access;
   logic [SLICES-1:0]                     slice_stat_read;
   logic [SLICES-1:0]                     stat_access;
@@ -201,7 +205,7 @@ module dtu_top (
   assign resolve_ok = slice_ok & {SLICES{resolve_enable & resolve_enable_prev}};
 
   // ------------------------------------------------------------ rasterizer ingress
-  assign rast_open = cfg_valid & crossbar_space & lane_space;
+  assign rast_open = cfg_valid & crossbar_space & lane_space & ~rast_hold;
 
   dtu_top_ingress u_ingress (
     .clk         (clk),
@@ -213,6 +217,7 @@ module dtu_top (
     .lane_valid  (lane_valid),
     .lane_word   (lane_word),
     .busy        (ingress_busy),
+    .bin_ends    (rast_bin_ends),
     .stat_quads  (stat_quads),
     .stat_errors (stat_errors)
   );
@@ -236,21 +241,25 @@ module dtu_top (
 
   // ------------------------------------------------------------ primitive ingress
   dtu_top_prim u_prim (
-    .clk          (clk),
-    .rst_n        (rst_core_n),
-    .prim_valid   (prim_valid),
-    .prim_ready   (prim_ready),
-    .prim_data    (prim_data),
-    .setup_valid  (setup_prim_valid),
-    .setup_ready  (setup_prim_ready),
-    .setup_data   (setup_prim_data),
-    .setup_ok     (setup_ok),
-    .setup_busy   (setup_busy),
-    .cfg_valid    (cfg_valid),
-    .cfg_pending  (cfg_pending),
-    .bin_resolved (stat_bin_resolved),
-    .bin_boundary (bin_boundary),
-    .pending      (prim_pending)
+    .clk             (clk),
+    .rst_n           (rst_core_n),
+    .prim_valid      (prim_valid),
+    .prim_ready      (prim_ready),
+    .prim_data       (prim_data),
+    .setup_valid     (setup_prim_valid),
+    .setup_ready     (setup_prim_ready),
+    .setup_data      (setup_prim_data),
+    .setup_ok        (setup_ok),
+    .setup_busy      (setup_busy),
+    .cfg_valid       (cfg_valid),
+    .cfg_pending     (cfg_pending),
+    .bin_resolved    (stat_bin_resolved),
+    .rast_bin_ends   (rast_bin_ends),
+    .resolve_started (slice_resolve_started),
+    .rast_hold       (rast_hold),
+    .resolve_hold    (slice_resolve_hold),
+    .bin_boundary    (bin_boundary),
+    .pending         (prim_pending)
   );
 
   // ------------------------------------------------------------ setup partition
@@ -312,6 +321,8 @@ module dtu_top (
     .rsv_last        (slice_rsv_last[0]),
     .cfg_clear_depth (cfg_clear_depth),
     .cfg_slice_id    (2'd0),
+    .resolve_hold    (slice_resolve_hold[0]),
+    .resolve_started (slice_resolve_started[0]),
     .busy            (slice_busy[0]),
     .stat_access     (slice_stat_access[0]),
     .stat_read       (slice_stat_read[0]),
@@ -340,6 +351,8 @@ module dtu_top (
     .rsv_last        (slice_rsv_last[1]),
     .cfg_clear_depth (cfg_clear_depth),
     .cfg_slice_id    (2'd1),
+    .resolve_hold    (slice_resolve_hold[1]),
+    .resolve_started (slice_resolve_started[1]),
     .busy            (slice_busy[1]),
     .stat_access     (slice_stat_access[1]),
     .stat_read       (slice_stat_read[1]),
@@ -368,6 +381,8 @@ module dtu_top (
     .rsv_last        (slice_rsv_last[2]),
     .cfg_clear_depth (cfg_clear_depth),
     .cfg_slice_id    (2'd2),
+    .resolve_hold    (slice_resolve_hold[2]),
+    .resolve_started (slice_resolve_started[2]),
     .busy            (slice_busy[2]),
     .stat_access     (slice_stat_access[2]),
     .stat_read       (slice_stat_read[2]),
@@ -396,6 +411,8 @@ module dtu_top (
     .rsv_last        (slice_rsv_last[3]),
     .cfg_clear_depth (cfg_clear_depth),
     .cfg_slice_id    (2'd3),
+    .resolve_hold    (slice_resolve_hold[3]),
+    .resolve_started (slice_resolve_started[3]),
     .busy            (slice_busy[3]),
     .stat_access     (slice_stat_access[3]),
     .stat_read       (slice_stat_read[3]),

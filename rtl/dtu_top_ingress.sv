@@ -11,6 +11,7 @@ module dtu_top_ingress (
   output logic [dtu_pkg::LANES-1:0]                      lane_valid,
   output logic [dtu_pkg::LANES-1:0][dtu_pkg::Q_RETIRE_BIT-1:0] lane_word,
   output logic                                           busy,
+  output logic [2:0]                                     bin_ends,
   output logic [2:0]                                     stat_quads,
   output logic [2:0]                                     stat_errors
 );
@@ -66,9 +67,13 @@ module dtu_top_ingress (
 
   // ------------------------------------------------------------ statistics
   always_comb begin
-    quads  = 3'd0;
-    errors = 3'd0;
+    quads    = 3'd0;
+    errors   = 3'd0;
+    bin_ends = 3'd0;
     for (int k = 0; k < LANES; k++) begin
+      if (lane_valid[k] && lane_word[k][1:0] == dtu_pkg::KIND_BIN_END) begin
+        bin_ends = bin_ends + 3'd1;
+      end
       if (lane_valid[k] && lane_word[k][1:0] == dtu_pkg::KIND_QUAD) begin
         quads = quads + 3'd1;
       end

@@ -98,7 +98,9 @@ module dtu_top_merge (
 
   // ------------------------------------------------------------ lane selection
   // Lane k takes a slice's head result only when that result carries lane k,
-  // and a bin end only when every slice shows its bin-end result for lane k.
+  // and a bin end only when every slice shows its bin-end result for lane k
+  // and every other lane's egress stage is empty, so that the bin end follows
+  // each result of its bin on every lane.
   always_comb begin
     result_take = '0;
     for (int k = 0; k < LANES; k++) begin
@@ -110,6 +112,11 @@ module dtu_top_merge (
       quad_match = result_valid[order_slice[k]] & ~head[C_KIND_BIT] &
                    (head[C_LANE_LSB +: 2] == 2'(k));
       bin_match  = 1'b1;
+      for (int j = 0; j < LANES; j++) begin
+        if (j != k) begin
+          bin_match = bin_match & ~cov_valid[j];
+        end
+      end
       for (int s = 0; s < SLICES; s++) begin
         bin_match = bin_match & result_bin_end[s] & (result_data[s][C_LANE_LSB +: 2] == 2'(k));
       end
