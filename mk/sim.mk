@@ -130,10 +130,16 @@ test-gate-idle: $(SIM_GATES)
 # ============================================================================
 # Bench cases outside the sign-off runs
 # ============================================================================
-# The sign-off bench holds its twelve runs, so further cases of the top bench
-# run here. bus_reset drops hresetn inside ERROR responses. test-bench runs the
-# sign-off case ahb_reset on a copy of the RTL that shows ERROR in reset.
-BENCH_CASES     := bus_reset
+# The sign-off bench holds at most twelve runs, so further cases of the top
+# bench run here. bus_reset drops hresetn inside ERROR responses.
+# clear_empty_bins and clear_late_bin_end apply a new clear depth while bin 0
+# is open, with empty bins behind it. bin_end_order and bin_end_random hold
+# cov_ready low around a bin end. rast_far_ahead and rast_far_ahead_128 end
+# that many empty bins on the rasterizer port before the primitive stream
+# starts, and take about 300,000 cycles each. test-bench runs the sign-off
+# case ahb_reset on a copy of the RTL that shows ERROR in reset.
+BENCH_CASES     := bus_reset clear_empty_bins clear_late_bin_end bin_end_order bin_end_random \
+                   rast_far_ahead rast_far_ahead_128
 BENCH_CASES_DIR ?= build/bench-cases
 
 .PHONY: bench-cases test-bench

@@ -93,12 +93,14 @@ WRITE_ERROR   = 1 << 6
 RESET_PROBE   = 1 << 0
 RESET_AT_ONCE = 1 << 1
 BUS_ERROR_WRITE = 1 << 2
+COV_LANES     = 1 << 0
 
 SIZE_BYTE, SIZE_HALF, SIZE_WORD = 0, 1, 2
 
 RSV_RANDOM, RSV_TOGGLE, RSV_EDGES, RSV_STRETCH = 0, 1, 2, 3
 
 FULL = 0xF
+PAUSE_STEP = 5000
 
 
 # ----------------------------------------------------------------------------
@@ -276,8 +278,23 @@ class Case:
         low cycles of a bin's first and last words, or repeating low and high runs."""
         self.ctrl_entry(CTRL_RSV_READY, mode, 0, low if mode != RSV_RANDOM else percent, high)
 
+    def cov_ready(self, percent, lanes=None):
+        """cov_ready high with the given chance, on every lane or on the lanes named."""
+        if lanes is None:
+            self.ctrl_entry(CTRL_COV_READY, address=percent)
+        else:
+            self.ctrl_entry(CTRL_COV_READY, COV_LANES, sum(1 << lane for lane in lanes), percent)
+
     def wait_clk(self, cycles):
         self.ctrl_entry(CTRL_WAIT_CLK, address=cycles)
+
+    def pause(self, cycles):
+        """A long wait split into entries, each of which counts as progress for
+        the bench's stall watchdog."""
+        while cycles > 0:
+            step = min(cycles, PAUSE_STEP)
+            self.wait_clk(step)
+            cycles -= step
 
     def wait_hclk(self, cycles):
         self.ctrl_entry(CTRL_WAIT_HCLK, address=cycles)
@@ -388,6 +405,9 @@ class Case:
         for segment in self.segments:
             result = model.run(model.Segment(segment.primitives, segment.beats, segment.configs))
             results.append(result)
+            if not segment.reset_ended and result.bins != len(segment.configs) - 1:
+                raise model.ModelError("%s: the rasterizer ends %d bins, the primitive stream %d"
+                                       % (self.name, result.bins, len(segment.configs) - 1))
             for lane in range(4):
                 for word in result.coverage[lane]:
                     coverage.append((lane << 24) | word)
@@ -1920,10 +1940,184 @@ STALL_QUADS = 40
 LANE_ENDS = 24
 EIGHT_PLANE_GAP = 20
 
+# ----------------------------------------------------------------------------
+# Clear depth of empty bins
+# ----------------------------------------------------------------------------
+# A transfer that reaches the core while bin 0 is open is applied once bin 0
+# has resolved after its primitive bin end, so every later bin, empty ones
+# included, shows the new clear depth in all its words.
+CLEAR_NEW       = 0x6B69_98B7
+CLEAR_LATE_BINS = 8
+CLEAR_LATE_WAIT = 7000
+
+
+def clear_bin_zero(case, config, token):
+    """Bin 0 up to its bin ends: twelve quads of one always-write primitive, and
+    CLEAR_DEPTH and APPLY written while the bin is open."""
+    cells = block_cells(20, 10, 4, 2) + block_cells(40, 20, 2, 2)
+    case.beats(draw(case, layout_single, config, cells, model.FUNC_ALWAYS, 1))
+    case.rast_wait_token(token)
+    case.prim_wait_token(token)
+    case.wait_prim(1)
+    case.write(REG_CLEAR_DEPTH, CLEAR_NEW)
+    case.write(REG_CONTROL, 1)
+    case.wait_hclk(100)
+    case.post_token(token)
+    applied = config.copy()
+    applied.clear_depth = CLEAR_NEW
+    return applied
+
+
+def build_clear_empty_bins():
+    config = Config()
+    case = Case("clear_empty_bins", config, 53)
+    case.bring_up(config)
+    applied = clear_bin_zero(case, config, case.token())
+    for lane in range(3):
+        case.rast_bin_end(lane)
+    case.prim_bin_end(next_config=applied)
+    case.prim_bin_end()
+    case.prim_bin_end()
+    return case.finish_with_counters()
+
+
+# The primitive bin end of bin 0 comes long after the rasterizer's bin ends, so
+# the bins behind bin 0 must not resolve before the transfer is applied.
+def build_clear_late_bin_end():
+    config = Config()
+    case = Case("clear_late_bin_end", config, 59)
+    case.bring_up(config)
+    applied = clear_bin_zero(case, config, case.token())
+    beats = len(case.segment.beats)
+    for bin_index in range(CLEAR_LATE_BINS + 1):
+        case.rast_bin_end(bin_index % 4)
+    late = case.token()
+    case.ctrl_entry(CTRL_WAIT_RAST, address=beats + 1)
+    case.pause(CLEAR_LATE_WAIT)
+    case.post_token(late)
+    case.prim_wait_token(late)
+    case.prim_bin_end(next_config=applied)
+    for _ in range(CLEAR_LATE_BINS):
+        case.prim_bin_end()
+    return case.finish_with_counters()
+
+
+# ----------------------------------------------------------------------------
+# Bin-end result order
+# ----------------------------------------------------------------------------
+# Lane 2 holds the last quad result of the bin while the bin end rides on
+# lane 3; the bin-end result must wait until lane 2 has been taken.
+BIN_END_HOLD = 300
+
+
+def build_bin_end_order():
+    config = Config()
+    case = Case("bin_end_order", config, 61)
+    case.cov_ready(0, lanes=[2])
+    case.bring_up(config)
+    tags = case.primitive(0.0, 0.0, 0.5, 1, model.FUNC_LESS, 1)
+    lanes = []
+    for slice_number in range(3):
+        qx, qy = slice_cells(slice_number, 8, 4)[0]
+        last = int(slice_number == 2)
+        lanes.append(lane_word(KIND_QUAD, qx, qy, FULL, tags[0], last=last,
+                               end_tag=tags[0] if last else 0))
+    case.beat(lanes + [lane_word(KIND_BIN_END)])
+    case.prim_bin_end()
+    case.ctrl_entry(CTRL_WAIT_RAST, address=1)
+    case.wait_clk(BIN_END_HOLD)
+    case.cov_ready(100, lanes=[2])
+    return case.finish_with_counters()
+
+
+# Several bins of small primitives on random lanes, each bin end in the beat of
+# the bin's last quads, with every lane's cov_ready high half the time.
+BIN_END_RANDOM_BINS  = 6
+BIN_END_RANDOM_PRIMS = 10
+
+
+def random_lane_beats(case, words, closing):
+    """Beats of one to four lanes in random positions, in stream order, with the
+    closing word on a lane above the last quads in their beat."""
+    rng = case.random
+    index = 0
+    while index < len(words):
+        left = len(words) - index
+        count = min(rng.randint(1, 4), left)
+        if count == left:
+            count = min(count, 3)
+        final = count == left
+        spots = sorted(rng.sample(range(3 if final else 4), count))
+        lanes = [None] * 4
+        for spot, word in zip(spots, words[index:index + count]):
+            lanes[spot] = word
+        if final:
+            lanes[rng.randint(spots[-1] + 1, 3)] = closing
+        case.beat(lanes)
+        index += count
+
+
+def build_bin_end_random():
+    config = Config()
+    case = Case("bin_end_random", config, 67)
+    case.bring_up(config)
+    case.cov_ready(50)
+    rng = case.random
+    for _ in range(BIN_END_RANDOM_BINS):
+        words = []
+        for _ in range(BIN_END_RANDOM_PRIMS):
+            cells = block_cells(2 * rng.randrange(31), 2 * rng.randrange(15), 4, 2)
+            function = rng.choice([model.FUNC_LESS, model.FUNC_LESS_EQUAL, model.FUNC_ALWAYS])
+            words += draw(case, layout_single, config, cells, function, 1,
+                          masks=random_masks(rng, len(cells), 0.3))
+        case.prim_bin_end()
+        random_lane_beats(case, words, lane_word(KIND_BIN_END))
+    return case.finish_with_counters()
+
+
+# ----------------------------------------------------------------------------
+# Rasterizer far ahead of the primitive stream
+# ----------------------------------------------------------------------------
+# The rasterizer ends many empty bins before the primitive stream starts, after
+# a fixed delay long enough for all of them to resolve at the port. The two
+# streams run apart: the core may hold rast_ready low while the rasterizer is
+# far ahead, so neither stream waits for the other.
+FAR_AHEAD_BIN_CYCLES = 2100
+FAR_AHEAD_MARGIN     = 6000
+
+
+def build_far_ahead(name, ahead):
+    config = Config()
+    case = Case(name, config, 71)
+    case.bring_up(config)
+    for bin_index in range(ahead):
+        case.rast_bin_end(bin_index % 4)
+    start = case.token()
+    case.pause(ahead * FAR_AHEAD_BIN_CYCLES + FAR_AHEAD_MARGIN)
+    case.post_token(start)
+    case.prim_wait_token(start)
+    for _ in range(ahead):
+        case.prim_bin_end()
+    tags = case.primitive(0.0, 0.0, 0.3, 1, model.FUNC_LESS, 1)
+    case.beats(quad_words(layout_single, tags, block_cells(8, 4, 4, 2), tags[0]))
+    case.rast_bin_end(1)
+    case.prim_bin_end()
+    return case.finish_with_counters()
+
+
+def build_rast_far_ahead():
+    return build_far_ahead("rast_far_ahead", 129)
+
+
+def build_rast_far_ahead_128():
+    return build_far_ahead("rast_far_ahead_128", 128)
+
 
 BUILDERS = [build_workload, build_latency, build_core_reset, build_ahb_reset, build_sensor,
             build_registers, build_idle, build_resolve, build_depth, build_backpressure,
-            build_protocol, build_tag_wrap, build_bus_reset]
+            build_protocol, build_tag_wrap, build_bus_reset, build_clear_empty_bins,
+            build_clear_late_bin_end, build_bin_end_order, build_bin_end_random,
+            build_rast_far_ahead, build_rast_far_ahead_128]
 
 
 def main():
@@ -1931,7 +2125,7 @@ def main():
     for builder in BUILDERS:
         results = builder()
         last = results[-1]
-        print("%-14s segments %d  quads %5d  accesses %5d  bins %d  errors %d"
+        print("%-20s segments %d  quads %5d  accesses %5d  bins %d  errors %d"
               % (builder.__name__[6:], len(results), last.quads, last.accesses,
                  last.bins, last.errors))
 

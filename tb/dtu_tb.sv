@@ -206,13 +206,14 @@ module dtu_tb;
   int unsigned     segment_cov;
   int unsigned     segment_bins;
   int unsigned     segment_words;
+  int unsigned     segment_prim_bins;
 
   // driver handshakes seen at the last rising edge
   bit              rast_taken;
   bit              prim_taken;
 
   // stream and ready settings
-  int unsigned     cov_ready_pct;
+  int unsigned     cov_ready_pct [4];
   int unsigned     rsv_ready_pct;
   logic [1:0]      rsv_ready_mode;
   int unsigned     rsv_low_cycles;
@@ -256,6 +257,20 @@ module dtu_tb;
   longint unsigned result_last   [MAX_BINS];
   real             bin_first_ns  [MAX_BINS];
   real             bin_last_ns   [MAX_BINS];
+
+  // kind-0 results still owed per rasterizer bin, for the bin-end order rule
+  int unsigned     bin_owed      [256];
+  bit              bin_end_early [4];
+
+  // quads delivered per rasterizer bin, for the one clear depth rule
+  logic [BIN_WORDS-1:0] touched_open;
+  logic [BIN_WORDS-1:0] touched_bins [$];
+  logic [BIN_WORDS-1:0] touched_resolving;
+  bit              clear_seen;
+  bit              clear_reported;
+  int unsigned     clear_index;
+  logic [127:0]    clear_word;
+  int unsigned     rsv_mismatches;
 
   // planes at the primitive port per primitive bin
   int unsigned     prim_bin;
@@ -383,6 +398,7 @@ module dtu_tb;
     segment_cov    = 0;
     segment_bins   = 0;
     segment_words  = 0;
+    segment_prim_bins = 0;
     rsv_head       = 0;
     rsv_repeat     = 0;
     rsv_word_index = 0;
@@ -393,6 +409,15 @@ module dtu_tb;
     stat_bin       = 0;
     prim_bin       = 0;
     prim_in_bin    = 0;
+    touched_open   = '0;
+    touched_resolving = '1;
+    clear_seen     = 1'b0;
+    clear_reported = 1'b0;
+    clear_index    = 0;
+    clear_word     = '0;
+    rsv_mismatches = 0;
+    for (int bin = 0; bin < 256; bin++) bin_owed[bin] = 0;
+    for (int lane = 0; lane < 4; lane++) bin_end_early[lane] = 1'b0;
     for (int slice = 0; slice < 4; slice++) begin
       latency_slice[slice] = 0;
       latency_kind[slice]  = '{0, 0};
@@ -439,6 +464,8 @@ module dtu_tb;
       $display("BENCH state: rasterizer entry %0d op %0d offered %0d, primitive entry %0d op %0d offered %0d, control entry %0d",
                rast_index, rast_mem[rast_index][199:196], rast_offer, prim_index,
                prim_mem[prim_index][131:128], prim_offer, ctrl_index);
+      $display("BENCH state: rast_ready %b prim_ready %b cov_valid %b rsv_valid %b, primitive bin ends %0d, bins resolved %0d",
+               rast_ready, prim_ready, cov_valid, rsv_valid, segment_prim_bins, segment_bins);
       for (int lane = 0; lane < 4; lane++) begin
         $display("BENCH state: lane %0d result %0d of %0d, next expected %06h", lane, cov_head[lane],
                  cov_count[lane], cov_mem[cov_list[lane][cov_head[lane]]][23:0]);
@@ -490,9 +517,13 @@ module dtu_tb;
               bin_access[stat_bin][owner][bank] += 1 + lane_word[24];
               bin_writes[stat_bin][owner][bank] += 1;
             end
+            bin_owed[stat_bin[7:0]] += 1;
+            touched_open[{lane_word[12:8], lane_word[7:2]}] = 1'b1;
           end
           KIND_BIN_END: begin
             accept_cycle[lane].push_back(cycle | (64'd1 << 63) | (longint'(stat_bin[7:0]) << 40));
+            touched_bins.push_back(touched_open);
+            touched_open = '0;
             stat_bin = stat_bin + 1;
           end
           default: begin
@@ -509,6 +540,7 @@ module dtu_tb;
       if (prim_data[108]) begin
         prim_bin    = prim_bin + 1;
         prim_in_bin = 0;
+        segment_prim_bins = segment_prim_bins + 1;
       end else if (prim_bin < MAX_BINS) begin
         if (prim_in_bin < BURST_PRIMS) begin
           if (prim_in_bin == 0) burst_first[prim_bin] = cycle;
@@ -517,6 +549,30 @@ module dtu_tb;
         end
         prim_in_bin = prim_in_bin + 1;
       end
+    end
+
+    // ------------------------------------------------------------ bin-end order
+    // A bin-end result may be offered only after every result of its bin has
+    // been taken on every lane, so one taken at this same edge is still owed.
+    for (int lane = 0; lane < 4; lane++) begin
+      string owing;
+      string action;
+      if (!(rst_n && checks_armed && cov_valid[lane]) || accept_cycle[lane].size() == 0) continue;
+      accepted = accept_cycle[lane][0];
+      if (!accepted[63] || bin_owed[accepted[47:40]] == 0 || bin_end_early[lane]) continue;
+      owing = "";
+      for (int other = 0; other < 4; other++) begin
+        for (int position = 0; position < accept_cycle[other].size(); position++) begin
+          if (!accept_cycle[other][position][63] && accept_cycle[other][position][47:40] == accepted[47:40]) begin
+            owing = {owing, $sformatf(" %0d", other)};
+            break;
+          end
+        end
+      end
+      action = cov_ready[lane] ? "taken" : "offered";
+      fail($sformatf("lane %0d: bin-end result of bin %0d %s before every result of the bin was taken (%0d owed, on lanes%s)",
+                     lane, accepted[47:40], action, bin_owed[accepted[47:40]], owing));
+      bin_end_early[lane] = 1'b1;
     end
 
     // ------------------------------------------------------------ coverage
@@ -559,6 +615,8 @@ module dtu_tb;
       end
       accepted = accept_cycle[lane].pop_front();
       latency  = int'(cycle - accepted[39:0]);
+      if (accepted[63]) bin_end_early[lane] = 1'b0;
+      else if (bin_owed[accepted[47:40]] != 0) bin_owed[accepted[47:40]] -= 1;
       if (timed_result[lane].size() != 0 && timed_result[lane][0] == index) begin
         if (latency != timed_latency[lane][0]) begin
           fail($sformatf("lane %0d result %0d (quad %0d, %0d): latency %0d cycles, expected exactly %0d",
@@ -600,7 +658,10 @@ module dtu_tb;
     end
     rsv_stalled      = rst_n && rsv_valid && !rsv_ready;
     rsv_stalled_word = {rsv_last, rsv_data};
-    if (!rsv_ready) rsv_ready_held = 1'b0;
+
+    // A slice starts its resolve only once its result store has room, so a
+    // low cov_ready can delay the words of one slice as well.
+    if (!rsv_ready || cov_ready != 4'hF) rsv_ready_held = 1'b0;
 
     if (rst_n && checks_armed && rsv_valid && rsv_ready) begin
       progress_cycle = cycle;
@@ -608,10 +669,41 @@ module dtu_tb;
         fail($sformatf("unexpected resolve word %032h", rsv_data));
       end else begin
         entry = rsv_mem[rsv_head];
+        if (rsv_word_index == 0) rsv_mismatches = 0;
+
+        // Only the first wrong word of a bin is a failure of its own, so that
+        // one bad bin leaves room under the failure limit for the checks below.
         if (rsv_data !== entry[127:0]) begin
-          fail($sformatf("bin %0d resolve word %0d (qx %0d qy %0d): expected %032h, got %032h",
-                         segment_bins, rsv_word_index, rsv_word_index % 64, rsv_word_index / 64,
-                         entry[127:0], rsv_data));
+          if (rsv_mismatches == 0) begin
+            fail($sformatf("bin %0d resolve word %0d (qx %0d qy %0d): expected %032h, got %032h",
+                           segment_bins, rsv_word_index, rsv_word_index % 64, rsv_word_index / 64,
+                           entry[127:0], rsv_data));
+          end
+          rsv_mismatches = rsv_mismatches + 1;
+        end
+        if (rsv_word_index == BIN_WORDS - 1 && rsv_mismatches > 1) begin
+          $display("BENCH bin %0d: %0d of %0d resolve words differ from the expected", segment_bins,
+                   rsv_mismatches, BIN_WORDS);
+        end
+
+        // one clear depth in every word that no quad of the bin touched
+        if (rsv_word_index == 0) begin
+          clear_seen     = 1'b0;
+          clear_reported = 1'b0;
+          touched_resolving = (touched_bins.size() != 0) ? touched_bins.pop_front() : '1;
+        end
+        if (!touched_resolving[rsv_word_index]) begin
+          if (!clear_seen) begin
+            clear_seen  = 1'b1;
+            clear_index = rsv_word_index;
+            clear_word  = {4{rsv_data[31:0]}};
+          end
+          if (!clear_reported && rsv_data !== clear_word) begin
+            fail($sformatf("bin %0d: cleared word %0d (qx %0d qy %0d) reads %032h, cleared word %0d read %032h; a bin has one clear depth",
+                           segment_bins, rsv_word_index, rsv_word_index % 64, rsv_word_index / 64,
+                           rsv_data, clear_index, clear_word));
+            clear_reported = 1'b1;
+          end
         end
         if (rsv_last !== (rsv_word_index == BIN_WORDS - 1)) begin
           fail($sformatf("rsv_last %0d at word %0d", rsv_last, rsv_word_index));
@@ -621,7 +713,7 @@ module dtu_tb;
         // pair of rows, so a bin under a steady ready takes 15 cycles more.
         if (rsv_word_index == 0) begin
           rsv_first_cycle = cycle;
-          rsv_ready_held  = 1'b1;
+          rsv_ready_held  = cov_ready == 4'hF;
         end
         if (rsv_word_index == BIN_WORDS - 1 && rsv_ready_held && cycle - rsv_first_cycle + 1 > RSV_SPAN_MAX) begin
           fail($sformatf("bin %0d streamed in %0d cycles with rsv_ready high, limit %0d",
@@ -697,6 +789,13 @@ module dtu_tb;
     segment_cov    = 0;
     segment_bins   = 0;
     segment_words  = 0;
+    segment_prim_bins = 0;
+    rsv_mismatches = 0;
+    touched_open   = '0;
+    touched_bins.delete();
+    touched_resolving = '1;
+    for (int bin = 0; bin < 256; bin++) bin_owed[bin] = 0;
+    for (int lane = 0; lane < 4; lane++) bin_end_early[lane] = 1'b0;
     rast_skip      = 1'b1;
     prim_skip      = 1'b1;
   endtask
@@ -844,7 +943,7 @@ module dtu_tb;
   // Result ready
   // ==========================================================================
   initial begin
-    cov_ready_pct    = 100;
+    for (int lane = 0; lane < 4; lane++) cov_ready_pct[lane] = 100;
     rsv_ready_pct    = 100;
     rsv_ready_mode   = RSV_RANDOM;
     rsv_low_cycles   = 0;
@@ -861,7 +960,7 @@ module dtu_tb;
 
   always @(negedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      cov_ready[lane] = (cov_ready_pct >= 100) ? 1'b1 : chance(cov_ready_pct);
+      cov_ready[lane] = (cov_ready_pct[lane] >= 100) ? 1'b1 : chance(cov_ready_pct[lane]);
     end
 
     // resolve ready pattern
@@ -1259,7 +1358,11 @@ module dtu_tb;
           do @(negedge clk); while (!(streams_idle() && coverage_drained()));
         end
 
-        CTRL_COV_READY: cov_ready_pct = address;
+        CTRL_COV_READY: begin
+          for (int lane = 0; lane < 4; lane++) begin
+            if (!flags[0] || aux[lane]) cov_ready_pct[lane] = address;
+          end
+        end
         CTRL_RSV_READY: begin
           rsv_ready_mode   = flags[1:0];
           rsv_ready_pct    = address;
