@@ -31,11 +31,15 @@ check_netlist = $(CHECKS_SIGNOFF)/$(1)/layout/final.v
 check_spef    = $(CHECKS_SIGNOFF)/$(1)/parasitics/{corner}.spef
 endif
 
+# The partitions' memories, the macros of their design files, have a
+# typical view only (Integration notes, section 10). Each memory's view goes
+# with its name, which the flat sessions derate by 10% in place of 5%.
+CHECK_MEMORIES   := fakeram_256x128 fakeram7_128x64
+
 CHECK_NETLISTS   = $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call check_netlist,$(level)))
 CHECK_SPEFS      = $(foreach level,$(CHECK_LEVELS),--spef $(level)=$(call check_spef,$(level)))
-CHECK_MACRO_LIBS = --macro-lib $(CHECK_KIT)/lib/NLDM/fakeram_256x128.lib \
-                   --macro-lib $(CHECK_KIT)/lib/NLDM/fakeram7_128x64.lib \
-                   --macro-lib views/thermal_droop_sensor_{corner_lower}.lib
+CHECK_MACRO_LIBS = $(foreach memory,$(CHECK_MEMORIES),--macro-lib $(CHECK_KIT)/lib/NLDM/$(memory).lib \
+                   --memory $(memory)) --macro-lib views/thermal_droop_sensor_{corner_lower}.lib
 CHECK_FLAT       = --top dtu_top $(CHECK_NETLISTS) $(CHECK_SPEFS) $(CHECK_MACRO_LIBS) \
                    --sdc constraints/dtu_top.sdc --threads $(CHECKS_THREADS)
 CHECK_CELL_LEFS  = $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -58,7 +62,7 @@ check_ir_files   = $(foreach level,$(1),--vdd-file $(level)=$(call check_ir_file
 .PHONY: flat-timing vt-share idle-power sensor-ir flat-ir sensor-skew checks
 
 flat-timing:
-	python3 $(CHECK_SCRIPTS)/flat_timing.py $(CHECK_FLAT) --sensor $(CHECK_SENSOR) \
+	python3 $(CHECK_SCRIPTS)/flat_timing.py $(CHECK_FLAT) --sensor $(CHECK_SENSOR) --memory-derate-pct 10 \
 	  --modes $(CHECK_MODES) --corners $(CHECK_TIMING_CORNERS) --out $(CHECKS_DIR)/flat_timing
 
 vt-share:
@@ -128,6 +132,9 @@ SLEW_PINS   := worst setup slack .* at most [1-9][0-9]* pins over
 # The top's SDC cuts every path through the setup partition's pins, so that
 # its boundary has no timed path to report.
 NO_BOUNDARY := cannot run: no timed (setup|hold) path through the (input|output) pins of u_setup
+# The session loses its memory derates, which leaves the memories at the
+# top's global 5%.
+NO_DERATE   := worst setup slack .* least memory derate 5\.0%
 
 test-flat-timing:
 	@mkdir -p $(CHECK_TESTS)
@@ -151,6 +158,19 @@ test-flat-timing:
 	  --threads $(CHECKS_THREADS) --modes func --corners FF --out $(CHECK_TESTS)/flat_timing_boundary \
 	  > $(CHECK_TESTS)/flat_timing_boundary.log 2>&1 || true
 	$(call expect_failure,flat-timing,$(CHECK_TESTS)/flat_timing_boundary.log,every path through the setup partition cut,$(NO_BOUNDARY))
+	$(call without_derates,$(CHECK_TESTS)/no_derate)
+	@python3 $(CHECK_TESTS)/no_derate/flat_timing.py $(CHECK_FLAT) --memory-derate-pct 10 \
+	  --modes func --corners FF --out $(CHECK_TESTS)/flat_timing_derate \
+	  > $(CHECK_TESTS)/flat_timing_derate.log 2>&1 || true
+	$(call expect_failure,flat-timing,$(CHECK_TESTS)/flat_timing_derate.log,the session without the memory derates,$(NO_DERATE))
+
+# A copy of the check's scripts in $(1) whose flat session sets no memory
+# derate
+define without_derates
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp $(CHECK_SCRIPTS)/*.py $(CHECK_SCRIPTS)/*.tcl $(1)/
+	@$(BAD_INPUTS) drop --pattern "memory_derates" $(CHECK_SCRIPTS)/flat_load.tcl $(1)/flat_load.tcl
+endef
 
 # Every logic cell of the setup partition becomes SLVT.
 test-vt-share:

@@ -27,18 +27,23 @@ $(foreach c,$(HANDOFF_CORNERS),$(eval HANDOFF_LIBS_dtu_top_$(c) := $(SENSOR_LIB_
 
 handoff_libs = $(sort $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(1)_$(c))))
 
+# The top's session reads the partitions as views, without their memories,
+# whose derates the top's files then carry for a flat run.
+HANDOFF_MEMORIES_dtu_top := $(CHECK_MEMORIES)
+
 # A constraint that matches nothing fails the run. The kit's corners
 # differ in a few arcs (STA-1111), which is no fault of the constraints.
 # $(1) level, $(2) mode
 define mode_sdc_rules
 $(MODE_SDC_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_FROM)/$(1)/final.odb $(HANDOFF_FROM)/$(1)/final.spef \
-  constraints/$(1).sdc $(LOAD_SCRIPTS) scripts/mode_sdc.tcl $(call handoff_libs,$(1))
+  constraints/$(1).sdc $(LOAD_SCRIPTS) scripts/mode_sdc.tcl scripts/checks/check_common.tcl $(call handoff_libs,$(1))
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) $(2) constraints"
 	@LEVEL=$(1) STAGE_DIR=$(MODE_SDC_DIR)/$(1) SCRIPTS_DIR=scripts THREADS=$(HANDOFF_THREADS) \
 	  DESIGN_IN=$(HANDOFF_FROM)/$(1)/final.odb SPEF=$(HANDOFF_FROM)/$(1)/final.spef \
 	  SDC=constraints/$(1).sdc DTU_MODE=$(2) CORNERS="$(HANDOFF_CORNERS)" MACRO_LIBS="$(HANDOFF_LIBS_$(1)_SS)" \
 	  $(foreach c,$(HANDOFF_CORNERS),MACRO_LIBS_$(c)="$(HANDOFF_LIBS_$(1)_$(c))") SDC_OUT=$$@.new \
+	  MEMORIES="$(HANDOFF_MEMORIES_$(1))" \
 	  openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/mode_sdc.tcl \
 	  > $(MODE_SDC_DIR)/$(1)/$(2).log 2>&1 \
 	  || { tail -20 $(MODE_SDC_DIR)/$(1)/$(2).log; rm -f $$@.new; exit 1; }
@@ -47,6 +52,41 @@ $(MODE_SDC_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_FROM)/$(1)/final.odb $(HANDOFF_FRO
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc_rules,$(level),$(mode)))))
+
+# ============================================================================
+# Checks of the top's constraints
+# ============================================================================
+# Each mode's file is read on the top's routed netlist with the partitions'
+# views at SS. It must carry the memories' 10% derates, and leave no
+# register behind a root gate without a clock. The files are read as built,
+# so the check fails on a missing one rather than building it.
+HANDOFF_SDC_CHECK = python3 $(CHECK_SCRIPTS)/handoff_sdc.py --top dtu_top --netlist $(HANDOFF_FROM)/dtu_top/final.v \
+                    $(foreach lib,$(HANDOFF_LIBS_dtu_top_SS),--macro-lib $(lib)) --corner SS \
+                    $(foreach memory,$(CHECK_MEMORIES),--memory $(memory)) --threads $(HANDOFF_THREADS)
+top_mode_sdc      = $(MODE_SDC_DIR)/dtu_top/dtu_top_$(1).sdc
+
+.PHONY: handoff-sdc test-handoff-sdc
+handoff-sdc:
+	$(HANDOFF_SDC_CHECK) $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(call top_mode_sdc,$(mode))) \
+	  --out $(CHECKS_DIR)/handoff_sdc
+
+# Bad inputs: the func file without the memories' derates, and the shift
+# file without the root gates' SE cases, as the writer left them before.
+NO_MEMORY_DERATE := memory derates missing [1-9][0-9]* of
+UNCLOCKED_GATES  := memory derates missing 0 of [0-9]+; registers behind the root gates without a clock [1-9][0-9]* of
+
+test-handoff-sdc:
+	@mkdir -p $(CHECK_TESTS)
+	@$(BAD_INPUTS) drop $(foreach memory,$(CHECK_MEMORIES),--pattern $(memory)) $(call top_mode_sdc,func) \
+	  $(CHECK_TESTS)/top_func_no_derate.sdc
+	@$(HANDOFF_SDC_CHECK) --sdc func=$(CHECK_TESTS)/top_func_no_derate.sdc --out $(CHECK_TESTS)/handoff_sdc_derate \
+	  > $(CHECK_TESTS)/handoff_sdc_derate.log 2>&1 || true
+	$(call expect_failure,handoff-sdc,$(CHECK_TESTS)/handoff_sdc_derate.log,the func SDC without the memory derates,$(NO_MEMORY_DERATE))
+	@$(BAD_INPUTS) drop --pattern '^set_case_analysis 0 .*/SE\b' $(call top_mode_sdc,shift) \
+	  $(CHECK_TESTS)/top_shift_no_enables.sdc
+	@$(HANDOFF_SDC_CHECK) --sdc shift=$(CHECK_TESTS)/top_shift_no_enables.sdc --out $(CHECK_TESTS)/handoff_sdc_enables \
+	  > $(CHECK_TESTS)/handoff_sdc_enables.log 2>&1 || true
+	$(call expect_failure,handoff-sdc,$(CHECK_TESTS)/handoff_sdc_enables.log,the shift SDC without the SE cases,$(UNCLOCKED_GATES))
 
 # ============================================================================
 # Files by level and kind

@@ -32,6 +32,13 @@ def run_check(check, body):
     sys.exit(code)
 
 
+def table(check, path, lines):
+    """Writes a table and prints it under the check's name."""
+    Path(path).write_text("\n".join(lines) + "\n")
+    for line in lines:
+        print(f"{check}: {line}")
+
+
 def existing(path, what):
     path = Path(path)
     if not path.is_file() or path.stat().st_size == 0:
@@ -60,6 +67,7 @@ def flat_arguments(parser):
     parser.add_argument("--spef", action="append", required=True, help="LEVEL=PATH, {corner} is replaced")
     parser.add_argument("--macro-lib", action="append", default=[], help="PATH, {corner_lower} is replaced")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--memory", action="append", required=True, help="memory cell with a typical view only")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=2)
 
@@ -83,6 +91,7 @@ def flat_environment(options, corner, mode, out):
     env["CHECK_CORNER"] = corner
     env["CHECK_TOP"] = options.top
     env["CHECK_SDC"] = str(existing(options.sdc, "constraints"))
+    env["CHECK_MEMORIES"] = " ".join(options.memory)
     env["CHECK_THREADS"] = str(options.threads)
     env["CHECK_SCRIPTS"] = str(SCRIPTS)
     env["CHECK_OUT"] = str(out)
@@ -92,7 +101,7 @@ def flat_environment(options, corner, mode, out):
     # same inputs, scripts and mode.
     inputs = [*env["CHECK_NETLISTS"].split(), *env["CHECK_MACRO_LIBS"].split(), env["CHECK_SDC"],
               *(env[name] for name in sorted(env) if name.startswith("CHECK_SPEF_")), *sorted(SCRIPTS.glob("*.tcl"))]
-    hashing = hashlib.sha256(f"{mode} {corner} {options.top}".encode())
+    hashing = hashlib.sha256(f"{mode} {corner} {options.top} {env['CHECK_MEMORIES']}".encode())
     for path in inputs:
         status = Path(path).stat()
         hashing.update(f"{Path(path).resolve()} {status.st_size} {status.st_mtime_ns}".encode())
@@ -100,8 +109,8 @@ def flat_environment(options, corner, mode, out):
     return env
 
 
-def run_sta(script, env, log, threads):
-    """Runs one sta session; returns its FLAT lines as {key: [words]}."""
+def run_sta(script, env, log, threads, prefix="FLAT"):
+    """Runs one sta session; returns its lines that start with prefix as {key: [words]}."""
     try:
         with open(log, "w") as stream:
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(SCRIPTS / script)],
@@ -115,13 +124,13 @@ def run_sta(script, env, log, threads):
     # A SPEF of another layout names nets that the netlist lacks.
     if lost := re.search(r"\.spef line \d+, .* not found.*", text):
         raise CannotRun(f"the parasitics do not fit the netlists ({lost.group(0)}); see {log}")
-    return flat_lines(text, script, log)
+    return flat_lines(text, script, log, prefix)
 
 
-def flat_lines(text, script, log):
+def flat_lines(text, script, log, prefix="FLAT"):
     found = {}
     for line in text.splitlines():
-        if line.startswith("FLAT "):
+        if line.startswith(f"{prefix} "):
             words = line.split()
             found[words[1]] = words[2:]
     if "stopped" in found:

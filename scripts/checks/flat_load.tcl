@@ -4,23 +4,16 @@
 
 puts "FLAT started [clock seconds]"
 puts "FLAT inputs $::env(CHECK_DIGEST)"
-set corner   $::env(CHECK_CORNER)
-set top      $::env(CHECK_TOP)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir  $platform/lib/NLDM
+set corner $::env(CHECK_CORNER)
+set top    $::env(CHECK_TOP)
 sta::set_thread_count $::env(CHECK_THREADS)
 suppress_msg 1212
+source $::env(CHECK_SCRIPTS)/check_common.tcl
 
 # ============================================================================
 # Liberty
 # ============================================================================
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_*_211120 INVBUF_*_220122 OA_*_211120 SIMPLE_*_211120} {
-    set name [string map [list * ${vt}_${corner}_nldm] $group]
-    read_liberty $lib_dir/asap7sc7p5t_${name}.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
+read_cell_libraries $corner
 foreach view $::env(CHECK_MACRO_LIBS) {
   read_liberty $view
 }
@@ -74,21 +67,23 @@ puts "FLAT parasitics_read [clock seconds]"
 if {[info exists ::env(CHECK_SDC)]} {
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
-  # The top's clock gates (ICGx4_ASAP7_75t_R) take test_mode on SE. In
-  # shift mode the SDC holds test_mode at 1, and an ICG whose SE is held at
-  # 1 passes no rising edge in OpenSTA: every register behind the gates,
-  # those of the slices and of setup among them, was untimed in shift mode
-  # (twelfth pass: no timed path crossed any partition pin). Each ICG's SE
-  # is held at 0 here instead, so that the gate passes the clock under its
-  # enable, through the same CLK to GCLK arc as with SE at 1. The enable's
-  # clock gating check is then timed in shift mode too. In func mode the
-  # SDC holds test_mode at 0 already.
-  set icg_enables 0
-  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-    set_case_analysis 0 [get_pins [get_full_name $cell]/SE]
-    incr icg_enables
+
+  # Memory derates
+  # The top's SDC holds the global 5% only, and the memories' 10% stands in
+  # the partitions' SDC, which the flat session does not read.
+  foreach line [memory_derates $::env(CHECK_MEMORIES)] { eval $line }
+  set memory_counts {}
+  foreach memory $::env(CHECK_MEMORIES) {
+    set count [llength [get_cells -hierarchical -quiet -filter "ref_name == $memory"]]
+    if {!$count} {
+      error "flat session: no instance of the memory $memory"
+    }
+    lappend memory_counts $memory=$count
   }
-  puts "FLAT icg_test_enables $icg_enables"
+  puts "FLAT memory_instances $memory_counts"
+
+  # Root gate test enables
+  puts "FLAT icg_test_enables [hold_test_enables]"
 } else {
   source $::env(CHECK_PORTS)
 }

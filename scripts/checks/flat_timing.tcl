@@ -29,6 +29,52 @@ report_tns -digits 4 > $out.tns.txt
 report_worst_slack -max -digits 4 >> $out.tns.txt
 report_worst_slack -min -digits 4 >> $out.tns.txt
 
+# Memory arcs
+# The worst late and early path through the outputs of one instance of each
+# memory, and on it the arc to the memory's output as timed and as its
+# Liberty view gives it. A line each, FLAT memory_arc MEMORY SIDE
+# LIBERTY_PS TIMED_PS FROM TO, or "none" where no path is timed. The arc
+# is read from the report, because expanding paths from Tcl crashes the
+# timer.
+foreach memory $::env(CHECK_MEMORIES) {
+  set cells [get_cells -hierarchical -quiet -filter "ref_name == $memory"]
+  set names [lmap cell $cells {get_full_name $cell}]
+  set cell [lindex $cells [lsearch -exact $names [lindex [lsort $names] 0]]]
+  set pins [dict create]
+  foreach pin [get_pins -of_objects $cell] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  foreach {side path_delay} {late max early min} {
+    set report $out.memory_$memory.$side.txt
+    report_checks -through $outputs -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1 \
+      -format full -digits 4 > $report
+    set stream [open $report]
+    set lines [split [read $stream] \n]
+    close $stream
+    set from ""
+    set arc ""
+    foreach line $lines {
+      if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+([\^v])\s+(\S+)\s+\(} $line -> delay arrival mark name]} {
+        continue
+      }
+      if {$from ne "" && [dict exists $pins $name] && [dict exists $pins $from]} {
+        set arc [list $from $name $delay [expr {$mark eq "^" ? "rise" : "fall"}]]
+        break
+      }
+      set from $name
+    }
+    if {$arc eq ""} {
+      puts "FLAT memory_arc $memory $side none"
+      continue
+    }
+    lassign $arc from to timed transition
+    set edge [get_timing_edges -from [dict get $pins $from] -to [dict get $pins $to]]
+    set liberty [get_property $edge delay_${path_delay}_$transition]
+    puts [format "FLAT memory_arc %s %s %.4f %.4f %s %s" $memory $side $liberty $timed $from $to]
+  }
+}
+
 # Worst path across each partition boundary: into the partition (through
 # its input pins) and out of it (through its output pins), for setup and
 # hold. A line each, FLAT boundary INSTANCE DIRECTION CHECK SLACK_NS START

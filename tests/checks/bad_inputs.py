@@ -62,6 +62,16 @@ def without(options):
         writer.writerows(rows)
 
 
+def drop(options):
+    """Leaves out every line that matches a pattern; a pattern that matches no line stops the copy."""
+    lines = Path(options.source).read_text().splitlines(keepends=True)
+    for pattern in options.pattern:
+        if not any(re.search(pattern, line) for line in lines):
+            raise SystemExit(f"bad_inputs: no line of {options.source} matches '{pattern}'")
+    kept = [line for line in lines if not any(re.search(pattern, line) for pattern in options.pattern)]
+    Path(options.out).write_text("".join(kept))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -76,12 +86,15 @@ def main():
     command.add_argument("--volts", type=float, required=True)
     command = commands.add_parser("without", help="a voltage file without one instance's rows")
     command.add_argument("--instance", default="u_sensor")
+    command = commands.add_parser("drop", help="a file without the lines that match a pattern")
+    command.add_argument("--pattern", action="append", required=True, help="regular expression")
     for command in commands.choices.values():
         command.add_argument("source")
         command.add_argument("out")
     options = parser.parse_args()
     Path(options.out).parent.mkdir(parents=True, exist_ok=True)
-    {"truncate": truncate, "slvt": slvt, "droop": droop, "offset": offset, "without": without}[options.command](options)
+    {"truncate": truncate, "slvt": slvt, "droop": droop, "offset": offset, "without": without,
+     "drop": drop}[options.command](options)
 
 
 if __name__ == "__main__":
