@@ -131,6 +131,11 @@ pointer and two flags. The top's sign-off timing had shown that its 500 ps of
 external delay leaves no time to fan out to the data registers at SS and no room
 for hold delay at FF. The ports behave as before, cycle for cycle.
 
+The resolve hold and the rasterizer lead limit (section 4.5) and the wait of a
+bin-end result for every lane's results (section 5, rule 7) have failing
+bench cases as their reason: ``clear_empty_bins``, ``clear_late_bin_end``,
+``rast_far_ahead``, ``bin_end_order`` and ``bin_end_random``.
+
 ------------------
 2  Storage Mapping
 ------------------
