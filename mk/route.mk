@@ -375,8 +375,19 @@ $(eval $(call top_eco_round,3,eco2,scripts/eco3.tcl scripts/dtu_top_eco3.tcl))
 # net with a load over 290 ps on the extraction for BUFx12f, where that
 # driver is a weaker buffer (scripts/dtu_top_eco4.tcl), which leaves 30 ps
 # for the touched net's new route.
+# On the thirteenth pass the configuration apply's paths from
+# u_prim.port_open read -33.0 ps at SS after the first round, through a
+# chain of BUFx2 route buffers that the second round's sizing left in place
+# (that round's reroute brought them to +4.7 ps). With every buffer on the
+# worst path to each endpoint under 10 ps swapped for BUFx12f (28 buffers),
+# the first round's extraction read +4.5 ps. The fourth round therefore also
+# sizes up the buffers on the worst path to each endpoint under 25 ps. On
+# the third round's extraction one branch of the test_mode net read
+# 329.9 ps at its far load, 101 um from a BUFx16f driver, so a net over the
+# slew limit whose driver is already strong gets a buffer halfway to its
+# slowest load.
 TOP_ECO4_SETTINGS := SIGNAL_WIRE_SCALE=1.6 ECO_TRIGGER=30 ECO_PIN_SLACK=70 ECO_PIN_SLEW=100 ECO_PIN_CELL=BUFx12f_ASAP7_75t_SL \
-  ECO_SLEW_LIMIT=290 ECO_SLEW_CELL=BUFx12f_ASAP7_75t_SL \
+  ECO_SLEW_LIMIT=290 ECO_SLEW_CELL=BUFx12f_ASAP7_75t_SL ECO_PATH_SLACK=25 ECO_PATH_CELL=BUFx12f_ASAP7_75t_SL \
   ECO_REPAIR="-setup -hold -setup_margin 25 -hold_margin 10 -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning -skip_buffer_removal" \
   ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 \
   ECO_BOUNDARY_ARCS="$(BOUNDARY_ARCS)" ECO_BOUNDARY_HOLD=30 \

@@ -1,7 +1,5 @@
 # ============================================================================
-# dtu_top_eco4.tcl  -  the fourth round's own edits: strong buffers in front
-#                      of slow partition inputs, and strong drivers on nets
-#                      over the slew limit
+# dtu_top_eco4.tcl  -  the fourth round's own buffer sizing
 # ============================================================================
 # Sourced by eco4.tcl once eco.tcl has opened its incremental global route,
 # ahead of the top's own edits (dtu_top_eco.tcl) and the repair.
@@ -134,6 +132,7 @@ if {[info exists ::env(ECO_SLEW_LIMIT)]} {
       continue
     }
     set worst 0.0
+    set worst_term NULL
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
         continue
@@ -144,20 +143,48 @@ if {[info exists ::env(ECO_SLEW_LIMIT)]} {
       }
       foreach property {slew_max_rise slew_max_fall} {
         set value [get_property $pin $property]
-        if {[string is double -strict $value]} {
-          set worst [expr {max($worst, $value)}]
+        if {[string is double -strict $value] && $value > $worst} {
+          set worst $value
+          set worst_term $term
         }
       }
     }
     if {$worst > $::env(ECO_SLEW_LIMIT)} {
-      dict set slow_nets [$net getName] [list $driver $worst]
+      dict set slow_nets [$net getName] [list $driver $worst $worst_term]
     }
   }
   set sized 0
+  set split 0
   dict for {name entry} $slow_nets {
-    lassign $entry driver worst
+    lassign $entry driver worst load
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+
+    # A strong driver still leaves a long branch slow, since the branch's own
+    # resistance sets the slew at its end. Its slowest load gets a buffer
+    # halfway along the straight line from the driver, on a net of its own.
+    if {![$inst isBlock] && [buffer_strength $master] >= [buffer_strength [$slew_master getName]]
+        && [$load getInst] ne "NULL" && ![[[$load getInst] getMaster] isBlock]} {
+      lassign [$driver getAvgXY] - driver_x driver_y
+      lassign [$load getAvgXY] - load_x load_y
+      set buffer_name eco_split_$split
+      set buffer [odb::dbInst_create $block $slew_master $buffer_name]
+      set branch [odb::dbNet_create $block ${buffer_name}_net]
+      set net [$driver getNet]
+      $load disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      $load connect $branch
+      set buffer_x [expr {($driver_x + $load_x) / 2}]
+      set buffer_y [expr {($driver_y + $load_y) / 2}]
+      $buffer setLocation $buffer_x $buffer_y
+      $buffer setPlacementStatus PLACED
+      incr split
+      puts [format "eco: %s (%.1f ps at %s): driver %s is %s, the load is buffered at (%.2f, %.2f) um by %s" \
+        $name $worst [$load getName] [$inst getName] $master [expr {$buffer_x / 1000.0}] \
+        [expr {$buffer_y / 1000.0}] $buffer_name]
+      continue
+    }
     if {[$inst isBlock] || [buffer_strength $master] == 0
         || [buffer_strength $master] >= [buffer_strength [$slew_master getName]]} {
       puts [format "eco: %s (%.1f ps) left as it is: its driver %s is %s" $name $worst [$inst getName] $master]
@@ -168,5 +195,56 @@ if {[info exists ::env(ECO_SLEW_LIMIT)]} {
     puts [format "eco: %s (%.1f ps): driver %s %s becomes %s" $name $worst [$inst getName] $master \
       [$slew_master getName]]
   }
-  puts "eco: [dict size $slow_nets] nets over $::env(ECO_SLEW_LIMIT) ps, $sized drivers sized up"
+  puts "eco: [dict size $slow_nets] nets over $::env(ECO_SLEW_LIMIT) ps, $sized drivers sized up, $split loads buffered"
+}
+
+# ============================================================================
+# Buffers on slow register paths
+# ============================================================================
+# The configuration apply enables some 400 registers from u_prim.port_open,
+# through a chain of BUFx2 route buffers and two fanout trees, which the
+# sizing repair leaves in place. After the first round's full reroute of
+# the thirteenth pass those paths read -33.0 ps at SS.
+# ECO_PATH_SLACK (ps), ECO_PATH_CELL: every top buffer on the worst setup
+# path to each endpoint under ECO_PATH_SLACK, at the loaded corners on the
+# extracted parasitics, becomes ECO_PATH_CELL where it is a weaker buffer,
+# except hold buffers.
+if {[info exists ::env(ECO_PATH_SLACK)]} {
+  set path_master [[ord::get_db] findMaster $::env(ECO_PATH_CELL)]
+  if {$path_master eq "NULL"} {
+    error "eco: no cell $::env(ECO_PATH_CELL)"
+  }
+  set path_strength [regsub {^BUFx(\d+).*$} [$path_master getName] {\1}]
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_PATH_SLACK)]
+  # The paths' output pins are read out before any other query, which would
+  # free the paths.
+  set path_pins {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] eq "output"} {
+        lappend path_pins [get_full_name $point_pin]
+      }
+    }
+  }
+  set path_cells [dict create]
+  foreach name [lsort -unique $path_pins] {
+    dict set path_cells [file dirname $name] 1
+  }
+  set sized 0
+  foreach cell [dict keys $path_cells] {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL" || [$inst isBlock] || [string match hold* $cell] || [string match eco*_hold_* $cell]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx(\d+)} $master - strength] || $strength >= $path_strength} {
+      continue
+    }
+    $inst swapMaster $path_master
+    incr sized
+    puts "eco: path buffer $cell $master becomes [$path_master getName]"
+  }
+  puts "eco: [llength $paths] endpoints under $::env(ECO_PATH_SLACK) ps, $sized path buffers sized up"
 }
