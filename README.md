@@ -17,25 +17,14 @@ the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
-**Status: signed off (release 1.0).** The final `make signoff` on commit
-f1b9631 (twelfth pass, `runs/twelfth_pass.rst`) gives SIGNOFF PASS with the
-release bars at every level: `dtu_setup` and `dtu_slice` (29 groups each)
-and `dtu_top` (30 groups), with nothing open. The top's worst setup slack is
-+25.1 ps (func, SS) and its worst hold slack +11.2 ps (FF); its worst slew
-is 0.271 ns at SS (limit 0.32 ns); port register skew is 39.6 ps at SS;
-DRC 0, LVS pass. The project's checks in the same run pass 6 of 6: flat
-timing of the hierarchy with the sensor connected (setup +8.9 ps, hold
-+6.3 ps, no pin over its slew limit, worst path across a partition
-boundary +40.9 ps setup and +10.8 ps hold), SLVT share 18.04%, flat IR
-1.76%, sensor IR 0.44%, sensor skew 127.3 ps, idle power 10.99%; scan
-shift passes every chain of every level and the four-state reset check
-passes. The top was last rebuilt from its fourth ECO round on commit
-ad7a946, whose new step repaired the slew limit; every earlier stage of
-every level comes from the eleventh pass's build from an empty folder
-(what was and was not run is in the section Release). The RTL is frozen (see the specification, section 1), with
-three changes that each have a failing report or test as their reason: the
-resolve egress queue, the sensor capture one cycle before ack, and
-`ahb_hresp` forced OKAY in reset. `signoff/pending` holds no row.
+**Status: in sign-off (thirteenth pass).** The RTL, constraint and flow
+repairs of the thirteenth pass (`runs/thirteenth_pass.rst`) were laid out
+again from an empty build folder: `dtu_setup` and `dtu_slice` give SIGNOFF
+PASS with the release bars on that build, and the top's routed database
+reads setup +25.0 ps (SS) and hold +9.6 ps (FF) in the flow's final report;
+its sign-off is running. The figures of the table below are those of
+release 1.0 (twelfth pass) until the top's sign-off and the checks have
+run on the new build.
 
 ## Targets and results
 
@@ -157,10 +146,11 @@ Python 3, and SymbiYosys for the proofs. `make model` needs the Debian package `
 | `make handoff` | the hand-off views of every level and of the sensor, by level and kind under `build/handoff/`: GDS, netlist, SPEF, SDC of each sign-off mode, LEF and Liberty at SS, TT and FF, and a manifest with the size and SHA-256 of every file |
 | `make dtu_slice-grt`, `make dtu_top-route`, ... | one level to a given stage (`cts`, `grt`, `route`, `eco`, `finish`, `gds`, `views`) |
 | `make signoff` | rebuilds every level, runs the sign-off command on each, then the project checks and simulations |
-| `make checks`, `make test-checks` | flat timing in sta, SLVT share, idle power, sensor IR, flat IR and sensor skew on the sign-off outputs, and their bad inputs |
+| `make checks`, `make test-checks` | flat timing in sta (memories derated 10%), SLVT share, idle power, sensor IR, flat IR and sensor skew on the sign-off outputs, and their bad inputs |
+| `make handoff-sdc`, `make test-handoff-sdc` | the top's handed-off SDCs: the memory derates, and a rising clock at every pin behind a root clock gate in each mode; and their bad inputs |
 | `make scan-shift`, `make reset-four-state`, `make test-sim` | the scan shift simulation through every chain of every level, the four-state reset simulation, and their bad inputs |
 | `make formal`, `make test-formal` | proofs of the timing exceptions inside one clock (sensor handshake, bus reset) with SymbiYosys, and their bad inputs |
-| `make bench-cases`, `make test-bench` | the top bench on cases beyond the sign-off runs' twelve (`bus_reset`), and the sign-off case `ahb_reset` on RTL that shows ERROR in reset, which must fail |
+| `make bench-cases`, `make test-bench` | the top bench on cases beyond the sign-off runs' twelve (`bus_reset`; `clear_empty_bins`, `clear_late_bin_end`, `bin_end_order`, `bin_end_random`, `rast_far_ahead` and `rast_far_ahead_128`, which show the thirteenth pass's RTL repairs), and the sign-off case `ahb_reset` on RTL that shows ERROR in reset, which must fail |
 | `make gate-idle`, `make test-gate-idle` | every bench run with a monitor that fails on a gated clock edge once the bench has drained, and three clock-gate mutants that must fail it |
 | `make model` | the two Murphi protocol models and their failing variants (outside CI) |
 | `make pictures` | the layout pictures under `runs/` |
@@ -173,9 +163,11 @@ the drop at the sensor's supply pins is listed beside them and judged by
 `make sensor-ir`. On the twelfth pass's sign-off files the check passes with
 1.76% at `u_slice0` on VSS.
 
-`bash .ci/run` from a clean clone of commit f1b9631 (twelfth pass), with
-an empty HOME and its default cores, passed all 21 steps in 8.7 minutes
-(522 s) on the 15 cores, with no other run going. On commit f7fac76 it took
+`bash .ci/run` from a clean clone of commit 0816e61 (thirteenth pass),
+with an empty HOME and its default cores, passed all 21 steps in 15.6
+minutes (934 s), run at the lowest priority beside the top's detailed
+route (10 threads). On commit f1b9631 it passed in 8.7 minutes (522 s) on
+the 15 cores, with no other run going. On commit f7fac76 it took
 8.1 minutes (487 s), also alone. On commit
 5a1840b it took 8.6 minutes (514 s) beside the hand-off build. On commit 0240361 it took 10.9
 minutes (654 s) beside the top's ECO run of the ninth pass (10 threads). On commit 13e4147
