@@ -81,18 +81,18 @@ dtu_slice,bench_unloaded_latency_slice3_boundary,15
 dtu_slice,bench_unloaded_latency_slice3_plain,14
 dtu_slice,bench_workload_end_ns,6485.1
 dtu_slice,bench_workload_start_ns,2614
-dtu_slice,cell_area_um2,5989.29
-dtu_slice,core_area_um2,14087.8
-dtu_slice,die_area_um2,14215.8
+dtu_slice,cell_area_um2,6002.75
+dtu_slice,core_area_um2,14062.1
+dtu_slice,die_area_um2,14190
 dtu_slice,excepted_endpoints,0
 dtu_slice,exceptions,3
-dtu_slice,hold_slack_ns,0.009969
+dtu_slice,hold_slack_ns,0.009894
 dtu_slice,period_ns,0.909
-dtu_slice,power_mw,30.3633
-dtu_slice,setup_slack_ns,0.004606
-dtu_slice,synth_cells,40055
-dtu_slice,timed_endpoints,32616
-dtu_slice,wire_length_um,253253
+dtu_slice,power_mw,30.3949
+dtu_slice,setup_slack_ns,0.011493
+dtu_slice,synth_cells,40012
+dtu_slice,timed_endpoints,32628
+dtu_slice,wire_length_um,251506
 dtu_top,bench_boundary_fraction,0.1
 dtu_top,bench_cycles,9441
 dtu_top,bench_idle_end_ns,5473.6
