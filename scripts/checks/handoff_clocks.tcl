@@ -26,7 +26,13 @@ proc clock_sinks {driver} {
   set drivers [list $driver]
   while {[llength $drivers]} {
     set drivers [lassign $drivers pin]
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+
+    # The tree's dummy loads (clkload*) leave their outputs unconnected.
+    set net [get_nets -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $load]
       set master [get_lib_cells -quiet -of_objects $cell]
       if {[llength $master] && ([get_property $master is_buffer] || [get_property $master is_inverter])} {
