@@ -128,16 +128,16 @@ dtu_top,bench_unloaded_latency_slice3_boundary,15
 dtu_top,bench_unloaded_latency_slice3_plain,14
 dtu_top,bench_workload_end_ns,6485.1
 dtu_top,bench_workload_start_ns,2614
-dtu_top,cell_area_um2,5916.05
+dtu_top,cell_area_um2,5930.55
 dtu_top,core_area_um2,125874
 dtu_top,die_area_um2,127548
 dtu_top,excepted_endpoints,3848
 dtu_top,exceptions,15
-dtu_top,hold_slack_ns,0.011151
+dtu_top,hold_slack_ns,0.009782
 dtu_top,max_delays_ns,0.9
 dtu_top,period_ns,0.909
-dtu_top,power_mw,144.561
-dtu_top,setup_slack_ns,0.025119
-dtu_top,synth_cells,36639
-dtu_top,timed_endpoints,34048
-dtu_top,wire_length_um,512921
+dtu_top,power_mw,144.573
+dtu_top,setup_slack_ns,0.025134
+dtu_top,synth_cells,37353
+dtu_top,timed_endpoints,34211
+dtu_top,wire_length_um,509125
