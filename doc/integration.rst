@@ -27,7 +27,7 @@ Specification. The block is not signed off (section 11).
 2  Outline and Layers
 ----------------------
 
-The routed top of the twelfth pass has a die of 235.494 x 541.620 um
+The routed top of the thirteenth pass has a die of 235.494 x 541.620 um
 (127,548 um2), read from the DIEAREA of its routed DEF, with the core inset
 by 1.08 um on every side. Its hard instances sit as listed below, all in R0,
 with the origin at the south-west corner of the die.
@@ -120,15 +120,15 @@ reference of every port delay, and gives the clock no source latency. The
 chip should therefore clock the registers that face the block at the same
 latency from its clock source as the block's own mean arrival from its
 clock pin, since any difference comes out of one side of each port budget.
-The sign-off of the finished top of the twelfth pass, on its extracted
+The sign-off of the finished top of the thirteenth pass, on its extracted
 parasitics, gave the mean arrivals below.
 
 ======  ========  =========
 Corner  ``clk``   ``hclk``
 ======  ========  =========
-SS      571.3 ps  260.2 ps
-TT      433.3 ps  198.1 ps
-FF      355.9 ps  162.9 ps
+SS      578.2 ps  255.4 ps
+TT      436.5 ps  194.1 ps
+FF      357.1 ps  159.3 ps
 ======  ========  =========
 
 The mean depends on which registers are counted. A session that times the
@@ -141,8 +141,8 @@ earlier. The top's ECO repairs input paths to 25 ps of setup slack so
 that flat timing meets them too (tenth pass).
 
 Every port register must lie within 5% of the period of the mean. The
-sign-off of the twelfth pass reads 39.6 ps at SS, 27.0 ps at TT and 21.7 ps
-at FF, none of the 760 registers over 45.5 ps.
+sign-off of the thirteenth pass reads 30.6 ps at SS, 27.6 ps at TT and
+26.8 ps at FF, none of the 759 registers over 45.5 ps.
 
 Inside the block, each partition's clock pin has clock buffers that bring
 its registers (the pin's arrival plus the mean of its view's clock-tree
@@ -265,7 +265,7 @@ x = 5.08 + 50i um and y = 29.28 + 50j um, with i from 0 to 4 and j from 0
 to 10. The points follow the floorplan and are written again when the outline
 moves.
 
-The sign-off of ``dtu_top`` in the twelfth pass gave 144.6 mW on the
+The sign-off of ``dtu_top`` in the thirteenth pass gave 144.6 mW on the
 workload run at TT, or about 207 mA at 0.70 V. Of the fourth pass's
 144.9 mW, 128.4 mW was in the partitions, memories and sensor. The memories are counted at fixed powers of 3 mW
 for each ``fakeram_256x128``, 1 mW for each ``fakeram7_128x64`` and 0.2 mW
@@ -280,11 +280,10 @@ points, is split between the levels as below, with the figures measured.
 ===========================  =====  ================================  ====================================
 Level                        Limit  Measured                          Run
 ===========================  =====  ================================  ====================================
-Inside ``dtu_setup``         1.0%   0.26% (1.79 mV)                   sign-off of dtu_setup, fourth pass
-Inside ``dtu_slice``         1.0%   0.41% (2.87 mV)                   sign-off of dtu_slice, fourth pass
-Top grid                     1.5%   1.36% (9.53 mV)                   sign-off of dtu_top, twelfth pass
-                                    (9.46 mV)
-At the sensor's supply pins  1.0%   0.44%, worst rail                 ``make sensor-ir``, third pass
+Inside ``dtu_setup``         1.0%   0.26% (1.79 mV)                   sign-off of dtu_setup, thirteenth pass
+Inside ``dtu_slice``         1.0%   0.41% (2.86 mV)                   sign-off of dtu_slice, thirteenth pass
+Top grid                     1.5%   1.37% (9.59 mV, VSS)              sign-off of dtu_top, thirteenth pass
+At the sensor's supply pins  1.0%   0.45%, worst rail                 ``make sensor-ir``, thirteenth pass
 ===========================  =====  ================================  ====================================
 
 The drop of a partition adds to that of the top at its pins. The sensor's
@@ -325,8 +324,10 @@ merged by the chip (section 9).
 level and kind, building every level first where needed, and writes a
 manifest. The manifest, ``manifest.tsv`` at the folder's root, lists every
 file with its size in bytes, its SHA-256 and its contents. It fails on a file
-that is missing and on one that is not a hand-off view. On the twelfth
-pass's files (commit ad7a946) it collected 29 files in about 3 minutes.
+that is missing and on one that is not a hand-off view. On the thirteenth
+pass's files it collected 29 files in about 4 minutes, beside the top's
+sign-off run. On the twelfth pass's files (commit ad7a946) it collected 29
+files in about 3 minutes.
 On the tenth pass's routed files (commit 5a1840b) it wrote the mode constraints of every
 level and collected 29 files in 2.9 minutes; on the seventh pass's (commit
 c171749, ``HANDOFF_THREADS=4``), 29 files in 4.5 minutes. The
@@ -414,14 +415,13 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is signed off. The final ``make signoff`` on commit f1b9631
-(twelfth pass) gives SIGNOFF PASS with the release bars for ``dtu_setup``,
-``dtu_slice`` and ``dtu_top`` (top: setup +25.1 ps, hold +11.2 ps, worst
-slew 0.271 ns at SS), and flat timing of the hierarchy meets setup
-(+8.9 ps) and hold (+6.3 ps) with no pin over its slew limit. The top's
-routes do not repeat exactly from one build to the next: the eleventh
-pass's rebuild from empty left one net over the slew limit (0.338 ns),
-which the fourth ECO round now repairs from the extraction.
+The block is signed off. On the thirteenth pass's build from an empty
+folder every level gives SIGNOFF PASS (top: setup +25.1 ps, hold +9.8 ps,
+worst slew 0.255 ns at SS), and flat timing of the hierarchy, with the
+memories derated 10%, meets setup (+8.2 ps) and hold (+9.0 ps) with no pin
+over its slew limit. The top's routes do not repeat exactly from one build
+to the next, and its fourth ECO round repairs from the extraction what a
+build leaves near the slew and setup limits.
 
 The known limitations are as follows.
 
@@ -429,14 +429,14 @@ The known limitations are as follows.
   the longest path: at FF the slice's view gave 194.6 ps from its clock pin
   to ``rsv_data[94]`` at the top where flat timing took 149.3 ps (fifth
   pass), so hold at the partition boundaries must be judged by flat timing.
-  On the twelfth pass's files the worst flat path across a partition
-  boundary has +40.9 ps of setup (out of ``u_setup``, func SS) and +10.8 ps
-  of hold (into ``u_setup``, func FF).
+  On the thirteenth pass's files the worst flat path across a partition
+  boundary has +23.7 ps of setup (out of ``u_slice1``, func SS) and
+  +13.9 ps of hold (into ``u_setup``, func FF).
 * The partitions' Liberty views give their input pins no slew limit, so
   the top's sign-off does not judge slew at partition pins. The top's ECO
   holds the design to the cells' limit (320 ps) there, and flat timing
   counts the pins over their cell's limit behind each partition pin (none
-  on the twelfth pass's files). An integrator that times the block from the
+  on the thirteenth pass's files). An integrator that times the block from the
   views must hold the slew at partition inputs to 320 ps itself.
 * The partitions' Liberty views hold one scalar setup and hold value a
   pin, written at an ideal input slew. A slow input edge makes the
@@ -448,8 +448,8 @@ The known limitations are as follows.
   flat timing judges the rest. An integrator that times the block from
   the views should keep that much margin at slow partition inputs.
 * The DRC of the top covers a sample of the die's 1,320 windows.
-* Scan shift passed every chain of every level on the twelfth pass's routed
-  netlists, and the four-state reset simulation passed on the RTL.
+* Scan shift passed every chain of every level on the thirteenth pass's
+  routed netlists, and the four-state reset simulation passed on the RTL.
 * No abstract or timing model of ``dtu_top`` is built. The chip integrates
   the block from its GDS, netlist, SPEF and SDC.
 * The SPEF of every level stands for one RC corner (section 9), and the memory

@@ -227,3 +227,36 @@ Hand-made mutations of the queue, applied to copies of the RTL, failed the
 bench: a stuck write pointer and a select from the write side failed only the
 new stalled-word check, and a queue that takes a word only when empty failed
 only the new rate check.
+
+7  Clear Depth, Bin-End Order and Rasterizer Lead
+-------------------------------------------------
+
+Release 1.0 broke three rules of the Lakebed-DTU Interface on legal input:
+an empty bin resolved across a change of the clear depth (sections 8.1 and
+10), a bin-end coverage result was taken while a result of its bin was still
+offered on another lane (section 3.3), and a rasterizer 129 bins ahead of
+the primitive stream closed the primitive port for good (section 3.2). The
+repairs of commit d8df353 are described in the Lakebed-DTU Specification,
+sections 4.5 and 5. The bench gained a bin-end order monitor and a check
+that every untouched word of a bin carries one clear depth, and six cases
+of ``make bench-cases``, which ran on the RTL before and after the repairs:
+
+==========================  ==========================================  ==================
+Case                        RTL of release 1.0                          d8df353
+==========================  ==========================================  ==================
+``clear_empty_bins``        FAIL, bin 1 word 0 0xffffffff               PASS, 6,856 cycles
+``clear_late_bin_end``      FAIL, bin 3 changes depth at word 801       PASS, 24,157
+``bin_end_order``           FAIL, bin end taken with 1 result owed      PASS, 2,491
+``bin_end_random``          FAIL, same, all 6 bins                      PASS, 13,184
+``rast_far_ahead``          FAIL, stall watchdog, prim_ready low        PASS, 295,929
+``rast_far_ahead_128``      PASS                                        PASS, 291,766
+sign-off ``backpressure``   FAIL on the new monitor                     PASS
+==========================  ==========================================  ==================
+
+On d8df353 the sign-off bench passes 16 of 16 with the same figures (3.5392
+quads per cycle, unloaded latency 15 cycles). Coverage stays at 100% of
+lines (1,320) and branches (482), and the top's mutants are caught 27 of 30
+with the same survivors 12, 22 and 29, which ``make test-gate-idle``
+catches. The far-ahead cases and ``clear_late_bin_end`` wait fixed numbers
+of cycles that assume about 2,064 cycles to resolve an empty bin; they do
+not check that premise.

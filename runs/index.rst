@@ -93,6 +93,11 @@ routing.
    dtu_setup, 11, "sign-off with the release bars (final make signoff, commit f1b9631; SIGNOFF PASS)", "14,507", +10.5, 0.0, +9.2, 0, 0, 54.4 x 90.7, `twelfth pass`_
    dtu_slice, 16, "sign-off with the release bars (final make signoff, commit f1b9631; SIGNOFF PASS)", "40,055", +4.6, 0.0, +10.0, 0, 0, 118.6 x 118.8, `twelfth pass`_
    dtu_top, 46, "sign-off with the release bars (final make signoff, commit f1b9631; SIGNOFF PASS, release 1.0)", "36,639", +25.1, 0.0, +11.2, 0, 0, 233.3 x 539.5, `twelfth pass`_
+   dtu_setup, 12, "sign-off with the release bars (build from an empty folder; SIGNOFF PASS)", "14,507", +10.5, 0.0, +9.2, 0, 0, 54.4 x 90.7, `thirteenth pass`_
+   dtu_slice, 17, "sign-off with the release bars (RTL repairs, build from an empty folder; SIGNOFF PASS)", "40,012", +11.5, 0.0, +9.9, 0, 0, 118.6 x 118.8, `thirteenth pass`_
+   dtu_top, 47, ECO first round (full reroute after the RTL repairs; flow report of the second round's input), "37,353", -33.0, "-1,741.5", +4.4 (FF), 0, 0, 233.3 x 539.5, `thirteenth pass`_
+   dtu_top, 48, ECO fourth round (path buffers and branch buffer; flow report), "37,353", +25.0, 0.0, +9.6 (FF), 0, 0, 233.3 x 539.5, `thirteenth pass`_
+   dtu_top, 49, "sign-off, record run (SIGNOFF PASS)", "37,353", +25.1, 0.0, +9.8, 0, 0, 233.3 x 539.5, `thirteenth pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -115,6 +120,7 @@ check of run 3 of each partition.
 .. _tenth pass: tenth_pass.rst
 .. _eleventh pass: eleventh_pass.rst
 .. _twelfth pass: twelfth_pass.rst
+.. _thirteenth pass: thirteenth_pass.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.

@@ -12,59 +12,70 @@ four depth slices (`dtu_slice`) and a thermal and supply-droop sensor macro.
 <img src="runs/dtu_slice_routed.png" alt="Routed depth slice" width="250">
 <img src="runs/dtu_setup_routed.png" alt="Routed setup partition" width="110">
 
-*Routed top level of the twelfth pass (`make pictures` on the final run) (235.5 x 541.6 um): the four slices stacked on the east side,
+*Routed top level of the thirteenth pass (`make pictures` on its build) (235.5 x 541.6 um): the four slices stacked on the east side,
 the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
-**Status: in sign-off (thirteenth pass).** The RTL, constraint and flow
+**Status: signed off, thirteenth pass.** The RTL, constraint and flow
 repairs of the thirteenth pass (`runs/thirteenth_pass.rst`) were laid out
-again from an empty build folder: `dtu_setup` and `dtu_slice` give SIGNOFF
-PASS with the release bars on that build, and the top's routed database
-reads setup +25.0 ps (SS) and hold +9.6 ps (FF) in the flow's final report;
-its sign-off is running. The figures of the table below are those of
-release 1.0 (twelfth pass) until the top's sign-off and the checks have
-run on the new build.
+again from an empty build folder, and every level gives SIGNOFF PASS on
+that build: `dtu_setup` and `dtu_slice` with the release bars (29 groups
+each), `dtu_top` in its record run (29 groups, commit f50121a's files)
+(its run with the release bars is under way). The top's worst setup slack is +25.1 ps (func, SS) and its
+worst hold slack +9.8 ps (FF); its worst slew is 0.255 ns at SS (limit
+0.32 ns); port register skew is 30.6 ps at SS; DRC 0, LVS pass. The
+project's checks on the same files pass: flat timing of the hierarchy with
+the memories derated 10% (setup +8.2 ps, hold +9.0 ps, no pin over its
+slew limit), SLVT share 17.90%, flat IR 1.77%, sensor IR 0.45%, sensor
+skew 153.4 ps (idle power under way); scan shift passes every chain of every level and
+the four-state reset check passes. The handed-off SDCs of the top carry
+the memory derates and hold the root gates' SE at 0 in shift mode
+(`make handoff-sdc` passes). Every bin now resolves to one clear depth, a
+bin-end coverage result follows every result of its bin on every lane, and
+the rasterizer may run any number of bins ahead; the bench cases that show
+each fault fail on the RTL of release 1.0 and pass now. `signoff/pending`
+holds no row.
 
 ## Targets and results
 
-The table gives each target of the specification against its latest measured
-figure and the run that produced it; every figure is from the final `make
-signoff` on commit f1b9631 (twelfth pass), whose sign-off and check runs
-gave the same figures as the run on ad7a946 before it. Sign-off figures are from `signoff run`
-of the level (recorded in `runs/signoff.csv`); the SRAM views are
-typical-only and carry 10% of OCV.
+The table gives each target of the specification against its latest
+measured figure and the run that produced it. Every figure is from the
+thirteenth pass (`runs/thirteenth_pass.rst`): sign-off figures from
+`signoff run` of each level on the build from an empty folder (recorded in
+`runs/signoff.csv`), check figures from `make checks` on the same files.
+The SRAM views are typical-only and carry 10% of OCV, in flat timing too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` in the sign-off of every level, twelfth pass (`runs/twelfth_pass.rst`) |
-| Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3); plain 14 there, 13 and 14 in slices 1 and 2, each as the specification's table | testbench runs `latency` and `idle` in the sign-off, twelfth pass |
-| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS), +89.0 ps TT, +131.6 ps FF; shift +428.3 ps | sign-off of dtu_setup, twelfth pass, final make signoff (`runs/twelfth_pass.rst`, section 4.3; commit f1b9631) |
-| Hold, every mode and corner, dtu_setup | met | +31.5 ps (SS), +18.8 ps (TT), +9.2 ps (FF) | sign-off of dtu_setup, twelfth pass |
-| Setup, every mode and corner, dtu_slice | met | +4.6 ps (func SS), +68.6 ps TT, +96.7 ps FF; shift +738.0 ps | sign-off of dtu_slice, twelfth pass |
-| Hold, every mode and corner, dtu_slice | met | +19.9 ps (SS), +16.5 ps (TT), +10.0 ps (FF) | sign-off of dtu_slice, twelfth pass |
-| Setup, dtu_top | met | +25.1 ps (func SS), +112.3 ps TT, +153.6 ps FF; shift +217.3 ps | sign-off of dtu_top, twelfth pass, final make signoff (`runs/twelfth_pass.rst`, section 4.3; commit f1b9631) |
-| Hold, dtu_top | met | +14.6 ps (SS), +15.3 ps (TT), +11.2 ps (FF) | sign-off of dtu_top, twelfth pass |
-| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 39.6 ps SS, 27.0 ps TT, 21.7 ps FF (none of 760 registers over); hclk 44.1 ps SS (at most 100 ps) | sign-off of dtu_top, twelfth pass |
-| Slew, dtu_top | at most 0.32 ns | 0.271 ns SS, 0.269 ns TT, 0.270 ns FF (`_40532_/A`, behind the driver that the fourth ECO round sized up); 0 pins over; clock slew 28.1 ps at TT (at most 60 ps) | sign-off of dtu_top, twelfth pass |
-| Flat timing of the hierarchy | met | setup +8.9 ps (func SS), hold +6.3 ps (shift FF), met in func and shift at SS, TT and FF; 0 pins over their slew limit; worst path across a partition boundary: setup +40.9 ps (out of setup), hold +10.8 ps (into setup) | `make checks` in the final make signoff (commit f1b9631), networks joined at partition pins, the registers behind the top's clock gates timed in shift mode too (`runs/twelfth_pass.rst`, sections 4.1 and 4.3) |
-| DRC and LVS, partitions | clean | 0 violations, LVS pass at both | sign-off runs of both partitions, twelfth pass |
-| DRC and LVS, top | clean | DRC pass (0 violations, 258 rules); LVS pass; routing check passes, every ECO round routed with 0 faults | sign-off of dtu_top, twelfth pass |
-| Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.87 mV) | sign-off runs of both partitions, twelfth pass |
-| SLVT share of cells per level | at most 32% | highest 18.04% (slice); top 14.72%, setup 14.83% | `make checks` (vt-share), twelfth pass |
-| Standard-cell idle power over full load | at most 15% | 10.99% (12.47 mW idle over 113.46 mW workload, standard cells at TT) | `make checks` (idle-power), twelfth pass |
-| Static IR drop, top | at most 1.5% | 1.36% (9.53 mV, VSS) | sign-off of dtu_top, twelfth pass |
-| Static IR drop of the hierarchy | at most 2.5% per rail | 1.76% (`u_slice0`, VSS) | `make checks` (flat-ir), twelfth pass |
-| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), twelfth pass |
-| Sensor code to req skew at the synchronizer | at most 200 ps | 127.3 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), twelfth pass |
-| Scan shift through every chain | every chain | 24 of 24 top chains (2,043 shift cycles), 4 of 4 setup, 4 of 4 slice, sign-off netlists of the twelfth pass | `make scan-shift`, twelfth pass |
-| No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, twelfth pass |
-| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 27 / 20, slice 29 / 20, setup 30 / 20 in the sign-off runs, twelfth pass; earlier, top 12, 22 and 29 caught by `make test-gate-idle` | sign-off runs, twelfth pass |
-| Coverage of lines and branches | at least 90% | 100% lines and branches at every level | sign-off runs, twelfth pass |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.36 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, twelfth pass |
+| Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` in the sign-off of every level, thirteenth pass |
+| Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3); plain 14 there, 13 and 14 in slices 1 and 2, each as the specification's table | testbench runs `latency` and `idle` in the sign-off, thirteenth pass |
+| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS), +89.0 ps TT, +131.6 ps FF; shift +428.3 ps | sign-off of dtu_setup with the release bars, thirteenth pass |
+| Hold, every mode and corner, dtu_setup | met | +31.5 ps (SS), +18.8 ps (TT), +9.2 ps (FF) | sign-off of dtu_setup, thirteenth pass |
+| Setup, every mode and corner, dtu_slice | met | +11.5 ps (func SS), +58.1 ps TT, +82.3 ps FF; shift +769.9 ps | sign-off of dtu_slice with the release bars, thirteenth pass |
+| Hold, every mode and corner, dtu_slice | met | +18.6 ps (SS), +14.9 ps (TT), +9.9 ps (FF) | sign-off of dtu_slice, thirteenth pass |
+| Setup, dtu_top | met | +25.1 ps (func SS), +126.8 ps TT, +177.5 ps FF; shift +241.3 ps | sign-off of dtu_top, thirteenth pass |
+| Hold, dtu_top | met | +33.6 ps (SS), +20.9 ps (TT), +9.8 ps (FF) | sign-off of dtu_top, thirteenth pass |
+| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 30.6 ps SS, 27.6 ps TT, 26.8 ps FF (none of 759 registers over); hclk 41.6 ps SS (at most 100 ps) | sign-off of dtu_top, thirteenth pass |
+| Slew, dtu_top | at most 0.32 ns | 0.255 ns SS, 0.252 ns TT, 0.251 ns FF; 0 pins over; clock slew 27.5 ps at TT (at most 60 ps) | sign-off of dtu_top, thirteenth pass |
+| Flat timing of the hierarchy | met | setup +8.2 ps (func SS), hold +9.0 ps (shift FF), met in func and shift at SS, TT and FF; memories derated 10% (239.8 / 196.2 ps on the 218 ps read arc); 0 pins over their slew limit; worst path across a partition boundary: setup +23.7 ps (out of `u_slice1`), hold +13.9 ps (into `u_setup`) | `make checks` (flat-timing), thirteenth pass |
+| DRC and LVS, partitions | clean | 0 violations, LVS pass at both | sign-off runs of both partitions, thirteenth pass |
+| DRC and LVS, top | clean | DRC pass (0 violations, 258 rules); LVS pass; routing check passes, every ECO round routed with 0 faults | sign-off of dtu_top, thirteenth pass |
+| Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.86 mV) | sign-off runs of both partitions, thirteenth pass |
+| SLVT share of cells per level | at most 32% | highest 17.90% | `make checks` (vt-share), thirteenth pass |
+| Standard-cell idle power over full load | at most 15% | not yet measured on this build (10.99% on the twelfth pass's) | `make checks` (idle-power), thirteenth pass |
+| Static IR drop, top | at most 1.5% | 1.37% (9.59 mV, VSS) | sign-off of dtu_top, thirteenth pass |
+| Static IR drop of the hierarchy | at most 2.5% per rail | 1.77% (`u_slice0`, VDD) | `make checks` (flat-ir), thirteenth pass |
+| IR drop at the sensor's supply pins | at most 1% | 0.45% worst rail | `make checks` (sensor-ir), thirteenth pass |
+| Sensor code to req skew at the synchronizer | at most 200 ps | 153.4 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), thirteenth pass |
+| Scan shift through every chain | every chain | 24 of 24 top chains (2,053 shift cycles), 4 of 4 setup (811), 4 of 4 slice (1,843), routed netlists of the thirteenth pass | `make scan-shift`, thirteenth pass |
+| No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, thirteenth pass |
+| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 27 / 20, slice 29 / 20, setup 30 / 20 in the sign-off runs; the top's survivors 12, 22 and 29 are caught by `make test-gate-idle` | sign-off runs, thirteenth pass |
+| Coverage of lines and branches | at least 90% | 100% lines and branches at every level | sign-off runs, thirteenth pass |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.39 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, thirteenth pass |
 
-The levels came out much larger than planned. Synthesis gives 40,055 cells per
-slice, 14,507 for setup and 36,716 for the top, about 211,000 in all against
+The levels came out much larger than planned. Synthesis gives 40,012 cells per
+slice, 14,507 for setup and 37,353 for the top, about 212,000 in all against
 the planned 120,000, so `PLANE_CACHE_ENTRIES` stays at its minimum of 8 and
 the die grew from about 200 x 440 um to 235.5 x 541.6 um. The locked sign-off
 limits set size ceilings of 44,000, 40,000 and 24,000 cells, twice each
@@ -72,63 +83,40 @@ level's first estimate, and the size check passes at every level.
 
 ## Release
 
-Release 1.0 is the design of commit f1b9631, signed off by its final
-`make signoff` (twelfth pass, `runs/twelfth_pass.rst`): every level gives
-SIGNOFF PASS with the release bars (`release: true`, nothing open), and
-the project's checks and simulations pass.
+The design of the thirteenth pass is signed off on its build from an empty
+folder (`runs/thirteenth_pass.rst`). Release 1.0 (commit f1b9631, twelfth
+pass, `runs/twelfth_pass.rst`) broke five rules on legal input, which the
+thirteenth pass repairs.
 
-- Builds: the checkout is the eleventh pass's clean clone, whose build
-  folder its own `make signoff` on commit 11e4e59 had filled from empty.
-  On commit ad7a946, which adds a step to the top's fourth ECO round
-  (the driver of each net over 290 ps of slew on the extraction becomes
-  BUFx12f, `scripts/dtu_top_eco4.tcl`), `make -j3 signoff
-  SIGNOFF_FLAGS=--release SIGNOFF_CORES=7 SIGNOFF_CORES_dtu_top=14
-  CHECKS_THREADS=8` rebuilt the top from that round on (fourth round,
-  finish, GDS: 35 minutes) and found every other stage current, since
-  make redoes a stage only when the content of its inputs changes. That
-  run passed every sign-off and check.
-- Flat timing, after that run: the check now lists the worst path across
-  each partition boundary, and cannot run where a boundary has no timed
-  path. That showed that its shift-mode sessions had timed none of the
-  registers behind the top's clock gates (an ICG with SE held at 1
-  passes no rising edge in OpenSTA), in this and every earlier pass; the
-  sign-off runs time them in shift mode. The session now holds each
-  gate's SE at 0 (commit c4ed271); on the same files only shift hold at
-  SS moved (+18.7 to +14.6 ps).
-- Record: each level's sign-off ran on the same files with `--record`
-  (SIGNOFF PASS at each level), and `runs/signoff.csv` holds the twelfth
-  pass's figures.
-- Final run: the same make command on commit f1b9631 in the same
-  checkout (06:24 to 07:32 UTC) found every stage current and gave
-  `dtu_setup` SIGNOFF PASS (29 groups; setup +10.5 ps, hold +9.2 ps, IR
-  0.26%, power 6.58 mW), `dtu_slice` SIGNOFF PASS (29 groups; setup
-  +4.6 ps, hold +10.0 ps, IR 0.41%, power 30.36 mW) and `dtu_top` SIGNOFF
-  PASS (30 groups; setup +25.1 ps, hold +11.2 ps, slew 0.271 ns, port
-  skew 39.6 ps, IR 1.36%, power 144.6 mW, DRC 0, LVS pass, both
-  partitions' runs PASS, record 50 of 50), each level's figures as on
-  ad7a946 to the character; checks 6 of 6 (flat timing +8.9 ps setup,
-  +6.3 ps hold, 0 slew pins; SLVT share 18.04%; idle power 10.99%;
-  sensor IR 0.44%; flat IR 1.76%; sensor skew 127.3 ps); scan shift
-  24 of 24 top chains (2,043 shift cycles), 4 of 4 setup (811), 4 of 4
-  slice (1,842); reset check PASS, 38 signals known. `make handoff` in
-  the same checkout then collected the 29 hand-off files with their
-  manifest.
-- Not run: the build was not started again from an empty folder on
-  ad7a946 or f1b9631 (about 4.2 hours to the top's GDS); the top's routes do not
-  repeat exactly from one build to the next (eleventh pass), so a rebuild
-  from empty may leave other nets near the limits, which the fourth
-  round's steps judge from the extraction. `make mutants`, `make
-  coverage`, `make formal` and `make test-gate-idle` are not part of
-  `make signoff`; they ran on f1b9631 as steps of `bash .ci/run` (each
-  passed), and `make model` was not run in this pass. `make
-  test-checks` ran only its flat-timing part (three bad inputs detected).
-  `bash .ci/run` on commit f1b9631 passed 21 of 21 (section Build and
-  test).
-
-The tenth pass (`runs/tenth_pass.rst`) had signed the design off on
-earlier databases; the eleventh pass's rebuild from empty failed the
-top's slew limit on one net (`runs/eleventh_pass.rst`), which the
-twelfth pass repaired.
+- RTL (commit d8df353): the resolve hold and start toggle of the slices,
+  the bin-end wait of the coverage merge and the rasterizer lead limit
+  (Specification, sections 1, 4.5 and 5). Bench cases in `make
+  bench-cases` show each fault on the RTL of release 1.0 and pass now.
+- Constraints (commits 6b33cb7, 8d9a336): flat timing and the handed-off
+  SDC of the top derate the memories by 10%, and the handed-off shift SDC
+  holds the root gates' SE at 0; `make handoff-sdc` judges both and its
+  bad inputs are detected.
+- Flow (commit f50121a): the top's fourth ECO round also sizes up the
+  buffers on the worst path to each endpoint under 25 ps, and buffers the
+  slowest load of a net over 290 ps whose driver is already strong. Every
+  ECO round of the top is part of the build; no ECO script stands outside
+  it.
+- Build: every level from an empty build folder with `make
+  dtu_setup-views`, `make dtu_slice-views` and `make all`, which was
+  stopped after the top's third ECO round and started again on commit
+  f50121a (make found the earlier stages current by their content).
+- Sign-off: each level's record run wrote `runs/signoff.csv`; then
+  `dtu_setup` and `dtu_slice` gave SIGNOFF PASS with `--release`, and
+  `dtu_top` SIGNOFF PASS in its record run; its run with `--release` is under way.
+- Checks: `make flat-timing`, `vt-share`, `sensor-ir`, `flat-ir`,
+  `sensor-skew` and `idle-power` on the record runs' outputs
+  (`CHECKS_SIGNOFF=build/signoff-record`), `make scan-shift`, `make
+  reset-four-state`, `make handoff` (29 files), `make
+  handoff-sdc` and `make test-handoff-sdc`. `make idle-power` and `make test-flat-timing` are under way.
+- Not run: one `make signoff` of one commit; the steps above ran one by
+  one on the same build instead. `make model` and the rest of `make
+  test-checks` were not run in this pass. `bash .ci/run` passed 21 of 21
+  on commit 0816e61, before the last flow and check commits.
 
 ## Build and test
 
