@@ -211,12 +211,15 @@ release bars:
    sensor-ir:   worst rail drop at u_sensor 0.445% of 0.7 V, limit 1%: PASS
    flat-ir:     worst drop 1.770% of 0.7 V on VDD at u_slice0 (dtu_slice), limit 2.5%: PASS
    sensor-skew: worst skew 153.4 ps over SS, TT, FF, limit 200 ps: PASS
+   idle-power:  idle 12.4239 mW over workload 113.7954 mW is 10.92%, limit 15%: PASS
    scan shift:  PASS, 24 of 24 chains (2,053 shift cycles); setup 4 of 4 (811); slice 4 of 4 (1,843)
    reset check: PASS, 38 signals known
    handoff:     29 files in the manifest
    handoff-sdc: memory derates missing 0 of 8; registers behind the root gates without a
                 clock 0 of 3058 (14 gates in 2 modes): PASS
    test-handoff-sdc: both bad inputs detected
+   test-flat-timing: truncated slice SPEF, 5 ps slew limit, every path through setup cut
+                and the session without the memory derates: all four detected
 
 Flat timing by mode and corner, and the worst path across each partition
 boundary:
@@ -256,6 +259,7 @@ commit 8d9a336 skips them.
    flat setup / hold               +8.9 / +6.3 ps (5% on     +8.2 / +9.0 ps (10% on
                                    the memories)             the memories)
    SLVT share (highest)            18.04%                    17.90%
+   idle power                      10.99%                    10.92%
    top synthesized cells           36,639                    37,353
 
 8  What Was Not Run

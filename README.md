@@ -28,7 +28,7 @@ worst hold slack +9.8 ps (FF); its worst slew is 0.255 ns at SS (limit
 project's checks on the same files pass: flat timing of the hierarchy with
 the memories derated 10% (setup +8.2 ps, hold +9.0 ps, no pin over its
 slew limit), SLVT share 17.90%, flat IR 1.77%, sensor IR 0.45%, sensor
-skew 153.4 ps (idle power under way); scan shift passes every chain of every level and
+skew 153.4 ps, idle power 10.92%; scan shift passes every chain of every level and
 the four-state reset check passes. The handed-off SDCs of the top carry
 the memory derates and hold the root gates' SE at 0 in shift mode
 (`make handoff-sdc` passes). Every bin now resolves to one clear depth, a
@@ -63,7 +63,7 @@ The SRAM views are typical-only and carry 10% of OCV, in flat timing too.
 | DRC and LVS, top | clean | DRC pass (0 violations, 258 rules); LVS pass; routing check passes, every ECO round routed with 0 faults | sign-off of dtu_top, thirteenth pass |
 | Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.86 mV) | sign-off runs of both partitions, thirteenth pass |
 | SLVT share of cells per level | at most 32% | highest 17.90% | `make checks` (vt-share), thirteenth pass |
-| Standard-cell idle power over full load | at most 15% | not yet measured on this build (10.99% on the twelfth pass's) | `make checks` (idle-power), thirteenth pass |
+| Standard-cell idle power over full load | at most 15% | 10.92% (12.42 mW idle over 113.80 mW workload, standard cells at TT) | `make checks` (idle-power), thirteenth pass |
 | Static IR drop, top | at most 1.5% | 1.37% (9.59 mV, VSS) | sign-off of dtu_top, thirteenth pass |
 | Static IR drop of the hierarchy | at most 2.5% per rail | 1.77% (`u_slice0`, VDD) | `make checks` (flat-ir), thirteenth pass |
 | IR drop at the sensor's supply pins | at most 1% | 0.45% worst rail | `make checks` (sensor-ir), thirteenth pass |
@@ -112,7 +112,7 @@ thirteenth pass repairs.
   `sensor-skew` and `idle-power` on the record runs' outputs
   (`CHECKS_SIGNOFF=build/signoff-record`), `make scan-shift`, `make
   reset-four-state`, `make handoff` (29 files), `make
-  handoff-sdc` and `make test-handoff-sdc`. `make idle-power` and `make test-flat-timing` are under way.
+  handoff-sdc` and `make test-handoff-sdc`, and `make test-flat-timing` (its four bad inputs, among them the session without the memory derates, detected).
 - Not run: one `make signoff` of one commit; the steps above ran one by
   one on the same build instead. `make model` and the rest of `make
   test-checks` were not run in this pass. `bash .ci/run` passed 21 of 21
