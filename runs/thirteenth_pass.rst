@@ -220,6 +220,8 @@ release bars:
    test-handoff-sdc: both bad inputs detected
    test-flat-timing: truncated slice SPEF, 5 ps slew limit, every path through setup cut
                 and the session without the memory derates: all four detected
+   test-vt-share, test-sensor-ir, test-flat-ir, test-sensor-skew, test-idle-power:
+                every bad input detected
 
 Flat timing by mode and corner, and the worst path across each partition
 boundary:
@@ -269,8 +271,7 @@ commit 8d9a336 skips them.
   checks ran as the separate steps above, on the same build folder, with
   the same commands that ``make signoff`` runs, except that the checks
   read the record runs' folders.
-- ``make model`` and the parts of ``make test-checks`` other than
-  ``test-flat-timing`` were not run in this pass. ``bash .ci/run`` ran on
+- ``make model`` was not run in this pass. ``bash .ci/run`` ran on
   commit 0816e61 (21 of 21 passed in 934 s at the lowest priority beside
   the top's detailed route), before commits f50121a and 8d9a336.
 - The partitions' flows, the top up to its third ECO round and the

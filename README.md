@@ -112,10 +112,10 @@ thirteenth pass repairs.
   `sensor-skew` and `idle-power` on the record runs' outputs
   (`CHECKS_SIGNOFF=build/signoff-record`), `make scan-shift`, `make
   reset-four-state`, `make handoff` (29 files), `make
-  handoff-sdc` and `make test-handoff-sdc`, and `make test-flat-timing` (its four bad inputs, among them the session without the memory derates, detected).
+  handoff-sdc` and `make test-handoff-sdc`, and `make test-flat-timing` (its four bad inputs, among them the session without the memory derates, detected), and the rest of
+  `make test-checks` (every bad input detected).
 - Not run: one `make signoff` of one commit; the steps above ran one by
-  one on the same build instead. `make model` and the rest of `make
-  test-checks` were not run in this pass. `bash .ci/run` passed 21 of 21
+  one on the same build instead. `make model` was not run in this pass. `bash .ci/run` passed 21 of 21
   on commit 0816e61, before the last flow and check commits.
 
 ## Build and test
