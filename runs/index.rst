@@ -98,6 +98,7 @@ routing.
    dtu_top, 47, ECO first round (full reroute after the RTL repairs; flow report of the second round's input), "37,353", -33.0, "-1,741.5", +4.4 (FF), 0, 0, 233.3 x 539.5, `thirteenth pass`_
    dtu_top, 48, ECO fourth round (path buffers and branch buffer; flow report), "37,353", +25.0, 0.0, +9.6 (FF), 0, 0, 233.3 x 539.5, `thirteenth pass`_
    dtu_top, 49, "sign-off, record run (SIGNOFF PASS)", "37,353", +25.1, 0.0, +9.8, 0, 0, 233.3 x 539.5, `thirteenth pass`_
+   dtu_top, 50, "sign-off with the release bars (SIGNOFF PASS, release 1.1)", "37,353", +25.1, 0.0, +9.8, 0, 0, 233.3 x 539.5, `thirteenth pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice

@@ -188,8 +188,11 @@ The one net left over 290 ps, ``net8757`` (310.4 ps), ends at
      lines and branches 100%
      bench: 3.539 quads per cycle at 10% boundary quads; unloaded latency 15 cycles
 
-The run with the release bars (``--release``, into ``build/signoff/dtu_top``)
-is under way.
+.. code-block:: text
+
+   signoff run signoff/dtu_top.toml -j 10 --release --out build/signoff/dtu_top   (19:16 to 19:57)
+   SIGNOFF PASS dtu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     record 50 of 50 (every figure within 2% of runs/signoff.csv); every figure as in the record run
 
 The new build's worst load reads 0.255 ns of slew at SS. The slew at
 ``wire8763/A`` behind the branch buffer of section 4 was not read on its

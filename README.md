@@ -17,12 +17,12 @@ the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
-**Status: signed off, thirteenth pass.** The RTL, constraint and flow
+**Status: signed off (release 1.1, thirteenth pass).** The RTL, constraint and flow
 repairs of the thirteenth pass (`runs/thirteenth_pass.rst`) were laid out
-again from an empty build folder, and every level gives SIGNOFF PASS on
-that build: `dtu_setup` and `dtu_slice` with the release bars (29 groups
-each), `dtu_top` in its record run (29 groups, commit f50121a's files)
-(its run with the release bars is under way). The top's worst setup slack is +25.1 ps (func, SS) and its
+again from an empty build folder, and every level gives SIGNOFF PASS with
+the release bars on that build: `dtu_setup` and `dtu_slice` (29 groups
+each) and `dtu_top` (30 groups, record 50 of 50), with nothing open. The
+top's worst setup slack is +25.1 ps (func, SS) and its
 worst hold slack +9.8 ps (FF); its worst slew is 0.255 ns at SS (limit
 0.32 ns); port register skew is 30.6 ps at SS; DRC 0, LVS pass. The
 project's checks on the same files pass: flat timing of the hierarchy with
@@ -83,8 +83,10 @@ level's first estimate, and the size check passes at every level.
 
 ## Release
 
-The design of the thirteenth pass is signed off on its build from an empty
-folder (`runs/thirteenth_pass.rst`). Release 1.0 (commit f1b9631, twelfth
+Release 1.1 is the design of the thirteenth pass, signed off with the
+release bars at every level on its build from an empty folder
+(`runs/thirteenth_pass.rst`); the records are complete at the last commit
+of that pass. Release 1.0 (commit f1b9631, twelfth
 pass, `runs/twelfth_pass.rst`) broke five rules on legal input, which the
 thirteenth pass repairs.
 
@@ -105,9 +107,10 @@ thirteenth pass repairs.
   dtu_setup-views`, `make dtu_slice-views` and `make all`, which was
   stopped after the top's third ECO round and started again on commit
   f50121a (make found the earlier stages current by their content).
-- Sign-off: each level's record run wrote `runs/signoff.csv`; then
-  `dtu_setup` and `dtu_slice` gave SIGNOFF PASS with `--release`, and
-  `dtu_top` SIGNOFF PASS in its record run; its run with `--release` is under way.
+- Sign-off: each level's record run wrote `runs/signoff.csv`, and each
+  level's run with `--release` then gave SIGNOFF PASS (`dtu_top`: 30
+  groups, record 50 of 50, its figures as in the record run, 19:16 to
+  19:57 UTC with 10 threads).
 - Checks: `make flat-timing`, `vt-share`, `sensor-ir`, `flat-ir`,
   `sensor-skew` and `idle-power` on the record runs' outputs
   (`CHECKS_SIGNOFF=build/signoff-record`), `make scan-shift`, `make
