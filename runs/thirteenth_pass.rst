@@ -69,11 +69,12 @@ and top 10):
 .. code-block:: text
 
    make dtu_setup-views               (RTL of setup unchanged)       12:59 to 13:45 with its GDS
-   make dtu_slice-views               d8df353                        13:11 to 14:28, GDS 14:29
+   make dtu_slice-views               d8df353                        13:11 to 14:22, GDS 14:28
    make dtu_top-synth                                                13:47 to 13:48
-   make all                           floorplan 14:28, tree 14:41, global route 14:50,
-                                      detailed route 15:29, first ECO round 16:28,
-                                      second 17:06, third 17:44
+   make all                           floorplan 14:28, placement 14:34, tree 14:43,
+                                      global route 14:48, detailed route 15:28, first ECO
+                                      round 16:26, second 17:08, third 17:44; after the
+                                      restart on f50121a, fourth 18:30, GDS 18:32
 
 ``make all`` was stopped once the third round had written its database, so
 that the fourth round ran with the path sizing and branch buffering of

@@ -151,8 +151,8 @@ specification's 2.5% per rail. It reads the sign-off voltage files of every
 level and adds the worst drop inside each partition to the top's drop at that
 partition's supply pins. The top's own cells are held to the same limit, and
 the drop at the sensor's supply pins is listed beside them and judged by
-`make sensor-ir`. On the twelfth pass's sign-off files the check passes with
-1.76% at `u_slice0` on VSS.
+`make sensor-ir`. On the thirteenth pass's sign-off files the check passes
+with 1.77% at `u_slice0` on VDD.
 
 `bash .ci/run` from a clean clone of commit 0816e61 (thirteenth pass),
 with an empty HOME and its default cores, passed all 21 steps in 15.6
