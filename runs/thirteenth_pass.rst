@@ -275,9 +275,9 @@ commit 8d9a336 skips them.
   checks ran as the separate steps above, on the same build folder, with
   the same commands that ``make signoff`` runs, except that the checks
   read the record runs' folders.
-- ``make model`` was not run in this pass. ``bash .ci/run`` ran on
-  commit 0816e61 (21 of 21 passed in 934 s at the lowest priority beside
-  the top's detailed route), before commits f50121a and 8d9a336.
+- ``make model`` was not run in this pass. ``bash .ci/run`` passed 21 of
+  21 on commit 0816e61 (934 s at the lowest priority beside the top's
+  detailed route) and on commit 5267e04 (563 s, alone).
 - The partitions' flows, the top up to its third ECO round and the
   sign-offs of the partitions ran on the files of commits d8df353 to
   0816e61; the later commits change only the top's fourth ECO round, the

@@ -115,11 +115,13 @@ thirteenth pass repairs.
   `sensor-skew` and `idle-power` on the record runs' outputs
   (`CHECKS_SIGNOFF=build/signoff-record`), `make scan-shift`, `make
   reset-four-state`, `make handoff` (29 files), `make
-  handoff-sdc` and `make test-handoff-sdc`, and `make test-flat-timing` (its four bad inputs, among them the session without the memory derates, detected), and the rest of
-  `make test-checks` (every bad input detected).
+  handoff-sdc` and `make test-handoff-sdc`, and `make test-checks`
+  (every bad input detected, among them the flat session without the
+  memory derates).
+- CI: `bash .ci/run` passed 21 of 21 on commit 5267e04.
 - Not run: one `make signoff` of one commit; the steps above ran one by
-  one on the same build instead. `make model` was not run in this pass. `bash .ci/run` passed 21 of 21
-  on commit 0816e61, before the last flow and check commits.
+  one on the same build instead. `make model` was not run in this
+  pass.
 
 ## Build and test
 
@@ -154,8 +156,10 @@ the drop at the sensor's supply pins is listed beside them and judged by
 `make sensor-ir`. On the thirteenth pass's sign-off files the check passes
 with 1.77% at `u_slice0` on VDD.
 
-`bash .ci/run` from a clean clone of commit 0816e61 (thirteenth pass),
-with an empty HOME and its default cores, passed all 21 steps in 15.6
+`bash .ci/run` from a clean clone of commit 5267e04 (thirteenth pass,
+every design, flow and check file of the release), with an empty HOME and
+its default cores, passed all 21 steps in 9.4 minutes (563 s) on the 15
+cores, with no other run going. On commit 0816e61 it passed in 15.6
 minutes (934 s), run at the lowest priority beside the top's detailed
 route (10 threads). On commit f1b9631 it passed in 8.7 minutes (522 s) on
 the 15 cores, with no other run going. On commit f7fac76 it took
