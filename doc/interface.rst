@@ -118,9 +118,10 @@ are taken together. Within a beat lane 0 is the oldest, then lanes 1, 2 and 3,
 and a lane with ``rast_valid`` low is not part of the beat. ``rast_ready`` is low
 while the core is in reset and until a configuration has been applied after
 it. Otherwise it is a register that follows the space rule of the Lakebed-DTU
-Specification, section 7.6, and it is also low while the bin ends taken at
-this port exceed the primitive bin ends consumed by 120 or more. The
-rasterizer may run any number of bins ahead, and the port waits there until
+Specification, section 7.6. It is set at an edge only when the bin ends taken
+before that edge lead the primitive bin ends consumed by less than 120, so one
+more beat can be taken after the lead reaches 120, and the lead never passes
+127. The rasterizer may run any number of bins ahead, and the port waits there until
 the primitive stream catches up. A kind-3 lane is dropped at ingress and adds 1 to
 ERRORS, and the other lanes of its beat proceed.
 
@@ -430,7 +431,8 @@ Each depth slice has the ports below. Every data and handshake port is on
 +--------------------------+--------+--------+----------------------------------------------------------+
 | ``cfg_slice_id``         | in     | 2      | Tied 0 to 3 by the top, sets the resolve order           |
 +--------------------------+--------+--------+----------------------------------------------------------+
-| ``resolve_hold``         | in     | 1      | While high, no resolve starts                            |
+| ``resolve_hold``         | in     | 1      | A resolve starts only in a cycle after one with          |
+|                          |        |        | ``resolve_hold`` low                                     |
 +--------------------------+--------+--------+----------------------------------------------------------+
 | ``resolve_started``      | out    | 1      | Registered, toggles at the start of every resolve        |
 +--------------------------+--------+--------+----------------------------------------------------------+
@@ -604,7 +606,8 @@ transfer. An APPLY written while STATUS.TRANSFER_BUSY is 1, the 7 cycles after
 ``hresetn`` included, sets APPLY_PENDING.
 
 While a transfer waits in the core, no slice starts the resolve of a bin
-after the open one, and the transfer is applied only when no resolve is in
+later than the latest one that a slice had started when the transfer arrived,
+and the transfer is applied only when no resolve is in
 progress. Every bin therefore resolves to one clear depth, the one in force
 when its resolve starts.
 

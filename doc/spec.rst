@@ -131,11 +131,6 @@ pointer and two flags. The top's sign-off timing had shown that its 500 ps of
 external delay leaves no time to fan out to the data registers at SS and no room
 for hold delay at FF. The ports behave as before, cycle for cycle.
 
-The resolve hold and the rasterizer lead limit (section 4.5) and the wait of a
-bin-end result for every lane's results (section 5, rule 7) have failing
-bench cases as their reason: ``clear_empty_bins``, ``clear_late_bin_end``,
-``rast_far_ahead``, ``bin_end_order`` and ``bin_end_random``.
-
 ------------------
 2  Storage Mapping
 ------------------
@@ -513,9 +508,9 @@ primitives of a bin. It is consumed at the top's primitive ingress and not
 passed to setup. After it, ``prim_ready`` stays low until the number of bins
 resolved is at least the number of primitive bin ends (a signed count), the
 primitive ingress register is empty, setup is not busy, and any
-pending configuration has been applied. A pending configuration is applied at
-exactly that point, or at once while the port is still closed after a core
-reset. A bin counts as open from the moment the port opens, so a configuration
+pending configuration has been applied. A pending configuration is applied
+once that point is reached, or while the port is still closed after a core
+reset, and the resolve hold below allows it. A bin counts as open from the moment the port opens, so a configuration
 that arrives between the end of one bin and the first primitive of the next
 waits for the next bin end. Primitives of the next bin are therefore converted
 with the configuration that the next bin uses. The rasterizer stream and the
@@ -523,8 +518,9 @@ primitive stream must carry the same number of bins.
 
 The rasterizer may run ahead of the primitive stream by any number of bins.
 The top counts the bin ends taken on the rasterizer port less the primitive
-bin ends consumed, and holds ``rast_ready`` low while that lead is 120 or
-more, so the count of bins open never passes -127.
+bin ends consumed and closes the port one beat after that lead reaches 120
+(Lakebed-DTU Interface, section 3.1), so the lead never passes 127 and the
+count of bins open never passes -127.
 
 While a configuration is pending, the top raises ``resolve_hold`` of a slice
 that has started every resolve up to the boundary at which the configuration
