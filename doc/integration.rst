@@ -415,8 +415,10 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is signed off. On the thirteenth pass's build from an empty
-folder every level gives SIGNOFF PASS (top: setup +25.1 ps, hold +9.8 ps,
+The block is not signed off: no ``make signoff`` from a clean checkout of one
+commit has yet given SIGNOFF PASS at every level. On the thirteenth pass's
+build, whose levels were built and judged in separate steps, every level
+gives SIGNOFF PASS (top: setup +25.1 ps, hold +9.8 ps,
 worst slew 0.255 ns at SS), and flat timing of the hierarchy, with the
 memories derated 10%, meets setup (+8.2 ps) and hold (+9.0 ps) with no pin
 over its slew limit. The top's routes do not repeat exactly from one build

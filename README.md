@@ -17,11 +17,12 @@ the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
-**Status: signed off (release 1.1, thirteenth pass).** The RTL, constraint and flow
-repairs of the thirteenth pass (`runs/thirteenth_pass.rst`) were laid out
-again from an empty build folder, and every level gives SIGNOFF PASS with
-the release bars on that build: `dtu_setup` and `dtu_slice` (29 groups
-each) and `dtu_top` (30 groups, record 50 of 50), with nothing open. The
+**Status: not signed off (release 1.1).** No `make signoff` from a clean
+checkout of one commit has yet given SIGNOFF PASS at every level, as sign-off
+requires; `signoff/pending` lists it. On the thirteenth pass's build
+(`runs/thirteenth_pass.rst`), whose levels were built and judged in separate
+steps, every level gives SIGNOFF PASS with the release bars: `dtu_setup` and
+`dtu_slice` (29 groups each) and `dtu_top` (30 groups, record 50 of 50). The
 top's worst setup slack is +25.1 ps (func, SS) and its
 worst hold slack +9.8 ps (FF); its worst slew is 0.255 ns at SS (limit
 0.32 ns); port register skew is 30.6 ps at SS; DRC 0, LVS pass. The
@@ -31,11 +32,7 @@ slew limit), SLVT share 17.90%, flat IR 1.77%, sensor IR 0.45%, sensor
 skew 153.4 ps, idle power 10.92%; scan shift passes every chain of every level and
 the four-state reset check passes. The handed-off SDCs of the top carry
 the memory derates and hold the root gates' SE at 0 in shift mode
-(`make handoff-sdc` passes). Every bin now resolves to one clear depth, a
-bin-end coverage result follows every result of its bin on every lane, and
-the rasterizer may run any number of bins ahead; the bench cases that show
-each fault fail on the RTL of release 1.0 and pass now. `signoff/pending`
-holds no row.
+(`make handoff-sdc` passes).
 
 ## Targets and results
 
@@ -83,9 +80,9 @@ level's first estimate, and the size check passes at every level.
 
 ## Release
 
-Release 1.1 is the design of the thirteenth pass, signed off with the
-release bars at every level on its build from an empty folder
-(`runs/thirteenth_pass.rst`); the records are complete at the last commit
+Release 1.1 is the design of the thirteenth pass. Each level passed the
+release bars on its build from an empty folder (`runs/thirteenth_pass.rst`),
+but not in one `make signoff`, so it is not signed off; the records are complete at the last commit
 of that pass. Release 1.0 (commit f1b9631, twelfth
 pass, `runs/twelfth_pass.rst`) broke five rules on legal input, which the
 thirteenth pass repairs.
