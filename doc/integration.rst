@@ -415,15 +415,17 @@ passes through a memory.
 11  Known Limitations
 -----------------------
 
-The block is not signed off: no ``make signoff`` from a clean checkout of one
-commit has yet given SIGNOFF PASS at every level. On the thirteenth pass's
-build, whose levels were built and judged in separate steps, every level
-gives SIGNOFF PASS (top: setup +25.1 ps, hold +9.8 ps,
-worst slew 0.255 ns at SS), and flat timing of the hierarchy, with the
-memories derated 10%, meets setup (+8.2 ps) and hold (+9.0 ps) with no pin
-over its slew limit. The top's routes do not repeat exactly from one build
-to the next, and its fourth ECO round repairs from the extraction what a
-build leaves near the slew and setup limits.
+The block is not signed off. One ``make signoff`` from a clean checkout of
+release 1.1 (fourteenth pass) gives SIGNOFF PASS at both partitions and
+SIGNOFF FAIL at the top on two items: one pin at 0.334 ns of slew at SS
+against 0.32 ns (``_55249_/B``), and one M2 spacing fault on
+``setup_plane_data[17]`` beside the east edge of ``u_setup``. On that build
+the top's setup slack is +10.9 ps and its hold slack +8.1 ps, and flat
+timing of the hierarchy, with the memories derated 10%, meets setup
+(+10.9 ps) and hold (+8.1 ps) but counts the same pin over its slew limit.
+The top's routes do not repeat exactly from one build to the next: the
+thirteenth pass's build of the same files passed with a worst slew of
+0.255 ns and no routing fault.
 
 The known limitations are as follows.
 

@@ -99,6 +99,10 @@ routing.
    dtu_top, 48, ECO fourth round (path buffers and branch buffer; flow report), "37,353", +25.0, 0.0, +9.6 (FF), 0, 0, 233.3 x 539.5, `thirteenth pass`_
    dtu_top, 49, "sign-off, record run (SIGNOFF PASS)", "37,353", +25.1, 0.0, +9.8, 0, 0, 233.3 x 539.5, `thirteenth pass`_
    dtu_top, 50, "sign-off with the release bars (SIGNOFF PASS, release 1.1)", "37,353", +25.1, 0.0, +9.8, 0, 0, 233.3 x 539.5, `thirteenth pass`_
+   dtu_setup, 13, "sign-off with the release bars (make signoff of 6314f61 from a clean checkout; SIGNOFF PASS)", "14,507", +10.5, 0.0, +9.2, 0, 0, 54.4 x 90.7, `fourteenth pass`_
+   dtu_slice, 18, "sign-off with the release bars (make signoff of 6314f61 from a clean checkout; SIGNOFF PASS)", "40,012", +10.5, 0.0, +9.9, 0, 0, 118.6 x 118.8, `fourteenth pass`_
+   dtu_top, 51, ECO fourth round (make signoff of 6314f61; flow report), "37,353", +10.9, 0.0, +8.1 (FF), 0, 1, 233.3 x 539.5, `fourteenth pass`_
+   dtu_top, 52, "sign-off with the release bars (make signoff of 6314f61 from a clean checkout; SIGNOFF FAIL: 1 pin over the slew limit, 1 routing fault)", "37,353", +10.9, 0.0, +8.1, 0, "0 (deck), 1 (router)", 233.3 x 539.5, `fourteenth pass`_
 
 Cells are those of the synthesized netlist of the run. The utilization of the
 standard cells over the free core area after placement is 52.5% for the slice
@@ -122,6 +126,7 @@ check of run 3 of each partition.
 .. _eleventh pass: eleventh_pass.rst
 .. _twelfth pass: twelfth_pass.rst
 .. _thirteenth pass: thirteenth_pass.rst
+.. _fourteenth pass: fourteenth_pass.rst
 
 The testbench, mutation and protocol-model runs that changed the design are
 recorded in `function runs`_.

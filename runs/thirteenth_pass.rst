@@ -274,7 +274,8 @@ commit 8d9a336 skips them.
 - One ``make signoff`` of one commit: the build, the sign-offs and the
   checks ran as the separate steps above, on the same build folder, with
   the same commands that ``make signoff`` runs, except that the checks
-  read the record runs' folders.
+  read the record runs' folders. The fourteenth pass ran it on commit
+  6314f61 (``runs/fourteenth_pass.rst``).
 - ``make model`` was not run in this pass. ``bash .ci/run`` passed 21 of
   21 on commit 0816e61 (934 s at the lowest priority beside the top's
   detailed route) and on commit 5267e04 (563 s, alone).

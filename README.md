@@ -12,64 +12,65 @@ four depth slices (`dtu_slice`) and a thermal and supply-droop sensor macro.
 <img src="runs/dtu_slice_routed.png" alt="Routed depth slice" width="250">
 <img src="runs/dtu_setup_routed.png" alt="Routed setup partition" width="110">
 
-*Routed top level of the thirteenth pass (`make pictures` on its build) (235.5 x 541.6 um): the four slices stacked on the east side,
+*Routed top level of the fourteenth pass (`scripts/layout_picture.py` on its build, as `make pictures` runs it) (235.5 x 541.6 um): the four slices stacked on the east side,
 the sensor in the channel between the middle two, setup at mid-height on the
 west side with the top logic around it. Routed depth slice (118.6 x 119.9 um)
 and setup partition (54.4 x 91.8 um), with their SRAMs on the edges.*
 
-**Status: not signed off (release 1.1).** No `make signoff` from a clean
-checkout of one commit has yet given SIGNOFF PASS at every level, as sign-off
-requires; `signoff/pending` lists it. On the thirteenth pass's build
-(`runs/thirteenth_pass.rst`), whose levels were built and judged in separate
-steps, every level gives SIGNOFF PASS with the release bars: `dtu_setup` and
-`dtu_slice` (29 groups each) and `dtu_top` (30 groups, record 50 of 50). The
-top's worst setup slack is +25.1 ps (func, SS) and its
-worst hold slack +9.8 ps (FF); its worst slew is 0.255 ns at SS (limit
-0.32 ns); port register skew is 30.6 ps at SS; DRC 0, LVS pass. The
-project's checks on the same files pass: flat timing of the hierarchy with
-the memories derated 10% (setup +8.2 ps, hold +9.0 ps, no pin over its
-slew limit), SLVT share 17.90%, flat IR 1.77%, sensor IR 0.45%, sensor
-skew 153.4 ps, idle power 10.92%; scan shift passes every chain of every level and
-the four-state reset check passes. The handed-off SDCs of the top carry
-the memory derates and hold the root gates' SE at 0 in shift mode
-(`make handoff-sdc` passes).
+**Status: not signed off (release 1.1).** One `make signoff` from a clean
+checkout of release 1.1 (commit 6314f61; fourteenth pass,
+`runs/fourteenth_pass.rst`) gives SIGNOFF PASS with the release bars at
+`dtu_setup` and `dtu_slice` (29 groups each) and SIGNOFF FAIL at `dtu_top`
+(28 groups pass) on two items, both listed in `signoff/pending`: one pin at
+0.334 ns of slew at SS against 0.32 ns, and one M2 spacing fault that the
+router left in the last ECO rounds. The top's worst setup slack is
++10.9 ps (func, SS) and its worst hold slack +8.1 ps (FF); port register
+skew is 28.4 ps at SS; IR drop 1.37%; DRC 0, LVS pass; record 50 of 50.
+The project's checks on the same files, run with make's own targets after the
+top's sign-off had failed, pass 5 of 6: flat timing of the hierarchy with the memories
+derated 10% meets setup (+10.9 ps) and hold (+8.1 ps) but fails on the same
+pin over its slew limit; SLVT share 17.76%, flat IR 1.77%, sensor IR 0.44%,
+sensor skew 165.3 ps and idle power 10.91% pass. Scan shift passes every
+chain of every level and the four-state reset check passes.
 
 ## Targets and results
 
 The table gives each target of the specification against its latest
 measured figure and the run that produced it. Every figure is from the
-thirteenth pass (`runs/thirteenth_pass.rst`): sign-off figures from
-`signoff run` of each level on the build from an empty folder (recorded in
-`runs/signoff.csv`), check figures from `make checks` on the same files.
+fourteenth pass (`runs/fourteenth_pass.rst`), one `make signoff` of commit
+6314f61 from a clean checkout: sign-off figures from its `signoff run` of
+each level with the release bars, check figures from `make checks`,
+`make scan-shift` and `make reset-four-state` on the same files, run as
+separate targets after the top's sign-off had failed.
 The SRAM views are typical-only and carry 10% of OCV, in flat timing too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` in the sign-off of every level, thirteenth pass |
-| Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3); plain 14 there, 13 and 14 in slices 1 and 2, each as the specification's table | testbench runs `latency` and `idle` in the sign-off, thirteenth pass |
-| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS), +89.0 ps TT, +131.6 ps FF; shift +428.3 ps | sign-off of dtu_setup with the release bars, thirteenth pass |
-| Hold, every mode and corner, dtu_setup | met | +31.5 ps (SS), +18.8 ps (TT), +9.2 ps (FF) | sign-off of dtu_setup, thirteenth pass |
-| Setup, every mode and corner, dtu_slice | met | +11.5 ps (func SS), +58.1 ps TT, +82.3 ps FF; shift +769.9 ps | sign-off of dtu_slice with the release bars, thirteenth pass |
-| Hold, every mode and corner, dtu_slice | met | +18.6 ps (SS), +14.9 ps (TT), +9.9 ps (FF) | sign-off of dtu_slice, thirteenth pass |
-| Setup, dtu_top | met | +25.1 ps (func SS), +126.8 ps TT, +177.5 ps FF; shift +241.3 ps | sign-off of dtu_top, thirteenth pass |
-| Hold, dtu_top | met | +33.6 ps (SS), +20.9 ps (TT), +9.8 ps (FF) | sign-off of dtu_top, thirteenth pass |
-| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 30.6 ps SS, 27.6 ps TT, 26.8 ps FF (none of 759 registers over); hclk 41.6 ps SS (at most 100 ps) | sign-off of dtu_top, thirteenth pass |
-| Slew, dtu_top | at most 0.32 ns | 0.255 ns SS, 0.252 ns TT, 0.251 ns FF; 0 pins over; clock slew 27.5 ps at TT (at most 60 ps) | sign-off of dtu_top, thirteenth pass |
-| Flat timing of the hierarchy | met | setup +8.2 ps (func SS), hold +9.0 ps (shift FF), met in func and shift at SS, TT and FF; memories derated 10% (239.8 / 196.2 ps on the 218 ps read arc); 0 pins over their slew limit; worst path across a partition boundary: setup +23.7 ps (out of `u_slice1`), hold +13.9 ps (into `u_setup`) | `make checks` (flat-timing), thirteenth pass |
-| DRC and LVS, partitions | clean | 0 violations, LVS pass at both | sign-off runs of both partitions, thirteenth pass |
-| DRC and LVS, top | clean | DRC pass (0 violations, 258 rules); LVS pass; routing check passes, every ECO round routed with 0 faults | sign-off of dtu_top, thirteenth pass |
-| Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.86 mV) | sign-off runs of both partitions, thirteenth pass |
-| SLVT share of cells per level | at most 32% | highest 17.90% | `make checks` (vt-share), thirteenth pass |
-| Standard-cell idle power over full load | at most 15% | 10.92% (12.42 mW idle over 113.80 mW workload, standard cells at TT) | `make checks` (idle-power), thirteenth pass |
-| Static IR drop, top | at most 1.5% | 1.37% (9.59 mV, VSS) | sign-off of dtu_top, thirteenth pass |
-| Static IR drop of the hierarchy | at most 2.5% per rail | 1.77% (`u_slice0`, VDD) | `make checks` (flat-ir), thirteenth pass |
-| IR drop at the sensor's supply pins | at most 1% | 0.45% worst rail | `make checks` (sensor-ir), thirteenth pass |
-| Sensor code to req skew at the synchronizer | at most 200 ps | 153.4 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), thirteenth pass |
-| Scan shift through every chain | every chain | 24 of 24 top chains (2,053 shift cycles), 4 of 4 setup (811), 4 of 4 slice (1,843), routed netlists of the thirteenth pass | `make scan-shift`, thirteenth pass |
-| No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, thirteenth pass |
-| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 27 / 20, slice 29 / 20, setup 30 / 20 in the sign-off runs; the top's survivors 12, 22 and 29 are caught by `make test-gate-idle` | sign-off runs, thirteenth pass |
-| Coverage of lines and branches | at least 90% | 100% lines and branches at every level | sign-off runs, thirteenth pass |
-| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.39 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, thirteenth pass |
+| Throughput, 10% boundary quads | at least 3.2 quads per cycle | 3.539 | testbench run `workload` in the sign-off of every level, fourteenth pass |
+| Unloaded latency, quad to coverage | at most 16 cycles | 15 worst (boundary quad, slices 0 and 3); plain 14 there, 13 and 14 in slices 1 and 2, each as the specification's table | testbench runs `latency` and `idle` in the sign-off, fourteenth pass |
+| Setup, every mode and corner, dtu_setup | met | +10.5 ps (func SS), +89.0 ps TT, +131.6 ps FF; shift +428.3 ps | sign-off of dtu_setup with the release bars, fourteenth pass |
+| Hold, every mode and corner, dtu_setup | met | +31.5 ps (SS), +18.8 ps (TT), +9.2 ps (FF) | sign-off of dtu_setup, fourteenth pass |
+| Setup, every mode and corner, dtu_slice | met | +10.5 ps (func SS), +59.3 ps TT, +83.9 ps FF; shift +768.1 ps | sign-off of dtu_slice with the release bars, fourteenth pass |
+| Hold, every mode and corner, dtu_slice | met | +20.0 ps (SS), +16.5 ps (TT), +9.9 ps (FF) | sign-off of dtu_slice, fourteenth pass |
+| Setup, dtu_top | met | +10.9 ps (func SS), +113.4 ps TT, +158.2 ps FF; shift +200.5 ps | sign-off of dtu_top, fourteenth pass |
+| Hold, dtu_top | met | +23.8 ps (SS), +17.5 ps (TT), +8.1 ps (FF) | sign-off of dtu_top, fourteenth pass |
+| Port register skew, dtu_top | at most 45.5 ps (5% of the period) | 28.4 ps SS, 25.5 ps TT, 25.4 ps FF (none of 760 registers over); hclk 43.0 ps SS (at most 100 ps) | sign-off of dtu_top, fourteenth pass |
+| Slew, dtu_top | at most 0.32 ns | **not met**: 0.334 ns SS at `_55249_/B` (1 pin over, in `signoff/pending`); 0.285 ns TT, 0.288 ns FF; clock slew 30.4 ps at TT (at most 60 ps) | sign-off of dtu_top, fourteenth pass |
+| Flat timing of the hierarchy | met | **not met** on slew: setup +10.9 ps (func SS), hold +8.1 ps (FF), met in func and shift at SS, TT and FF; memories derated 10% (239.8 / 196.2 ps on the 218 ps read arc); 1 pin over its slew limit (`_55249_/B`, 334.4 ps at SS); worst path across a partition boundary: setup +18.5 ps (into `u_slice3`), hold +14.9 ps (into `u_setup`) | `make checks` (flat-timing), fourteenth pass |
+| DRC and LVS, partitions | clean | 0 violations, LVS pass at both | sign-off runs of both partitions, fourteenth pass |
+| DRC and LVS, top | clean | DRC pass (0 violations, 258 rules); LVS pass; **routing check not met**: one M2 spacing fault on `setup_plane_data[17]` (in `signoff/pending`) | sign-off of dtu_top, fourteenth pass |
+| Static IR drop, partitions | at most 1.0% | 0.26% setup (1.79 mV), 0.41% slice (2.85 mV) | sign-off runs of both partitions, fourteenth pass |
+| SLVT share of cells per level | at most 32% | highest 17.76% | `make checks` (vt-share), fourteenth pass |
+| Standard-cell idle power over full load | at most 15% | 10.91% (12.43 mW idle over 113.85 mW workload, standard cells at TT) | `make checks` (idle-power), fourteenth pass |
+| Static IR drop, top | at most 1.5% | 1.37% (9.59 mV) | sign-off of dtu_top, fourteenth pass |
+| Static IR drop of the hierarchy | at most 2.5% per rail | 1.77% (`u_slice0`, VDD) | `make checks` (flat-ir), fourteenth pass |
+| IR drop at the sensor's supply pins | at most 1% | 0.44% worst rail | `make checks` (sensor-ir), fourteenth pass |
+| Sensor code to req skew at the synchronizer | at most 200 ps | 165.3 ps (worst of SS, TT, FF) | `make checks` (sensor-skew), fourteenth pass |
+| Scan shift through every chain | every chain | 24 of 24 top chains (2,053 shift cycles), 4 of 4 setup (811), 4 of 4 slice (1,843), routed netlists of the fourteenth pass | `make scan-shift`, fourteenth pass |
+| No unknown control output after reset | none | pass, 38 signals known | `make reset-four-state`, fourteenth pass |
+| Mutants caught, all modules / control | at least 26 of 30 / 14 of 20 | top 27 / 20, slice 29 / 20, setup 30 / 20 in the sign-off runs; the top's survivors 12, 22 and 29 are caught by `make test-gate-idle` | sign-off runs, fourteenth pass |
+| Coverage of lines and branches | at least 90% | 100% lines and branches at every level | sign-off runs, fourteenth pass |
+| Power | planned 3 mW, 1 mW, 0.2 mW macros (locked) | 6.58 mW setup, 30.40 mW slice, 144.6 mW top (SS-annotated workload at TT) | sign-off runs, fourteenth pass |
 
 The levels came out much larger than planned. Synthesis gives 40,012 cells per
 slice, 14,507 for setup and 37,353 for the top, about 212,000 in all against
@@ -80,17 +81,15 @@ level's first estimate, and the size check passes at every level.
 
 ## Release
 
-Release 1.1 is the design of the thirteenth pass. Each level passed the
-release bars on its build from an empty folder (`runs/thirteenth_pass.rst`),
-but not in one `make signoff`, so it is not signed off; the records are complete at the last commit
-of that pass. Release 1.0 (commit f1b9631, twelfth
-pass, `runs/twelfth_pass.rst`) broke five rules on legal input, which the
-thirteenth pass repairs.
+Release 1.1 is commit 6314f61, the design of the thirteenth pass
+(`runs/thirteenth_pass.rst`); the commits after it change only documents
+and records. It is not signed off: its `make signoff` from a clean checkout
+(fourteenth pass) fails at the top on the two items in `signoff/pending`.
+Against release 1.0 (commit f1b9631, `runs/twelfth_pass.rst`) it changes:
 
 - RTL (commit d8df353): the resolve hold and start toggle of the slices,
   the bin-end wait of the coverage merge and the rasterizer lead limit
-  (Specification, sections 1, 4.5 and 5). Bench cases in `make
-  bench-cases` show each fault on the RTL of release 1.0 and pass now.
+  (Specification, sections 4.5 and 5); `make bench-cases` covers each.
 - Constraints (commits 6b33cb7, 8d9a336): flat timing and the handed-off
   SDC of the top derate the memories by 10%, and the handed-off shift SDC
   holds the root gates' SE at 0; `make handoff-sdc` judges both and its
@@ -98,27 +97,10 @@ thirteenth pass repairs.
 - Flow (commit f50121a): the top's fourth ECO round also sizes up the
   buffers on the worst path to each endpoint under 25 ps, and buffers the
   slowest load of a net over 290 ps whose driver is already strong. Every
-  ECO round of the top is part of the build; no ECO script stands outside
-  it.
-- Build: every level from an empty build folder with `make
-  dtu_setup-views`, `make dtu_slice-views` and `make all`, which was
-  stopped after the top's third ECO round and started again on commit
-  f50121a (make found the earlier stages current by their content).
-- Sign-off: each level's record run wrote `runs/signoff.csv`, and each
-  level's run with `--release` then gave SIGNOFF PASS (`dtu_top`: 30
-  groups, record 50 of 50, its figures as in the record run, 19:16 to
-  19:57 UTC with 10 threads).
-- Checks: `make flat-timing`, `vt-share`, `sensor-ir`, `flat-ir`,
-  `sensor-skew` and `idle-power` on the record runs' outputs
-  (`CHECKS_SIGNOFF=build/signoff-record`), `make scan-shift`, `make
-  reset-four-state`, `make handoff` (29 files), `make
-  handoff-sdc` and `make test-handoff-sdc`, and `make test-checks`
-  (every bad input detected, among them the flat session without the
-  memory derates).
-- CI: `bash .ci/run` passed 21 of 21 on commit 5267e04.
-- Not run: one `make signoff` of one commit; the steps above ran one by
-  one on the same build instead. `make model` was not run in this
-  pass.
+  ECO round of the top is part of the build.
+
+`bash .ci/run` passed 21 of 21 on commit 5267e04. `make model` was not run
+for this release.
 
 ## Build and test
 
