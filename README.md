@@ -99,7 +99,7 @@ Against release 1.0 (commit f1b9631, `runs/twelfth_pass.rst`) it changes:
   slowest load of a net over 290 ps whose driver is already strong. Every
   ECO round of the top is part of the build.
 
-`bash .ci/run` passed 21 of 21 on commit 5267e04. `make model` was not run
+`bash .ci/run` passed 21 of 21 on commits 5267e04 and cfb96ad. `make model` was not run
 for this release.
 
 ## Build and test
@@ -135,7 +135,10 @@ the drop at the sensor's supply pins is listed beside them and judged by
 `make sensor-ir`. On the thirteenth pass's sign-off files the check passes
 with 1.77% at `u_slice0` on VDD.
 
-`bash .ci/run` from a clean clone of commit 5267e04 (thirteenth pass,
+`bash .ci/run` from a clean clone of commit cfb96ad (fourteenth pass
+records), with an empty HOME and its default cores, passed all 21 steps in
+11.2 minutes (672 s) on the 15 cores, with no other run going. From a clean
+clone of commit 5267e04 (thirteenth pass,
 every design, flow and check file of the release), with an empty HOME and
 its default cores, passed all 21 steps in 9.4 minutes (563 s) on the 15
 cores, with no other run going. On commit 0816e61 it passed in 15.6
