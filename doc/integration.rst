@@ -460,4 +460,4 @@ The known limitations are as follows.
   timing for one typical view (section 10).
 * The GDS holds no layout of the memories or the sensor (section 9).
 
-The project's pending list of sign-off items holds no row.
+The project's pending list of sign-off items holds these two items.

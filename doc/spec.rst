@@ -608,10 +608,11 @@ first plane, and the quad counts as two accesses.
 A slice holds a bin end at the issue stage until the compare stage, the result
 register and both write buffers are empty and the result store has room. It
 then pushes the bin-end result and reads its 512 words in the bin's raster
-order. A slice starts no resolve while its ``resolve_hold`` is high (section
-4.5). The slice's resolve port gives at most one word every second cycle. The
-fast clear takes the cycle after the last read, and one more cycle passes
-before the next bin proceeds. ``busy`` is high throughout.
+order. A slice starts a resolve only in a cycle after one with its
+``resolve_hold`` low (section 4.5). The slice's resolve port gives at most
+one word every second cycle. The fast clear takes the cycle after the last
+read, and one more cycle passes before the next bin proceeds. ``busy`` is
+high throughout.
 
 5.4  Statistics
 ~~~~~~~~~~~~~~~
